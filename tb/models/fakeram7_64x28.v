@@ -1,0 +1,22 @@
+// simulation model of the kit's 64x28 SRAM, which ships without one; same
+// behaviour as the 256x128 model
+module fakeram7_64x28 (
+  output reg [27:0] rd_out,
+  input      [5:0]  addr_in,
+  input             we_in,
+  input      [27:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [27:0] mem [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
