@@ -269,7 +269,8 @@ Cycle budget
    * - phase
      - cycles for 2,048 boxes, no back-pressure, no conflicts
    * - load
-     - about 840: header latency, then 768 lines at one a cycle
+     - about 920: header latency, first box line latency, then 768 lines at
+       64 lines per 66 cycles under the limit of 64 outstanding reads
    * - 5 x (histogram + scatter)
      - about 5 x (70 + 520) = 2,950
    * - refit
@@ -277,7 +278,7 @@ Cycle budget
    * - pack
      - about 1,450
    * - total
-     - about 6,400, against the target of 6,500
+     - about 6,470, against the target of 6,500
 
 ``BUILD_CYCLES`` counts from the cycle after ``cmd_valid && cmd_ready`` to the
 cycle of ``cmd_done``. ``CONFLICT_CYCLES`` sums, over the scatter passes, the
@@ -473,14 +474,18 @@ Box distributor
 
 The distributor splits each 512-bit line into boxes and sends box ``i`` to lane
 ``i mod 4``, at most one box a lane a cycle. Whole boxes of a line go out at
-once. A box that straddles a line boundary is joined in a fragment store: the
-part that arrives first is written into one of the two output buffer SRAMs,
-which the packer uses only later, and the second part reads it back and
-completes the box. Boundary ``j`` (between box lines ``j`` and ``j + 1``) uses
-SRAM ``j & 1``, so one line touches each SRAM at most once. A line is taken
-only when the distributor can send all of its boxes, so back-pressure reaches
-the fabric through ``l2_rsp_ready``. The header is read alone first, and box
-reads start once it has arrived.
+once. A box that straddles a line boundary is joined in a fragment store in
+the two output buffer SRAMs, which the packer uses only later. Boundary ``j``
+lies between box lines ``j`` and ``j + 1`` (counted from 0). Boundary ``3m``
+uses SRAM 0 and boundary ``3m + 1`` uses SRAM 1, both at address ``m``, and
+boundaries ``3m + 2`` carry no straddling box, so one line touches each SRAM at
+most once. Every fragment access is a write, and the old word that the write
+returns is the other part when that part arrived first. A flag per boundary
+tells which part came first, so two partner lines in consecutive cycles need no
+forwarding. All boxes of a line leave together two cycles after the line, so
+the distributor takes a line every cycle and ``l2_rsp_ready`` is low only while
+the core is in reset. The header is read alone first, and box reads start once
+it has arrived.
 
 Scatter crossbar
 ~~~~~~~~~~~~~~~~
