@@ -127,7 +127,8 @@ L2 fabric port
 --------------
 
 Both directions use valid and ready. A request stays unchanged while valid is
-high and ready low. Reads and writes share the request channel; read data and
+high and ready low, except that a core reset withdraws a request that is still
+waiting, so the fabric must allow a request to fall without being taken. Reads and writes share the request channel; read data and
 write acknowledgements share the response channel and may return in any
 order. At most 64 reads are outstanding. The fabric must accept a response
 channel back-pressure of any length.

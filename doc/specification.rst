@@ -84,9 +84,14 @@ rounding and is defined as follows.
 A box with any non-finite coordinate or any overflow, or any box of a cluster
 whose header holds a non-finite value or overflows, is snapped to the whole
 grid (0 to 4,095 on every axis), and the lane sets its sticky error. The driver
-chooses ``s`` as 4,096 divided by the cluster's extent on that axis, so a
-coordinate at the far face lands in cell 4,095 after clamping and is still
-contained.
+chooses ``s`` as 4,096 divided by the cluster's extent on that axis, rounded
+toward zero, so no coordinate of the cluster lies beyond 4,096 cells. The
+decoded box is the closed interval ``[min, max + 1]`` in cells, so a coordinate
+at the far face, which lands on 4,096 and is clamped to cell 4,095, is still
+contained. A rounded-up scale (for example the nearest FP32 value to 4,096 / 3)
+can put the far face just above 4,096 cells and is outside this contract.
+Subnormal values are taken as zero, which can move a box by less than
+``2^-126 s`` cells and so can lose containment by that amount.
 
 The grid box is 72 bits: ``xmin`` in bits 11:0, ``ymin`` 23:12, ``zmin``
 35:24, ``xmax`` 47:36, ``ymax`` 59:48 and ``zmax`` 71:60.
@@ -513,9 +518,8 @@ port is ready; the two output buffers hold nodes only while the fabric holds
 ready low.
 
 Children are pushed with the largest size class first, so the node popped next
-is the smallest. A node pushed below the top entry has a range no larger than
-two thirds of its parent's, which bounds the stack below 64 entries; the
-derivation is kept with the packer's cycle model.
+is the smallest. The bound of 64 entries is derived in the packer's
+description.
 
 Clocks, resets, scan and clock gating
 -------------------------------------
@@ -526,11 +530,20 @@ acknowledge handshake through two-flop synchronisers; address and data are held
 stable and qualified by the synchronised request, and read data by the
 synchronised acknowledge.
 
-``rst_n`` and ``ring_rst_n`` are asynchronous at their pins and each has one
-two-flop synchroniser. The synchronised core reset reaches the spine and every
-lane through two register stages, one of them inside the lane, so every
-partition enters and leaves reset on the same edge. All resets are synchronous.
-A reset pin must be held asserted for at least 8 cycles of its clock.
+``rst_n`` and ``ring_rst_n`` are asynchronous at their pins. Each is
+synchronised once into its own domain, and each is also seen in the other
+domain through a synchroniser of its own: the ring node watches the core reset,
+and the fabric interface needs the ring reset to recognise a power-on reset.
+The synchronised core reset reaches the spine and every lane through two
+register stages, one of them inside the lane, so every partition enters and
+leaves reset on the same edge. All resets are synchronous. A reset pin must be
+held asserted for at least 8 cycles of its clock.
+
+Both resets asserted together are taken as a power-on reset, which clears the
+outstanding L2 counts. The integration must assert both together only while the
+L2 fabric holds no request or response of the builder, because a response that
+is still in flight after the counts are cleared would be taken into the next
+build.
 
 A core reset alone aborts a build. ``cmd_ready``, ``l2_req_valid`` and
 ``l2_rsp_ready`` are low while the core is in reset. A ring reset alone leaves
