@@ -1,0 +1,140 @@
+PROJECT := $(CURDIR)
+BUILD := $(PROJECT)/build
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+LANE := $(BUILD)/bvh_lane
+TOP := $(BUILD)/flaxen_bvh
+
+.PHONY: all flow lane top lane-views ci ci-flow floorplan-check early clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: flow
+
+# ------------------------------------------------------------------ flow
+
+flow: lane top
+lane: $(LANE)/3_place.odb $(LANE)/3_place.png lane-views
+top: $(TOP)/3_place.odb $(TOP)/3_place.png
+lane-views: $(LANE)/3_place.lef $(LANE)/3_place_slow.lib $(LANE)/3_place_fast.lib
+
+# A stage's stamp holds the hash of its inputs and is rewritten only when the
+# hash changes, so stages are redone when content changes and not dates.
+define stamp
+@mkdir -p $(@D)
+@{ sha1sum $(1); echo '$(2)'; } | sha1sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis in ORFS, netlist only
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+COMMON_RTL := $(wildcard rtl/common/*.sv)
+LANE_RTL := $(COMMON_RTL) $(wildcard rtl/lane/*.sv)
+TOP_RTL := $(LANE_RTL) $(wildcard rtl/top/*.sv)
+
+# $(1) level, $(2) RTL
+define synthesis
+$(BUILD)/$(1)/1_synth.stamp: FORCE
+	$$(call stamp,$(2) flow/$(1)/config.mk,$$(DONT_USE))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
+	@echo "$(1): synthesis"
+	@rm -rf $(BUILD)/$(1)/orfs && mkdir -p $(BUILD)/$(1)/logs
+	@start=$$$$(date +%s); \
+	$$(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
+	  $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }; \
+	echo "1_synth $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/runtimes
+	@cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/1_synth.stat
+	@cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+endef
+
+$(eval $(call synthesis,bvh_lane,$(LANE_RTL)))
+$(eval $(call synthesis,flaxen_bvh,$(TOP_RTL)))
+
+# own stages in OpenROAD, one database each
+# $(1) level, $(2) stage, $(3) script, $(4) input, $(5) other inputs
+SCRIPTS := flow/scripts/open.tcl flow/scripts/report.tcl
+LANE_VIEWS := $(LANE)/3_place.lef $(LANE)/3_place_slow.lib $(LANE)/3_place_fast.lib
+
+define stage
+$(BUILD)/$(1)/$(2).stamp: $(4) $(5) FORCE
+	$$(call stamp,$(4) $(5) $(3) $$(SCRIPTS) flow/$(1)/settings.tcl constraints/$(1).func.sdc,$$(THREADS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@echo "$(1): $(2)"
+	@mkdir -p $(BUILD)/$(1)/logs
+	@start=$$$$(date +%s); \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	  openroad -exit -no_init -threads $$(THREADS) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/runtimes
+endef
+
+# $(1) level, $(2) level's own inputs
+define stages
+$(eval $(call stage,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/1_synth.v,$(2)))
+$(eval $(call stage,$(1),2_2_pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/2_1_floorplan.odb,$(2)))
+$(eval $(call stage,$(1),2_3_scan,flow/scripts/scan_swap.tcl,$(BUILD)/$(1)/2_2_pdn.odb,$(2)))
+$(eval $(call stage,$(1),3_1_pins,flow/scripts/pins.tcl,$(BUILD)/$(1)/2_3_scan.odb,flow/$(1)/pins.tcl $(2)))
+$(eval $(call stage,$(1),3_2_global,flow/scripts/global_place.tcl,$(BUILD)/$(1)/3_1_pins.odb,$(2)))
+$(eval $(call stage,$(1),3_3_stitch,flow/scripts/scan_stitch.tcl,$(BUILD)/$(1)/3_2_global.odb,flow/$(1)/scan.tcl $(2)))
+$(eval $(call stage,$(1),3_place,flow/scripts/detail_place.tcl,$(BUILD)/$(1)/3_3_stitch.odb,$(2)))
+endef
+
+$(eval $(call stages,bvh_lane,))
+$(eval $(call stages,flaxen_bvh,$(LANE_VIEWS)))
+
+# placed lane abstract for the top: LEF, and a timing model per corner, each
+# corner in a session of its own
+define view
+$(LANE)/3_place_$(1).stamp: $(LANE)/3_place.odb FORCE
+	$$(call stamp,$(LANE)/3_place.odb flow/scripts/abstract.tcl $$(SCRIPTS) constraints/bvh_lane.func.sdc,$(1))
+
+$(LANE)/3_place_$(1).lib: $(LANE)/3_place_$(1).stamp
+	@echo "bvh_lane: $(1) view"
+	@LEVEL=bvh_lane BUILD_DIR=$(LANE) SDC=constraints/bvh_lane.func.sdc THREADS=$$(THREADS) CORNER=$(1) \
+	  openroad -exit -no_init -threads $$(THREADS) flow/scripts/abstract.tcl > $(LANE)/logs/3_place_$(1).log 2>&1 \
+	  || { tail -30 $(LANE)/logs/3_place_$(1).log; exit 1; }
+endef
+
+$(eval $(call view,slow))
+$(eval $(call view,fast))
+$(LANE)/3_place.lef: $(LANE)/3_place_slow.lib
+
+# layout pictures, drawn by KLayout from the placed DEF
+$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/scripts/picture.py
+	@echo "$*: picture"
+	@echo "read_db $<; write_def $(@D)/3_place.def" | openroad -exit -no_init > $(@D)/logs/picture.log 2>&1
+	@klayout -zz -r flow/scripts/picture.py -rd design=$(@D)/3_place.def -rd picture=$@ -rd width=1200 -rd height=1200 \
+	  -rd extra="$(if $(filter flaxen_bvh,$*),$(LANE)/3_place.lef)" >> $(@D)/logs/picture.log 2>&1
+
+# ------------------------------------------------------------------ checks
+
+# the lane through global placement, as CI runs it
+CHECK = LEVEL=bvh_lane BUILD_DIR=$(LANE) THREADS=$(THREADS) STAGE=3_3_stitch openroad -exit -no_init -threads $(THREADS)
+
+ci-flow: $(LANE)/3_3_stitch.odb
+	@SDC=constraints/bvh_lane.func.sdc MODE=func $(CHECK) flow/scripts/check.tcl
+	@SDC=constraints/bvh_lane.shift.sdc MODE=shift $(CHECK) flow/scripts/check.tcl
+
+floorplan-check: $(LANE)/3_3_stitch.odb
+	@$(CHECK) tests/floorplan_check.tcl
+	@echo "expected to fail: tests/cases/floorplan_bad.tcl"
+	@! CASE=tests/cases/floorplan_bad.tcl $(CHECK) tests/floorplan_check.tcl > $(LANE)/logs/floorplan_bad.log 2>&1
+	@grep -q "FAIL macros" $(LANE)/logs/floorplan_bad.log && grep -q "FAIL pins" $(LANE)/logs/floorplan_bad.log \
+	  && grep -q "FAIL scan" $(LANE)/logs/floorplan_bad.log && echo "failed as expected"
+
+# signoff's constraint and tap checks on the placed lane and the synthesised top
+early: $(LANE)/3_3_stitch.odb $(TOP)/1_synth.v
+	signoff run signoff/bvh_lane.toml --early $(LANE)/3_3_stitch.odb
+	signoff run signoff/flaxen_bvh.toml --early $(TOP)/1_synth.v
+
+ci: ci-flow floorplan-check early
+
+clean-flow:
+	rm -rf $(LANE) $(TOP)

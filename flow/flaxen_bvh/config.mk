@@ -1,0 +1,23 @@
+export DESIGN_NAME = flaxen_bvh
+export DESIGN_NICKNAME = flaxen_bvh
+export PLATFORM = asap7
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(PROJECT)/rtl/common/bvh_pkg.sv \
+                        $(filter-out %/bvh_pkg.sv,$(sort $(wildcard $(PROJECT)/rtl/common/*.sv))) \
+                        $(sort $(wildcard $(PROJECT)/rtl/lane/*.sv)) \
+                        $(sort $(wildcard $(PROJECT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT)/constraints/flaxen_bvh.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# the lanes are placed as hardened blocks
+export SYNTH_BLACKBOXES = bvh_lane
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# slow corner for mapping, three thresholds with LVT first for flops and clock buffers
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc

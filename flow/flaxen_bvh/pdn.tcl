@@ -1,0 +1,45 @@
+source [file dirname [info script]]/../scripts/open.tcl
+
+open_stage 2_1_floorplan
+
+# well taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# spine rails and straps as in the lane, then M7 over everything and the
+# M8 and M9 mesh under the bumps, VDD and VSS 25 um apart
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default cut arrays between these layers break the spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# lane supply pins are their M6 straps
+define_pdn_grid -name lanes -macro -cells bvh_lane -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# SRAM supply pins on M4 reach the M5 straps
+define_pdn_grid -name rams -macro -cells {fakeram_256x128 fakeram7_64x28} -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_connect -grid rams -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_2_pdn

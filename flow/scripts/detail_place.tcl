@@ -1,0 +1,16 @@
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/report.tcl
+
+open_stage 3_3_stitch
+
+# stitched scan nets first
+estimate_parasitics -placement
+repair_design
+
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+report_stage 3_place
+save_stage 3_place

@@ -1,0 +1,304 @@
+module bvh_control
+  import bvh_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         cmd_valid,
+  output logic                         cmd_ready,
+  input  logic [79:0]                  cmd_desc,
+  output logic                         cmd_done,
+  output logic                         busy,
+  output logic [2:0]                   phase,
+  output logic                         start,
+  output logic [2:0]                   pass,
+  output logic                         last_pass,
+  output logic [COUNT_WIDTH-1:0]       count,
+  output logic [LINE_ADDR_WIDTH-1:0]   box_line,
+  output logic [LINE_ADDR_WIDTH-1:0]   node_line,
+  output logic [INDEX_WIDTH-1:0]       root_index,
+  input  logic                         lane_traffic,
+  input  logic [LANES-1:0]             lane_done,
+  input  logic [LANES-1:0]             lane_idle,
+  input  logic [LANES-1:0]             lane_root_valid,
+  input  logic [LANES*INDEX_WIDTH-1:0] lane_root_index,
+  input  logic                         crossbar_empty,
+  input  logic                         record_arrival,
+  input  logic                         distributor_done,
+  input  logic                         reads_done,
+  input  logic                         scan_done,
+  input  logic                         packer_done,
+  input  logic                         writes_idle,
+  input  logic                         drained,
+  input  logic [COUNT_WIDTH-1:0]       packer_node_count,
+  output logic                         build_done,
+  output logic                         desc_error_set,
+  output logic [31:0]                  build_cycles,
+  output logic [31:0]                  conflict_cycles,
+  output logic [COUNT_WIDTH-1:0]       node_count
+);
+
+  // lane status registered at both ends is two cycles behind a lane pin
+  localparam int SETTLE_CYCLES = 2;
+
+  // command port registers
+  logic        valid_q;
+  logic        ready_q;
+  logic        ready_shown;
+  logic [79:0] desc_q;
+  logic        desc_clk;
+
+  always_ff @(posedge clk)
+    valid_q <= cmd_valid;
+
+  bvh_clock_gate u_desc_gate (
+    .clk          (clk),
+    .enable       (ready_q),
+    .reset_active (~rst_n),
+    .scan_en      (scan_en),
+    .gclk         (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk)
+    desc_q <= cmd_desc;
+
+  assign box_line = desc_q[33:0];
+  assign node_line = desc_q[67:34];
+  assign count = desc_q[79:68];
+
+  // ready is high for one cycle at a time, because the sampled valid is seen
+  // only in the following cycle
+  logic accept;
+  logic count_legal;
+  logic busy_q;
+  logic error_q;
+
+  assign accept = valid_q & ready_shown;
+  assign count_legal = count != '0 && count <= COUNT_WIDTH'(MAX_BOXES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      ready_shown <= 1'b0;
+    end else begin
+      ready_q <= ~ready_q & ~accept & ~busy_q & drained;
+      ready_shown <= ready_q;
+    end
+  end
+
+  assign cmd_ready = ready_q;
+
+  // lane status is current only when nothing reached the lane pins lately
+  logic [2:0] phase_q;
+  logic       start_q;
+  logic       traffic;
+  logic [1:0] quiet;
+  logic       settled;
+  logic       lanes_ready;
+
+  assign traffic = lane_traffic | start_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || traffic)
+      quiet <= '0;
+    else if (quiet != 2'd3)
+      quiet <= quiet + 1'b1;
+  end
+
+  assign settled = ~traffic && quiet >= 2'(SETTLE_CYCLES);
+  assign lanes_ready = settled && (&lane_idle) && crossbar_empty;
+
+  // phase ends
+  logic [2:0] pass_q;
+  logic       root_seen;
+  logic       packer_seen;
+  logic       final_pass;
+  logic       pending;
+  logic       phase_end;
+
+  assign final_pass = pass_q == 3'(PASSES - 1);
+  assign pending = phase_q == PHASE_IDLE && (busy_q ? !error_q : accept && count_legal);
+
+  always_comb begin
+    case (phase_q)
+      PHASE_IDLE:    phase_end = pending && lanes_ready;
+      PHASE_LOAD:    phase_end = distributor_done && reads_done && lanes_ready;
+      PHASE_HIST:    phase_end = scan_done && lanes_ready;
+      PHASE_SCATTER: phase_end = (&lane_done) && lanes_ready;
+      PHASE_REFIT:   phase_end = root_seen && (&lane_done) && lanes_ready;
+      PHASE_PACK:    phase_end = packer_seen && writes_idle;
+      default:       phase_end = 1'b0;
+    endcase
+  end
+
+  // next phase
+  logic [2:0] phase_next;
+
+  always_comb begin
+    case (phase_q)
+      PHASE_IDLE:    phase_next = PHASE_LOAD;
+      PHASE_LOAD:    phase_next = PHASE_HIST;
+      PHASE_HIST:    phase_next = PHASE_SCATTER;
+      PHASE_SCATTER: begin
+        if (!final_pass)
+          phase_next = PHASE_HIST;
+        else if (count == COUNT_WIDTH'(1))
+          phase_next = PHASE_PACK;
+        else
+          phase_next = PHASE_REFIT;
+      end
+      PHASE_REFIT:   phase_next = PHASE_PACK;
+      default:       phase_next = PHASE_IDLE;
+    endcase
+  end
+
+  // error countdown: done goes out four cycles after acceptance
+  logic error_wait;
+  logic error_end;
+
+  assign error_end = error_q && error_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+      error_q <= 1'b0;
+      error_wait <= 1'b0;
+      phase_q <= PHASE_IDLE;
+      start_q <= 1'b0;
+      pass_q <= '0;
+      cmd_done <= 1'b0;
+      build_done <= 1'b0;
+      desc_error_set <= 1'b0;
+    end else begin
+      start_q <= 1'b0;
+      cmd_done <= 1'b0;
+      build_done <= 1'b0;
+      desc_error_set <= 1'b0;
+      error_wait <= error_q;
+
+      if (accept) begin
+        busy_q <= 1'b1;
+        error_q <= ~count_legal;
+      end
+
+      if (error_end) begin
+        busy_q <= 1'b0;
+        error_q <= 1'b0;
+        error_wait <= 1'b0;
+        cmd_done <= 1'b1;
+        desc_error_set <= 1'b1;
+      end
+
+      if (phase_end) begin
+        phase_q <= phase_next;
+        start_q <= phase_next != PHASE_IDLE;
+        if (phase_q == PHASE_LOAD)
+          pass_q <= '0;
+        if (phase_q == PHASE_SCATTER && !final_pass)
+          pass_q <= pass_q + 1'b1;
+        if (phase_q == PHASE_PACK) begin
+          busy_q <= 1'b0;
+          cmd_done <= 1'b1;
+          build_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign busy = busy_q;
+  assign phase = phase_q;
+  assign start = start_q;
+  assign pass = pass_q;
+  assign last_pass = final_pass;
+
+  // root of the radix tree and the end of packing
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_q) begin
+      root_seen <= 1'b0;
+      packer_seen <= 1'b0;
+    end else begin
+      if (phase_q == PHASE_REFIT && |lane_root_valid)
+        root_seen <= 1'b1;
+      if (phase_q == PHASE_PACK && packer_done)
+        packer_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_q == PHASE_REFIT && |lane_root_valid) begin
+      for (int l = 0; l < LANES; l++)
+        if (lane_root_valid[l])
+          root_index <= lane_root_index[INDEX_WIDTH*l +: INDEX_WIDTH];
+    end
+  end
+
+  // build cycles, counted so that the value in a cycle is its distance from
+  // the cycle of acceptance
+  logic [31:0] elapsed;
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      elapsed <= 32'd2;
+    else if (busy_q)
+      elapsed <= elapsed + 1'b1;
+  end
+
+  // read span of a scatter pass against its largest lane
+  logic        span_started;
+  logic [15:0] span_elapsed;
+  logic [15:0] span_length;
+  logic [15:0] largest;
+  logic [31:0] conflict_total;
+  logic        scatter;
+
+  assign scatter = phase_q == PHASE_SCATTER;
+
+  logic [COUNT_WIDTH-1:0] count_rounded;
+
+  assign count_rounded = count + COUNT_WIDTH'(3);
+
+  always_comb begin
+    if (pass_q == '0)
+      largest = 16'(count_rounded >> 2);
+    else if (count > COUNT_WIDTH'(LANE_RECORDS))
+      largest = 16'(LANE_RECORDS);
+    else
+      largest = 16'(count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_q) begin
+      span_started <= 1'b0;
+      span_elapsed <= '0;
+      span_length <= '0;
+    end else if (scatter) begin
+      if (span_started || record_arrival)
+        span_elapsed <= span_elapsed + 1'b1;
+      if (record_arrival) begin
+        span_started <= 1'b1;
+        span_length <= span_elapsed + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      conflict_total <= '0;
+    else if (scatter && phase_end && span_length > largest)
+      conflict_total <= conflict_total + 32'(span_length - largest);
+  end
+
+  // results, changed in the cycle of cmd_done
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      build_cycles <= '0;
+      conflict_cycles <= '0;
+      node_count <= '0;
+    end else if (phase_q == PHASE_PACK && phase_end) begin
+      build_cycles <= elapsed + 1'b1;
+      conflict_cycles <= conflict_total;
+      node_count <= packer_node_count;
+    end
+  end
+
+endmodule

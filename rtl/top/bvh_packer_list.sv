@@ -1,0 +1,54 @@
+module bvh_packer_list #(
+  parameter int DEPTH = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,
+
+  input  logic         pop,
+  input  logic [2:0]   push_count,
+  input  logic [103:0] push_entries,
+  input  logic         spill,
+  input  logic         refill,
+  input  logic [25:0]  refill_entry,
+
+  output logic [4:0]   count,
+  output logic [25:0]  top_entry,
+  output logic [25:0]  bottom_entry
+);
+
+  localparam int BITS = $clog2(DEPTH);
+
+  logic [25:0]     entry [DEPTH];
+  logic [BITS-1:0] top;
+  logic [BITS-1:0] bottom;
+  logic [BITS-1:0] push_base;
+
+  assign bottom = top - count[BITS-1:0] + BITS'(1);
+  assign push_base = pop ? top : top + BITS'(1);
+  assign top_entry = entry[top];
+  assign bottom_entry = entry[bottom];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      top <= '0;
+      count <= 5'd0;
+    end else begin
+      top <= top + BITS'(push_count) - BITS'(pop);
+      count <= count + {2'd0, push_count} - {4'd0, pop} - {4'd0, spill} + {4'd0, refill};
+    end
+  end
+
+  // the deepest pushed entry comes first
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      logic [BITS-1:0] offset;
+      offset = BITS'(e) - push_base;
+      if (offset < BITS'(push_count))
+        entry[e] <= push_entries[26 * offset[1:0] +: 26];
+      else if (refill && BITS'(e) == bottom - BITS'(1))
+        entry[e] <= refill_entry;
+    end
+  end
+
+endmodule
