@@ -275,7 +275,8 @@ The lane's ports are registered on both sides.
    * - ``ctl_credit``
      - in
      - 2
-     - scatter and refit credits returned this cycle
+     - number of queue entries (0 to 2) of this lane granted this cycle, each
+       returning one credit
    * - ``ctl_done``
      - out
      - 1

@@ -433,10 +433,18 @@ range ``[a, b]``, the two end prefix lengths and the union box, and chooses its
 own parent by the rule above, unless it is the root, which the lane reports on
 ``ctl_root_valid`` and ``ctl_root_index``.
 
-Sibling leaves usually arrive one cycle apart, before the first one's SRAM write
-has landed. Each slot therefore keeps the first-arrival records of the last
-three cycles in a table keyed by parent, and a second arrival whose parent
-matches takes the record from the table instead of the SRAM. An arrival whose
+Each slot is a pipeline of four stages: test (flag test-and-set and the
+forwarding table compare), access (the SRAM port driven from registers), merge
+(partner record from the SRAM or the table, union box) and node (size class,
+leaf flags, parent rule). A climb takes five cycles a tree level. The first
+arrival's record is written in the cycle after its test. Sibling leaves usually
+arrive one cycle apart, so each slot keeps the first-arrival records of the
+last three cycles in a table keyed by parent, and a second arrival that finds
+its parent there skips the SRAM read, which leaves the port free for
+node-record writes. Node-record writes wait in a queue in each slot, since
+nothing reads a node record during refit. Each slot keeps one entry of its
+write and climb queues free for an inbound arrival, and two full climb queues
+whose heads cross into each other's slot swap them in one cycle. An arrival whose
 parent matches an arrival of the same cycle in the other slot cannot occur,
 because both children of a parent go to the same slot. Two arrivals at one
 parent in one slot are one cycle or more apart and resolved by the flag and the
@@ -517,9 +525,13 @@ class (4 bits). Assembled nodes go straight to the L2 write register when the
 port is ready; the two output buffers hold nodes only while the fabric holds
 ready low.
 
-Children are pushed with the largest size class first, so the node popped next
-is the smallest. The bound of 64 entries is derived in the packer's
-description.
+The packer keeps 16 node contexts, four for each lane, and one work list per
+lane. Children of size class 1 and 2 stay with the context that produced them;
+larger children go on their lane's list, whose top 16 entries are registers and
+whose rest spills to the 64x28 SRAM. A pop is allowed only while the entries
+held plus the worst-case pushes of the nodes in flight stay within the SRAM, so
+the stack never exceeds its capacity. The packer's own description gives the
+algorithm as built, the read pattern, the cycle count and the depth bound.
 
 Clocks, resets, scan and clock gating
 -------------------------------------

@@ -201,7 +201,7 @@ module bvh_refit
   assign source_pop[1] = |granted[1] | leaving[1];
   assign source_pop[2] = |granted[2] | leaving[2];
 
-  // slots and node SRAMs
+  // slots
   logic [1:0] slot_valid;
   logic [1:0][10:0] slot_parent;
   logic [1:0][100:0] slot_body;
@@ -215,9 +215,6 @@ module bvh_refit
   logic [1:0] slot_idle;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic ce;
-    logic [7:0] address;
-
     always_comb begin
       if (inbound[s]) begin
         slot_parent[s] = in_data[124*s+113 +: 11];
@@ -264,31 +261,34 @@ module bvh_refit
       .root_index      (slot_root_index[s]),
       .idle            (slot_idle[s])
     );
-
-    // pack reads use the port only after refit has drained
-    assign ce = sram_ce[s] | (node_read & (node_index[0] == s[0]));
-    assign address = node_read ? node_index[8:1] : sram_address[s];
-
-    if (s == 0) begin : g_node0
-      bvh_sram_256x128 u_node0 (
-        .clk   (clk),
-        .ce    (ce),
-        .we    (sram_we[s]),
-        .addr  (address),
-        .wdata ({28'd0, sram_wdata[s]}),
-        .rdata (sram_rdata[s])
-      );
-    end else begin : g_node1
-      bvh_sram_256x128 u_node1 (
-        .clk   (clk),
-        .ce    (ce),
-        .we    (sram_we[s]),
-        .addr  (address),
-        .wdata ({28'd0, sram_wdata[s]}),
-        .rdata (sram_rdata[s])
-      );
-    end
   end
+
+  // node SRAMs; pack reads use the ports only after refit has drained
+  logic [1:0] node_ce;
+  logic [1:0][7:0] node_address;
+
+  for (genvar s = 0; s < 2; s++) begin : g_port
+    assign node_ce[s] = sram_ce[s] | (node_read & (node_index[0] == s[0]));
+    assign node_address[s] = node_read ? node_index[8:1] : sram_address[s];
+  end
+
+  bvh_sram_256x128 u_node0 (
+    .clk   (clk),
+    .ce    (node_ce[0]),
+    .we    (sram_we[0]),
+    .addr  (node_address[0]),
+    .wdata ({28'd0, sram_wdata[0]}),
+    .rdata (sram_rdata[0])
+  );
+
+  bvh_sram_256x128 u_node1 (
+    .clk   (clk),
+    .ce    (node_ce[1]),
+    .we    (sram_we[1]),
+    .addr  (node_address[1]),
+    .wdata ({28'd0, sram_wdata[1]}),
+    .rdata (sram_rdata[1])
+  );
 
   // pack read data
   logic node_select;

@@ -31,8 +31,8 @@ module bvh_refit_leaf
   always_comb begin
     if (excess[12])
       start_total = 10'd0;
-    else if (excess > 13'd512)
-      start_total = 10'd512;
+    else if (excess > 13'(LANE_RECORDS))
+      start_total = 10'(LANE_RECORDS);
     else
       start_total = excess[9:0];
   end

@@ -16,12 +16,12 @@ module bvh_refit_queue #(
   // start from flip-flops. The other entries form a ring.
   localparam int RING = DEPTH - 1;
   localparam int POINTER_WIDTH = (RING > 1) ? $clog2(RING) : 1;
-  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam int STORED_WIDTH = $clog2(DEPTH + 1);
   localparam logic [POINTER_WIDTH-1:0] LAST = POINTER_WIDTH'(RING - 1);
 
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [COUNT_WIDTH-1:0] stored;
+  logic [STORED_WIDTH-1:0] stored;
   logic [RING-1:0][WIDTH-1:0] entries;
   logic load;
   logic from_ring;
@@ -90,7 +90,7 @@ module bvh_refit_queue #(
 
   always @(posedge clk) begin
     if (rst_n) begin
-      no_overflow: assert (!(write_ring & ~from_ring & (stored == COUNT_WIDTH'(RING))));
+      no_overflow: assert (!(write_ring & ~from_ring & (stored == STORED_WIDTH'(RING))));
       no_underflow: assert (!(pop & ~head_valid));
     end
   end

@@ -1,6 +1,4 @@
-module bvh_refit_slot
-  import bvh_pkg::*;
-#(
+module bvh_refit_slot #(
   parameter logic SLOT = 1'b0,
   parameter int WRITE_DEPTH = 5,
   parameter int CLIMB_DEPTH = 5
@@ -68,7 +66,9 @@ module bvh_refit_slot
       flags[t_address] <= 1'b1;
   end
 
-  // forwarding table: first arrivals of the last three cycles
+  // Forwarding table: the first arrivals of the last three cycles, held in
+  // the access and merge stages and one more register. A sibling that finds
+  // its parent here skips the SRAM read, which leaves the port to node writes.
   logic r_valid;
   logic r_first;
   logic r_hit;
@@ -81,22 +81,22 @@ module bvh_refit_slot
   logic [7:0] m_address;
   logic [100:0] m_body;
   logic [99:0] m_forward;
-  logic n_valid;
-  logic [7:0] n_address;
-  logic [99:0] n_record;
+  logic third_valid;
+  logic [7:0] third_address;
+  logic [99:0] third_record;
   logic hit_r;
   logic hit_m;
-  logic hit_n;
+  logic hit_third;
   logic hit;
   logic [99:0] forward;
 
   assign hit_r = t_valid & r_valid & r_first & (r_address == t_address);
   assign hit_m = t_valid & m_valid & m_first & (m_address == t_address);
-  assign hit_n = t_valid & n_valid & (n_address == t_address);
-  assign hit = hit_r | hit_m | hit_n;
+  assign hit_third = t_valid & third_valid & (third_address == t_address);
+  assign hit = hit_r | hit_m | hit_third;
   assign forward = ({100{hit_r}} & r_body[99:0])
                  | ({100{hit_m}} & m_body[99:0])
-                 | ({100{hit_n}} & n_record);
+                 | ({100{hit_third}} & third_record);
 
   // access stage
   logic r_clk;
@@ -237,20 +237,20 @@ module bvh_refit_slot
 
   // node stage: the merged range, after the SRAM read path
   logic m_second;
-  logic c_valid;
-  logic c_clk;
-  logic [7:0] c_address;
-  logic [10:0] c_first;
-  logic [10:0] c_last;
-  logic [5:0] c_first_prefix;
-  logic [5:0] c_last_prefix;
-  logic [10:0] c_left_child;
-  logic [10:0] c_right_child;
-  logic [71:0] c_box;
-  logic c_at_start;
-  logic c_at_end;
-  logic [10:0] c_before_first;
-  logic [10:0] c_span;
+  logic n_valid;
+  logic n_clk;
+  logic [7:0] n_address;
+  logic [10:0] n_first;
+  logic [10:0] n_last;
+  logic [5:0] n_first_prefix;
+  logic [5:0] n_last_prefix;
+  logic [10:0] n_left_child;
+  logic [10:0] n_right_child;
+  logic [71:0] n_box;
+  logic n_at_start;
+  logic n_at_end;
+  logic [10:0] n_before_first;
+  logic [10:0] n_span;
 
   assign m_second = m_valid & ~m_first;
 
@@ -259,35 +259,35 @@ module bvh_refit_slot
     .enable       (m_second),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
-    .gclk         (c_clk)
+    .gclk         (n_clk)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      c_valid <= 1'b0;
+      n_valid <= 1'b0;
     else
-      c_valid <= m_second;
+      n_valid <= m_second;
   end
 
-  always_ff @(posedge c_clk) begin
-    c_address <= m_address;
-    c_first <= first;
-    c_last <= last;
-    c_first_prefix <= first_prefix;
-    c_last_prefix <= last_prefix;
-    c_left_child <= left_child;
-    c_right_child <= right_child;
-    c_box <= box;
-    c_at_start <= first == 11'd0;
-    c_at_end <= last == count_last;
-    c_before_first <= first - 11'd1;
-    c_span <= last - first;
+  always_ff @(posedge n_clk) begin
+    n_address <= m_address;
+    n_first <= first;
+    n_last <= last;
+    n_first_prefix <= first_prefix;
+    n_last_prefix <= last_prefix;
+    n_left_child <= left_child;
+    n_right_child <= right_child;
+    n_box <= box;
+    n_at_start <= first == 11'd0;
+    n_at_end <= last == count_last;
+    n_before_first <= first - 11'd1;
+    n_span <= last - first;
   end
 
   logic [10:0] node;
   logic [10:0] node_next;
 
-  assign node = {lane, c_address, SLOT};
+  assign node = {lane, n_address, SLOT};
   assign node_next = node + 11'd1;
 
   // size class: bit length of last - first
@@ -296,9 +296,9 @@ module bvh_refit_slot
 
   for (genvar k = 0; k < 11; k++) begin : g_span_top
     if (k == 10) begin : g_msb
-      assign span_top[k] = c_span[k];
+      assign span_top[k] = n_span[k];
     end else begin : g_lower
-      assign span_top[k] = c_span[k] & ~|c_span[10:k+1];
+      assign span_top[k] = n_span[k] & ~|n_span[10:k+1];
     end
   end
 
@@ -313,9 +313,9 @@ module bvh_refit_slot
   logic right_leaf;
   logic [99:0] record;
 
-  assign left_leaf = c_first == node;
-  assign right_leaf = c_last == node_next;
-  assign record = {size_class, right_leaf, c_right_child, left_leaf, c_left_child, c_box};
+  assign left_leaf = n_first == node;
+  assign right_leaf = n_last == node_next;
+  assign record = {size_class, right_leaf, n_right_child, left_leaf, n_left_child, n_box};
 
   // climb
   logic root;
@@ -323,16 +323,15 @@ module bvh_refit_slot
   logic [10:0] parent;
   logic [10:0] far;
   logic [5:0] far_prefix;
-  logic merged;
 
   bvh_refit_parent u_parent (
-    .first        (c_first),
-    .before_first (c_before_first),
-    .last         (c_last),
-    .at_start     (c_at_start),
-    .at_end       (c_at_end),
-    .first_prefix (c_first_prefix),
-    .last_prefix  (c_last_prefix),
+    .first        (n_first),
+    .before_first (n_before_first),
+    .last         (n_last),
+    .at_start     (n_at_start),
+    .at_end       (n_at_end),
+    .first_prefix (n_first_prefix),
+    .last_prefix  (n_last_prefix),
     .root         (root),
     .side         (side),
     .parent       (parent),
@@ -340,10 +339,9 @@ module bvh_refit_slot
     .far_prefix   (far_prefix)
   );
 
-  assign merged = c_valid;
-  assign climb_valid = merged & ~root;
-  assign climb = {parent, side, far_prefix, far, node, c_box};
-  assign root_valid = merged & root;
+  assign climb_valid = n_valid & ~root;
+  assign climb = {parent, side, far_prefix, far, node, n_box};
+  assign root_valid = n_valid & root;
   assign root_index = node;
 
   // node writes wait for a free port
@@ -354,34 +352,34 @@ module bvh_refit_slot
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (merged),
-    .push_data  ({c_address, record}),
+    .push       (n_valid),
+    .push_data  ({n_address, record}),
     .pop        (drain),
     .head_valid (queue_valid),
     .head_data  (queue_head)
   );
 
   // table entry of three cycles ago
-  logic n_clk;
+  logic third_clk;
 
   bvh_clock_gate u_gate_table (
     .clk          (clk),
     .enable       (m_valid & m_first),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
-    .gclk         (n_clk)
+    .gclk         (third_clk)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      n_valid <= 1'b0;
+      third_valid <= 1'b0;
     else
-      n_valid <= m_valid & m_first;
+      third_valid <= m_valid & m_first;
   end
 
-  always_ff @(posedge n_clk) begin
-    n_address <= m_address;
-    n_record <= m_body[99:0];
+  always_ff @(posedge third_clk) begin
+    third_address <= m_address;
+    third_record <= m_body[99:0];
   end
 
   // Room in the write queue and in the climb queue of this slot is booked
@@ -404,10 +402,9 @@ module bvh_refit_slot
   assign write_base = write_budget + 4'(r_first_valid) + 4'(drain);
   assign climb_base = climb_budget + 4'(r_first_valid) + 4'(root_valid);
 
+  assign write_next = arrival_valid ? write_base - 4'd1 : write_base;
+
   always_comb begin
-    write_next = write_base;
-    if (arrival_valid)
-      write_next = write_base - 4'd1;
     case ({climb_pop, arrival_valid})
       2'b10: climb_next = climb_base + 4'd1;
       2'b01: climb_next = climb_base - 4'd1;
@@ -427,9 +424,10 @@ module bvh_refit_slot
 
   assign write_ready = write_budget >= 4'd2;
   assign climb_ready = climb_budget >= 4'd2;
-  assign idle = ~t_valid & ~r_valid & ~m_valid & ~c_valid & ~queue_valid;
+  assign idle = ~t_valid & ~r_valid & ~m_valid & ~n_valid & ~queue_valid;
 
-  // checks
+  // Parents whose second child has arrived, kept for the checks only.
+  // Synthesis drops it together with the assertions.
   logic [255:0] complete;
 
   always_ff @(posedge clk) begin
