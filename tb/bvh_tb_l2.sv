@@ -55,7 +55,9 @@ module bvh_tb_l2 (
   int     reads_outstanding = 0;
   int     writes_outstanding = 0;
   int     stale_returned = 0;
+  longint last_response = -1;
   int     requests_total = 0;
+  int     requests_held = 0;
   int     max_reads_outstanding = 0;
   bit     checking = 1'b0;
   longint cycle = 0;
@@ -64,12 +66,14 @@ module bvh_tb_l2 (
   int          stall_left = 0;
   bit          ready_last = 1'b1;
 
+  // request waiting for ready
   bit           held = 1'b0;
   logic         held_write = 1'b0;
   logic [33:0]  held_addr = '0;
   logic [10:0]  held_tag = '0;
   logic [511:0] held_data = '0;
 
+  // response on the pins
   bit          showing = 1'b0;
   bit          showing_read = 1'b0;
 
@@ -130,6 +134,7 @@ module bvh_tb_l2 (
     writes_seen = 0;
     last_read_return = 0;
     first_write = -1;
+    max_reads_outstanding = reads_outstanding;
   endfunction
 
   function automatic bit next_ready();
@@ -159,9 +164,10 @@ module bvh_tb_l2 (
     response_t response;
     longint offset;
     requests_total++;
+    if (!window_open && l2_req_write)
+      fail($sformatf("write to line 0x%0h with no build running", l2_req_addr));
     if (!window_open)
-      fail($sformatf("%s request to line 0x%0h with no build running",
-                     l2_req_write ? "write" : "read", l2_req_addr));
+      fail($sformatf("read of line 0x%0h with no build running", l2_req_addr));
     response.write = l2_req_write;
     response.tag = l2_req_tag;
     response.due = cycle + random_range(latency_min, latency_max) - 1;
@@ -224,6 +230,7 @@ module bvh_tb_l2 (
     // response handed over
     if (showing && l2_rsp_ready) begin
       showing = 1'b0;
+      last_response = cycle;
       if (showing_read) begin
         reads_outstanding--;
         if (window_open)
@@ -244,6 +251,8 @@ module bvh_tb_l2 (
         fail("request changed while ready was low");
     end
     held = checking && rst_n && l2_req_valid && !l2_req_ready;
+    if (held)
+      requests_held++;
     held_write = l2_req_write;
     held_addr = l2_req_addr;
     held_tag = l2_req_tag;

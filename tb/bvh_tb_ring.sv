@@ -19,7 +19,6 @@ module bvh_tb_ring (
   logic [7:0]  stray_byte = '0;
   int          accesses = 0;
   int          answer_bytes = 0;
-  int          refusals = 0;
   longint      ring_cycle = 0;
   logic [31:0] random_state = 32'h2545_f491;
 
@@ -50,8 +49,10 @@ module bvh_tb_ring (
   // Pins change only here. Queued bytes wait while the reset is held and
   // the first one goes out on the edge that releases it.
   always @(posedge ring_clk) begin
+    bit held;
     ring_cycle <= ring_cycle + 1;
-    if (reset_hold > 0) begin
+    held = reset_hold > 0;
+    if (held) begin
       if (ring_rst_n) begin
         resets++;
         outgoing.delete();
@@ -66,7 +67,7 @@ module bvh_tb_ring (
       stray_pending = 1'b0;
       ring_in_valid <= 1'b1;
       ring_in_data <= stray_byte;
-    end else if (reset_hold == 0 && outgoing.size() != 0) begin
+    end else if (!held && outgoing.size() != 0) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= outgoing.pop_front();
     end else begin
@@ -85,12 +86,12 @@ module bvh_tb_ring (
     end
   end
 
-  // Assert ring_rst_n for a number of ring cycles. The call returns in the
-  // last cycle of the reset, so a following access starts in the first
-  // cycle after it.
+  // Assert ring_rst_n for a number of ring cycles. The call returns before
+  // the reset ends, and an access that follows sends its first byte in the
+  // first cycle after it.
   task automatic reset(input int length);
     reset_hold = length;
-    while (reset_hold > 1)
+    while (reset_hold > 2)
       @(posedge ring_clk);
   endtask
 
@@ -99,62 +100,90 @@ module bvh_tb_ring (
     stray_pending = 1'b1;
   endtask
 
-  // One frame and its answer. aborted is set when a ring reset starts
-  // before the answer is complete.
+  // Accesses are served one at a time by the process below.
+  bit          request_write = 1'b0;
+  logic [6:0]  request_address = '0;
+  logic [31:0] request_data = '0;
+  int          requests_issued = 0;
+  int          requests_served = 0;
+  logic [7:0]  result_status = '0;
+  logic [31:0] result_data = '0;
+  bit          result_aborted = 1'b0;
+
   task automatic access(input logic write, input logic [6:0] address, input logic [31:0] data,
                         output logic [7:0] status, output logic [31:0] read_data,
                         output bit aborted);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    requests_issued++;
+    while (requests_served != requests_issued)
+      @(posedge ring_clk);
+    status = result_status;
+    read_data = result_data;
+    aborted = result_aborted;
+  endtask
+
+  // One frame and its answer. The access is aborted when a ring reset
+  // starts before the answer is complete.
+  initial begin
     int start_resets;
     int waited;
     int wanted;
     logic [7:0] bytes [$];
-    status = 8'hff;
-    read_data = '0;
-    aborted = 1'b0;
-    if (answer.size() != 0)
-      fail("answer bytes left over before an access");
-    start_resets = resets;
-    expecting = 1'b1;
-    accesses++;
+    forever begin
+      while (requests_served == requests_issued)
+        @(posedge ring_clk);
+      result_status = 8'hff;
+      result_data = '0;
+      result_aborted = 1'b0;
+      bytes.delete();
+      if (answer.size() != 0)
+        fail("answer bytes left over before an access");
+      start_resets = resets;
+      expecting = 1'b1;
+      accesses++;
 
-    outgoing.push_back({write, address});
-    for (int i = 0; i < 4 && write; i++)
-      outgoing.push_back(data[8*i +: 8]);
+      outgoing.push_back({request_write, request_address});
+      for (int i = 0; i < 4 && request_write; i++)
+        outgoing.push_back(request_data[8*i +: 8]);
 
-    waited = 0;
-    wanted = 1;
-    while (bytes.size() < wanted) begin
-      @(posedge ring_clk);
-      if (resets != start_resets) begin
-        aborted = 1'b1;
-        expecting = 1'b0;
-        return;
-      end
-      while (answer.size() != 0 && bytes.size() < wanted) begin
-        bytes.push_back(answer.pop_front());
-        if (bytes.size() == 1) begin
-          status = bytes[0];
-          if (status != 8'h00 && status != 8'h01)
-            fail($sformatf("status byte 0x%02h", status));
-          if (status == 8'h00 && !write)
-            wanted = 5;
+      waited = 0;
+      wanted = 1;
+      while (bytes.size() < wanted && !result_aborted) begin
+        @(posedge ring_clk);
+        if (resets != start_resets) begin
+          result_aborted = 1'b1;
         end
+        while (answer.size() != 0 && bytes.size() < wanted) begin
+          bytes.push_back(answer.pop_front());
+          if (bytes.size() == 1) begin
+            result_status = bytes[0];
+            if (result_status != 8'h00 && result_status != 8'h01)
+              fail($sformatf("status byte 0x%02h", result_status));
+            if (result_status == 8'h00 && !request_write)
+              wanted = 5;
+          end
+        end
+        waited++;
+        if (waited > ANSWER_TIMEOUT)
+          fail($sformatf("no answer to the access of 0x%02h (%s)", request_address,
+                         request_write ? "write" : "read"));
       end
-      waited++;
-      if (waited > ANSWER_TIMEOUT + 8 * outgoing.size())
-        fail($sformatf("no answer to the %s of 0x%02h", write ? "write" : "read", address));
-    end
-    for (int i = 0; i < 4 && wanted == 5; i++)
-      read_data[8*i +: 8] = bytes[i+1];
-    if (status == 8'h01)
-      refusals++;
 
-    // a few idle cycles catch surplus answer bytes
-    repeat (4) @(posedge ring_clk);
-    expecting = 1'b0;
-    if (answer.size() != 0)
-      fail($sformatf("%0d surplus answer bytes", answer.size()));
-  endtask
+      if (!result_aborted) begin
+        for (int i = 0; i < 4 && wanted == 5; i++)
+          result_data[8*i +: 8] = bytes[i+1];
+
+        // a few idle cycles catch surplus answer bytes
+        repeat (4) @(posedge ring_clk);
+        if (answer.size() != 0)
+          fail($sformatf("%0d surplus answer bytes", answer.size()));
+      end
+      expecting = 1'b0;
+      requests_served++;
+    end
+  end
 
   task automatic read(input logic [6:0] address, output logic [31:0] value);
     logic [7:0] status;

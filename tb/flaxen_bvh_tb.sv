@@ -5,7 +5,7 @@ module flaxen_bvh_tb;
 
   localparam int MAX_NODES = 2048;
   localparam int MAX_LINES = 769;
-  localparam longint BUILD_TIMEOUT = 100000;
+  localparam longint BUILD_TIMEOUT = 30000;
   localparam longint ACCEPT_TIMEOUT = 20000;
   localparam int RESET_LENGTH = 12;
   localparam int RESET_QUIET = 7;
@@ -121,12 +121,14 @@ module flaxen_bvh_tb;
 
   longint cycle = 0;
   int     reset_cycles = 0;
+  int     release_cycles = 0;
   logic   rst_n_last = 1'b0;
   int     reset_hold = 1000000;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    release_cycles <= rst_n ? release_cycles + 1 : 0;
     rst_n_last <= rst_n;
     if (reset_hold > 0) begin
       reset_hold--;
@@ -139,7 +141,7 @@ module flaxen_bvh_tb;
   string  test_name = "workload";
   string  case_dir = "tests/cases";
   bit     checking = 1'b0;
-  longint watchdog_ns = 2_000_000;
+  longint watchdog_ns = 200_000;
 
   task automatic fail(input string message);
     $display("BENCH FAIL: cycle %0d: %s", cycle, message);
@@ -187,7 +189,6 @@ module flaxen_bvh_tb;
 
   // command port
   string        pending_name = "";
-  int           pending_count = 0;
   int           pending_nodes = 0;
   bit           pending_error = 1'b0;
   int           pending_lines = 0;
@@ -196,6 +197,12 @@ module flaxen_bvh_tb;
   logic [127:0] pending_desc = '0;
   bit           pending_bad = 1'b0;
   bit           command_waiting = 1'b0;
+
+  bit           present_request = 1'b0;
+  string        present_name = "";
+  logic [33:0]  present_box = '0;
+  logic [33:0]  present_node = '0;
+  int           present_bad_count = -1;
 
   string        current_name = "";
   int           current_nodes = 0;
@@ -229,8 +236,6 @@ module flaxen_bvh_tb;
   bit errors_known = 1'b0;
   int builds_since_reset = 0;
   int bad_since_reset = 0;
-  logic [31:0] scratch_expected = '0;
-  bit scratch_known = 1'b0;
 
   logic [31:0] random_state = 32'h9e37_79b9;
 
@@ -240,113 +245,6 @@ module flaxen_bvh_tb;
     random_state ^= random_state << 5;
     return random_state;
   endfunction
-
-  always @(posedge clk) begin
-    bit taken;
-    taken = 1'b0;
-
-    if (checking) begin
-      // descriptor taken
-      if (cmd_valid && cmd_ready) begin
-        if (build_running)
-          fail("descriptor taken while a build runs");
-        taken = 1'b1;
-        command_waiting = 1'b0;
-        build_id++;
-        accepts++;
-        current_name = pending_name;
-        current_nodes = pending_nodes;
-        current_error = pending_error;
-        current_lines = pending_lines;
-        current_node = pending_node;
-        current_bad = pending_bad;
-        build_running = 1'b1;
-        accept_cycle = cycle;
-        u_l2.open_window(build_id, pending_box, pending_lines, pending_node, pending_nodes);
-      end
-
-      // build finished
-      if (cmd_done) begin
-        if (!build_running)
-          fail("cmd_done with no build running");
-        if (current_bad && cycle - accept_cycle != 4)
-          fail($sformatf("cmd_done %0d cycles after a refused descriptor, not 4",
-                         cycle - accept_cycle));
-        if (u_l2.reads_outstanding != 0 || u_l2.writes_outstanding != 0)
-          fail($sformatf("cmd_done with %0d reads and %0d writes outstanding",
-                         u_l2.reads_outstanding, u_l2.writes_outstanding));
-        if (u_l2.reads_seen != current_lines)
-          fail($sformatf("%s: %0d of %0d lines read", current_name, u_l2.reads_seen,
-                         current_lines));
-        if (u_l2.writes_seen != current_nodes)
-          fail($sformatf("%s: %0d of %0d nodes written", current_name, u_l2.writes_seen,
-                         current_nodes));
-        build_running = 1'b0;
-        u_l2.window_open = 1'b0;
-        finished_name = current_name;
-        finished_nodes = current_nodes;
-        finished_node = current_node;
-        finished_bad = current_bad;
-        finished_error = current_error;
-        finished_id = build_id;
-        finished_cycles = cycle - accept_cycle;
-        finished_reads_max = u_l2.max_reads_outstanding;
-        finished_load_end = u_l2.last_read_return;
-        finished_first_write = u_l2.first_write;
-        done_cycle = cycle;
-        if (current_bad) begin
-          desc_error_expected = 1'b1;
-          bad_since_reset++;
-        end else begin
-          box_error_expected |= current_error;
-          builds_since_reset++;
-        end
-        dones++;
-      end
-
-      if (build_running && cycle > accept_cycle && cmd_ready)
-        fail("cmd_ready high while a build runs");
-      if (build_running && current_bad && cycle - accept_cycle > 4)
-        fail("no cmd_done 4 cycles after a refused descriptor");
-      if (build_running && cycle - accept_cycle > BUILD_TIMEOUT)
-        fail($sformatf("%s: no cmd_done after %0d cycles", current_name, BUILD_TIMEOUT));
-      if (cmd_ready && (u_l2.reads_outstanding != 0 || u_l2.writes_outstanding != 0))
-        fail($sformatf("cmd_ready high with %0d reads and %0d writes outstanding",
-                       u_l2.reads_outstanding, u_l2.writes_outstanding));
-
-      // core reset
-      if (!rst_n && reset_cycles >= RESET_QUIET) begin
-        if (cmd_ready)
-          fail("cmd_ready high in reset");
-        if (l2_req_valid)
-          fail("l2_req_valid high in reset");
-        if (l2_rsp_ready)
-          fail("l2_rsp_ready high in reset");
-      end
-      if (!rst_n && build_running) begin
-        build_running = 1'b0;
-        aborts++;
-      end
-      if (!rst_n) begin
-        errors_known = 1'b0;
-        builds_since_reset = 0;
-        bad_since_reset = 0;
-      end
-      if (rst_n && !rst_n_last && !build_running)
-        u_l2.window_open = 1'b0;
-    end
-
-    cmd_valid <= command_waiting && !taken;
-    cmd_desc <= command_waiting && !taken ? pending_desc
-                : {next_random(), next_random(), next_random(), next_random()};
-  end
-
-  // watchdog
-  initial begin
-    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
-    #(watchdog_ns * 1.0);
-    fail($sformatf("watchdog after %0d ns", watchdog_ns));
-  end
 
   // placement of images and nodes
   logic [33:0] box_base = 34'h2_7fff_ff00;
@@ -360,69 +258,35 @@ module flaxen_bvh_tb;
     return node_base + 34'(slot) * 34'h0_0400_1000;
   endfunction
 
-  task automatic present(input string name, input logic [33:0] box, input logic [33:0] node);
+  task automatic load_command();
     int count;
     int nodes;
     bit error;
     int lines;
     logic [31:0] reserved;
-    read_expected(name, count, nodes, error, lines);
-    read_image(name, lines);
-    if (lines != 1 + (24 * count + 63) / 64)
-      fail($sformatf("%s: %0d lines for %0d boxes", name, lines, count));
-    for (int i = 0; i < lines; i++)
-      u_l2.place_line(box + 34'(i), image[i]);
-    pending_name = name;
-    pending_count = count;
+    reserved = next_random();
+    if (present_bad_count >= 0) begin
+      count = present_bad_count;
+      nodes = 0;
+      error = 1'b0;
+      lines = 0;
+    end else begin
+      read_expected(present_name, count, nodes, error, lines);
+      read_image(present_name, lines);
+      if (lines != 1 + (24 * count + 63) / 64)
+        fail($sformatf("%s: %0d lines for %0d boxes", present_name, lines, count));
+      for (int i = 0; i < lines; i++)
+        u_l2.place_line(present_box + 34'(i), image[i]);
+    end
+    pending_name = present_name;
     pending_nodes = nodes;
     pending_error = error;
     pending_lines = lines;
-    pending_box = box;
-    pending_node = node;
-    pending_bad = 1'b0;
-    reserved = next_random();
-    pending_desc = {next_random(), reserved[15:0], 12'(count), node, box};
+    pending_box = present_box;
+    pending_node = present_node;
+    pending_bad = present_bad_count >= 0;
+    pending_desc = {next_random(), reserved[15:0], 12'(count), present_node, present_box};
     command_waiting = 1'b1;
-  endtask
-
-  task automatic present_bad(input int count);
-    logic [31:0] reserved;
-    reserved = next_random();
-    pending_name = $sformatf("count_%0d", count);
-    pending_count = count;
-    pending_nodes = 0;
-    pending_error = 1'b0;
-    pending_lines = 0;
-    pending_box = box_place(7);
-    pending_node = node_place(7);
-    pending_bad = 1'b1;
-    pending_desc = {next_random(), reserved[15:0], 12'(count), pending_node, pending_box};
-    command_waiting = 1'b1;
-  endtask
-
-  task automatic wait_accept(input int target);
-    longint start;
-    start = cycle;
-    while (accepts < target) begin
-      @(posedge clk);
-      if (cycle - start > ACCEPT_TIMEOUT)
-        fail($sformatf("descriptor %s not taken after %0d cycles", pending_name,
-                       ACCEPT_TIMEOUT));
-    end
-  endtask
-
-  task automatic wait_done(input int target);
-    while (dones < target)
-      @(posedge clk);
-  endtask
-
-  task automatic wait_cycles(input longint count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic wait_until(input longint target);
-    while (cycle < target)
-      @(posedge clk);
   endtask
 
   // tree check
@@ -497,6 +361,195 @@ module flaxen_bvh_tb;
                      finished_nodes));
   endtask
 
+  task automatic report_build();
+    if (finished_bad)
+      $display("%t: descriptor with %s refused", $time, finished_name);
+    else
+      $display("%t: %s built, %0d nodes in %0d cycles (last read %0d, first write %0d, up to %0d reads outstanding)",
+               $time, finished_name, finished_nodes, finished_cycles, finished_load_end,
+               finished_first_write, finished_reads_max);
+  endtask
+
+  // A response taken at this edge counts as outstanding whichever block
+  // runs first, because the builder cannot act on it before the next edge.
+  function automatic bit drained();
+    return u_l2.reads_outstanding == 0 && u_l2.writes_outstanding == 0
+           && u_l2.last_response < cycle;
+  endfunction
+
+  always @(posedge clk) begin
+    bit taken;
+    taken = 1'b0;
+
+    if (checking) begin
+      // descriptor taken
+      if (cmd_valid && cmd_ready) begin
+        if (build_running)
+          fail("descriptor taken while a build runs");
+        taken = 1'b1;
+        command_waiting = 1'b0;
+        build_id++;
+        accepts++;
+        current_name = pending_name;
+        current_nodes = pending_nodes;
+        current_error = pending_error;
+        current_lines = pending_lines;
+        current_node = pending_node;
+        current_bad = pending_bad;
+        build_running = 1'b1;
+        accept_cycle = cycle;
+        u_l2.open_window(build_id, pending_box, pending_lines, pending_node, pending_nodes);
+      end
+
+      // build finished
+      if (cmd_done) begin
+        if (!build_running)
+          fail("cmd_done with no build running");
+        if (current_bad && cycle - accept_cycle != 4)
+          fail($sformatf("cmd_done %0d cycles after a refused descriptor, not 4",
+                         cycle - accept_cycle));
+        if (!drained())
+          fail("cmd_done before the last write acknowledgement was taken");
+        if (u_l2.reads_seen != current_lines)
+          fail($sformatf("%s: %0d of %0d lines read", current_name, u_l2.reads_seen,
+                         current_lines));
+        if (u_l2.writes_seen != current_nodes)
+          fail($sformatf("%s: %0d of %0d nodes written", current_name, u_l2.writes_seen,
+                         current_nodes));
+        build_running = 1'b0;
+        u_l2.window_open = 1'b0;
+        finished_name = current_name;
+        finished_nodes = current_nodes;
+        finished_node = current_node;
+        finished_bad = current_bad;
+        finished_error = current_error;
+        finished_id = build_id;
+        finished_cycles = cycle - accept_cycle;
+        finished_reads_max = u_l2.max_reads_outstanding;
+        finished_load_end = u_l2.last_read_return;
+        finished_first_write = u_l2.first_write;
+        done_cycle = cycle;
+        if (current_bad) begin
+          desc_error_expected = 1'b1;
+          bad_since_reset++;
+        end else begin
+          box_error_expected |= current_error;
+          builds_since_reset++;
+          check_tree();
+        end
+        report_build();
+        dones++;
+      end
+
+      if (build_running && cycle > accept_cycle && cmd_ready)
+        fail("cmd_ready high while a build runs");
+      if (build_running && current_bad && cycle - accept_cycle > 4)
+        fail("no cmd_done 4 cycles after a refused descriptor");
+      if (build_running && cycle - accept_cycle > BUILD_TIMEOUT)
+        fail($sformatf("%s: no cmd_done after %0d cycles", current_name, BUILD_TIMEOUT));
+      if (cmd_ready && !drained())
+        fail($sformatf("cmd_ready high with %0d reads and %0d writes outstanding",
+                       u_l2.reads_outstanding, u_l2.writes_outstanding));
+
+      // core reset
+      if (!rst_n && reset_cycles >= RESET_QUIET) begin
+        if (cmd_ready)
+          fail("cmd_ready high in reset");
+        if (l2_req_valid)
+          fail("l2_req_valid high in reset");
+        if (l2_rsp_ready)
+          fail("l2_rsp_ready high in reset");
+      end
+      if (rst_n && release_cycles >= RESET_QUIET && !l2_rsp_ready)
+        fail("l2_rsp_ready low outside reset");
+      if (!rst_n && build_running) begin
+        build_running = 1'b0;
+        aborts++;
+      end
+      if (!rst_n) begin
+        errors_known = 1'b0;
+        builds_since_reset = 0;
+        bad_since_reset = 0;
+      end
+      if (rst_n && !rst_n_last && !build_running)
+        u_l2.window_open = 1'b0;
+    end
+
+    if (present_request) begin
+      load_command();
+      present_request = 1'b0;
+    end
+
+    cmd_valid <= command_waiting && !taken;
+    cmd_desc <= command_waiting && !taken ? pending_desc
+                : {next_random(), next_random(), next_random(), next_random()};
+  end
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog after %0d ns", watchdog_ns));
+  end
+
+  // Descriptors are presented from the test thread. The files are read at
+  // the next clock edge by the port monitor.
+  task automatic present(input string name, input logic [33:0] box, input logic [33:0] node);
+    present_name = name;
+    present_box = box;
+    present_node = node;
+    present_bad_count = -1;
+    present_request = 1'b1;
+    while (present_request)
+      @(posedge clk);
+  endtask
+
+  task automatic present_bad(input int count);
+    present_name = $sformatf("count %0d", count);
+    present_box = box_place(7);
+    present_node = node_place(7);
+    present_bad_count = count;
+    present_request = 1'b1;
+    while (present_request)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_accept(input int target);
+    longint start;
+    start = cycle;
+    while (accepts < target) begin
+      @(posedge clk);
+      if (cycle - start > ACCEPT_TIMEOUT)
+        fail($sformatf("descriptor %s not taken after %0d cycles", pending_name,
+                       ACCEPT_TIMEOUT));
+    end
+  endtask
+
+  task automatic wait_done(input int target);
+    while (dones < target)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_reads(input int count);
+    longint start;
+    start = cycle;
+    while (u_l2.reads_outstanding < count) begin
+      @(posedge clk);
+      if (cycle - start > ACCEPT_TIMEOUT)
+        fail($sformatf("fewer than %0d reads outstanding after %0d cycles", count,
+                       ACCEPT_TIMEOUT));
+    end
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
   // register checks
   task automatic read_register(input logic [6:0] address, output logic [31:0] value);
     u_ring.read(address, value);
@@ -561,23 +614,36 @@ module flaxen_bvh_tb;
     check_build_count();
   endtask
 
-  task automatic report_build();
-    $display("%0t ns: %s built, %0d nodes in %0d cycles (last read at %0d, first write at %0d, %0d reads outstanding at most)",
-             $time, finished_name, finished_nodes, finished_cycles, finished_load_end,
-             finished_first_write, finished_reads_max);
+  // Whole builds are run by the process below, which keeps the simulator
+  // from expanding the register checks at every call.
+  string       build_name = "";
+  logic [33:0] build_box = '0;
+  logic [33:0] build_node = '0;
+  int          builds_issued = 0;
+  int          builds_served = 0;
+
+  task automatic build(input string name, input logic [33:0] box, input logic [33:0] node);
+    build_name = name;
+    build_box = box;
+    build_node = node;
+    builds_issued++;
+    while (builds_served != builds_issued)
+      @(posedge clk);
   endtask
 
-  // one whole build
-  task automatic build(input string name, input logic [33:0] box, input logic [33:0] node);
+  initial begin
     int target;
-    target = dones + 1;
-    present(name, box, node);
-    wait_accept(accepts + 1);
-    wait_done(target);
-    check_tree();
-    report_build();
-    check_registers(1'b1);
-  endtask
+    forever begin
+      while (builds_served == builds_issued)
+        @(posedge clk);
+      target = dones + 1;
+      present(build_name, build_box, build_node);
+      wait_accept(accepts + 1);
+      wait_done(target);
+      check_registers(1'b1);
+      builds_served++;
+    end
+  end
 
   task automatic bad_build(input int count);
     int target;
@@ -585,7 +651,6 @@ module flaxen_bvh_tb;
     present_bad(count);
     wait_accept(accepts + 1);
     wait_done(target);
-    $display("%0t ns: descriptor with count %0d refused", $time, count);
   endtask
 
   // resets
@@ -601,22 +666,23 @@ module flaxen_bvh_tb;
   endtask
 
   // Pulse rst_n alone for a number of cycles. A descriptor given by name is
-  // presented in the last cycle of the reset, so it waits on the port.
-  task automatic core_reset(input int length, input string name, input logic [33:0] box,
-                            input logic [33:0] node);
+  // presented a number of cycles before the reset ends (lead), or in the
+  // first cycle after it for a lead of 0, and then waits on the port.
+  task automatic core_reset(input int length, input int lead, input string name,
+                            input logic [33:0] box, input logic [33:0] node);
     reset_hold = length;
-    while (reset_hold > 0)
+    while (reset_hold > lead)
       @(posedge clk);
     if (name != "")
       present(name, box, node);
-    while (!rst_n)
+    while (reset_hold > 0 || !rst_n)
       @(posedge clk);
   endtask
 
   task automatic expect_phase(input string phase_name, input int low, input int high);
     logic [31:0] value;
     read_register(REG_STATUS, value);
-    if (!value[0] || int'(value[6:4]) < low || int'(value[6:4]) > high)
+    if (!value[0] || value[3] || int'(value[6:4]) < low || int'(value[6:4]) > high)
       fail($sformatf("STATUS 0x%08h in %s", value, phase_name));
   endtask
 
@@ -626,18 +692,12 @@ module flaxen_bvh_tb;
     present("random_2048_a", box_place(0), node_place(0));
     wait_accept(1);
     wait_done(1);
-    check_tree();
-    report_build();
     present("random_2048_b", box_place(1), node_place(1));
     check_registers(1'b0);
     wait_done(2);
-    check_tree();
-    report_build();
     present("random_2048_c", box_place(2), node_place(2));
     check_registers(1'b0);
     wait_done(3);
-    check_tree();
-    report_build();
     check_registers(1'b1);
     read_register(REG_BUILD_CYCLES, build_cycles);
     read_register(REG_CONFLICT_CYCLES, conflict_cycles);
@@ -672,6 +732,9 @@ module flaxen_bvh_tb;
     build("nonfinite_64", box_place(0), node_place(0));
     if (!finished_error)
       fail("nonfinite_64 is not marked with a box error");
+    build("header_error_8", box_place(0), node_place(0));
+    if (!finished_error)
+      fail("header_error_8 is not marked with a box error");
     build("random_2048_b", box_place(1), node_place(1));
     check_status(1'b1);
   endtask
@@ -712,7 +775,7 @@ module flaxen_bvh_tb;
     wait_accept(1);
     wait_cycles(200);
     present("random_2048_b", box_place(1), node_place(1));
-    expect_phase("load", 1, 5);
+    expect_phase("load", 1, 1);
     write_register(REG_SCRATCH, 32'ha5c3_0ff1);
     read_register(REG_SCRATCH, value);
     if (value != 32'ha5c3_0ff1)
@@ -721,23 +784,19 @@ module flaxen_bvh_tb;
     if (value != ID_VALUE)
       fail($sformatf("ID 0x%08h", value));
     wait_cycles(2000);
-    expect_phase("sort", 1, 5);
+    expect_phase("sort", 2, 3);
     write_register(REG_SCRATCH, 32'h5a3c_f00e);
     read_register(REG_SCRATCH, value);
     if (value != 32'h5a3c_f00e)
       fail($sformatf("SCRATCH 0x%08h during a build", value));
     check_build_count();
     wait_done(1);
-    check_tree();
-    report_build();
     wait_accept(2);
-    $display("%0t ns: waiting descriptor taken %0d cycles after cmd_done", $time,
+    $display("%t: waiting descriptor taken %0d cycles after cmd_done", $time,
              accept_cycle - done_cycle);
     check_registers(1'b0);
     expect_phase("second build", 1, 5);
     wait_done(2);
-    check_tree();
-    report_build();
     check_registers(1'b1);
     read_register(REG_SCRATCH, value);
     if (value != 32'h5a3c_f00e)
@@ -748,7 +807,7 @@ module flaxen_bvh_tb;
   // and present the next one while the reset is still asserted.
   task automatic abort_build(input string first, input longint moment, input string second,
                              input string phase_name, input int low, input int high,
-                             input int length, input bit traffic);
+                             input int length, input int lead, input bit traffic);
     int target;
     int stale;
     longint start;
@@ -759,24 +818,28 @@ module flaxen_bvh_tb;
     wait_until(start + moment - 150);
     expect_phase(phase_name, low, high);
     wait_until(start + moment);
-    $display("%0t ns: core reset in %s, %0d cycles after the descriptor, %0d reads and %0d writes outstanding",
+    $display("%t: core reset in %s, %0d cycles after the descriptor, %0d reads and %0d writes outstanding",
              $time, phase_name, moment, u_l2.reads_outstanding, u_l2.writes_outstanding);
     stale = u_l2.stale_returned;
     target = dones + 1;
-    core_reset(length, second, box_place(0), node_place(0));
+    core_reset(length, lead, second, box_place(0), node_place(0));
     release_cycle = cycle;
     wait_accept(accepts + 1);
-    $display("%0t ns: descriptor taken %0d cycles after the reset, %0d stale responses drained",
+    $display("%t: descriptor taken %0d cycles after the reset, %0d stale responses drained",
              $time, accept_cycle - release_cycle, u_l2.stale_returned - stale);
     if (traffic && u_l2.stale_returned == stale)
       fail("no stale responses after the reset");
     wait_done(target);
-    check_tree();
-    report_build();
     check_registers(1'b1);
   endtask
 
   task automatic test_core_reset();
+    string first_names [3] = '{"random_2048_b", "random_2048_a", "random_2048_c"};
+    string second_names [3] = '{"random_2048_c", "random_2048_b", "random_2048_a"};
+    string phase_names [3] = '{"load", "sort", "pack"};
+    int phase_low [3] = '{1, 2, 5};
+    int phase_high [3] = '{1, 3, 5};
+    longint moment;
     longint load_end;
     longint first_write;
     longint total;
@@ -789,12 +852,15 @@ module flaxen_bvh_tb;
     first_write = finished_first_write;
     total = finished_cycles;
 
-    abort_build("random_2048_b", load_end / 2, "random_2048_c", "load", 1, 1, RESET_LENGTH,
-                1'b1);
-    abort_build("random_2048_a", load_end + (first_write - load_end) * 2 / 5, "random_2048_b",
-                "sort", 2, 3, 8, 1'b0);
-    abort_build("random_2048_c", (first_write + total) / 2, "random_2048_a", "pack", 5, 5,
-                RESET_LENGTH, 1'b1);
+    // load, sort and pack in turn
+    for (int step = 0; step < 3; step++) begin
+      moment = step == 0 ? load_end / 2
+               : step == 1 ? load_end + (first_write - load_end) * 2 / 5
+               : (first_write + total) / 2;
+      abort_build(first_names[step], moment, second_names[step], phase_names[step],
+                  phase_low[step], phase_high[step], step == 1 ? 8 : RESET_LENGTH,
+                  step == 1 ? 0 : 3, step != 1);
+    end
 
     // two resets close together, with long read latencies
     u_l2.latency_min = 100;
@@ -802,33 +868,33 @@ module flaxen_bvh_tb;
     u_l2.reorder = 1'b1;
     present("random_2048_b", box_place(0), node_place(0));
     wait_accept(accepts + 1);
-    wait_cycles(150);
+    wait_reads(32);
     stale = u_l2.stale_returned;
-    $display("%0t ns: core reset with %0d reads outstanding", $time, u_l2.reads_outstanding);
-    core_reset(RESET_LENGTH, "", '0, '0);
+    $display("%t: core reset with %0d reads outstanding", $time, u_l2.reads_outstanding);
+    core_reset(RESET_LENGTH, 0, "", '0, '0);
     wait_cycles(3);
     if (u_l2.reads_outstanding == 0)
       fail("no reads outstanding for the second reset");
-    $display("%0t ns: second core reset with %0d reads outstanding", $time,
+    $display("%t: second core reset with %0d reads outstanding", $time,
              u_l2.reads_outstanding);
-    core_reset(RESET_LENGTH, "small_4", box_place(0), node_place(0));
+    core_reset(RESET_LENGTH, 0, "random_2048_a", box_place(0), node_place(0));
     release_cycle = cycle;
     wait_accept(accepts + 1);
-    $display("%0t ns: descriptor taken %0d cycles after the reset, %0d stale responses drained",
+    $display("%t: descriptor taken %0d cycles after the reset, %0d stale responses drained",
              $time, accept_cycle - release_cycle, u_l2.stale_returned - stale);
-    wait_cycles(20);
+
+    // and one early in the build that follows
+    wait_reads(32);
     stale = u_l2.stale_returned;
-    $display("%0t ns: core reset 20 cycles into small_4, %0d reads outstanding", $time,
-             u_l2.reads_outstanding);
+    $display("%t: core reset %0d cycles into random_2048_a, %0d reads outstanding", $time,
+             cycle - accept_cycle, u_l2.reads_outstanding);
     target = dones + 1;
-    core_reset(RESET_LENGTH, "random_2048_c", box_place(0), node_place(0));
+    core_reset(RESET_LENGTH, 0, "small_4", box_place(0), node_place(0));
     release_cycle = cycle;
     wait_accept(accepts + 1);
-    $display("%0t ns: descriptor taken %0d cycles after the reset, %0d stale responses drained",
+    $display("%t: descriptor taken %0d cycles after the reset, %0d stale responses drained",
              $time, accept_cycle - release_cycle, u_l2.stale_returned - stale);
     wait_done(target);
-    check_tree();
-    report_build();
     check_registers(1'b1);
     if (aborts != 5)
       fail($sformatf("%0d builds aborted, expected 5", aborts));
@@ -849,12 +915,48 @@ module flaxen_bvh_tb;
       fail($sformatf("SCRATCH changed from 0x%08h to 0x%08h with no write", first, later));
   endtask
 
+  // Core reset a given number of ring cycles into a SCRATCH write. The
+  // answer is returned with the value read back once accesses are taken
+  // again, starting in the first ring cycles after the reset.
+  task automatic core_reset_in_write(input logic [31:0] data, input int delay, input int length,
+                                     output logic [7:0] answer, output logic [31:0] after);
+    logic [7:0] status;
+    logic [31:0] value;
+    bit aborted;
+    int tries;
+    fork
+      u_ring.access(1'b1, REG_SCRATCH, data, answer, value, aborted);
+      begin
+        repeat (delay) @(posedge ring_clk);
+        reset_hold = length;
+      end
+    join
+    if (aborted)
+      fail("ring access cut by a core reset");
+    if (reset_hold > 200) begin
+      u_ring.access(1'b0, REG_ID, '0, status, value, aborted);
+      if (status != 8'h01)
+        fail("access not refused while the core is in reset");
+    end
+    while (reset_hold > 0)
+      @(posedge clk);
+    tries = 0;
+    status = 8'h01;
+    while (status == 8'h01) begin
+      u_ring.access(1'b0, REG_SCRATCH, '0, status, after, aborted);
+      tries++;
+      if (tries > 20)
+        fail("accesses still refused long after the core reset");
+    end
+    $display("%t: core reset %0d ring cycles into a write, answer 0x%02h, %0d accesses refused after it, SCRATCH 0x%08h",
+             $time, delay, answer, tries - 1, after);
+  endtask
+
   task automatic test_ring_reset();
     logic [31:0] value;
     logic [7:0] status;
     bit aborted;
-    bit done;
-    int tries;
+    bit cleared;
     int received;
 
     write_register(REG_SCRATCH, 32'h1111_2222);
@@ -878,7 +980,7 @@ module flaxen_bvh_tb;
     read_register(REG_SCRATCH, value);
     if (value != 32'h1111_2222)
       fail($sformatf("SCRATCH 0x%08h after a cut write frame", value));
-    $display("%0t ns: ring reset in a write frame", $time);
+    $display("%t: ring reset in a write frame", $time);
 
     // ring reset in the answer of a read, with a byte sent during the reset
     wait_cycles(1500);
@@ -898,14 +1000,14 @@ module flaxen_bvh_tb;
     u_ring.read(REG_SCRATCH, value);
     if (value != 32'h1111_2222)
       fail($sformatf("SCRATCH 0x%08h in the first ring cycle after a ring reset", value));
-    $display("%0t ns: ring reset in a read answer", $time);
+    $display("%t: ring reset in a read answer", $time);
 
     // ring reset one cycle after a whole write frame
     wait_cycles(1500);
     fork
       u_ring.access(1'b1, REG_SCRATCH, 32'h5555_6666, status, value, aborted);
       begin
-        repeat (5) @(posedge ring_clk);
+        repeat (7) @(posedge ring_clk);
         u_ring.reset(10);
       end
     join
@@ -913,54 +1015,45 @@ module flaxen_bvh_tb;
     if (value != 32'h1111_2222 && value != 32'h5555_6666)
       fail($sformatf("SCRATCH 0x%08h after a ring reset in a write", value));
     settle_scratch(value, 1'b1);
-    $display("%0t ns: ring reset after a write frame, SCRATCH 0x%08h", $time, value);
+    $display("%t: ring reset after a write frame, SCRATCH 0x%08h", $time, value);
 
     wait_done(1);
-    check_tree();
-    report_build();
     check_registers(1'b1);
 
     // core reset in a ring write, builder idle
     write_register(REG_SCRATCH, 32'h7777_8888);
-    fork
-      u_ring.access(1'b1, REG_SCRATCH, 32'h9999_aaaa, status, value, aborted);
-      begin
-        repeat (2) @(posedge ring_clk);
-        reset_hold = 400;
-      end
-    join
-    if (aborted)
-      fail("ring access cut by a core reset");
-    done = status == 8'h00;
-    if (reset_hold < 200)
-      fail("core reset too short for an access inside it");
-    u_ring.access(1'b0, REG_ID, '0, status, value, aborted);
-    if (status != 8'h01)
-      fail("access not refused while the core is in reset");
-    while (reset_hold > 0)
-      @(posedge clk);
-    tries = 0;
-    status = 8'h01;
-    while (status == 8'h01) begin
-      u_ring.access(1'b0, REG_BUILD_COUNT, '0, status, value, aborted);
-      tries++;
-      if (tries > 20)
-        fail("accesses still refused long after the core reset");
-    end
-    $display("%0t ns: core reset in a ring write (answer 0x%02h), %0d accesses refused after it",
-             $time, done ? 8'h00 : 8'h01, tries - 1);
+    core_reset_in_write(32'h9999_aaaa, 2, 400, status, value);
+    if (status == 8'h00 && value != 32'h9999_aaaa)
+      fail($sformatf("SCRATCH 0x%08h after a write that was done", value));
+    if (status == 8'h01 && value == 32'h9999_aaaa)
+      fail("SCRATCH took a refused write");
+    cleared = status == 8'h01 && value != 32'h7777_8888;
+    read_register(REG_BUILD_COUNT, value);
     if (value != 0)
       fail($sformatf("BUILD_COUNT %0d after a core reset", value));
-    settle_scratch(32'h9999_aaaa, done);
+    check_status(1'b1);
+
+    // A core reset soon after a whole write frame may meet the request in
+    // the crossing. When SCRATCH is cleared by the reset, a refused write
+    // must leave it cleared, so a write repeated after the reset shows.
+    for (int delay = 8; delay <= 11; delay++) begin
+      write_register(REG_SCRATCH, 32'hbbbb_cccc);
+      core_reset_in_write(32'hdddd_eeee, delay, 60, status, value);
+      if (value != 32'hdddd_eeee && value != 32'hbbbb_cccc && !cleared)
+        fail($sformatf("SCRATCH 0x%08h after a core reset in a write", value));
+      if (status == 8'h01 && value == 32'hdddd_eeee && cleared)
+        fail("SCRATCH took a refused write after the core reset");
+      settle_scratch(value, 1'b1);
+    end
     write_register(REG_SCRATCH, 32'hbbbb_cccc);
     settle_scratch(32'hbbbb_cccc, 1'b1);
-    check_status(1'b1);
     build("small_3", box_place(1), node_place(1));
   endtask
 
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] patterns [4] = '{32'hffff_ffff, 32'h0000_0000, 32'h1234_5678, 32'hedcb_a987};
+    logic [6:0] unused [5] = '{7'h08, 7'h25, 7'h42, 7'h5f, 7'h7f};
 
     read_register(REG_ID, value);
     if (value != ID_VALUE)
@@ -975,18 +1068,15 @@ module flaxen_bvh_tb;
     end
 
     // unused and read-only addresses
-    write_register(7'h08, 32'hffff_ffff);
-    write_register(7'h7f, 32'hffff_ffff);
+    foreach (unused[i])
+      write_register(unused[i], 32'hffff_ffff);
     write_register(REG_ID, 32'h0);
     write_register(REG_BUILD_COUNT, 32'hffff);
-    foreach (patterns[i]) begin
-      read_register(7'h08 + 7'(i * 29), value);
+    foreach (unused[i]) begin
+      read_register(unused[i], value);
       if (value != 0)
-        fail($sformatf("register 0x%02h reads 0x%08h", 7'h08 + 7'(i * 29), value));
+        fail($sformatf("register 0x%02h reads 0x%08h", unused[i], value));
     end
-    read_register(7'h7f, value);
-    if (value != 0)
-      fail($sformatf("register 0x7f reads 0x%08h", value));
     read_register(REG_CONTROL, value);
     if (value != 0)
       fail($sformatf("CONTROL reads 0x%08h", value));
@@ -1023,6 +1113,7 @@ module flaxen_bvh_tb;
     random_state ^= 32'(seed_value) * 32'h0101_0101;
     u_l2.seed(32'(seed_value) * 32'h0001_0003);
     u_ring.seed(32'(seed_value) * 32'h0007_0005);
+    $timeformat(-9, 0, " ns", 0);
     $display("test %s, clk %0.3f ns", test_name, period_ns);
 
     power_on_reset();
@@ -1030,7 +1121,7 @@ module flaxen_bvh_tb;
     if (value != ID_VALUE)
       fail($sformatf("ID 0x%08h after reset", value));
     check_status(1'b1);
-    $display("%0t ns: out of reset", $time);
+    $display("%t: out of reset", $time);
 
     case (test_name)
       "workload": test_workload();
@@ -1051,8 +1142,8 @@ module flaxen_bvh_tb;
     wait_cycles(20);
     if (u_l2.pending.size() != 0 || build_running || command_waiting)
       fail("traffic left at the end");
-    $display("%0t ns: %0d builds, %0d aborted, %0d L2 requests, %0d ring accesses", $time,
-             dones, aborts, u_l2.requests_total, u_ring.accesses);
+    $display("%t: %0d builds, %0d aborted, %0d L2 requests (%0d cycles held by ready), %0d ring accesses",
+             $time, dones, aborts, u_l2.requests_total, u_l2.requests_held, u_ring.accesses);
     $display("BENCH PASS");
     $finish;
   end

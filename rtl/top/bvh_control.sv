@@ -38,7 +38,8 @@ module bvh_control
   output logic [COUNT_WIDTH-1:0]       node_count
 );
 
-  // lane status registered at both ends is two cycles behind a lane pin
+  // A lane shows traffic on its pins in its status three cycles later: its
+  // input register, its status register and the spine's.
   localparam int SETTLE_CYCLES = 2;
 
   // command port registers
@@ -232,38 +233,38 @@ module bvh_control
     end
   end
 
-  // build cycles, counted so that the value in a cycle is its distance from
-  // the cycle of acceptance
+  // build cycles, counted one ahead so that the value in the cycle before
+  // cmd_done is the figure to keep
   logic [31:0] elapsed;
 
   always_ff @(posedge clk) begin
     if (accept)
-      elapsed <= 32'd2;
+      elapsed <= 32'd3;
     else if (busy_q)
       elapsed <= elapsed + 1'b1;
   end
 
   // read span of a scatter pass against its largest lane
+  logic        scatter;
   logic        span_started;
   logic [15:0] span_elapsed;
   logic [15:0] span_length;
   logic [15:0] largest;
-  logic [31:0] conflict_total;
-  logic        scatter;
-
-  assign scatter = phase_q == PHASE_SCATTER;
-
+  logic [15:0] excess;
+  logic        excess_valid;
+  logic [15:0] conflict_total;
   logic [COUNT_WIDTH-1:0] count_rounded;
 
+  assign scatter = phase_q == PHASE_SCATTER;
   assign count_rounded = count + COUNT_WIDTH'(3);
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (pass_q == '0)
-      largest = 16'(count_rounded >> 2);
+      largest <= 16'(count_rounded >> 2);
     else if (count > COUNT_WIDTH'(LANE_RECORDS))
-      largest = 16'(LANE_RECORDS);
+      largest <= 16'(LANE_RECORDS);
     else
-      largest = 16'(count);
+      largest <= 16'(count);
   end
 
   always_ff @(posedge clk) begin
@@ -281,11 +282,22 @@ module bvh_control
     end
   end
 
+  // the excess of a pass is added in the cycle after the pass ends
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      excess_valid <= 1'b0;
+    end else begin
+      excess_valid <= scatter && phase_end;
+    end
+    excess <= span_length > largest ? span_length - largest : '0;
+  end
+
+  // a pass spans at most a few thousand cycles, so 16 bits hold a build
   always_ff @(posedge clk) begin
     if (accept)
       conflict_total <= '0;
-    else if (scatter && phase_end && span_length > largest)
-      conflict_total <= conflict_total + 32'(span_length - largest);
+    else if (excess_valid)
+      conflict_total <= conflict_total + excess;
   end
 
   // results, changed in the cycle of cmd_done
@@ -295,8 +307,8 @@ module bvh_control
       conflict_cycles <= '0;
       node_count <= '0;
     end else if (phase_q == PHASE_PACK && phase_end) begin
-      build_cycles <= elapsed + 1'b1;
-      conflict_cycles <= conflict_total;
+      build_cycles <= elapsed;
+      conflict_cycles <= 32'(conflict_total);
       node_count <= packer_node_count;
     end
   end

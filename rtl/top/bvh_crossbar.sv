@@ -19,10 +19,11 @@ module bvh_crossbar
   input  logic [COUNT_WIDTH-1:0]           count,
   input  logic [2*LANES-1:0]               sent_valid,
   input  logic [2*LANES*CHANNEL_WIDTH-1:0] sent_data,
-  output logic [LANES*62-1:0]              boundary
+  output logic [LANES*(2*KEY_WIDTH+2)-1:0] boundary
 );
 
   localparam int PAIR_WIDTH = 2 * CHANNEL_WIDTH;
+  localparam int BOUNDARY_WIDTH = 2 * KEY_WIDTH + 2;
 
   // source queues, written from the lane pins
   logic [2*LANES-1:0]     offer_valid;
@@ -115,16 +116,16 @@ module bvh_crossbar
 
     // key at 512l-1, held by the lane below at local position 511
     if (l == 0) begin : g_no_previous
-      assign boundary[62*l +: 31] = '0;
+      assign boundary[BOUNDARY_WIDTH*l +: KEY_WIDTH+1] = '0;
     end else begin : g_previous
-      assign boundary[62*l +: 31] = {count >= COUNT_WIDTH'(LANE_RECORDS * l), last_key[l-1]};
+      assign boundary[BOUNDARY_WIDTH*l +: KEY_WIDTH+1] = {count >= COUNT_WIDTH'(LANE_RECORDS * l), last_key[l-1]};
     end
 
     // key at 512l+512, held by the lane above at local position 0
     if (l == LANES - 1) begin : g_no_next
-      assign boundary[62*l+31 +: 31] = '0;
+      assign boundary[BOUNDARY_WIDTH*l+KEY_WIDTH+1 +: KEY_WIDTH+1] = '0;
     end else begin : g_next
-      assign boundary[62*l+31 +: 31] = {count > COUNT_WIDTH'(LANE_RECORDS * (l + 1)), first_key[l+1]};
+      assign boundary[BOUNDARY_WIDTH*l+KEY_WIDTH+1 +: KEY_WIDTH+1] = {count > COUNT_WIDTH'(LANE_RECORDS * (l + 1)), first_key[l+1]};
     end
 
     if (l > 0) begin : g_first

@@ -62,7 +62,7 @@ module bvh_crossbar_queue
       logic [CHANNEL_WIDTH-1:0] value;
 
       if (s == 0) begin : g_response
-        assign load = (write & write_slot[s]) | pack_mode;
+        assign load = (write & write_slot[s]) | (pack_mode & xo_valid[b]);
         assign from_second = pack_mode ? b[0] : ~first_here;
       end else begin : g_queue
         assign load = write & write_slot[s];
@@ -118,7 +118,7 @@ module bvh_crossbar_queue
   assign head0 = heads[CHANNEL_WIDTH-1:0];
   assign head1 = heads[2*CHANNEL_WIDTH-1:CHANNEL_WIDTH];
 
-  // lane responses in pack
+  // lane valids, for the responses in pack
   always_ff @(posedge clk) begin
     if (!rst_n)
       received_valid <= '0;
@@ -130,18 +130,16 @@ module bvh_crossbar_queue
 
   // The oldest record goes out on its own channel. The next one may go out
   // with it on the other channel, but never alone, to keep the order.
-  logic [CHANNEL_WIDTH-1:0] oldest;
-  logic [CHANNEL_WIDTH-1:0] next;
-  logic                     oldest_valid;
-  logic                     next_valid;
-  logic                     oldest_channel;
-  logic                     next_taken;
+  logic oldest_valid;
+  logic oldest_channel;
+  logic next_valid;
+  logic next_channel;
+  logic next_taken;
 
-  assign oldest = read_bank ? head1 : head0;
-  assign next = read_bank ? head0 : head1;
   assign oldest_valid = read_bank ? head_valid[1] : head_valid[0];
-  assign oldest_channel = oldest[CHANNEL_BIT];
-  assign next_valid = (read_bank ? head_valid[0] : head_valid[1]) && next[CHANNEL_BIT] != oldest_channel;
+  assign oldest_channel = read_bank ? head1[CHANNEL_BIT] : head0[CHANNEL_BIT];
+  assign next_channel = read_bank ? head0[CHANNEL_BIT] : head1[CHANNEL_BIT];
+  assign next_valid = (read_bank ? head_valid[0] : head_valid[1]) && next_channel != oldest_channel;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin

@@ -1,6 +1,13 @@
 module bvh_packer
   import bvh_pkg::*;
-(
+#(
+  parameter int LIST_DEPTH = 16,
+  // the fallback walk adds at most 15 entries above the limit, so a spill
+  // never finds the stack sram full while STACK_LIMIT <= 45 + LIST_DEPTH
+  parameter int STACK_LIMIT = 45 + LIST_DEPTH,
+  parameter int CONTEXTS_PER_LANE = 4,
+  parameter bit CONTINUE_CHILD = 1'b1
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -28,11 +35,9 @@ module bvh_packer
 
   localparam int CONTEXTS = 4 * LANES;
   localparam int GROWING_PER_LANE = 3;
-  localparam int LIST_DEPTH = 16;
   localparam int SPILL_AT = LIST_DEPTH - 3;
-  localparam int REFILL_AT = 8;
-  // stack bound: depth <= LIMIT + 15 <= 63 + SPILL_AT
-  localparam int LIMIT = 48 + SPILL_AT;
+  // a refill lands next to a full push, so it needs five free entries
+  localparam int REFILL_AT = LIST_DEPTH / 2 < LIST_DEPTH - 5 ? LIST_DEPTH / 2 : LIST_DEPTH - 5;
 
   function automatic logic [2:0] reserve(input logic [3:0] size_class);
     if (size_class <= 4'd2)
@@ -127,64 +132,93 @@ module bvh_packer
   logic [10:0]   out_value;
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
-    bvh_packer_context #(
-      .ID (4'(c))
-    ) u_context (
-      .clk                  (pack_clk),
-      .rst_n                (rst_n),
-      .scan_en              (scan_en),
-      .clear                (clear),
-      .start                (context_start[c]),
-      .start_node           (start_node[c / 4]),
-      .start_out            (start_out[c / 4]),
-      .start_class          (start_class[c / 4]),
-      .start_mode_s         (start_mode_s[c / 4]),
-      .start_leaf_root      (start_leaf_root),
-      .request_valid        (request_valid[c]),
-      .request_leaf         (request_leaf[c]),
-      .request_index        (request_index[c]),
-      .request_tag          (request_tag[c]),
-      .grant                (grant[c]),
-      .node_hit             (node_hit[c]),
-      .node_slot            (node_slot[c / 4]),
-      .node_record          (node_record[c / 4]),
-      .leaf_hit             (leaf_hit[c]),
-      .leaf_slot            (leaf_slot[c / 4]),
-      .leaf_record          (leaf_record[c / 4]),
-      .busy                 (context_busy[c]),
-      .done                 (context_done[c]),
-      .take                 (take[c]),
-      .resume               (resume[c]),
-      .resume_mode_s        (resume_mode_s),
-      .out_write            (out_write[c]),
-      .out_value            (out_value),
-      .follow_kind          (follow_kind[2 * c +: 2]),
-      .follow_position      (follow_position[2 * c +: 2]),
-      .follow_class         (follow_class[4 * c +: 4]),
-      .follow_lane          (follow_lane[2 * c +: 2]),
-      .out_index            (context_out[11 * c +: 11]),
-      .node_class           (context_class[4 * c +: 4]),
-      .mode_s               (context_mode_s[c]),
-      .child_count          (context_count[3 * c +: 3]),
-      .child_order          (context_order[8 * c +: 8]),
-      .origin               (context_origin[36 * c +: 36]),
-      .exponent             (context_exponent[12 * c +: 12]),
-      .slot_box             (context_box[288 * c +: 288]),
-      .slot_leaf            (context_leaf[4 * c +: 4]),
-      .slot_index           (context_index[44 * c +: 44]),
-      .slot_size            (context_size[16 * c +: 16]),
-      .bundle_write         (bundle_write[c]),
-      .bundle_write_count   (bundle_write_count),
-      .bundle_write_out     (bundle_write_out),
-      .bundle_write_entries (bundle_write_entries),
-      .bundle_reserve       (bundle_reserve[c]),
-      .bundle_pop           (bundle_pop[c]),
-      .bundle_count         (bundle_count[c]),
-      .bundle_reserved      (bundle_reserved[c]),
-      .bundle_top_node      (bundle_top_node[c]),
-      .bundle_top_out       (bundle_top_out[c]),
-      .bundle_top_pair      (bundle_top_pair[c])
-    );
+    if (c % 4 < CONTEXTS_PER_LANE) begin : g_present
+      bvh_packer_context #(
+        .ID (4'(c))
+      ) u_context (
+        .clk                  (pack_clk),
+        .rst_n                (rst_n),
+        .scan_en              (scan_en),
+        .clear                (clear),
+        .start                (context_start[c]),
+        .start_node           (start_node[c / 4]),
+        .start_out            (start_out[c / 4]),
+        .start_class          (start_class[c / 4]),
+        .start_mode_s         (start_mode_s[c / 4]),
+        .start_leaf_root      (start_leaf_root),
+        .request_valid        (request_valid[c]),
+        .request_leaf         (request_leaf[c]),
+        .request_index        (request_index[c]),
+        .request_tag          (request_tag[c]),
+        .grant                (grant[c]),
+        .node_hit             (node_hit[c]),
+        .node_slot            (node_slot[c / 4]),
+        .node_record          (node_record[c / 4]),
+        .leaf_hit             (leaf_hit[c]),
+        .leaf_slot            (leaf_slot[c / 4]),
+        .leaf_record          (leaf_record[c / 4]),
+        .busy                 (context_busy[c]),
+        .done                 (context_done[c]),
+        .take                 (take[c]),
+        .resume               (resume[c]),
+        .resume_mode_s        (resume_mode_s),
+        .out_write            (out_write[c]),
+        .out_value            (out_value),
+        .follow_kind          (follow_kind[2 * c +: 2]),
+        .follow_position      (follow_position[2 * c +: 2]),
+        .follow_class         (follow_class[4 * c +: 4]),
+        .follow_lane          (follow_lane[2 * c +: 2]),
+        .out_index            (context_out[11 * c +: 11]),
+        .node_class           (context_class[4 * c +: 4]),
+        .mode_s               (context_mode_s[c]),
+        .child_count          (context_count[3 * c +: 3]),
+        .child_order          (context_order[8 * c +: 8]),
+        .origin               (context_origin[36 * c +: 36]),
+        .exponent             (context_exponent[12 * c +: 12]),
+        .slot_box             (context_box[288 * c +: 288]),
+        .slot_leaf            (context_leaf[4 * c +: 4]),
+        .slot_index           (context_index[44 * c +: 44]),
+        .slot_size            (context_size[16 * c +: 16]),
+        .bundle_write         (bundle_write[c]),
+        .bundle_write_count   (bundle_write_count),
+        .bundle_write_out     (bundle_write_out),
+        .bundle_write_entries (bundle_write_entries),
+        .bundle_reserve       (bundle_reserve[c]),
+        .bundle_pop           (bundle_pop[c]),
+        .bundle_count         (bundle_count[c]),
+        .bundle_reserved      (bundle_reserved[c]),
+        .bundle_top_node      (bundle_top_node[c]),
+        .bundle_top_out       (bundle_top_out[c]),
+        .bundle_top_pair      (bundle_top_pair[c])
+      );
+    end else begin : g_absent
+      assign context_busy[c] = 1'b1;
+      assign context_done[c] = 1'b0;
+      assign request_valid[c] = 1'b0;
+      assign request_leaf[c] = 1'b0;
+      assign request_index[c] = 11'd0;
+      assign request_tag[c] = 8'd0;
+      assign context_out[11 * c +: 11] = 11'd0;
+      assign context_class[4 * c +: 4] = 4'd0;
+      assign context_mode_s[c] = 1'b0;
+      assign context_count[3 * c +: 3] = 3'd0;
+      assign context_order[8 * c +: 8] = 8'd0;
+      assign context_origin[36 * c +: 36] = 36'd0;
+      assign context_exponent[12 * c +: 12] = 12'd0;
+      assign context_box[288 * c +: 288] = 288'd0;
+      assign context_leaf[4 * c +: 4] = 4'd0;
+      assign context_index[44 * c +: 44] = 44'd0;
+      assign context_size[16 * c +: 16] = 16'd0;
+      assign follow_kind[2 * c +: 2] = 2'd0;
+      assign follow_position[2 * c +: 2] = 2'd0;
+      assign follow_class[4 * c +: 4] = 4'd0;
+      assign follow_lane[2 * c +: 2] = 2'd0;
+      assign bundle_count[c] = 3'd0;
+      assign bundle_reserved[c] = 1'b0;
+      assign bundle_top_node[c] = 11'd0;
+      assign bundle_top_out[c] = 11'd0;
+      assign bundle_top_pair[c] = 1'b0;
+    end
   end
 
   // responses, at most one of each kind per lane group a cycle
@@ -270,12 +304,13 @@ module bvh_packer
   always_comb begin
     read_valid = 8'd0;
     read_data = 992'd0;
-    for (int channel = 0; channel < 2; channel++)
-      for (int c = 0; c < CONTEXTS; c++)
-        if (channel_grant[channel][c]) begin
-          read_valid[2 * int'(request_index[c][10:9]) + channel] = 1'b1;
-          read_data[248 * int'(request_index[c][10:9]) + 124 * channel +: 19] = {request_tag[c], request_index[c]};
-        end
+    for (int l = 0; l < 4; l++)
+      for (int channel = 0; channel < 2; channel++)
+        for (int c = 0; c < CONTEXTS; c++)
+          if (channel_grant[channel][c] && request_index[c][10:9] == 2'(l)) begin
+            read_valid[2 * l + channel] = 1'b1;
+            read_data[248 * l + 124 * channel +: 19] = read_data[248 * l + 124 * channel +: 19] | {request_tag[c], request_index[c]};
+          end
   end
 
   always_ff @(posedge pack_clk) begin
@@ -295,6 +330,7 @@ module bvh_packer
   // work lists
   logic [3:0]   list_pop;
   logic [11:0]  push_count;
+  logic [11:0]  list_push;
   logic [415:0] push_entries;
   logic [3:0]   list_spill;
   logic [3:0]   list_refill;
@@ -312,7 +348,7 @@ module bvh_packer
       .rst_n        (rst_n),
       .clear        (clear),
       .pop          (list_pop[l]),
-      .push_count   (fire ? push_count[3 * l +: 3] : 3'd0),
+      .push_count   (list_push[3 * l +: 3]),
       .push_entries (push_entries[104 * l +: 104]),
       .spill        (list_spill[l]),
       .refill       (list_refill[l]),
@@ -399,7 +435,9 @@ module bvh_packer
   logic [2:0]   small_count;
   logic [47:0]  small_entries;
 
-  bvh_packer_assembler u_assembler (
+  bvh_packer_assembler #(
+    .LIST_DEPTH (LIST_DEPTH)
+  ) u_assembler (
     .clk              (pack_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
@@ -437,6 +475,8 @@ module bvh_packer
     .out_write        (stage_out_write),
     .out_value        (out_value)
   );
+
+  assign list_push = fire ? push_count : 12'd0;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++)
@@ -541,7 +581,7 @@ module bvh_packer
       logic [1:0] g;
       g = growing_turn + 2'(i);
       if (growing_possible[g] && growing_flight[g] < 3'(GROWING_PER_LANE)
-          && load + {5'd0, reserve(list_top[g][25:22])} <= 8'(LIMIT + 1))
+          && load + {5'd0, reserve(list_top[g][25:22])} <= 8'(STACK_LIMIT + 1))
         growing_pop = 4'd1 << g;
     end
     // sequential fallback: only the lane of the last fallback pop, so the
@@ -577,7 +617,7 @@ module bvh_packer
     resume_mode_s = 1'b0;
     load = {1'b0, depth} + {1'b0, reserved};
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (take[c]) begin
+      if (take[c] && CONTINUE_CHILD) begin
         if (follow_kind[2 * c +: 2] == 2'd1) begin
           resume_taken = 1'b1;
         end else if (follow_kind[2 * c +: 2] == 2'd2) begin
@@ -585,7 +625,7 @@ module bvh_packer
             resume_taken = 1'b1;
             resume_mode_s = 1'b1;
           end else if (follow_lane[2 * c +: 2] == 2'(c / 4)
-                       && load + {5'd0, reserve(follow_class[4 * c +: 4])} <= 8'(LIMIT + 1)) begin
+                       && load + {5'd0, reserve(follow_class[4 * c +: 4])} <= 8'(STACK_LIMIT + 1)) begin
             resume_taken = 1'b1;
           end
           resume_growing = resume_taken;
@@ -618,7 +658,7 @@ module bvh_packer
             start_class[g] = bundle_top_pair[4 * g + k] ? 4'd1 : 4'd2;
           end
       end
-      if (launch && root_index[10:9] == 2'(g) || launch && count == 12'd1 && g == 0) begin
+      if (launch && (count == 12'd1 ? g == 0 : root_index[10:9] == 2'(g))) begin
         context_start[4 * g] = 1'b1;
         start_node[g] = root_index;
         start_out[g] = 11'd0;

@@ -1,4 +1,6 @@
-module bvh_packer_assembler (
+module bvh_packer_assembler #(
+  parameter int LIST_DEPTH = 16
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
@@ -91,23 +93,70 @@ module bvh_packer_assembler (
     .gclk         (stage_clk)
   );
 
+  // selected context, one-hot and-or
+  logic [10:0]  pick_out;
+  logic [3:0]   pick_class;
+  logic         pick_mode_s;
+  logic [2:0]   pick_count;
+  logic [7:0]   pick_order;
+  logic [35:0]  pick_origin;
+  logic [11:0]  pick_exponent;
+  logic [287:0] pick_box;
+  logic [3:0]   pick_leaf;
+  logic [43:0]  pick_index;
+  logic [15:0]  pick_size;
+  logic [1:0]   pick_follow;
+
+  always_comb begin
+    pick_out = 11'd0;
+    pick_class = 4'd0;
+    pick_mode_s = 1'b0;
+    pick_count = 3'd0;
+    pick_order = 8'd0;
+    pick_origin = 36'd0;
+    pick_exponent = 12'd0;
+    pick_box = 288'd0;
+    pick_leaf = 4'd0;
+    pick_index = 44'd0;
+    pick_size = 16'd0;
+    pick_follow = 2'd0;
+    for (int c = 0; c < 16; c++) begin
+      if (take[c]) begin
+        pick_out = pick_out | context_out[11 * c +: 11];
+        pick_class = pick_class | context_class[4 * c +: 4];
+        pick_mode_s = pick_mode_s | context_mode_s[c];
+        pick_count = pick_count | context_count[3 * c +: 3];
+        pick_order = pick_order | context_order[8 * c +: 8];
+        pick_origin = pick_origin | context_origin[36 * c +: 36];
+        pick_exponent = pick_exponent | context_exponent[12 * c +: 12];
+        pick_box = pick_box | context_box[288 * c +: 288];
+        pick_leaf = pick_leaf | context_leaf[4 * c +: 4];
+        pick_index = pick_index | context_index[44 * c +: 44];
+        pick_size = pick_size | context_size[16 * c +: 16];
+        pick_follow = pick_follow | context_follow[2 * c +: 2];
+      end
+    end
+  end
+
   always_ff @(posedge stage_clk) begin
     node_context <= chosen;
-    node_out <= context_out[11 * chosen +: 11];
-    node_class <= context_class[4 * chosen +: 4];
-    node_mode_s <= context_mode_s[chosen];
-    node_count <= context_count[3 * chosen +: 3];
+    node_out <= pick_out;
+    node_class <= pick_class;
+    node_mode_s <= pick_mode_s;
+    node_count <= pick_count;
     continued <= resume;
-    continued_position <= context_follow[2 * chosen +: 2];
-    origin <= context_origin[36 * chosen +: 36];
-    exponent <= context_exponent[12 * chosen +: 12];
+    continued_position <= pick_follow;
+    origin <= pick_origin;
+    exponent <= pick_exponent;
     for (int position = 0; position < 4; position++) begin
-      logic [1:0] slot;
-      slot = context_order[8 * chosen + 2 * position +: 2];
-      child_box[position] <= context_box[288 * chosen + 72 * slot +: 72];
-      child_leaf[position] <= context_leaf[4 * chosen + {2'd0, slot}];
-      child_index[position] <= context_index[44 * chosen + 11 * slot +: 11];
-      child_size[position] <= context_size[16 * chosen + 4 * slot +: 4];
+      for (int slot = 0; slot < 4; slot++) begin
+        if (pick_order[2 * position +: 2] == 2'(slot)) begin
+          child_box[position] <= pick_box[72 * slot +: 72];
+          child_leaf[position] <= pick_leaf[slot];
+          child_index[position] <= pick_index[11 * slot +: 11];
+          child_size[position] <= pick_size[4 * slot +: 4];
+        end
+      end
     end
   end
 
@@ -204,15 +253,17 @@ module bvh_packer_assembler (
   always_comb begin
     push_count = 12'd0;
     push_entries = 416'd0;
-    for (int j = 0; j < 4; j++) begin
-      if (growing[j]) begin
-        push_count[3 * lane[j] +: 3] = push_count[3 * lane[j] +: 3] + 3'd1;
-        push_entries[104 * lane[j] + 26 * place[j] +: 26] = {child_size[j], child_out[j], child_index[j]};
-      end
-    end
+    for (int l = 0; l < 4; l++)
+      for (int j = 0; j < 4; j++)
+        if (growing[j] && lane[j] == 2'(l)) begin
+          push_count[3 * l +: 3] = push_count[3 * l +: 3] + 3'd1;
+          for (int m = 0; m < 4; m++)
+            if (place[j] == 2'(m))
+              push_entries[104 * l + 26 * m +: 26] = {child_size[j], child_out[j], child_index[j]};
+        end
     room = 1'b1;
     for (int l = 0; l < 4; l++)
-      if ({1'b0, list_count[5 * l +: 5]} + {3'd0, push_count[3 * l +: 3]} > 6'd16)
+      if ({1'b0, list_count[5 * l +: 5]} + {3'd0, push_count[3 * l +: 3]} > 6'(LIST_DEPTH))
         room = 1'b0;
   end
 

@@ -314,11 +314,9 @@ module bvh_packer_context #(
       end
     end else if (take && resume) begin
       done <= 1'b0;
-      node <= index[follow_slot];
       node_class <= size[follow_slot];
       mode_s <= resume_mode_s;
       leaf_root <= 1'b0;
-      pair <= size[follow_slot] == 4'd1;
       out_valid <= 1'b0;
       parent_need <= 1'b0;
       pbox_valid <= 1'b1;

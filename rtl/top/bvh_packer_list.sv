@@ -44,9 +44,14 @@ module bvh_packer_list #(
     for (int e = 0; e < DEPTH; e++) begin
       logic [BITS-1:0] offset;
       offset = BITS'(e) - push_base;
-      if (offset < BITS'(push_count))
-        entry[e] <= push_entries[26 * offset[1:0] +: 26];
-      else if (refill && BITS'(e) == bottom - BITS'(1))
+      if (offset < BITS'(push_count)) begin
+        case (offset[1:0])
+          2'd0: entry[e] <= push_entries[25:0];
+          2'd1: entry[e] <= push_entries[51:26];
+          2'd2: entry[e] <= push_entries[77:52];
+          default: entry[e] <= push_entries[103:78];
+        endcase
+      end else if (refill && BITS'(e) == bottom - BITS'(1))
         entry[e] <= refill_entry;
     end
   end

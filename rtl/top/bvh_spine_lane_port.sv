@@ -13,14 +13,12 @@ module bvh_spine_lane_port
   input  logic [2*CHANNEL_WIDTH-1:0] box_word,
   input  logic [1:0]                 port_valid,
   input  logic [2*CHANNEL_WIDTH-1:0] port_data,
-  input  logic [61:0]                boundary,
+  input  logic [2*KEY_WIDTH+1:0]     boundary,
   input  logic [1:0]                 read_valid,
   input  logic [2*CHANNEL_WIDTH-1:0] read_data,
   input  logic [1:0]                 credit,
   input  logic                       offs_valid_next,
   input  logic [INDEX_WIDTH-1:0]     offs_value_next,
-  output logic [1:0]                 sent_valid,
-  output logic [2*CHANNEL_WIDTH-1:0] sent_data,
   output logic                       hist_valid_q,
   output logic [9:0]                 hist_count_q,
   output logic                       done_q,
@@ -108,9 +106,6 @@ module bvh_spine_lane_port
 
   always_ff @(posedge data_clk)
     xi_data <= xi_data_next;
-
-  assign sent_valid = xi_valid;
-  assign sent_data = xi_data;
 
   // histogram and offsets
   always_ff @(posedge clk) begin

@@ -31,6 +31,7 @@ module flaxen_bvh
 
   localparam int PAIR_WIDTH = 2 * CHANNEL_WIDTH;
   localparam int PORTS = 2 * LANES;
+  localparam int BOUNDARY_WIDTH = 2 * KEY_WIDTH + 2;
 
   // core reset: one synchroniser, then two stages to the spine and one to
   // each lane, which registers it once more
@@ -144,7 +145,7 @@ module flaxen_bvh
 
   // unit clock gates
   logic distributor_clk;
-  logic scan_clk;
+  logic prefix_clk;
   logic crossbar_clk;
   logic packer_clk;
 
@@ -156,12 +157,12 @@ module flaxen_bvh
     .gclk         (distributor_clk)
   );
 
-  bvh_clock_gate u_scan_gate (
+  bvh_clock_gate u_prefix_gate (
     .clk          (clk),
     .enable       (hist_phase),
     .reset_active (~spine_rst_n),
     .scan_en      (scan_en),
-    .gclk         (scan_clk)
+    .gclk         (prefix_clk)
   );
 
   bvh_clock_gate u_crossbar_gate (
@@ -291,37 +292,54 @@ module flaxen_bvh
   );
 
   // output buffers, the fragment store during load
-  for (genvar s = 0; s < 2; s++) begin : g_obuf
-    logic         ce;
-    logic         we;
-    logic [7:0]   addr;
-    logic [127:0] wdata;
+  logic [1:0]   obuf_ce;
+  logic [1:0]   obuf_we;
+  logic [15:0]  obuf_addr;
+  logic [255:0] obuf_wdata;
 
-    always_comb begin
-      ce = 1'b0;
-      we = 1'b0;
-      addr = buffer_addr[8*s +: 8];
-      wdata = buffer_wdata[128*s +: 128];
-      if (load_phase) begin
-        ce = frag_ce[s];
-        we = frag_we[s];
-        addr = frag_addr[8*s +: 8];
-        wdata = frag_wdata[128*s +: 128];
-      end else if (pack_phase) begin
-        ce = buffer_ce[s];
-        we = buffer_we[s];
-      end
-    end
+  assign obuf_ce = ({2{load_phase}} & frag_ce) | ({2{pack_phase}} & buffer_ce);
+  assign obuf_we = ({2{load_phase}} & frag_we) | ({2{pack_phase}} & buffer_we);
+  assign obuf_addr = load_phase ? frag_addr : buffer_addr;
+  assign obuf_wdata = load_phase ? frag_wdata : buffer_wdata;
 
-    bvh_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
-      .wdata (wdata),
-      .rdata (buffer_rdata[128*s +: 128])
-    );
-  end
+  bvh_sram_256x128 u_obuf0 (
+    .clk   (clk),
+    .ce    (obuf_ce[0]),
+    .we    (obuf_we[0]),
+    .addr  (obuf_addr[7:0]),
+    .wdata (obuf_wdata[127:0]),
+    .rdata (buffer_rdata[127:0])
+  );
+
+  bvh_sram_256x128 u_obuf1 (
+    .clk   (clk),
+    .ce    (obuf_ce[1]),
+    .we    (obuf_we[1]),
+    .addr  (obuf_addr[15:8]),
+    .wdata (obuf_wdata[255:128]),
+    .rdata (buffer_rdata[255:128])
+  );
+
+  // lane pins
+  logic [LANES-1:0]             traffic;
+  logic [LANES-1:0]             lane_rst_n;
+  logic [PORTS-1:0]             xi_valid;
+  logic [LANES*PAIR_WIDTH-1:0]  xi_data;
+  logic [LANES-1:0]             hist_valid;
+  logic [LANES*10-1:0]          hist_count;
+  logic [LANES-1:0]             offs_valid;
+  logic [LANES*INDEX_WIDTH-1:0] offs_value;
+  logic [LANES*3-1:0]           ctl_phase;
+  logic [LANES-1:0]             ctl_start;
+  logic [LANES*3-1:0]           ctl_pass;
+  logic [LANES*COUNT_WIDTH-1:0] ctl_count;
+  logic [PORTS-1:0]             ctl_credit;
+  logic [LANES-1:0]             ctl_done;
+  logic [LANES-1:0]             ctl_idle;
+  logic [LANES-1:0]             ctl_error;
+  logic [LANES-1:0]             ctl_root_valid;
+  logic [LANES*INDEX_WIDTH-1:0] ctl_root_index;
+  logic [LANES*4-1:0]           lane_scan_out;
 
   // crossbar, which also holds the lanes' responses in pack, and prefix scan
   logic [PORTS-1:0]            xo_valid;
@@ -329,9 +347,7 @@ module flaxen_bvh
   logic [PORTS-1:0]            port_valid;
   logic [LANES*PAIR_WIDTH-1:0] port_data;
   logic [PORTS-1:0]            credit;
-  logic [PORTS-1:0]            sent_valid;
-  logic [LANES*PAIR_WIDTH-1:0] sent_data;
-  logic [LANES*62-1:0]         boundary;
+  logic [LANES*BOUNDARY_WIDTH-1:0] boundary;
 
   bvh_crossbar u_crossbar (
     .clk            (crossbar_clk),
@@ -350,11 +366,10 @@ module flaxen_bvh
     .empty          (crossbar_empty),
     .capture        (phase == PHASE_SCATTER && last_pass),
     .count          (count),
-    .sent_valid     (sent_valid),
-    .sent_data      (sent_data),
+    .sent_valid     (xi_valid),
+    .sent_data      (xi_data),
     .boundary       (boundary)
   );
-
 
   logic [LANES-1:0]             hist_valid_q;
   logic [LANES*10-1:0]          hist_count_q;
@@ -362,7 +377,7 @@ module flaxen_bvh
   logic [LANES*INDEX_WIDTH-1:0] offs_value_next;
 
   bvh_prefix_scan u_prefix_scan (
-    .clk        (scan_clk),
+    .clk        (prefix_clk),
     .rst_n      (spine_rst_n),
     .clear      (start),
     .hist_valid (hist_valid_q[0]),
@@ -372,29 +387,8 @@ module flaxen_bvh
     .done       (scan_done)
   );
 
-  // lanes and their spine-side registers
-  logic [LANES-1:0] traffic;
-
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic                   lane_rst_n;
-    logic [1:0]             xi_valid;
-    logic [PAIR_WIDTH-1:0]  xi_data;
-    logic                   hist_valid;
-    logic [9:0]             hist_count;
-    logic                   offs_valid;
-    logic [INDEX_WIDTH-1:0] offs_value;
-    logic [2:0]             ctl_phase;
-    logic                   ctl_start;
-    logic [2:0]             ctl_pass;
-    logic [COUNT_WIDTH-1:0] ctl_count;
-    logic [1:0]             ctl_credit;
-    logic                   ctl_done;
-    logic                   ctl_idle;
-    logic                   ctl_error;
-    logic                   ctl_root_valid;
-    logic [INDEX_WIDTH-1:0] ctl_root_index;
-    logic [3:0]             lane_scan_out;
-
+  // spine-side lane registers
+  for (genvar l = 0; l < LANES; l++) begin : g_port
     bvh_spine_lane_port u_port (
       .clk             (clk),
       .rst_n           (spine_rst_n),
@@ -408,14 +402,12 @@ module flaxen_bvh
       .box_word        (box_word[PAIR_WIDTH*l +: PAIR_WIDTH]),
       .port_valid      (port_valid[2*l +: 2]),
       .port_data       (port_data[PAIR_WIDTH*l +: PAIR_WIDTH]),
-      .boundary        (boundary[62*l +: 62]),
+      .boundary        (boundary[BOUNDARY_WIDTH*l +: BOUNDARY_WIDTH]),
       .read_valid      (read_valid[2*l +: 2]),
       .read_data       (read_data[PAIR_WIDTH*l +: PAIR_WIDTH]),
       .credit          (credit[2*l +: 2]),
       .offs_valid_next (offs_valid_next),
       .offs_value_next (offs_value_next[INDEX_WIDTH*l +: INDEX_WIDTH]),
-      .sent_valid      (sent_valid[2*l +: 2]),
-      .sent_data       (sent_data[PAIR_WIDTH*l +: PAIR_WIDTH]),
       .hist_valid_q    (hist_valid_q[l]),
       .hist_count_q    (hist_count_q[10*l +: 10]),
       .done_q          (lane_done[l]),
@@ -424,56 +416,137 @@ module flaxen_bvh
       .root_valid_q    (lane_root_valid[l]),
       .root_index_q    (lane_root_index[INDEX_WIDTH*l +: INDEX_WIDTH]),
       .traffic         (traffic[l]),
-      .lane_rst_n      (lane_rst_n),
-      .xi_valid        (xi_valid),
-      .xi_data         (xi_data),
-      .hist_valid      (hist_valid),
-      .hist_count      (hist_count),
-      .offs_valid      (offs_valid),
-      .offs_value      (offs_value),
-      .ctl_phase       (ctl_phase),
-      .ctl_start       (ctl_start),
-      .ctl_pass        (ctl_pass),
-      .ctl_count       (ctl_count),
-      .ctl_credit      (ctl_credit),
-      .ctl_done        (ctl_done),
-      .ctl_idle        (ctl_idle),
-      .ctl_error       (ctl_error),
-      .ctl_root_valid  (ctl_root_valid),
-      .ctl_root_index  (ctl_root_index)
-    );
-
-    bvh_lane u_lane (
-      .clk            (clk),
-      .rst_n          (lane_rst_n),
-      .xi_valid       (xi_valid),
-      .xi_data        (xi_data),
-      .xo_valid       (xo_valid[2*l +: 2]),
-      .xo_data        (xo_data[PAIR_WIDTH*l +: PAIR_WIDTH]),
-      .hist_valid     (hist_valid),
-      .hist_count     (hist_count),
-      .offs_valid     (offs_valid),
-      .offs_value     (offs_value),
-      .ctl_lane       (2'(l)),
-      .ctl_phase      (ctl_phase),
-      .ctl_start      (ctl_start),
-      .ctl_pass       (ctl_pass),
-      .ctl_count      (ctl_count),
-      .ctl_credit     (ctl_credit),
-      .ctl_done       (ctl_done),
-      .ctl_idle       (ctl_idle),
-      .ctl_error      (ctl_error),
-      .ctl_root_valid (ctl_root_valid),
-      .ctl_root_index (ctl_root_index),
-      .scan_en        (scan_en),
-      .scan_in        (scan_in[4*l +: 4]),
-      .scan_out       (lane_scan_out)
+      .lane_rst_n      (lane_rst_n[l]),
+      .xi_valid        (xi_valid[2*l +: 2]),
+      .xi_data         (xi_data[PAIR_WIDTH*l +: PAIR_WIDTH]),
+      .hist_valid      (hist_valid[l]),
+      .hist_count      (hist_count[10*l +: 10]),
+      .offs_valid      (offs_valid[l]),
+      .offs_value      (offs_value[INDEX_WIDTH*l +: INDEX_WIDTH]),
+      .ctl_phase       (ctl_phase[3*l +: 3]),
+      .ctl_start       (ctl_start[l]),
+      .ctl_pass        (ctl_pass[3*l +: 3]),
+      .ctl_count       (ctl_count[COUNT_WIDTH*l +: COUNT_WIDTH]),
+      .ctl_credit      (ctl_credit[2*l +: 2]),
+      .ctl_done        (ctl_done[l]),
+      .ctl_idle        (ctl_idle[l]),
+      .ctl_error       (ctl_error[l]),
+      .ctl_root_valid  (ctl_root_valid[l]),
+      .ctl_root_index  (ctl_root_index[INDEX_WIDTH*l +: INDEX_WIDTH])
     );
   end
 
+  // lane partitions
+  bvh_lane u_lane0 (
+    .clk            (clk),
+    .rst_n          (lane_rst_n[0]),
+    .xi_valid       (xi_valid[1:0]),
+    .xi_data        (xi_data[247:0]),
+    .xo_valid       (xo_valid[1:0]),
+    .xo_data        (xo_data[247:0]),
+    .hist_valid     (hist_valid[0]),
+    .hist_count     (hist_count[9:0]),
+    .offs_valid     (offs_valid[0]),
+    .offs_value     (offs_value[10:0]),
+    .ctl_lane       (2'd0),
+    .ctl_phase      (ctl_phase[2:0]),
+    .ctl_start      (ctl_start[0]),
+    .ctl_pass       (ctl_pass[2:0]),
+    .ctl_count      (ctl_count[11:0]),
+    .ctl_credit     (ctl_credit[1:0]),
+    .ctl_done       (ctl_done[0]),
+    .ctl_idle       (ctl_idle[0]),
+    .ctl_error      (ctl_error[0]),
+    .ctl_root_valid (ctl_root_valid[0]),
+    .ctl_root_index (ctl_root_index[10:0]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[3:0]),
+    .scan_out       (lane_scan_out[3:0])
+  );
+
+  bvh_lane u_lane1 (
+    .clk            (clk),
+    .rst_n          (lane_rst_n[1]),
+    .xi_valid       (xi_valid[3:2]),
+    .xi_data        (xi_data[495:248]),
+    .xo_valid       (xo_valid[3:2]),
+    .xo_data        (xo_data[495:248]),
+    .hist_valid     (hist_valid[1]),
+    .hist_count     (hist_count[19:10]),
+    .offs_valid     (offs_valid[1]),
+    .offs_value     (offs_value[21:11]),
+    .ctl_lane       (2'd1),
+    .ctl_phase      (ctl_phase[5:3]),
+    .ctl_start      (ctl_start[1]),
+    .ctl_pass       (ctl_pass[5:3]),
+    .ctl_count      (ctl_count[23:12]),
+    .ctl_credit     (ctl_credit[3:2]),
+    .ctl_done       (ctl_done[1]),
+    .ctl_idle       (ctl_idle[1]),
+    .ctl_error      (ctl_error[1]),
+    .ctl_root_valid (ctl_root_valid[1]),
+    .ctl_root_index (ctl_root_index[21:11]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[7:4]),
+    .scan_out       (lane_scan_out[7:4])
+  );
+
+  bvh_lane u_lane2 (
+    .clk            (clk),
+    .rst_n          (lane_rst_n[2]),
+    .xi_valid       (xi_valid[5:4]),
+    .xi_data        (xi_data[743:496]),
+    .xo_valid       (xo_valid[5:4]),
+    .xo_data        (xo_data[743:496]),
+    .hist_valid     (hist_valid[2]),
+    .hist_count     (hist_count[29:20]),
+    .offs_valid     (offs_valid[2]),
+    .offs_value     (offs_value[32:22]),
+    .ctl_lane       (2'd2),
+    .ctl_phase      (ctl_phase[8:6]),
+    .ctl_start      (ctl_start[2]),
+    .ctl_pass       (ctl_pass[8:6]),
+    .ctl_count      (ctl_count[35:24]),
+    .ctl_credit     (ctl_credit[5:4]),
+    .ctl_done       (ctl_done[2]),
+    .ctl_idle       (ctl_idle[2]),
+    .ctl_error      (ctl_error[2]),
+    .ctl_root_valid (ctl_root_valid[2]),
+    .ctl_root_index (ctl_root_index[32:22]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[11:8]),
+    .scan_out       (lane_scan_out[11:8])
+  );
+
+  bvh_lane u_lane3 (
+    .clk            (clk),
+    .rst_n          (lane_rst_n[3]),
+    .xi_valid       (xi_valid[7:6]),
+    .xi_data        (xi_data[991:744]),
+    .xo_valid       (xo_valid[7:6]),
+    .xo_data        (xo_data[991:744]),
+    .hist_valid     (hist_valid[3]),
+    .hist_count     (hist_count[39:30]),
+    .offs_valid     (offs_valid[3]),
+    .offs_value     (offs_value[43:33]),
+    .ctl_lane       (2'd3),
+    .ctl_phase      (ctl_phase[11:9]),
+    .ctl_start      (ctl_start[3]),
+    .ctl_pass       (ctl_pass[11:9]),
+    .ctl_count      (ctl_count[47:36]),
+    .ctl_credit     (ctl_credit[7:6]),
+    .ctl_done       (ctl_done[3]),
+    .ctl_idle       (ctl_idle[3]),
+    .ctl_error      (ctl_error[3]),
+    .ctl_root_valid (ctl_root_valid[3]),
+    .ctl_root_index (ctl_root_index[43:33]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[15:12]),
+    .scan_out       (lane_scan_out[15:12])
+  );
+
   assign lane_traffic = |traffic;
-  assign record_arrival = phase == PHASE_SCATTER
-                        && (received_valid[0] || received_valid[2] || received_valid[4] || received_valid[6]);
+  assign record_arrival = phase == PHASE_SCATTER && |(received_valid & {LANES{2'b01}});
 
   // registers and the ring
   logic        reg_valid;
