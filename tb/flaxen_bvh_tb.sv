@@ -804,7 +804,7 @@ module flaxen_bvh_tb;
   endtask
 
   // Abort a build by a core reset at a given cycle after its descriptor
-  // and present the next one while the reset is still asserted.
+  // and present the next one during the reset or just after it.
   task automatic abort_build(input string first, input longint moment, input string second,
                              input string phase_name, input int low, input int high,
                              input int length, input int lead, input bit traffic);

@@ -1,0 +1,216 @@
+Verification
+============
+
+The top-level testbench ``flaxen_bvh_tb`` drives ``flaxen_bvh`` through its
+ports alone. It builds the clusters of the reference model's cases, decodes
+every tree that the builder writes to memory and compares it node by node with
+the model. It was written from the specification and the interface description,
+not from the RTL. The sign-off tool runs it once for each run below, from the
+project root, with ``+period_ns`` added last, and a run passes when its last
+line is ``BENCH PASS``. The first mismatch prints ``BENCH FAIL`` with its cause
+and stops the run.
+
+Testbench
+---------
+
+The testbench has three parts, one module each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``flaxen_bvh_tb``
+     - clocks and resets, the command port, the port monitor, the tree check
+       and the runs
+   * - ``bvh_tb_l2``
+     - L2 memory of 512-bit lines, request ready patterns, read latency and
+       response order, and the fabric protocol checks
+   * - ``bvh_tb_ring``
+     - register ring host: frames, answers, ring resets and stray bytes
+
+``clk`` runs at ``+period_ns`` (1.0 ns). ``ring_clk`` runs at 4.004 ns, 0.1%
+slow, so that its edges drift across those of ``clk`` and every crossing is
+exercised at every phase. ``scan_en`` and ``scan_in`` are held at 0. At the
+start both resets are asserted together for 40 ring cycles and released within
+a few cycles of each other. Every pin is driven from a clocked process just
+after the edge, and every check samples the values before the edge.
+
+Each build takes its count, node count, expected ``box_error`` and line count
+from the summary word of the case's ``.exp`` file, places the ``.mem`` image at
+line addresses with bit 33 set whose low bits carry over within the cluster,
+and builds the descriptor with random reserved bits 127:80. Images and node
+ranges are reused between builds on purpose, so that a line or node left over
+from an earlier build is caught.
+
+L2 model
+~~~~~~~~
+
+A read takes a copy of the line when it is accepted, so a response of an
+aborted build carries the old data even when a new image has been placed at the
+same lines. A write stores its data when it is accepted. Responses are held
+until ``l2_rsp_ready`` takes them. Between responses the data, tag and
+``l2_rsp_write`` pins carry random values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - values
+   * - ``l2_req_ready``
+     - Always high, or random and 55% high, or single-cycle drops (one cycle
+       in three low, never two in a row), or long stalls of 16 to 300 cycles
+       about once in 400 cycles with single drops in between.
+   * - latency
+     - Counted from acceptance to the cycle in which the response is first
+       sampled, 64 cycles by default or uniform in a range.
+   * - order
+     - In order, where the oldest response waits for its latency, or any
+       response whose latency has passed, chosen at random.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - rule
+   * - L2 request
+     - A request waiting for ready does not change, unless a core reset
+       withdraws it. A read lies in the cluster's lines and carries its line
+       offset as tag, and no line is read twice in one build. A write lies in
+       ``[node_line, node_line + N)`` and carries its node index as tag, and
+       no node is written twice in one build. At most 64 reads are
+       outstanding. No request is made outside a build.
+   * - L2 response
+     - ``l2_rsp_ready`` is high except in reset.
+   * - command
+     - ``cmd_ready`` is low from the cycle after a descriptor is taken until
+       ``cmd_done``, and high only when every response has been taken.
+       ``cmd_done`` is a single pulse of a running build, comes after the last
+       write acknowledgement, and finds every line read and every node written.
+       A refused descriptor gives ``cmd_done`` exactly 4 cycles after it was
+       taken, with no L2 request.
+   * - reset
+     - From the eighth cycle of ``rst_n`` asserted, ``cmd_ready``,
+       ``l2_req_valid`` and ``l2_rsp_ready`` are low.
+   * - tree
+     - The tree is decoded from node 0, depth first in slot order, following
+       internal references to ``node_line + index``. Every node must have been
+       written by this build and must equal the model's node at the same
+       position with the index fields of internal children masked. Each of the
+       ``N`` nodes is reached exactly once.
+   * - registers
+     - After each build ``NODE_COUNT`` is ``N``, ``BUILD_CYCLES`` equals the
+       cycles from acceptance to ``cmd_done``, ``STATUS.box_error`` and
+       ``STATUS.desc_error`` are as expected and are then cleared through
+       ``CONTROL``, and ``BUILD_COUNT`` counts the builds since the last core
+       reset. An idle ``STATUS`` shows no busy, draining or phase bits.
+   * - ring
+     - Every answer starts with 0x00 or 0x01, a done read has four data
+       bytes, no byte comes outside an access and every byte comes within 256
+       ring cycles.
+
+A build that gives no ``cmd_done`` within 30,000 cycles, or a descriptor that
+is not taken within 20,000, fails the run, and every run has a watchdog of
+200 us.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - run
+     - stimulus
+     - covers
+   * - ``workload``
+     - ``random_2048_a``, ``_b`` and ``_c`` back to back with an ideal L2,
+       and after the last build it prints ``FIGURE build_cycles`` and
+       ``FIGURE conflict_cycles`` from the registers
+     - sustained throughput and the activity for power, DR-1, DR-2, DR-3
+   * - ``equal``
+     - ``equal_2048``, printing ``FIGURE equal_build_cycles``
+     - DR-1, DR-2, DR-4 (1,365 nodes, longest prefixes)
+   * - ``planar``
+     - ``planar_2048`` and ``chain_31``
+     - DR-4
+   * - ``small``
+     - ``random_2048_a``, then ``small_1`` to ``small_5``, ``pairs_16`` and
+       ``top_face_4`` at the same lines and node range
+     - DR-5, DR-3 (``pairs_16``, ``small_2``), R2-1 (``top_face_4``)
+   * - ``nonfinite``
+     - ``nonfinite_64`` and ``header_error_8`` with ``box_error`` set, then
+       ``random_2048_b`` with the error cleared
+     - sticky error and its clearing
+   * - ``ready_drops``
+     - ``random_2048_a`` and ``equal_2048`` with single-cycle drops of
+       ``l2_req_ready``, ``pairs_16`` with random ready
+     - DR-6 (every request exactly once)
+   * - ``reorder``
+     - ``random_2048_c`` with random ready, latency 4 to 200 cycles and
+       responses in any order, then ``planar_2048`` and ``small_3`` with
+       latency 1 to 120 in any order
+     - R2-2, write acknowledgements in any order
+   * - ``busy``
+     - a descriptor presented 200 cycles into a build, which waits and is
+       built next, and ``SCRATCH`` writes and reads, ``ID`` and ``STATUS``
+       reads in load and in sort
+     - the command port while busy, register accesses during a build
+   * - ``core_reset``
+     - A reference build gives the cycles of the last read, the first write
+       and ``cmd_done``. Then ``rst_n`` is asserted alone in mid-load,
+       mid-sort (for 8 cycles, the minimum) and mid-pack, each time followed
+       by a full build at the same lines and node range. Last, with latency
+       100 to 400 cycles in any order, a core reset with 32 reads
+       outstanding, a second one 3 cycles after it, and a third 32 reads into
+       the build that follows.
+     - DR-8, DR-9, R2-3. The next descriptor waits from the reset or from
+       the first cycle after it and is taken in the first cycle that
+       ``cmd_ready`` allows, after the stale responses have drained.
+   * - ``ring_reset``
+     - During a build, ``ring_rst_n`` is asserted alone two bytes into a
+       write frame, in the answer of a read (with a byte sent while the reset
+       is asserted) and one cycle after a whole write frame, each time
+       followed by an access in the first ring cycle after the reset. Then
+       ``rst_n`` is asserted alone two ring cycles into a ``SCRATCH`` write,
+       with an access during the reset and accesses from the first cycles
+       after it, and four more core resets come 8 to 11 ring cycles into
+       further writes.
+     - A ring reset leaves the build untouched. R2-4 (a refused write is
+       never done after the reset). ``BUILD_COUNT`` is cleared by the core
+       reset.
+   * - ``registers``
+     - ``ID``, ``SCRATCH`` patterns, writes to unused and read-only
+       addresses and ``CONTROL`` reads, then descriptors with counts 0,
+       2,049, 4,095 and 3,000 around builds of ``small_2`` and ``chain_31``,
+       and a ``CONTROL`` write without bit 0, which keeps the errors
+     - ``STATUS.desc_error``, the register map
+   * - ``stalls``
+     - ``equal_2048`` and ``random_2048_b`` with long ``l2_req_ready``
+       stalls and latency 16 to 300 cycles in order, which returns responses
+       in bursts
+     - output buffers under back-pressure (DR-1 fix)
+
+DR-7 is covered by the sign-off tool, which repeats every run on the netlists
+from random and all-ones starts, and by the four-state simulation after reset.
+The testbench judges no output before the power-on reset has acted. DR-10 to
+DR-13 are covered by the physical checks. Scan is not exercised here.
+
+Outcomes left open
+------------------
+
+Where the specification allows more than one outcome, the testbench accepts
+each of them and checks that they agree.
+
+* A ring write met by a core reset may be refused or done. When it is
+  refused, ``SCRATCH`` must not show the written value afterwards, and when
+  it is done, it must. ``SCRATCH`` must not change in the 300 cycles that
+  follow.
+* After a ring reset one cycle after a whole write frame, ``SCRATCH`` holds
+  either the old or the new value.
+* The reset value of ``SCRATCH`` and of the sticky errors is not assumed.
+  Their state is read after every core reset before it is checked.
+* ``BUILD_COUNT`` may or may not count refused descriptors.
