@@ -225,7 +225,11 @@ module bvh_packer_assembler #(
     slot = 3'd0;
     for (int i = 0; i < 4; i++) begin
       if (minor[i]) begin
-        small_entries[12 * slot[1:0] +: 12] = {child_size[i] == 4'd1, child_index[i]};
+        // constant positions, because verilator misreads a variable
+        // part-select write once yosys has written it out
+        for (int s = 0; s < 4; s++)
+          if (slot[1:0] == 2'(s))
+            small_entries[12 * s +: 12] = {child_size[i] == 4'd1, child_index[i]};
         slot = slot + 3'd1;
       end
     end

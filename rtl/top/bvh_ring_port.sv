@@ -157,8 +157,11 @@ module bvh_ring_port
       request_write <= byte_data[7];
       request_address <= byte_data[6:0];
     end
-    if (take_data)
-      request_data[8*data_count +: 8] <= byte_data;
+    // write at constant positions, because yosys lowers a variable
+    // part-select write to a negative part-select base that verilator misreads
+    for (int i = 0; i < 4; i++)
+      if (take_data && data_count == 2'(i))
+        request_data[8*i +: 8] <= byte_data;
   end
 
   // answer bytes
