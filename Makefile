@@ -7,12 +7,12 @@ export FLOW_HOME
 LANE := $(BUILD)/bvh_lane
 TOP := $(BUILD)/flaxen_bvh
 
-.PHONY: all flow lane top lane-views ci ci-flow floorplan-check early clean-flow FORCE
+.PHONY: all flow lane top lane-views bench ci ci-flow floorplan-check early early-lane early-top clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: flow
 
-# ------------------------------------------------------------------ flow
+# flow
 
 flow: lane top
 lane: $(LANE)/3_place.odb $(LANE)/3_place.png lane-views
@@ -23,7 +23,7 @@ lane-views: $(LANE)/3_place.lef $(LANE)/3_place_slow.lib $(LANE)/3_place_fast.li
 # hash changes, so stages are redone when content changes and not dates.
 define stamp
 @mkdir -p $(@D)
-@{ sha1sum $(1); echo '$(2)'; } | sha1sum > $@.new
+@{ for file in $(1); do sha1sum < $$file; done; echo '$(2)'; } | sha1sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -113,7 +113,7 @@ $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/scripts/picture.py
 	@klayout -zz -r flow/scripts/picture.py -rd design=$(@D)/3_place.def -rd picture=$@ -rd width=1200 -rd height=1200 \
 	  -rd extra="$(if $(filter flaxen_bvh,$*),$(LANE)/3_place.lef)" >> $(@D)/logs/picture.log 2>&1
 
-# ------------------------------------------------------------------ checks
+# checks
 
 # the lane through global placement, as CI runs it
 CHECK = LEVEL=bvh_lane BUILD_DIR=$(LANE) THREADS=$(THREADS) STAGE=3_3_stitch openroad -exit -no_init -threads $(THREADS)
@@ -130,11 +130,24 @@ floorplan-check: $(LANE)/3_3_stitch.odb
 	  && grep -q "FAIL scan" $(LANE)/logs/floorplan_bad.log && echo "failed as expected"
 
 # signoff's constraint and tap checks on the placed lane and the synthesised top
-early: $(LANE)/3_3_stitch.odb $(TOP)/1_synth.v
+early: early-lane early-top
+
+early-lane: $(LANE)/3_3_stitch.odb
 	signoff run signoff/bvh_lane.toml --early $(LANE)/3_3_stitch.odb
+
+early-top: $(TOP)/1_synth.v
 	signoff run signoff/flaxen_bvh.toml --early $(TOP)/1_synth.v
 
-ci: ci-flow floorplan-check early
+# The top's synthesis alone takes about 45 minutes, so CI judges the lane.
+ci:
+	bash tests/ci.sh
+
+# testbench runs through sign-off at both levels
+bench:
+	signoff run signoff/bvh_lane.toml --only lock,design,bench -j 4 --out build/signoff/bench_bvh_lane
+	signoff run signoff/flaxen_bvh.toml --only lock,design,bench -j 4 --out build/signoff/bench_flaxen_bvh
+
+include tests/checks.mk
 
 clean-flow:
 	rm -rf $(LANE) $(TOP)

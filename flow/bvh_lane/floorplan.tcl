@@ -7,8 +7,9 @@ link_design bvh_lane
 read_sdc $::env(SDC)
 
 # one tie cell for each constant pin
-foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-  repair_tie_fanout [get_full_name [lindex [get_lib_pins */$tie] 0]]
+foreach {tie port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$tie] 0] library]]
+  repair_tie_fanout $library/$tie/$port
 }
 
 # outline
@@ -68,6 +69,11 @@ foreach ram [concat $node_rams $sort_rams] orientation {MY R0 MY R0 MY R0} {
 
 # keep-outs
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach ram [concat $node_rams $sort_rams] {
+  set box [$ram getBBox]
+  odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - [dbu $macro_halo]}] [expr {[$box yMin] - [dbu $macro_halo]}] \
+    [expr {[$box xMax] + [dbu $macro_halo]}] [expr {[$box yMax] + [dbu $macro_halo]}]
+}
 
 # Soft blockages keep the global placer out of the pin channels and still
 # let repair put buffers next to the SRAM pins.

@@ -27,7 +27,7 @@ define_pdn_grid -name rams -macro -cells fakeram_256x128 -halo {2 2 2 2} -voltag
 add_pdn_connect -grid rams -layers {M4 M5}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 
 save_stage 2_2_pdn

@@ -7,20 +7,48 @@ link_design flaxen_bvh
 read_sdc $::env(SDC)
 
 # one tie cell for each constant pin
-foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-  repair_tie_fanout [get_full_name [lindex [get_lib_pins */$tie] 0]]
+foreach {tie port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$tie] 0] library]]
+  repair_tie_fanout $library/$tie/$port
 }
 
-# outline: two lane columns beside the spine, two lane rows beside the channel
+# outline: two lane columns beside the spine, two lane rows beside the
+# channel, and the spine as wide as the top's own cells need
 set lane_master [[ord::get_db] findMaster bvh_lane]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
-set die_width [expr {2 * $lane_width + $spine_width}]
-set die_height [expr {2 * $lane_height + $channel_height}]
-puts [format "top outline: lanes %.3f x %.3f um, die %.3f x %.3f um" $lane_width $lane_height $die_width $die_height]
 
+# The lanes' pins are on M4. The north lanes start on the M4 pitch and the
+# mirrored south lanes end half a pitch off it, so that every pin lies on a
+# track of the top.
+set pitch 0.048
+set south [expr {(ceil(($lane_height - $pitch / 2) / $pitch) * $pitch + $pitch / 2) - $lane_height}]
+set north [expr {floor(($south + $lane_height + $channel_height) / $pitch) * $pitch}]
+set die_height [expr {ceil(($north + $lane_height) / 0.27) * 0.27}]
+
+set cell_area 0.0
+set ram_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master getName] eq "bvh_lane"} {
+    continue
+  } elseif {[$master isBlock]} {
+    set ram_area [expr {$ram_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set spine_width [expr {ceil(($cell_area + $ram_area) / $utilisation / $die_height / 0.054) * 0.054}]
+set die_width [expr {2 * $lane_width + $spine_width}]
+puts [format "top outline: cells %.1f um2, SRAMs %.1f um2, lanes %.3f x %.3f um, spine %.3f um, die %.3f x %.3f um" \
+  $cell_area $ram_area $lane_width $lane_height $spine_width $die_width $die_height]
+
+# Rows stop three rows short of the south and north edges, so the edge rails
+# get their vias to the straps.
+set margin [expr {3 * 0.27}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $margin $die_width [expr {$die_height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
 
 # Lanes sit in the corners, mirrored so that every lane's pins face the
@@ -30,10 +58,11 @@ if {[llength $lanes] != 4} {
   error "expected four lanes, found [llength $lanes]"
 }
 set east [expr {$die_width - $lane_width}]
-set north [expr {$die_height - $lane_height}]
-foreach lane $lanes location [list [list 0 $north] [list $east $north] {0 0} [list $east 0]] \
+foreach lane $lanes location [list [list 0 $north] [list $east $north] [list 0 $south] [list $east $south]] \
     orientation {R0 MY MX R180} {
-  place_macro -macro_name [$lane getName] -location $location -orientation $orientation
+  $lane setOrient $orientation
+  $lane setLocation [dbu [lindex $location 0]] [dbu [lindex $location 1]]
+  $lane setPlacementStatus FIRM
 }
 
 # Output buffers face each other across a pin channel on the spine axis,
@@ -48,20 +77,20 @@ if {[llength $buffers] != 2} {
   error "expected two output buffer SRAMs, found [llength $buffers]"
 }
 set left [expr {$centre - $pin_channel / 2 - $ram_width}]
-place_macro -macro_name [[lindex $buffers 0] getName] -location [list $left $bottom] -orientation MY
-place_macro -macro_name [[lindex $buffers 1] getName] -location [list [expr {$centre + $pin_channel / 2}] $bottom] -orientation R0
+place_macro -macro_name [[lindex $buffers 0] getName] -location [list $left $bottom] -orientation MY -exact
+place_macro -macro_name [[lindex $buffers 1] getName] -location [list [expr {$centre + $pin_channel / 2}] $bottom] -orientation R0 -exact
 set stack [find_instances fakeram7_64x28]
 set stack_width [microns [[[lindex $stack 0] getMaster] getWidth]]
 place_macro -macro_name [[lindex $stack 0] getName] \
-  -location [list [expr {$left - $macro_halo - $stack_width}] $bottom] -orientation R0
+  -location [list [expr {$left - $macro_halo - $stack_width}] $bottom] -orientation R0 -exact
 
 # keep-outs
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # rows in the channel keep their spine part only
 set block [ord::get_db_block]
-set channel_bottom [dbu $lane_height]
-set channel_top [dbu [expr {$die_height - $lane_height}]]
+set channel_bottom [dbu [expr {$south + $lane_height}]]
+set channel_top [dbu $north]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < $channel_bottom || [$box yMax] > $channel_top} {
@@ -75,6 +104,19 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $from [$box yMin] $orient HORIZONTAL [expr {($to - $from) / $step}] $step
+}
+
+# hard blockages over the macro halos and the channel, so that global
+# placement leaves them empty too
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $macro_halo]}] [expr {[$box yMin] - [dbu $macro_halo]}] \
+      [expr {[$box xMax] + [dbu $macro_halo]}] [expr {[$box yMax] + [dbu $macro_halo]}]
+  }
+}
+foreach west [list 0 $east] {
+  odb::dbBlockage_create $block [dbu $west] $channel_bottom [dbu [expr {$west + $lane_width}]] $channel_top
 }
 
 # soft blockage over the buffer pin channel

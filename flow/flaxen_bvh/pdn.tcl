@@ -39,7 +39,7 @@ define_pdn_grid -name rams -macro -cells {fakeram_256x128 fakeram7_64x28} -halo 
 add_pdn_connect -grid rams -layers {M4 M5}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 
 save_stage 2_2_pdn

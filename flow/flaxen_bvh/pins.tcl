@@ -1,10 +1,25 @@
 # fabric port on the south edge and scan on the north edge, both within the spine
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set lane_width [microns [[[ord::get_db] findMaster bvh_lane] getWidth]]
-set lane_height [microns [[[ord::get_db] findMaster bvh_lane] getHeight]]
-set spine_west $lane_width
-set spine_east [expr {[microns [$die xMax]] - $lane_width}]
+set spine_west [microns [$die xMin]]
+set spine_east [microns [$die xMax]]
+set channel_bottom [microns [$die yMin]]
+set channel_top [microns [$die yMax]]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach lane [find_instances bvh_lane] {
+  set box [$lane getBBox]
+  if {[$box xMax] < $middle_x} {
+    set spine_west [expr {max($spine_west, [microns [$box xMax]])}]
+  } else {
+    set spine_east [expr {min($spine_east, [microns [$box xMin]])}]
+  }
+  if {[$box yMin] > $middle_y} {
+    set channel_top [expr {min($channel_top, [microns [$box yMin]])}]
+  } else {
+    set channel_bottom [expr {max($channel_bottom, [microns [$box yMax]])}]
+  }
+}
 set fabric {}
 set command {}
 set scan {}
@@ -24,6 +39,6 @@ set_io_pin_constraint -region bottom:$spine_west-$spine_east -pin_names $fabric
 set_io_pin_constraint -region top:$spine_west-$spine_east -pin_names $scan
 
 # command port, ring, clocks and resets on the west edge inside the channel window
-set_io_pin_constraint -region left:$lane_height-[expr {[microns [$die yMax]] - $lane_height}] -pin_names $command
+set_io_pin_constraint -region left:$channel_bottom-$channel_top -pin_names $command
 
 place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers_edge -min_distance $pin_spacing_tracks -min_distance_in_tracks

@@ -1,5 +1,5 @@
 # floorplan
-set spine_width 100.0
+set utilisation 0.53
 set channel_height 10.0
 set fabric_band 20.0
 set macro_halo 2.0
@@ -12,6 +12,9 @@ set pin_spacing_tracks 2
 
 # placement
 set place_density 0.55
+# Setup repair takes the worst tenth of the failing endpoints only, since
+# most of them fail by logic depth in the packer.
+set repair_tns_percent 10
 
 # routing
-set signal_layers {M1 M7}
+set signal_layers {M2 M7}

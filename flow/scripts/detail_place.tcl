@@ -7,7 +7,7 @@ open_stage 3_3_stitch
 estimate_parasitics -placement
 repair_design
 
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns $repair_tns_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -3,12 +3,13 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set project [file normalize [file dirname [info script]]/../..]
 set lane_build [file dirname $build]/bvh_lane
+set lane_view $lane_build/3_place
 source $project/flow/$level/settings.tcl
 
 set_thread_count $::env(THREADS)
 
 proc read_physical {} {
-  global platform level lane_build
+  global platform level lane_view
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavor {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
@@ -16,13 +17,13 @@ proc read_physical {} {
   read_lef $platform/lef/fakeram_256x128.lef
   if {$level eq "flaxen_bvh"} {
     read_lef $platform/lef/fakeram7_64x28.lef
-    read_lef $lane_build/bvh_lane.lef
+    read_lef $lane_view.lef
   }
 }
 
 # corners, or one of them for a timing view
 proc read_timing {{corners {slow fast}}} {
-  global platform level lane_build
+  global platform level lane_view
   define_corners {*}$corners
   foreach corner $corners {
     set tag [dict get {slow SS fast FF} $corner]
@@ -36,7 +37,7 @@ proc read_timing {{corners {slow fast}}} {
     read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
     if {$level eq "flaxen_bvh"} {
       read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x28.lib
-      read_liberty -corner $corner $lane_build/bvh_lane_$corner.lib
+      read_liberty -corner $corner ${lane_view}_$corner.lib
     }
   }
 }
@@ -52,7 +53,9 @@ proc open_stage {stage} {
 
 proc save_stage {stage} {
   global build
-  global_connect
+  if {[llength [[ord::get_db_block] getGlobalConnects]]} {
+    global_connect
+  }
   write_db $build/$stage.odb
 }
 
@@ -77,7 +80,19 @@ proc find_instances {master_pattern {name_pattern *}} {
 
 # the port whose clock reaches a pin, through buffers, inverters and clock gates
 proc clock_port {iterm} {
+  global clock_ports
   set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set key [$net getId]
+  if {![info exists clock_ports($key)]} {
+    set clock_ports($key) [net_clock_port $net]
+  }
+  return $clock_ports($key)
+}
+
+proc net_clock_port {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
@@ -94,12 +109,7 @@ proc clock_port {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    set inputs {}
-    foreach term [$inst getITerms] {
-      if {[$term isInputSignal]} {
-        lappend inputs $term
-      }
-    }
+    set inputs [input_terms $inst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set net [[$inst findITerm CLK] getNet]
     } elseif {[llength $inputs] == 1} {

@@ -17,6 +17,10 @@ proc new_net {name} {
 # Removes what drove a net that lost its last load: a tie cell, and buffers before it.
 proc remove_dead {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+      return
+    }
     set driver ""
     set loads 0
     foreach term [$net getITerms] {
@@ -60,7 +64,7 @@ proc port_buffer {bterm {inside ""}} {
   set old [$bterm getNet]
   $bterm disconnect
   remove_dead $old
-  set outside [new_net [string trimright $name _]]
+  set outside [new_net [$bterm getName]]
   if {$inside eq ""} {
     set inside [new_net ${name}buffered]
   }
@@ -72,7 +76,6 @@ proc port_buffer {bterm {inside ""}} {
     [$buffer findITerm A] connect $inside
     [$buffer findITerm Y] connect $outside
   }
-  global_connect
   return $inside
 }
 

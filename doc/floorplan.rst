@@ -1,0 +1,406 @@
+Flaxen-BVH floorplan
+====================
+
+``flaxen_bvh`` is placed as four copies of one hardened lane, ``bvh_lane``,
+around a north-south spine that holds the top's own logic. Both levels are
+synthesised by OpenROAD-flow-scripts and placed by the team's own OpenROAD
+stages in ``flow/``. Every size below is derived by those scripts from the
+synthesised netlist, so the figures quoted are those of the run recorded at
+the end of this document.
+
+Lane
+----
+
+Outline
+~~~~~~~
+
+The width is set by the macro row. Six ``fakeram_256x128`` macros (16.72 x 84
+um), three 16 um pin channels and four 2 um halos need 156.32 um, which is
+rounded up to the 0.054 um site (156.33 um). The height is set by a starting
+utilisation of 53%: the synthesised cell area and the macro area, divided by
+0.53 and by the core width, rounded up to whole 0.27 um rows. A margin of 16
+sites at each side and three rows at the bottom and top surrounds the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesised cell area
+     - 8,155 um2 (60,200 cells)
+   * - macro area
+     - 8,427 um2
+   * - core
+     - 156.33 x 200.34 um
+   * - die
+     - 158.058 x 201.96 um, aspect ratio 1.28
+
+The plan assumed 27,000 cells and a 142 um height. The lane RTL synthesises to
+about 60,000 cells, which makes the lane 202 um tall. The aspect ratio stays
+below 1.5.
+
+Macros
+~~~~~~
+
+The macros stand upright in one row whose top edge is the core's north edge.
+Their M4 pins are on one side, so they form three facing pairs, the left macro
+of each pair mirrored (``MY``) and the right one in ``R0``, with the 16 um pin
+channel inside the pair. From west to east the pairs hold the node SRAMs and
+then the two sort SRAM pairs, so the sort SRAMs are nearest the pin edge. The
+macros are found by master name and sorted by instance name. Their bottom edge
+is put on the 0.048 um M4 pitch, so that every macro pin lies on a track.
+
+Keep-outs are a 2 um halo round each macro, both as cut rows and as a hard
+placement blockage, and a soft blockage over each pin channel. The soft
+blockage keeps the global placer out of the channel but lets repair put
+buffers next to the SRAM pins.
+
+Logic band and pins
+~~~~~~~~~~~~~~~~~~~
+
+The logic fills the band under the macro row, 115 um tall. All 572 signal
+pins are on the east edge beside this band, on M4 at every second track (1,190
+places). M6 is not used for pins, because no mirrored placement can put pins
+on both M4 and M6 on the top's tracks: both layers' tracks are offset by a
+quarter pitch, and a mirror needs half a pitch on M4 and on M6 at once. The
+``clk`` pin is placed first, at the south end of the edge, so that it lies next
+to the die centre in every orientation. The other pins are ordered by the pin
+placer after a first placement of the cells.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - pitch
+   * - M1, M2
+     - rails on the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical straps, VDD and VSS 0.072 um apart
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - horizontal straps, the lane's supply pins
+     - 0.288 um
+     - 5.4 um
+
+The SRAMs' M4 supply pins connect to the M5 straps above them. Well taps stand
+every 25 um along each row. Signals route on M2 to M6, and M1 holds the rails
+and the cells' pins.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The lanes fill the four corners. The die width is two lane widths and the
+spine. The spine width is set by the top's own synthesised area (cells and its
+three SRAMs) at 53% over the full die height. The height is two lane heights
+and the channel between them, which is at most 10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesised cell area
+     - 28,996 um2 (266,500 cells, 20,026 flip-flops)
+   * - SRAM area
+     - 2,897 um2
+   * - spine
+     - 145.42 um wide
+   * - channel
+     - 9.96 um
+   * - die
+     - 461.54 x 413.88 um
+
+The plan assumed 16,000 cells of the top's own and a 100 um spine. The top
+RTL synthesises to about 266,000 cells, so the spine is 145 um wide.
+
+Lanes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - corner
+     - orientation
+     - ``clk`` pin
+   * - ``g_lane[0].u_lane``
+     - north-west
+     - R0
+     - (157.96, 212.94)
+   * - ``g_lane[1].u_lane``
+     - north-east
+     - MY
+     - (303.58, 212.94)
+   * - ``g_lane[2].u_lane``
+     - south-west
+     - MX
+     - (157.96, 200.94)
+   * - ``g_lane[3].u_lane``
+     - south-east
+     - R180
+     - (303.58, 200.94)
+
+Every lane's pins face the spine, and every lane clock pin is 78.8 um
+(Manhattan) from the die centre. The north lanes start on the M4 pitch and
+the mirrored south lanes end half a pitch off it, which puts every lane pin
+on a top M4 track. The channel keeps only its spine part of each row and has
+a hard placement blockage over the lane columns, so it holds no cells.
+
+Macros and bands
+~~~~~~~~~~~~~~~~
+
+The two output buffers face each other across a 16 um pin channel on the
+spine axis, with their bottom edge 22 um above the south edge. The band below
+them holds the registers of the ``l2_`` pins, all within 20 um of the edge. The
+64x28 stack stands 2 um west of the buffers with its pins toward the open
+spine. The macro halos and the soft channel blockage are as in the lane.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - window
+     - layers
+   * - ``l2_`` (1,086)
+     - south
+     - the spine
+     - M5, M7
+   * - ``cmd_``, ``ring_``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n`` (153)
+     - west
+     - the channel
+     - M4, M6
+   * - ``scan_`` (43)
+     - north
+     - the spine
+     - M5, M7
+
+All are at every second track. The channel window on the west edge has 182
+places for its 153 pins.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - pitch
+   * - M1, M2, M5, M6
+     - as in the lane, over the spine
+     -
+     -
+   * - M7
+     - vertical straps over the whole die, landing on the lanes' M6 pins
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - horizontal mesh, VDD and VSS 25 um apart
+     - 1.6 um
+     - 50 um
+   * - M9
+     - vertical mesh, VDD and VSS 25 um apart, the top's supply pins
+     - 1.6 um
+     - 50 um
+
+The M8 and M9 pitch follows the bumps, which stand on a 50 um grid for each
+rail with VDD and VSS offset by 25 um. The connections M6 to M7 and M8 to M9
+use cut pitches of 0.078 um and 0.114 um, because pdngen's default via arrays
+break the spacing rules there. Signals route on M2 to M7.
+
+Clock structure
+---------------
+
+``clk`` enters on the west edge at the north end of the channel window and is
+buffered along the channel to a trunk at the die centre. Four branches of equal
+length reach the lane clock pins, which are all 78.8 um from the centre, so the
+branch delay is the same for every lane and is added to the lane insertion
+delay when the top's registers are balanced. The SRAM clock pins are meant to
+be on the register tree about 40 ps ahead of the registers that drive them.
+The tree is built in a later stage. The placed timing below has ideal clocks.
+
+Port budgets
+------------
+
+Lane ports are registered on both sides, and one set of budgets serves all four
+placements. The top takes 60% of the period on each boundary path, so the lane
+sees 600 ps outside on every input and output. The top's budgets are the
+specification's. Every budget counts from the mean clock arrival at the
+registers (``at_mean_arrival``), with a BUFx4_ASAP7_75t_R driver and a 5 fF
+load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, max
+     - shift, max
+   * - lane inputs and outputs
+     - ``clk``
+     - 600 ps
+     - 6,000 ps
+   * - ``l2_``
+     - ``clk``
+     - 650 ps
+     - 650 ps
+   * - ``cmd_``
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``scan_in``, ``scan_out`` (top)
+     - ``clk``
+     - 500 ps
+     - 5,000 ps
+   * - ``ring_``
+     - ``ring_clk``
+     - 1,600 ps
+     - 1,600 ps
+
+Every minimum is 0. The reset pins and the crossings between ``clk`` and
+``ring_clk`` are bounded to 1,000 ps by ``set_max_delay -ignore_clock_latency``
+and have no hold check. In ``func`` the clocks run at 1,000 ps (``clk``) and
+4,000 ps (``ring_clk``) and ``scan_en`` is 0. In ``shift`` both run at 10,000
+ps and ``scan_en`` is 1.
+
+Scan
+----
+
+Every flip-flop is swapped for its scan twin after the floorplan, by a script
+on the database, since ``scan_replace`` crashes on this kit. ``DFFHQNx1`` to
+``x3`` become ``SDFHx1`` to ``x3`` of the same threshold voltage. The chains
+are stitched after global placement. The flops of a clock domain are cut into
+strips along the edge that holds the scan pins, one strip a chain, and each
+chain runs away from the edge in the near half of its strip and back in the
+far half, in rows of 3 um. A chain never ends on the first stage of a
+synchroniser. Every scan port gets a buffer next to its pin, and the RTL's
+tie cells on ``scan_out`` are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - content
+   * - lane
+     - 0 to 3
+     - the lane's flops, 2,314 a chain
+   * - top
+     - 0 to 15
+     - lane ``l`` chain ``j`` on top chain ``4l + j``
+   * - top
+     - 16 to 19
+     - the top's own ``clk`` flops
+   * - top
+     - 20
+     - the ``ring_clk`` flops
+
+Flow
+----
+
+Synthesis runs in ORFS at the slow corner with LVT, RVT and SLVT cells, no
+adder map and ``DFFHQx4`` left out. The top is synthesised with ``bvh_lane`` as
+a black box. Each later stage is one OpenROAD session that reads the previous
+database and writes its own into ``build/LEVEL/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - script
+     - content
+   * - ``1_synth.v``
+     - ``flow/LEVEL/config.mk``
+     - netlist
+   * - ``2_1_floorplan.odb``
+     - ``flow/LEVEL/floorplan.tcl``
+     - outline, rows, tracks, macros, keep-outs, tie cells
+   * - ``2_2_pdn.odb``
+     - ``flow/LEVEL/pdn.tcl``
+     - well taps and power grid
+   * - ``2_3_scan.odb``
+     - ``flow/scripts/scan_swap.tcl``
+     - scan flip-flops
+   * - ``3_1_pins.odb``
+     - ``flow/scripts/pins.tcl``
+     - pins, after a placement that ignores them
+   * - ``3_2_global.odb``
+     - ``flow/scripts/global_place.tcl``
+     - port buffers, timing-driven global placement, design repair
+   * - ``3_3_stitch.odb``
+     - ``flow/scripts/scan_stitch.tcl``
+     - scan chains
+   * - ``3_place.odb``
+     - ``flow/scripts/detail_place.tcl``
+     - repair, setup repair, detailed placement
+
+The placed lane is abstracted for the top by ``flow/scripts/abstract.tcl``: a
+LEF (``3_place.lef``) and a timing model for each corner
+(``3_place_slow.lib``, ``3_place_fast.lib``), each corner in a session of its
+own and from the constraints without ``set_driving_cell``. Settings of each
+level are in ``flow/LEVEL/settings.tcl``. A stage is redone when the content of
+one of its inputs changes, since ``make`` compares hashes of the inputs and not
+dates. ``make flow`` builds both levels.
+
+CI runs the lane through stitching (``make ci-flow``) and fails on a
+constraint that matches nothing, an unconstrained endpoint, an illegal macro
+or an unconnected supply pin. In ``shift`` OpenSTA passes no clock edge through
+a clock gate whose test enable is held at 1, so unconstrained endpoints are
+judged in ``func`` only. ``make floorplan-check`` holds the stitched lane and
+its settings to the floorplan and scan rules with ``tests/floorplan_check.tcl``,
+and then runs it on ``tests/cases/floorplan_bad.tcl``, a lane with a macro
+upside down, a pin on the north edge and a cut chain, which must fail.
+
+Results
+-------
+
+The figures are from one run of ``make flow`` on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+   * - cells after synthesis
+     - 60,200
+     - 266,500
+   * - cells after placement
+     - 60,607
+     -
+   * - flip-flops and clock gates
+     - 9,309
+     -
+   * - SLVT share of cells
+     - 18.6%
+     -
+   * - utilisation after placement
+     - 54.9%
+     -
+   * - slow setup WNS, TNS
+     - 0 ps, 0 ps (worst slack +41.5 ps)
+     -
+   * - fast hold WNS
+     - -0.3 ps
+     -
+
+Timing is placed timing with ideal clocks, estimated parasitics, 5% derates
+on cells and nets, 10% on the SRAMs' typical-only views, and 30 ps of setup
+and 8 ps of hold uncertainty. The top is timed against the lane's placed
+timing models, so its figures on lane paths are estimates.

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# every step runs even when another fails; the last line counts them
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+log=build/ci
+
+step() {
+  local name=$1
+  shift
+  if "$@" > "$log/$name.log" 2>&1; then
+    echo "PASS $name"
+    echo pass > "$log/$name.result"
+  else
+    echo "FAIL $name (see $log/$name.log)"
+    tail -20 "$log/$name.log"
+    echo fail > "$log/$name.result"
+  fi
+}
+
+rm -f "$log"/*.result
+
+# sign-off of the sources at both levels
+step signoff_lane signoff run signoff/bvh_lane.toml --only lock,design,bench,mutants -j 2 --out build/signoff/ci_bvh_lane &
+step signoff_top signoff run signoff/flaxen_bvh.toml --only lock,design,bench,mutants -j 2 --out build/signoff/ci_flaxen_bvh &
+
+# lane through global placement, then its checks
+(
+  step lane_flow make --no-print-directory ci-flow
+  step floorplan_check make --no-print-directory floorplan-check
+  step early_lane make --no-print-directory early-lane
+) &
+
+# top synthesis and its early checks
+step early_top make --no-print-directory early-top &
+
+step four_state make --no-print-directory four-state &
+
+wait
+
+passed=$(grep -l pass "$log"/*.result | wc -l)
+failed=$(grep -l fail "$log"/*.result | wc -l)
+expected=7
+missing=$((expected - passed - failed))
+if [ "$missing" -gt 0 ]; then
+  echo "$missing steps left no result"
+  failed=$((failed + missing))
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
