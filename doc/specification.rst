@@ -558,7 +558,36 @@ is still in flight after the counts are cleared would be taken into the next
 build.
 
 A core reset alone aborts a build. ``cmd_ready``, ``l2_req_valid`` and
-``l2_rsp_ready`` are low while the core is in reset. A ring reset alone leaves
+``l2_rsp_ready`` are low while the core is in reset. Edges below are rising
+edges of the port's clock, counted from the first edge at which the reset pin
+is sampled asserted (edge 1) or released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - idle after assertion
+     - after release
+   * - ``l2_req_valid``, ``l2_rsp_ready``
+     - low from edge 5
+     - ``l2_rsp_ready`` high from edge 5; requests only for a new build
+   * - ``cmd_ready``
+     - low from edge 5
+     - high from edge 5 at the earliest, once no L2 traffic is outstanding
+   * - ``cmd_done``
+     - low from edge 5
+     - pulses only for a build accepted after the reset
+   * - ``ring_out_valid``
+     - low from ring edge 3 after ``ring_rst_n`` falls
+     - answers the first frame whose command byte is sampled with
+       ``ring_rst_n`` high
+
+The synchroniser takes edges 1 and 2, the spine's two reset stages edges 3 and
+4, and the port registers take the reset at edge 5. The testbench holds these
+ports to low from the eighth cycle of a reset and ``l2_rsp_ready`` to high from
+the eighth cycle after release. After a core reset, a register access over the
+ring is refused until the ring node has seen the core leave reset, about three
+ring cycles. A ring reset alone leaves
 a running build untouched; the ring port takes no byte while ``ring_rst_n`` is
 asserted. The ring node sees a core reset through its own synchroniser, ends an
 access in progress with an error response and answers every access with an error
@@ -576,3 +605,30 @@ test enable driven by ``scan_en``. Every unit has a coarse gate that is off
 outside its phases, and wide enable-loaded registers have their own gates.
 Every gate is held open while the synchronised reset of its domain is asserted.
 SRAMs, clock gates and synchronisers each sit behind one wrapper module.
+
+Size
+----
+
+The requirements estimate 27,000 cells a lane and 16,000 of the top's own,
+124,000 in all. The first synthesis at full size gives 60,200 cells a lane and
+266,500 of the top's own, 507,300 in all, and this is the planned size from
+now on. In the lane, the six exact snapping datapaths take about half the
+cells. In the spine, the packer's 16 node contexts, which the pack budget of
+about 1,450 cycles needs, take about 70%. The digit width stays at 6 bits: 5
+bits comes nearer the estimate but adds a sixth pass of about 590 cycles, over
+the cycle target. The counts and the comparison are in the runs record of the
+first synthesis.
+
+Floorplan and power
+-------------------
+
+The floorplan, power grid and pin plan of both levels are derived in the
+floorplan description. In short: the lane is 158.06 x 201.96 um (aspect ratio
+1.28, 53% starting utilisation), with its six SRAMs upright in three facing
+pairs along the north edge and its 572 pins on the east edge; the top places
+the four lanes 2x2 as north-west R0, north-east MY, south-west MX and
+south-east R180 around a 145 um spine, with a 10 um channel between the north
+and south lanes. The static IR-drop limit of 2.5% per rail is shared as 0.5%
+inside a lane and 2.0% at the top, because the drops of the two levels add.
+Lane port budgets give the top 60% of the period on each boundary path and the
+lane 40% (600 ps each side), one set for all four placements.

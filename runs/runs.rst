@@ -1,0 +1,88 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty; hold at the
+fast corner with 8 ps. Placement timing uses ideal clocks and estimated
+parasitics. A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - ``f24d3ed`` (two refit files older)
+     - ``bvh_lane``
+     - synthesis, 60,200 cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,155 cells, 8,427 macros
+     - ``synthesis-first.rst``
+   * - 2
+     - ``902d677``
+     - ``flaxen_bvh``
+     - synthesis, 266,500 cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28,996 cells, 2,897 macros
+     - ``synthesis-first.rst``
+   * - 3
+     - ``f24d3ed`` (two refit files older)
+     - ``bvh_lane``
+     - detailed placement, 60,607 cells
+     - 0 (+41.5)
+     - 0
+     - -0.3
+     - -
+     - -
+     - 158.1 x 202.0 die, 54.9% used
+     - ``lane-placement.rst``
+   * - 4
+     - ``902d677``
+     - both
+     - testbench, 12 runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,926 build cycles, 465 conflict
+     - ``../doc/verification.rst``
+   * - 5
+     - ``902d677``
+     - both
+     - mutants, Yosys-read design failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``yosys-part-select.rst``
+   * - 6
+     - ``d2044bb``
+     - both
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lane 23/30, top 25/30
+     - ``mutants-first.rst``
