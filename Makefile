@@ -138,7 +138,6 @@ early-lane: $(LANE)/3_3_stitch.odb
 early-top: $(TOP)/1_synth.v
 	signoff run signoff/flaxen_bvh.toml --early $(TOP)/1_synth.v
 
-# The top's synthesis alone takes about 45 minutes, so CI judges the lane.
 ci:
 	bash tests/ci.sh
 

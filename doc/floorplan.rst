@@ -27,7 +27,7 @@ sites at each side and three rows at the bottom and top surrounds the core.
    * - item
      - value
    * - synthesised cell area
-     - 8,155 um2 (60,200 cells)
+     - 8,157 um2 (62,250 cells)
    * - macro area
      - 8,427 um2
    * - core
@@ -36,7 +36,7 @@ sites at each side and three rows at the bottom and top surrounds the core.
      - 158.058 x 201.96 um, aspect ratio 1.28
 
 The plan assumed 27,000 cells and a 142 um height. The lane RTL synthesises to
-about 60,000 cells, which makes the lane 202 um tall. The aspect ratio stays
+about 62,000 cells, which makes the lane 202 um tall. The aspect ratio stays
 below 1.5.
 
 Macros
@@ -111,7 +111,7 @@ and the channel between them, which is at most 10 um.
    * - item
      - value
    * - synthesised cell area
-     - 28,996 um2 (266,500 cells, 20,026 flip-flops)
+     - 28,996 um2 (266,480 cells, 20,026 flip-flops)
    * - SRAM area
      - 2,897 um2
    * - spine
@@ -119,7 +119,7 @@ and the channel between them, which is at most 10 um.
    * - channel
      - 9.96 um
    * - die
-     - 461.54 x 413.88 um
+     - 461.54 x 413.91 um
 
 The plan assumed 16,000 cells of the top's own and a 100 um spine. The top
 RTL synthesises to about 266,000 cells, so the spine is 145 um wide.
@@ -379,10 +379,10 @@ The figures are from one run of ``make flow`` on 8 threads.
      - lane
      - top
    * - cells after synthesis
-     - 60,200
-     - 266,500
+     - 62,250
+     - 266,480
    * - cells after placement
-     - 60,607
+     - 60,923
      -
    * - flip-flops and clock gates
      - 9,309
@@ -391,13 +391,13 @@ The figures are from one run of ``make flow`` on 8 threads.
      - 18.6%
      -
    * - utilisation after placement
-     - 54.9%
+     - 55.0%
      -
    * - slow setup WNS, TNS
-     - 0 ps, 0 ps (worst slack +41.5 ps)
+     - 0 ps, 0 ps (worst slack +62.1 ps)
      -
    * - fast hold WNS
-     - -0.3 ps
+     - -0.4 ps
      -
 
 Timing is placed timing with ideal clocks, estimated parasitics, 5% derates

@@ -107,6 +107,9 @@ Checks
        ``STATUS.desc_error`` are as expected and are then cleared through
        ``CONTROL``, and ``BUILD_COUNT`` counts the builds since the last core
        reset. An idle ``STATUS`` shows no busy, draining or phase bits.
+       ``CONFLICT_CYCLES`` is 0 after a build of at most 24 boxes, because
+       no lane then holds more records in pass 0 than its six credits and
+       lane 0 reads alone in the later passes.
    * - ring
      - Every answer starts with 0x00 or 0x01, a done read has four data
        bytes, no byte comes outside an access and every byte comes within 256
@@ -135,16 +138,19 @@ Runs
      - ``equal_2048``, printing ``FIGURE equal_build_cycles``
      - DR-1, DR-2, DR-4 (1,365 nodes, longest prefixes)
    * - ``planar``
-     - ``planar_2048`` and ``chain_31``
-     - DR-4
+     - ``planar_2048``, ``chain_31`` and ``skewed_2048``
+     - DR-4, a root formed in lane 3 (``skewed_2048``, split at sorted
+       position 1,799)
    * - ``small``
      - ``random_2048_a``, then ``small_1`` to ``small_5``, ``pairs_16`` and
        ``top_face_4`` at the same lines and node range
      - DR-5, DR-3 (``pairs_16``, ``small_2``), R2-1 (``top_face_4``)
    * - ``nonfinite``
      - ``nonfinite_64`` and ``header_error_8`` with ``box_error`` set, then
-       ``random_2048_b`` with the error cleared
-     - sticky error and its clearing
+       ``grid_limit_16`` and ``random_2048_b`` with the error cleared
+     - sticky error and its clearing. In ``grid_limit_16`` origin times
+       scale is exactly -2^31 on x and z, which is in range, and
+       2^31 - 4,096 on y.
    * - ``ready_drops``
      - ``random_2048_a`` and ``equal_2048`` with single-cycle drops of
        ``l2_req_ready``, ``pairs_16`` with random ready

@@ -137,6 +137,42 @@ def case_header_error():
     return origin, scale, boxes
 
 
+def case_grid_limit():
+    # origin times scale is exactly -2^31 on x and z, which is still in range,
+    # and 2^31 - 4096 on y, so coordinates step by 128 cells
+    rng = random.Random(16)
+    origin = [f32(-2.0 ** 31), f32(2.0 ** 31 - 4096.0), f32(-2.0 ** 21)]
+    scale = [f32(1.0), f32(1.0), f32(1024.0)]
+    boxes = []
+    for _ in range(16):
+        low = []
+        high = []
+        for axis in range(3):
+            start = rng.randrange(0, 32)
+            end = min(start + rng.randrange(0, 4), 31)
+            step = 128.0 / model.fp32_fraction(scale[axis])
+            base = model.fp32_fraction(origin[axis])
+            low.append(f32(float(base + start * step)))
+            high.append(f32(float(base + end * step)))
+        boxes.append(low + high)
+    return origin, scale, boxes
+
+
+def case_skewed():
+    # 1800 centroids in the lower half of x, so the root splits at sorted
+    # position 1799 and is formed in lane 3
+    rng = random.Random(17)
+    boxes = []
+    for index in range(2048):
+        upper = index >= 1800
+        low = [rng.uniform(2048.0, 4000.0) if upper else rng.uniform(0.0, 2000.0),
+               rng.uniform(0.0, 4000.0), rng.uniform(0.0, 4000.0)]
+        high = [value + rng.uniform(0.0, 40.0) for value in low]
+        boxes.append([f32(v) for v in low + high])
+    rng.shuffle(boxes)
+    return [f32(0.0)] * 3, [f32(1.0)] * 3, boxes
+
+
 CASES = [
     ("random_2048_a", case_random(1)),
     ("random_2048_b", case_random(2)),
@@ -153,6 +189,8 @@ CASES = [
     ("nonfinite_64", case_nonfinite),
     ("top_face_4", case_top_face),
     ("header_error_8", case_header_error),
+    ("grid_limit_16", case_grid_limit),
+    ("skewed_2048", case_skewed),
 ]
 
 # a deeper chain for the packer's cycle model only

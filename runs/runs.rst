@@ -86,3 +86,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - lane 23/30, top 25/30
      - ``mutants-first.rst``
+   * - 7
+     - ``d2044bb``
+     - both
+     - mutants, better tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lane 24/30, top 26/30
+     - ``mutants-first.rst``

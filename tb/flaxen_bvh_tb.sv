@@ -192,6 +192,7 @@ module flaxen_bvh_tb;
   int           pending_nodes = 0;
   bit           pending_error = 1'b0;
   int           pending_lines = 0;
+  int           pending_count = 0;
   logic [33:0]  pending_box = '0;
   logic [33:0]  pending_node = '0;
   logic [127:0] pending_desc = '0;
@@ -208,6 +209,7 @@ module flaxen_bvh_tb;
   int           current_nodes = 0;
   bit           current_error = 1'b0;
   int           current_lines = 0;
+  int           current_count = 0;
   logic [33:0]  current_node = '0;
   bit           current_bad = 1'b0;
   bit           build_running = 1'b0;
@@ -216,6 +218,7 @@ module flaxen_bvh_tb;
 
   string        finished_name = "";
   int           finished_nodes = 0;
+  int           finished_count = 0;
   logic [33:0]  finished_node = '0;
   bit           finished_bad = 1'b0;
   bit           finished_error = 1'b0;
@@ -282,6 +285,7 @@ module flaxen_bvh_tb;
     pending_nodes = nodes;
     pending_error = error;
     pending_lines = lines;
+    pending_count = count;
     pending_box = present_box;
     pending_node = present_node;
     pending_bad = present_bad_count >= 0;
@@ -394,6 +398,7 @@ module flaxen_bvh_tb;
         current_nodes = pending_nodes;
         current_error = pending_error;
         current_lines = pending_lines;
+        current_count = pending_count;
         current_node = pending_node;
         current_bad = pending_bad;
         build_running = 1'b1;
@@ -420,6 +425,7 @@ module flaxen_bvh_tb;
         u_l2.window_open = 1'b0;
         finished_name = current_name;
         finished_nodes = current_nodes;
+        finished_count = current_count;
         finished_node = current_node;
         finished_bad = current_bad;
         finished_error = current_error;
@@ -597,8 +603,10 @@ module flaxen_bvh_tb;
     logic [31:0] value;
     int dones_before;
     int nodes;
+    int boxes;
     longint cycles;
     nodes = finished_nodes;
+    boxes = finished_count;
     cycles = finished_cycles;
     dones_before = dones;
     if (!finished_bad) begin
@@ -609,6 +617,13 @@ module flaxen_bvh_tb;
       if (dones == dones_before && longint'(value) != cycles)
         fail($sformatf("BUILD_CYCLES %0d, cmd_done came %0d cycles after the descriptor",
                        value, cycles));
+      // With 24 boxes or fewer a lane holds at most six records in pass 0,
+      // and lane 0 reads alone in later passes, so no lane waits for a credit.
+      if (boxes <= 24) begin
+        read_register(REG_CONFLICT_CYCLES, value);
+        if (dones == dones_before && value != 0)
+          fail($sformatf("CONFLICT_CYCLES %0d after %0d boxes", value, boxes));
+      end
     end
     check_status(idle);
     check_build_count();
@@ -716,6 +731,7 @@ module flaxen_bvh_tb;
   task automatic test_planar();
     build("planar_2048", box_place(0), node_place(0));
     build("chain_31", box_place(0), node_place(0));
+    build("skewed_2048", box_place(1), node_place(1));
   endtask
 
   // Small clusters go to the same lines as the large one, so a node or line
@@ -735,6 +751,7 @@ module flaxen_bvh_tb;
     build("header_error_8", box_place(0), node_place(0));
     if (!finished_error)
       fail("header_error_8 is not marked with a box error");
+    build("grid_limit_16", box_place(0), node_place(0));
     build("random_2048_b", box_place(1), node_place(1));
     check_status(1'b1);
   endtask

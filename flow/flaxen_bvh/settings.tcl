@@ -12,9 +12,8 @@ set pin_spacing_tracks 2
 
 # placement
 set place_density 0.55
-# Setup repair takes the worst tenth of the failing endpoints only, since
-# most of them fail by logic depth in the packer.
-set repair_tns_percent 10
+# no setup repair, since the failing paths are logic depth in the packer
+set repair_tns_percent 0
 
 # routing
 set signal_layers {M2 M7}

@@ -7,7 +7,9 @@ open_stage 3_3_stitch
 estimate_parasitics -placement
 repair_design
 
-repair_timing -setup -repair_tns $repair_tns_percent
+if {$repair_tns_percent > 0} {
+  repair_timing -setup -repair_tns $repair_tns_percent
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -7,14 +7,38 @@ radix tree bottom-up and writes it back as 64-byte 4-wide nodes. The design is
 one top level, `flaxen_bvh`, around four instances of one hardened lane
 partition, `bvh_lane`, in ASAP7 at 1.0 GHz.
 
-![placed lane](doc/images/bvh_lane_placed.png)
+![placed top: four lane abstracts around the spine](doc/images/flaxen_bvh_placed.png)
 
-The design is not signed off. The RTL, the testbench and both levels' flows
-through placement are in place; routing, GDS and the full sign-off are open.
+The design is not signed off. The RTL, the testbench, the reference model and
+both levels' flows through placement are in place. The lane meets timing at
+placement; the top does not yet, and routing, GDS, the full sign-off and flat
+timing have not run. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
-FIGURES
+Figures name their run in `runs/runs.rst`. Placement timing is at the slow
+corner with ideal clocks, estimated parasitics, 5% derates and 30 ps of setup
+uncertainty.
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| build cycles without conflicts | at most 6,500 | 6,461 (6,926 less 465 conflict cycles) | 4 |
+| lane setup, placed | WNS 0 at 1.0 GHz | 0 ps (worst slack +41.5 ps) | 3 |
+| lane hold, placed, fast corner | 0 | -0.3 ps before the clock tree | 3 |
+| top setup, placed | WNS 0 at 1.0 GHz | -1,464 ps before timing repair (packer assembler) | 7 |
+| SLVT share of cells | at most 28% | 18.6% in the lane | 3 |
+| lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
+| lane starting utilisation | 53% | 53.0% | 3 |
+| lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
+| channel between lanes | at most 10 um | 9.96 um | 7 |
+| cells | about 124,000 | 507,300 after synthesis | 1, 2 |
+| mutants caught | 85% of all, 70% of control | lane 24 of 30 (fails), top 26 of 30; control passes at both | 7 |
+| static IR drop | at most 2.5% a rail | not run | |
+| routing, DRC, LVS | clean | not run | |
+| flat timing | met | not run | |
+
+The figures come from commits `f24d3ed` to `d2044bb`; each run record says
+which.
 
 ## Layout of the repository
 
