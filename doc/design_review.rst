@@ -3,6 +3,9 @@ Design review
 
 The plan was reviewed before any design work, from the requirements and the
 plan alone, and a second reading of the plan added four cases (R2-1 to R2-4).
+The specification's changes to the plan (fragment store, outstanding counts,
+ring reset rules, snapping, refit slots) were reviewed the same way, from the
+requirements and the specification alone (R3-1 to R3-9).
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are runs of the
 top-level testbench (``+test=NAME``); run records are in ``runs/``.
@@ -143,3 +146,60 @@ top-level testbench (``+test=NAME``); run records are in ``runs/``.
        answers the access as refused; the core side takes a new request only
        after it has seen the request low.
      - ``ring_reset`` (core reset during a ring write)
+   * - R3-1
+     - A refit slot's single-port node SRAM needs a read and a write for a
+       second arrival that misses the forwarding table, so back-to-back inbound
+       arrivals could lose a record.
+     - high
+     - The first arrival's write lands in the cycle after its test, node-record
+       writes wait in a queue, and each slot keeps one queue entry free for an
+       inbound arrival; assertions flag an overflow.
+     - every testbench run (assertions); the refit unit's own bench, 140
+       refits. Not proved: the bound rests on at most 123 remote arrivals a
+       build.
+   * - R3-2
+     - One stack walked depth-first keeps reads in one lane, so the pack phase
+       takes about 2,000 cycles and the build misses 6,500.
+     - high
+     - Four contexts and one work list per lane, reads to all lanes at once.
+     - ``workload`` (6,461 cycles without conflicts)
+   * - R3-3
+     - A ring reset that overlaps a core reset clears the outstanding counts
+       while responses are in flight.
+     - high
+     - Integration rule: both resets together only with the fabric empty.
+     - none in the testbench; stated in the integration notes
+   * - R3-4
+     - A scale rounded up to the nearest FP32 value puts the far face just
+       above 4,096 cells, outside the decoded box.
+     - medium
+     - The driver's scale is rounded toward zero, and the decoded box is
+       closed.
+     - the model's containment check; ``top_face_4``, ``grid_limit_16``
+   * - R3-5
+     - Subnormal inputs taken as zero can lose containment by less than
+       ``2^-126 s`` cells.
+     - low
+     - None; written down as a limit of the snapping arithmetic.
+     - not tested
+   * - R3-6
+     - The ring's behaviour around its reset was not specified.
+     - medium
+     - The specification states when the ring port goes quiet and takes bytes
+       again; a frame cut by a ring reset is lost.
+     - ``ring_reset``
+   * - R3-7
+     - The floorplan and power plan were missing from the specification.
+     - medium
+     - Added, with the floorplan description for the derivation.
+     - CI floorplan check
+   * - R3-8
+     - A core reset withdraws a request that the fabric holds waiting.
+     - low
+     - Stated as a rule of the L2 port.
+     - ``core_reset``
+   * - R3-9
+     - The stack bound's derivation was wrong as worded.
+     - low
+     - Replaced by the packer's limit on pops and its derivation.
+     - the packer's own bench; every run's stack assertions

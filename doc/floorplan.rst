@@ -58,8 +58,8 @@ buffers next to the SRAM pins.
 Logic band and pins
 ~~~~~~~~~~~~~~~~~~~
 
-The logic fills the band under the macro row, 115 um tall. All 572 signal
-pins are on the east edge beside this band, on M4 at every second track (1,190
+The logic fills the band under the macro row, 114 um tall. All 572 signal
+pins are on the east edge beside this band, on M4 at every second track (1,185
 places). M6 is not used for pins, because no mirrored placement can put pins
 on both M4 and M6 on the top's tracks: both layers' tracks are offset by a
 quarter pitch, and a mirror needs half a pitch on M4 and on M6 at once. The
@@ -370,7 +370,10 @@ upside down, a pin on the north edge and a cut chain, which must fail.
 Results
 -------
 
-The figures are from one run of ``make flow`` on 8 threads.
+Both levels were run on 8 threads. The lane figures are from ``make lane`` on
+the lane RTL of commit ``f24d3ed``. The top figures are from a top netlist
+synthesised before commit ``f5edc0e``, so without the packer fixes of commit
+``902d677``, placed against the views of a lane of the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -383,24 +386,79 @@ The figures are from one run of ``make flow`` on 8 threads.
      - 266,480
    * - cells after placement
      - 60,923
-     -
+     - 287,915
    * - flip-flops and clock gates
      - 9,309
-     -
+     - 20,150
+   * - buffers after placement
+     - 3,045
+     - 52,775
    * - SLVT share of cells
      - 18.6%
-     -
+     - 5.3%
    * - utilisation after placement
-     - 55.0%
-     -
-   * - slow setup WNS, TNS
-     - 0 ps, 0 ps (worst slack +62.1 ps)
-     -
+     - 55.0% of the core
+     - 60.0% of the spine
+   * - slow setup WNS
+     - 0 ps (worst slack +62.1 ps)
+     - -1,464.7 ps
+   * - slow setup TNS
+     - 0 ps
+     - -3,715,918 ps
    * - fast hold WNS
      - -0.4 ps
-     -
+     - -0.2 ps
 
 Timing is placed timing with ideal clocks, estimated parasitics, 5% derates
 on cells and nets, 10% on the SRAMs' typical-only views, and 30 ps of setup
 and 8 ps of hold uncertainty. The top is timed against the lane's placed
 timing models, so its figures on lane paths are estimates.
+
+The lane meets setup at placement. Its worst paths run from the input
+register through the operand select into a snapping datapath's multiplier.
+
+The top misses setup by 1.46 ns. Every one of its worst paths lies in the
+packer, from a context's ``done`` register to the assembler's child box
+registers (``u_packer.u_assembler.child_box``). They are about 30 cells deep
+and hold several nets of fanout 40 to 46 that span the spine, so both the
+logic depth and the wire add to them. Timed without wires, the worst path of
+the same netlist is -420 ps, from an output buffer's read data through a
+34-bit ripple-carry add into ``u_packer.u_output.write_addr``. Setup repair at
+placement is therefore left out at the top (it ran 40 minutes on these paths
+without completing a pass), and the packer's pipelining is the fix.
+
+The top's global placement ended at a routing congestion of 1.09, with 56% of
+its tiles overflowed, at 74% density in the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - lane
+     - top
+   * - synthesis
+     - 272 s
+     - 2,690 s
+   * - floorplan
+     - 32 s
+     - 49 s
+   * - power grid
+     - 32 s
+     - 41 s
+   * - scan swap
+     - 28 s
+     - 35 s
+   * - pins
+     - 91 s
+     - 299 s
+   * - global placement
+     - 564 s
+     - 3,942 s
+   * - scan stitching
+     - 33 s
+     - 36 s
+   * - detailed placement
+     - 104 s
+     - 438 s
+
+Clock tree, routing, IR drop and DRC were not run at either level.

@@ -97,3 +97,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - lane 24/30, top 26/30
      - ``mutants-first.rst``
+   * - 8
+     - ``902d677``
+     - ``flaxen_bvh``
+     - detailed placement, 287,915 cells
+     - -1,464.7
+     - -3,715,918
+     - -0.2
+     - -
+     - -
+     - 461.5 x 413.9 die
+     - ``top-placement.rst``

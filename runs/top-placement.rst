@@ -1,0 +1,59 @@
+Top placement
+=============
+
+The top was taken to detailed placement on 8 threads with the top RTL of
+commit ``902d677`` and four placed lane abstracts (LEF and a timing model for
+each corner, each written in a session of its own from the lane's constraints
+without ``set_driving_cell``). The die is 461.54 x 413.88 um: two lane columns
+of 158.06 um, a spine of 145.42 um set by the top's own synthesised area at 53%,
+and a channel of 9.96 um between the north and south lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time
+     - result
+   * - floorplan
+     - 49 s
+     - lanes NW R0, NE MY, SW MX, SE R180
+   * - power grid
+     - 41 s
+     -
+   * - scan swap
+     - 35 s
+     -
+   * - pins
+     - 299 s
+     - 1,086 ``l2_`` pins south, 153 west, 43 ``scan_`` north
+   * - global placement
+     - 3,942 s
+     - routability congestion 1.05
+   * - scan stitching
+     - 36 s
+     -
+   * - detailed placement
+     - about 20 min
+     - 287,915 cells, 52,775 buffers, 5.3% SLVT
+
+From the placement report::
+
+  slow_setup_wns_ps -1464.7
+  slow_setup_tns_ps -3715917.5
+  slow_hold_wns_ps 0.0
+  fast_hold_wns_ps -0.2
+
+The top misses the period by 1.46 ns, far outside the 50 ps allowed at this
+stage. The worst paths start at the packer's node contexts (for example
+``u_packer.g_context[0].u_context.done``) and run through the arbitration of
+reads and pops across all 16 contexts and the assembler's child select, about
+2.4 ns of logic and wire across the spine, with long chains of placement
+buffers. Timing-driven global placement already reported a worst slack of
+-1.25 ns, so the cause is logic depth in the packer's RTL and its spread over
+the spine, not the placement. The first setup repair, on the worst 10% of 7,052
+failing endpoints, was stopped, since buffering cannot remove that depth.
+
+The fix belongs in the packer: pipeline the context arbitration and the
+assembler's child select, and keep each lane's contexts local to the part of
+the spine that faces that lane. That is an RTL change with a new pack cycle
+count, and it has not been made. The top's placed timing is listed as open.

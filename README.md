@@ -25,12 +25,12 @@ uncertainty.
 | build cycles without conflicts | at most 6,500 | 6,461 (6,926 less 465 conflict cycles) | 4 |
 | lane setup, placed | WNS 0 at 1.0 GHz | 0 ps (worst slack +41.5 ps) | 3 |
 | lane hold, placed, fast corner | 0 | -0.3 ps before the clock tree | 3 |
-| top setup, placed | WNS 0 at 1.0 GHz | -1,464 ps before timing repair (packer assembler) | 7 |
+| top setup, placed | WNS 0 at 1.0 GHz | -1,464.7 ps, TNS -3.7 us (packer contexts and assembler) | 8 |
 | SLVT share of cells | at most 28% | 18.6% in the lane | 3 |
 | lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
 | lane starting utilisation | 53% | 53.0% | 3 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
-| channel between lanes | at most 10 um | 9.96 um | 7 |
+| channel between lanes | at most 10 um | 9.96 um | 8 |
 | cells | about 124,000 | 507,300 after synthesis | 1, 2 |
 | mutants caught | 85% of all, 70% of control | lane 24 of 30 (fails), top 26 of 30; control passes at both | 7 |
 | static IR drop | at most 2.5% a rail | not run | |
@@ -38,7 +38,7 @@ uncertainty.
 | flat timing | met | not run | |
 
 The figures come from commits `f24d3ed` to `d2044bb`; each run record says
-which.
+which. The placed lane is pictured in `doc/images/bvh_lane_placed.png`.
 
 ## Layout of the repository
 
