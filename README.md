@@ -40,6 +40,20 @@ uncertainty.
 The figures come from commits `f24d3ed` to `d2044bb`; each run record says
 which. The placed lane is pictured in `doc/images/bvh_lane_placed.png`.
 
+## Closed and open
+
+Closed: the specification and review table, the reference model and cases,
+the RTL at full size, the testbench (all twelve runs pass at both levels), the
+top's mutant score, both levels' constraints, the lane's placement on its
+designed floorplan with timing met, and the early constraint checks of both
+levels.
+
+Open: the top's placed timing (logic depth in the packer), the lane's mutant
+score, the top's size against the locked cell count, the scan netlist written
+after stitching, and everything from the clock tree on (routing, GDS, full
+sign-off, flat timing, IR drop, coverage, gate-level simulation, the RTL
+freeze and the parity ECO).
+
 ## Layout of the repository
 
 | folder | content |
