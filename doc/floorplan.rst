@@ -16,9 +16,9 @@ Outline
 
 The width is set by the macro row. Six ``fakeram_256x128`` macros (16.72 x 84
 um), three 16 um pin channels and four 2 um halos need 156.32 um, which is
-rounded up to the 0.054 um site (156.33 um). The height is set by a starting
-utilisation of 53%: the synthesised cell area and the macro area, divided by
-0.53 and by the core width, rounded up to whole 0.27 um rows. A margin of 16
+rounded up to the 0.054 um site (156.33 um). The height comes from a starting
+utilisation of 53%. The synthesised cell area and the macro area are divided
+by 0.53 and by the core width, and rounded up to whole 0.27 um rows. A margin of 16
 sites at each side and three rows at the bottom and top surrounds the core.
 
 .. list-table::
@@ -60,9 +60,9 @@ Logic band and pins
 
 The logic fills the band under the macro row, 114 um tall. All 572 signal
 pins are on the east edge beside this band, on M4 at every second track (1,185
-places). M6 is not used for pins, because no mirrored placement can put pins
-on both M4 and M6 on the top's tracks: both layers' tracks are offset by a
-quarter pitch, and a mirror needs half a pitch on M4 and on M6 at once. The
+places). M6 carries no pins. The tracks of both layers are offset by a quarter
+pitch, so a mirrored lane would need to sit half an M4 pitch and half an M6
+pitch off the top's grid at once, which no position gives. The
 ``clk`` pin is placed first, at the south end of the edge, so that it lies next
 to the die centre in every orientation. The other pins are ordered by the pin
 placer after a first placement of the cells.
@@ -350,7 +350,7 @@ database and writes its own into ``build/LEVEL/``.
      - ``flow/scripts/detail_place.tcl``
      - repair, setup repair, detailed placement
 
-The placed lane is abstracted for the top by ``flow/scripts/abstract.tcl``: a
+The placed lane is abstracted for the top by ``flow/scripts/abstract.tcl`` as a
 LEF (``3_place.lef``) and a timing model for each corner
 (``3_place_slow.lib``, ``3_place_fast.lib``), each corner in a session of its
 own and from the constraints without ``set_driving_cell``. Settings of each
