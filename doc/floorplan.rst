@@ -111,18 +111,19 @@ and the channel between them, which is at most 10 um.
    * - item
      - value
    * - synthesised cell area
-     - 28,996 um2 (266,480 cells, 20,026 flip-flops)
+     - 17,351 um2 (138,510 cells, 20,023 flip-flops)
    * - SRAM area
      - 2,897 um2
    * - spine
-     - 145.42 um wide
+     - 92.34 um wide
    * - channel
      - 9.96 um
    * - die
-     - 461.54 x 413.91 um
+     - 408.46 x 413.91 um
 
 The plan assumed 16,000 cells of the top's own and a 100 um spine. The top
-RTL synthesises to about 266,000 cells, so the spine is 145 um wide.
+RTL synthesises to about 138,500 cells, which the 53% rule fits in a 92 um
+spine.
 
 Lanes
 ~~~~~
@@ -134,24 +135,24 @@ Lanes
      - corner
      - orientation
      - ``clk`` pin
-   * - ``g_lane[0].u_lane``
+   * - ``u_lane0``
      - north-west
      - R0
      - (157.96, 212.94)
-   * - ``g_lane[1].u_lane``
+   * - ``u_lane1``
      - north-east
      - MY
-     - (303.58, 212.94)
-   * - ``g_lane[2].u_lane``
+     - (250.49, 212.94)
+   * - ``u_lane2``
      - south-west
      - MX
      - (157.96, 200.94)
-   * - ``g_lane[3].u_lane``
+   * - ``u_lane3``
      - south-east
      - R180
-     - (303.58, 200.94)
+     - (250.49, 200.94)
 
-Every lane's pins face the spine, and every lane clock pin is 78.8 um
+Every lane's pins face the spine, and every lane clock pin is 52.3 um
 (Manhattan) from the die centre. The north lanes start on the M4 pitch and
 the mirrored south lanes end half a pitch off it, which puts every lane pin
 on a top M4 track. The channel keeps only its spine part of each row and has
@@ -161,10 +162,14 @@ Macros and bands
 ~~~~~~~~~~~~~~~~
 
 The two output buffers face each other across a 16 um pin channel on the
-spine axis, with their bottom edge 22 um above the south edge. The band below
-them holds the registers of the ``l2_`` pins, all within 20 um of the edge. The
-64x28 stack stands 2 um west of the buffers with its pins toward the open
-spine. The macro halos and the soft channel blockage are as in the lane.
+spine axis, with their bottom edge 22 um above the south edge. The 64x28 stack
+stands 2 um west of the buffers with its pins toward the open spine. The macro
+halos and the soft channel blockage are as in the lane.
+
+The band below the buffers, 20 um tall, is meant for the registers of the
+``l2_`` pins. Nothing holds them there yet, and the placer leaves most of them
+20 to 30 um from their pins (see the results). The netlist ties 139 bits of
+``l2_req_data`` low, and those pins have no register.
 
 Pins
 ~~~~
@@ -229,7 +234,7 @@ Clock structure
 
 ``clk`` enters on the west edge at the north end of the channel window and is
 buffered along the channel to a trunk at the die centre. Four branches of equal
-length reach the lane clock pins, which are all 78.8 um from the centre, so the
+length reach the lane clock pins, which are all 52.3 um from the centre, so the
 branch delay is the same for every lane and is added to the lane insertion
 delay when the top's registers are balanced. The SRAM clock pins are meant to
 be on the register tree about 40 ps ahead of the registers that drive them.
@@ -306,10 +311,10 @@ tie cells on ``scan_out`` are removed.
      - lane ``l`` chain ``j`` on top chain ``4l + j``
    * - top
      - 16 to 19
-     - the top's own ``clk`` flops
+     - the top's own ``clk`` flops, 4,974 a chain
    * - top
      - 20
-     - the ``ring_clk`` flops
+     - the 127 ``ring_clk`` flops
 
 Flow
 ----
@@ -370,10 +375,8 @@ upside down, a pin on the north edge and a cut chain, which must fail.
 Results
 -------
 
-Both levels were run on 8 threads. The lane figures are from ``make lane`` on
-the lane RTL of commit ``f24d3ed``. The top figures are from a top netlist
-synthesised before commit ``f5edc0e``, so without the packer fixes of commit
-``902d677``, placed against the views of a lane of the same outline.
+Both levels were run with ``make flow`` on 8 threads, the lane on the RTL of
+commit ``f24d3ed`` and the top on that of commit ``fa11c50``.
 
 .. list-table::
    :header-rows: 1
@@ -383,52 +386,58 @@ synthesised before commit ``f5edc0e``, so without the packer fixes of commit
      - top
    * - cells after synthesis
      - 62,250
-     - 266,480
+     - 138,510
    * - cells after placement
      - 60,923
-     - 287,915
+     - 156,966
    * - flip-flops and clock gates
      - 9,309
-     - 20,150
+     - 20,147
    * - buffers after placement
      - 3,045
-     - 52,775
+     - 32,134
    * - SLVT share of cells
      - 18.6%
-     - 5.3%
+     - 8.9%
    * - utilisation after placement
      - 55.0% of the core
-     - 60.0% of the spine
+     - 62.4% of the spine
    * - slow setup WNS
      - 0 ps (worst slack +62.1 ps)
-     - -1,464.7 ps
+     - -1,063.4 ps
    * - slow setup TNS
      - 0 ps
-     - -3,715,918 ps
+     - -4,199,394 ps
    * - fast hold WNS
      - -0.4 ps
-     - -0.2 ps
+     - 0 ps
 
 Timing is placed timing with ideal clocks, estimated parasitics, 5% derates
 on cells and nets, 10% on the SRAMs' typical-only views, and 30 ps of setup
 and 8 ps of hold uncertainty. The top is timed against the lane's placed
 timing models, so its figures on lane paths are estimates.
 
-The lane meets setup at placement. Its worst paths run from the input
-register through the operand select into a snapping datapath's multiplier.
+The lane meets setup at placement. Its worst paths end in the carry-save
+registers of a snapping datapath's multiplier.
 
-The top misses setup by 1.46 ns. Every one of its worst paths lies in the
-packer, from a context's ``done`` register to the assembler's child box
-registers (``u_packer.u_assembler.child_box``). They are about 30 cells deep
-and hold several nets of fanout 40 to 46 that span the spine, so both the
-logic depth and the wire add to them. Timed without wires, the worst path of
-the same netlist is -420 ps, from an output buffer's read data through a
-34-bit ripple-carry add into ``u_packer.u_output.write_addr``. Setup repair at
-placement is therefore left out at the top (it ran 40 minutes on these paths
-without completing a pass), and the packer's pipelining is the fix.
+The top misses setup by 1.06 ns at 7,704 endpoints, of which 7,210 are in the
+packer (contexts 4,256, lists 1,700, output 521, assembler 423). The worst
+path runs from a context's ``order`` register to a list entry
+(``u_packer.g_list[3].u_list.entry``) through 29 logic cells and 16 buffers
+on nets of fanout up to 31 that span the spine. Timed without wires, the same
+netlist still misses by 408 ps, from a context's ``order`` register to
+another context's ``index``, so the cause is the packer's logic depth, and
+wire adds the rest. Setup repair at placement is therefore left out at the
+top, and the fix is more pipelining in the packer.
 
-The top's global placement ended at a routing congestion of 1.09, with 56% of
-its tiles overflowed, at 74% density in the spine.
+The top's global placement ended at a routing congestion of 1.09, with 39% of
+its tiles overflowed, at 77% density in the spine.
+
+The registers of the ``l2_`` pins lie a median 27 um (inputs) and 23 um
+(outputs) from their pins, and 623 of the 947 are more than 20 um away, so the
+20 um rule is not met yet. An inclusive placement region over the band was
+ignored by the global placer, and the same region with a group made it diverge
+(GPL-0304) at a target density of zero inside the band.
 
 .. list-table::
    :header-rows: 1
@@ -438,27 +447,27 @@ its tiles overflowed, at 74% density in the spine.
      - top
    * - synthesis
      - 272 s
-     - 2,690 s
+     - 1,447 s
    * - floorplan
      - 32 s
-     - 49 s
+     - 32 s
    * - power grid
      - 32 s
-     - 41 s
+     - 28 s
    * - scan swap
      - 28 s
-     - 35 s
+     - 26 s
    * - pins
      - 91 s
-     - 299 s
+     - 131 s
    * - global placement
      - 564 s
-     - 3,942 s
+     - 1,336 s
    * - scan stitching
      - 33 s
-     - 36 s
+     - 34 s
    * - detailed placement
      - 104 s
-     - 438 s
+     - 308 s
 
 Clock tree, routing, IR drop and DRC were not run at either level.

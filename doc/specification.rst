@@ -610,9 +610,10 @@ Size
 ----
 
 The requirements estimate 27,000 cells a lane and 16,000 of the top's own,
-124,000 in all. The first synthesis at full size gives 60,200 cells a lane and
-266,500 of the top's own, 507,300 in all, and this is the planned size from
-now on. In the lane, the six exact snapping datapaths take about half the
+124,000 in all. Synthesis at full size gives 62,250 cells a lane and 138,500 of the
+top's own (commit ``fa11c50``), about 387,500 in all, and this is the planned
+size from now on. The first synthesis, before the packer's fixes, gave 266,500
+for the top. In the lane, the six exact snapping datapaths take about half the
 cells. In the spine, the packer's 16 node contexts, which the pack budget of
 about 1,450 cycles needs, take about 70%. The digit width stays at 6 bits: 5
 bits comes nearer the estimate but adds a sixth pass of about 590 cycles, over
@@ -627,7 +628,7 @@ floorplan description. In short: the lane is 158.06 x 201.96 um (aspect ratio
 1.28, 53% starting utilisation), with its six SRAMs upright in three facing
 pairs along the north edge and its 572 pins on the east edge; the top places
 the four lanes 2x2 as north-west R0, north-east MY, south-west MX and
-south-east R180 around a 145 um spine, with a 10 um channel between the north
+south-east R180 around a 92 um spine (408.46 x 413.91 um die), with a 10 um channel between the north
 and south lanes. The static IR-drop limit of 2.5% per rail is shared as 0.5%
 inside a lane and 2.0% at the top, because the drops of the two levels add.
 Lane port budgets give the top 60% of the period on each boundary path and the

@@ -50,3 +50,7 @@ The worst setup path (slack +41.5 ps) runs from the header flag of the lane's
 input register through the operand select into the carry-save tree of a
 snapping datapath's multiplier (20 cells). Clocks are ideal at this stage, and
 the fast-corner hold miss of 0.3 ps is left for the clock tree and hold repair.
+
+A rerun on the lane RTL of ``f24d3ed`` gave 62,256 cells after synthesis (the
+six SRAMs included), 60,923 after placement, 55.0% used, worst setup slack
++62.1 ps and fast hold -0.4 ps, on the same outline.

@@ -98,7 +98,7 @@ parasitics. A dash marks a figure that the stage does not give.
      - lane 24/30, top 26/30
      - ``mutants-first.rst``
    * - 8
-     - ``902d677``
+     - ``902d677`` (packer before ``d2044bb``)
      - ``flaxen_bvh``
      - detailed placement, 287,915 cells
      - -1,464.7
@@ -107,4 +107,26 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - -
      - 461.5 x 413.9 die
+     - ``top-placement.rst``
+   * - 9
+     - ``f24d3ed``
+     - ``bvh_lane``
+     - detailed placement, 60,923 cells
+     - 0 (+62.1)
+     - 0
+     - -0.4
+     - -
+     - -
+     - 158.1 x 202.0 die, 55.0% used
+     - ``lane-placement.rst``
+   * - 10
+     - ``fa11c50``
+     - ``flaxen_bvh``
+     - detailed placement, 156,966 cells
+     - -1,063.4
+     - -4,199,394
+     - 0
+     - -
+     - -
+     - 408.5 x 413.9 die, spine 92.3 um
      - ``top-placement.rst``

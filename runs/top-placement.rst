@@ -57,3 +57,46 @@ The fix belongs in the packer: pipeline the context arbitration and the
 assembler's child select, and keep each lane's contexts local to the part of
 the spine that faces that lane. That is an RTL change with a new pack cycle
 count, and it has not been made. The top's placed timing is listed as open.
+
+Rerun on the final RTL
+----------------------
+
+With the RTL of commit ``fa11c50`` (the packer's one-box fix and the
+part-select rewrite included) the top synthesises to 138,520 cells in 24
+minutes, so the spine shrinks to 92.34 um and the die to 408.46 x 413.91 um.
+Detailed placement without setup repair gave::
+
+  cells 156966
+  slow_setup_wns_ps -1063.4
+  slow_setup_tns_ps -4199393.5
+  fast_hold_wns_ps 0.0
+
+Of 7,704 failing endpoints, 7,210 lie in the packer. The worst path runs from
+a context's ``order`` register to ``u_packer.g_list[3].u_list.entry``, 29 logic
+cells and 16 buffers on nets of fanout up to 31 across the spine. With wire
+delay ignored the same netlist still misses by 408 ps, so the cause is logic
+depth. Smaller groups fail in the output buffers (up to -470 ps), the lane port
+registers (-560 ps) and the fabric interface (-447 ps). Global placement left
+39% of the routing tiles overflowed (congestion 1.09), a routing risk. The
+``l2_`` registers lie a median 27 um (inputs) and 23 um (outputs) from their
+pins, so the 20 um rule is not met yet; 139 ``l2_req_data`` bits are constant
+and have no register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``902d677``
+     - ``fa11c50``
+   * - synthesised cells
+     - 266,487
+     - 138,520
+   * - placed cells
+     - 287,915
+     - 156,966
+   * - slow setup WNS (ps)
+     - -1,464.7
+     - -1,063.4
+   * - spine width (um)
+     - 145.42
+     - 92.34

@@ -7,7 +7,7 @@ source $platform/setRC.tcl
 
 # write_timing_model counts an input's driving cell into every arc, so the
 # views are written from the constraints without set_driving_cell
-set model_sdc $build/3_place_model.sdc
+set model_sdc $build/3_place_${corner}.sdc
 set in [open $::env(SDC)]
 set out [open $model_sdc w]
 foreach line [split [read $in] \n] {

@@ -3,8 +3,9 @@ source [file dirname [info script]]/open.tcl
 open_stage 2_2_pdn
 
 # Every flip-flop becomes its scan twin. scan_replace crashes on this kit, so
-# the swap is made in the database: the scan flop takes the old instance's
-# name and nets, its SE joins scan_en and its SI is left open for stitching.
+# the swap is made in the database. The scan flop takes the old instance's
+# name, nets and region, its SE joins scan_en and its SI is left open for
+# stitching.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
@@ -15,6 +16,7 @@ foreach inst [$block getInsts] {
   }
   set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavor]
   set inst_name [$inst getName]
+  set region [$inst getRegion]
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -27,6 +29,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  if {$region ne "NULL"} {
+    $region addInst $scan_flop
+  }
   incr swapped
 }
 global_connect

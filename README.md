@@ -23,21 +23,21 @@ uncertainty.
 | target | requirement | measured | run |
 |---|---|---|---|
 | build cycles without conflicts | at most 6,500 | 6,461 (6,926 less 465 conflict cycles) | 4 |
-| lane setup, placed | WNS 0 at 1.0 GHz | 0 ps (worst slack +41.5 ps) | 3 |
-| lane hold, placed, fast corner | 0 | -0.3 ps before the clock tree | 3 |
-| top setup, placed | WNS 0 at 1.0 GHz | -1,464.7 ps, TNS -3.7 us (packer contexts and assembler) | 8 |
+| lane setup, placed | WNS 0 at 1.0 GHz | 0 ps (worst slack +62.1 ps) | 9 |
+| lane hold, placed, fast corner | 0 | -0.4 ps before the clock tree | 9 |
+| top setup, placed | WNS 0 at 1.0 GHz | -1,063.4 ps, TNS -4.2 us (logic depth in the packer) | 10 |
 | SLVT share of cells | at most 28% | 18.6% in the lane | 3 |
 | lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
 | lane starting utilisation | 53% | 53.0% | 3 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
-| channel between lanes | at most 10 um | 9.96 um | 8 |
-| cells | about 124,000 | 507,300 after synthesis | 1, 2 |
+| channel between lanes | at most 10 um | 9.96 um | 10 |
+| cells | about 124,000 | about 387,500 after synthesis (62,256 a lane, 138,520 top) | 9, 10 |
 | mutants caught | 85% of all, 70% of control | lane 24 of 30 (fails), top 26 of 30; control passes at both | 7 |
 | static IR drop | at most 2.5% a rail | not run | |
 | routing, DRC, LVS | clean | not run | |
 | flat timing | met | not run | |
 
-The figures come from commits `f24d3ed` to `d2044bb`; each run record says
+The figures come from commits `f24d3ed` to `fa11c50`; each run record says
 which. The placed lane is pictured in `doc/images/bvh_lane_placed.png`.
 
 ## Closed and open
