@@ -8,7 +8,8 @@ the model. It was written from the specification and the interface description,
 not from the RTL. The sign-off tool runs it once for each run below, from the
 project root, with ``+period_ns`` added last, and a run passes when its last
 line is ``BENCH PASS``. The first mismatch prints ``BENCH FAIL`` with its cause
-and stops the run.
+and stops the run. A second testbench, ``bvh_lane_tb``, drives one lane
+through its own ports.
 
 Testbench
 ---------
@@ -204,6 +205,137 @@ DR-7 is covered by the sign-off tool, which repeats every run on the netlists
 from random and all-ones starts, and by the four-state simulation after reset.
 The testbench judges no output before the power-on reset has acted. DR-10 to
 DR-13 are covered by the physical checks. Scan is not exercised here.
+
+Lane testbench
+--------------
+
+``bvh_lane_tb`` takes the place of the spine around one ``bvh_lane`` and
+checks every lane output in every cycle in which the specification gives its
+value. The sign-off tool runs it as an extra testbench of the lane, so it
+counts for the lane's coverage and mutants but not at a release, where the
+top-level testbench alone binds.
+
+A build has eight boxes, all in lane 0 after pass 0. Boxes 0 and 4 go
+through the Morton unit with scale 1 and the origin at 0, so every grid cell
+is the integer part of its coordinate. The testbench acts as the other three
+lanes and the crossbar. In pass 0 it sends the records of boxes 1, 2, 3, 5, 6
+and 7, and in every pass it writes each record of the lane back at the
+position that the lane gave it, two cycles after it left, and returns its
+credit. The expected positions come from a stable sort on the digit of each
+pass, and the root and node records from the parent rule of the
+specification. Each phase starts in the first cycle in which ``ctl_idle`` is
+high, counted from the second cycle after the last input, because the lane
+shows an input in ``ctl_idle`` two cycles later. The spine waits longer than
+that, so a lane that reports idle too early is not seen by the top-level
+testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - rule
+   * - every phase
+     - ``hist_valid`` is high only in the histogram phase and
+       ``ctl_root_valid`` only in refit. ``xo_valid`` is low in idle, load
+       and histogram.
+   * - load
+     - ``ctl_error`` is low after finite boxes.
+   * - histogram
+     - 64 counts in consecutive cycles, each the number of the lane's
+       records with that digit.
+   * - scatter
+     - Records leave on channel 0 in local order with the expected body and
+       destination. No more than six leave before a credit comes back, and in
+       pass 1 none comes back until the lane has stopped for 12 cycles.
+       ``ctl_done`` is low while records remain and high at the end.
+   * - refit
+     - One ``ctl_root_valid`` pulse with the expected index, and no arrival
+       leaves the lane.
+   * - pack
+     - A response is on ``xo_`` exactly three cycles after its request and in
+       no other cycle, with the expected node record or leaf box and index,
+       and all eight bits of its tag.
+   * - reset
+     - ``xo_valid``, ``hist_valid``, ``ctl_done``, ``ctl_root_valid`` and
+       ``ctl_error`` are low from the third cycle of ``rst_n`` low to the
+       second cycle after it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+   * - ``build``
+     - two builds, the second with three equal keys
+   * - ``reset``
+     - ``rst_n`` low for 8 cycles after three records of pass 2 and a new
+       build from the second cycle after ``rst_n`` rises, since the lane
+       registers its reset once more. Then 11 cycles after five records of
+       pass 4, and another build.
+
+Coverage and mutants
+--------------------
+
+The figures below are from ``signoff run`` with ``--only coverage`` and
+``--only mutants`` (seed 0) at each level, over all runs together. No code is
+excluded from coverage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all modules
+     - mutants, control logic
+   * - ``bvh_lane``
+     - 99.8% (483 of 484)
+     - 99.6% (237 of 238)
+     - 26 of 30, 24 by the top-level testbench alone
+     - 16 of 20, 14 by the top-level testbench alone
+   * - ``flaxen_bvh``
+     - 99.3% (1,760 of 1,772)
+     - 97.8% (726 of 742)
+     - 26 of 30
+     - 15 of 20
+
+The lane testbench adds no line or branch. The lane line that no run reaches
+is the case in which two arrivals leave the lane in the same cycle, which a
+legal build can produce but none of the cases does.
+
+The lane testbench catches four mutants that the top-level testbench misses:
+bit 3 of the node tag, which the packer leaves at 0, the Morton unit's idle
+flag, ``ctl_done`` stuck at 1 and one in the sort bank's pass flag. The lane
+mutants that survive both testbenches change nothing that the specification
+fixes at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - write enable of sort SRAM 1 stuck at 1
+     - The SRAM overwrites a word in the cycle it reads it, and every word is
+       written again before it is read again.
+   * - reset of the refit slot priority inverted
+     - The priority stays fixed, which changes only the order in which the
+       climb queues use a slot, and so the length of refit.
+   * - first-arrival write with ``r_valid`` stuck at 1
+     - The last first-arrival record is written again while the slot is
+       empty, which delays node writes. The last arrival at a slot is always
+       a second one, so the port is free again before pack.
+   * - ``pack_valid`` without reset
+     - Its input is cleared in the first cycle of reset, and a reset lasts at
+       least 8 cycles.
+   * - write queue entry 0 of a refit slot loaded too often (two control
+       mutants)
+     - Seen only when a slot's write queue holds three or more node records,
+       which no case reaches.
+   * - end position of the leaf reader loaded in every cycle but the start
+     - It loads the same value from the box count, which holds for the build.
+   * - lane clock gate held open
+     - Registers behind it, among them ``xo_data``, change outside a build,
+       where the specification gives them no value.
 
 Outcomes left open
 ------------------

@@ -22,6 +22,12 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
+# the lane's own ports, which the top's testbench reaches only through the spine
+[[extra_bench]]
+top = "bvh_lane_tb"
+files = ["tb/bvh_lane_tb.sv"]
+plusargs = ["+test=build", "+test=reset"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

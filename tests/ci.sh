@@ -9,7 +9,8 @@ step() {
   local name=$1
   shift
   if "$@" > "$log/$name.log" 2>&1; then
-    echo "PASS $name"
+    # an open sign-off exits 0, so its verdict is shown beside the pass
+    echo "PASS $name $(grep -h '^SIGNOFF' "$log/$name.log" | tail -1)"
     echo pass > "$log/$name.result"
   else
     echo "FAIL $name (see $log/$name.log)"
@@ -21,8 +22,8 @@ step() {
 rm -f "$log"/*.result
 
 # sign-off of the sources at both levels
-step signoff_lane signoff run signoff/bvh_lane.toml --only lock,design,bench,mutants -j 2 --out build/signoff/ci_bvh_lane &
-step signoff_top signoff run signoff/flaxen_bvh.toml --only lock,design,bench,mutants -j 2 --out build/signoff/ci_flaxen_bvh &
+step signoff_lane signoff run signoff/bvh_lane.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/ci_bvh_lane &
+step signoff_top signoff run signoff/flaxen_bvh.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/ci_flaxen_bvh &
 
 # lane through global placement, then its checks
 (
