@@ -7,7 +7,7 @@ export FLOW_HOME
 LANE := $(BUILD)/bvh_lane
 TOP := $(BUILD)/flaxen_bvh
 
-.PHONY: all flow lane top lane-views bench ci ci-flow floorplan-check early early-lane early-top clean-flow FORCE
+.PHONY: all flow lane top lane-views bench ci ci-flow floorplan-check early early-lane early-top signoff flat-timing clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -15,9 +15,8 @@ all: flow
 # flow
 
 flow: lane top
-lane: $(LANE)/3_place.odb $(LANE)/3_place.png lane-views
-top: $(TOP)/3_place.odb $(TOP)/3_place.png
-lane-views: $(LANE)/3_place.lef $(LANE)/3_place_slow.lib $(LANE)/3_place_fast.lib
+lane: $(LANE)/6_final.gds $(LANE)/6_final.png lane-views
+top: $(TOP)/6_final.gds $(TOP)/6_final.png
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when the
 # hash changes, so stages are redone when content changes and not dates.
@@ -59,7 +58,7 @@ $(eval $(call synthesis,flaxen_bvh,$(TOP_RTL)))
 # own stages in OpenROAD, one database each
 # $(1) level, $(2) stage, $(3) script, $(4) input, $(5) other inputs
 SCRIPTS := flow/scripts/open.tcl flow/scripts/report.tcl
-LANE_VIEWS := $(LANE)/3_place.lef $(LANE)/3_place_slow.lib $(LANE)/3_place_fast.lib
+LANE_VIEWS := $(LANE)/bvh_lane.lef $(LANE)/bvh_lane_slow.lib $(LANE)/bvh_lane_fast.lib
 
 define stage
 $(BUILD)/$(1)/$(2).stamp: $(4) $(5) FORCE
@@ -84,34 +83,69 @@ $(eval $(call stage,$(1),3_1_pins,flow/scripts/pins.tcl,$(BUILD)/$(1)/2_3_scan.o
 $(eval $(call stage,$(1),3_2_global,flow/scripts/global_place.tcl,$(BUILD)/$(1)/3_1_pins.odb,$(2)))
 $(eval $(call stage,$(1),3_3_stitch,flow/scripts/scan_stitch.tcl,$(BUILD)/$(1)/3_2_global.odb,flow/$(1)/scan.tcl $(2)))
 $(eval $(call stage,$(1),3_place,flow/scripts/detail_place.tcl,$(BUILD)/$(1)/3_3_stitch.odb,$(2)))
+$(eval $(call stage,$(1),4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/$(1)/3_place.odb,$(2)))
+$(eval $(call stage,$(1),5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/$(1)/4_cts.odb,$(2)))
+$(eval $(call stage,$(1),5_2_route,flow/scripts/detail_route.tcl,$(BUILD)/$(1)/5_1_grt.odb,$(2)))
+$(eval $(call stage,$(1),6_final,flow/scripts/final.tcl,$(BUILD)/$(1)/5_2_route.odb,$(2)))
 endef
 
 $(eval $(call stages,bvh_lane,))
 $(eval $(call stages,flaxen_bvh,$(LANE_VIEWS)))
 
-# placed lane abstract for the top: LEF, and a timing model per corner, each
-# corner in a session of its own
+# lane views for the top from the routed lane: LEF, and a timing model per
+# corner, each corner in a session of its own since a session with several
+# corners gives every view the slow clock-to-output
 define view
-$(LANE)/3_place_$(1).stamp: $(LANE)/3_place.odb FORCE
-	$$(call stamp,$(LANE)/3_place.odb flow/scripts/abstract.tcl $$(SCRIPTS) constraints/bvh_lane.func.sdc,$(1))
+$(LANE)/bvh_lane_$(1).stamp: $(LANE)/6_final.odb FORCE
+	$$(call stamp,$(LANE)/6_final.odb flow/scripts/abstract.tcl $$(SCRIPTS) constraints/bvh_lane.func.sdc,$(1))
 
-$(LANE)/3_place_$(1).lib: $(LANE)/3_place_$(1).stamp
+$(LANE)/bvh_lane_$(1).lib: $(LANE)/bvh_lane_$(1).stamp
 	@echo "bvh_lane: $(1) view"
 	@LEVEL=bvh_lane BUILD_DIR=$(LANE) SDC=constraints/bvh_lane.func.sdc THREADS=$$(THREADS) CORNER=$(1) \
-	  openroad -exit -no_init -threads $$(THREADS) flow/scripts/abstract.tcl > $(LANE)/logs/3_place_$(1).log 2>&1 \
-	  || { tail -30 $(LANE)/logs/3_place_$(1).log; exit 1; }
+	  openroad -exit -no_init -threads $$(THREADS) flow/scripts/abstract.tcl > $(LANE)/logs/view_$(1).log 2>&1 \
+	  || { tail -30 $(LANE)/logs/view_$(1).log; exit 1; }
 endef
 
 $(eval $(call view,slow))
+$(eval $(call view,typical))
 $(eval $(call view,fast))
-$(LANE)/3_place.lef: $(LANE)/3_place_slow.lib
+$(LANE)/bvh_lane.lef: $(LANE)/bvh_lane_slow.lib
+lane-views: $(LANE_VIEWS) $(LANE)/bvh_lane_typical.lib
 
-# layout pictures, drawn by KLayout from the placed DEF
+# GDS: the routed DEF with the cells' layouts merged in by KLayout. The
+# fakeram macros ship no layout and stay empty.
+CELL_GDS := $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
+
+$(LANE)/6_final.gds: GDS_INPUTS := $(CELL_GDS)
+$(LANE)/6_final.gds: LEF_INPUTS := $(CELL_LEF)
+$(TOP)/6_final.gds: GDS_INPUTS := $(CELL_GDS) $(LANE)/6_final.gds
+$(TOP)/6_final.gds: LEF_INPUTS := $(CELL_LEF) $(LANE)/bvh_lane.lef
+$(TOP)/6_final.gds: $(LANE)/6_final.gds
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
+	@echo "$*: GDS"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(LEF_INPUTS) --reference-dir $(@D) > $(@D)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$(@D)/6_final.def \
+	  -rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$@.part -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/logs/gds.log 2>&1 \
+	  || { tail -30 $(@D)/logs/gds.log; exit 1; }
+	@mv $@.part $@
+
+# layout pictures, drawn by KLayout from the placed and the routed DEF
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/scripts/picture.py
-	@echo "$*: picture"
+	@echo "$*: placed picture"
 	@echo "read_db $<; write_def $(@D)/3_place.def" | openroad -exit -no_init > $(@D)/logs/picture.log 2>&1
 	@klayout -zz -r flow/scripts/picture.py -rd design=$(@D)/3_place.def -rd picture=$@ -rd width=1200 -rd height=1200 \
-	  -rd extra="$(if $(filter flaxen_bvh,$*),$(LANE)/3_place.lef)" >> $(@D)/logs/picture.log 2>&1
+	  -rd extra="$(if $(filter flaxen_bvh,$*),$(LANE)/bvh_lane.lef)" >> $(@D)/logs/picture.log 2>&1
+
+$(BUILD)/%/6_final.png: $(BUILD)/%/6_final.odb flow/scripts/picture.py
+	@echo "$*: routed picture"
+	@klayout -zz -r flow/scripts/picture.py -rd design=$(@D)/6_final.def -rd picture=$@ -rd width=1200 -rd height=1200 \
+	  -rd extra="$(if $(filter flaxen_bvh,$*),$(LANE)/bvh_lane.lef)" > $(@D)/logs/picture_final.log 2>&1
 
 # checks
 
@@ -145,6 +179,24 @@ ci:
 bench:
 	signoff run signoff/bvh_lane.toml --only lock,design,bench -j 4 --out build/signoff/bench_bvh_lane
 	signoff run signoff/flaxen_bvh.toml --only lock,design,bench -j 4 --out build/signoff/bench_flaxen_bvh
+
+# flat timing across both levels, in both modes at both corners
+flat-timing: $(LANE)/6_final.odb $(TOP)/6_final.odb
+	@tests/flat_timing/run.sh $(BUILD)/flat_timing $(BUILD)
+
+# the whole sign-off from a clean checkout: both levels to GDS, the command
+# at each level, lane first, and the project's own scripts; every step runs
+# and any failure fails the target
+SIGNOFF_STEPS := flat-timing floorplan-check top-check clock-report four-state scan-shift scan-shift-top
+
+signoff: flow
+	@status=0; \
+	signoff run signoff/bvh_lane.toml -j $(THREADS) || status=1; \
+	signoff run signoff/flaxen_bvh.toml -j $(THREADS) || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 include tests/checks.mk
 

@@ -154,8 +154,9 @@ top-level testbench (``+test=NAME``); run records are in ``runs/``.
      - The first arrival's write lands in the cycle after its test, node-record
        writes wait in a queue, and each slot keeps one queue entry free for an
        inbound arrival; assertions flag an overflow.
-     - every testbench run (assertions); the refit unit's own bench, 140
-       refits. Not proved: the bound rests on at most 123 remote arrivals a
+     - every run of both testbenches (assertions). A unit testbench of the
+       refit unit (140 refits) was run while the unit was written and is not
+       kept. Not proved: the bound rests on at most 123 remote arrivals a
        build.
    * - R3-2
      - One stack walked depth-first keeps reads in one lane, so the pack phase
@@ -202,4 +203,5 @@ top-level testbench (``+test=NAME``); run records are in ``runs/``.
      - The stack bound's derivation was wrong as worded.
      - low
      - Replaced by the packer's limit on pops and its derivation.
-     - the packer's own bench; every run's stack assertions
+     - every run's stack assertions. A unit testbench of the packer was run
+       while the packer was written and is not kept.

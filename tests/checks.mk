@@ -1,7 +1,8 @@
 BUILD ?= build
-SCAN_DATABASE ?= $(BUILD)/bvh_lane/3_3_stitch.odb
+LANE_SCAN_DATABASE ?= $(BUILD)/bvh_lane/6_final.odb
+TOP_SCAN_DATABASE ?= $(BUILD)/flaxen_bvh/6_final.odb
 
-.PHONY: four-state scan-shift
+.PHONY: four-state scan-shift scan-shift-top top-check clock-report
 
 four-state:
 	@tests/four_state/run.sh $(BUILD)/four_state
@@ -10,9 +11,42 @@ four-state:
 	@grep -q "^FOUR-STATE FAIL: [0-9]* unknown samples" $(BUILD)/four_state/reset_one_cycle.log
 	@echo "failed as expected"
 
-scan-shift: $(SCAN_DATABASE)
-	@tests/scan_shift/run.sh $(BUILD)/scan_shift $(SCAN_DATABASE)
+scan-shift: $(LANE_SCAN_DATABASE)
+	@tests/scan_shift/run.sh $(BUILD)/scan_shift $(LANE_SCAN_DATABASE)
 	@echo "expected to fail: tests/cases/scan_break.sh"
-	@! tests/scan_shift/run.sh $(BUILD)/scan_shift $(SCAN_DATABASE) tests/cases/scan_break.sh
+	@! tests/scan_shift/run.sh $(BUILD)/scan_shift $(LANE_SCAN_DATABASE) tests/cases/scan_break.sh
 	@grep -q "^SCAN-SHIFT FAIL: chain [0-9]*: [1-9]" $(BUILD)/scan_shift/scan_break.log
 	@echo "failed as expected"
+
+# the top's chains through the lanes' netlists, some 25 minutes a run
+scan-shift-top: $(LANE_SCAN_DATABASE) $(TOP_SCAN_DATABASE)
+	@LANE_DATABASE=$(LANE_SCAN_DATABASE) tests/scan_shift/run.sh $(BUILD)/scan_shift_top $(TOP_SCAN_DATABASE)
+	@echo "expected to fail: tests/cases/scan_lane_break.sh"
+	@! LANE_DATABASE=$(LANE_SCAN_DATABASE) tests/scan_shift/run.sh $(BUILD)/scan_shift_top $(TOP_SCAN_DATABASE) \
+	  tests/cases/scan_lane_break.sh
+	@grep -q "^SCAN-SHIFT FAIL: chain [0-9]*: [1-9]" $(BUILD)/scan_shift_top/scan_lane_break.log
+	@echo "failed as expected"
+
+# the top's floorplan targets and the clock at both levels
+TOP_STAGE ?= 3_place
+CLOCK_STAGE ?= 6_final
+TOP_CHECK = LEVEL=flaxen_bvh BUILD_DIR=$(TOP) THREADS=$(THREADS) STAGE=$(TOP_STAGE) openroad -exit -no_init -threads $(THREADS)
+CLOCK_REPORT = THREADS=$(THREADS) STAGE=$(CLOCK_STAGE) openroad -exit -no_init -threads $(THREADS) tests/clock_report.tcl
+
+top-check: $(TOP)/$(TOP_STAGE).odb $(LANE)/$(TOP_STAGE).odb
+	@mkdir -p $(TOP)/logs
+	@$(TOP_CHECK) tests/top_check.tcl
+	@echo "expected to fail: tests/cases/top_bad.tcl"
+	@! CASE=tests/cases/top_bad.tcl $(TOP_CHECK) tests/top_check.tcl > $(TOP)/logs/top_bad.log 2>&1
+	@grep -q "FAIL lanes: u_lane3" $(TOP)/logs/top_bad.log && grep -q "FAIL channels" $(TOP)/logs/top_bad.log \
+	  && grep -q "FAIL pins: l2_" $(TOP)/logs/top_bad.log && grep -q "FAIL layers: signal layers" $(TOP)/logs/top_bad.log \
+	  && grep -q "FAIL slvt: flaxen_bvh" $(TOP)/logs/top_bad.log && echo "failed as expected"
+
+clock-report: $(LANE)/$(CLOCK_STAGE).odb $(TOP)/$(CLOCK_STAGE).odb $(LANE)/6_final.summary
+	@mkdir -p $(LANE)/logs $(TOP)/logs
+	@LEVEL=bvh_lane BUILD_DIR=$(LANE) SDC=constraints/bvh_lane.func.sdc $(CLOCK_REPORT) > $(LANE)/logs/clock_report.log 2>&1 \
+	  || { tail -30 $(LANE)/logs/clock_report.log; exit 1; }
+	@cat $(LANE)/clock_report.txt
+	@LEVEL=flaxen_bvh BUILD_DIR=$(TOP) SDC=constraints/flaxen_bvh.func.sdc $(CLOCK_REPORT) > $(TOP)/logs/clock_report.log 2>&1 \
+	  || { tail -30 $(TOP)/logs/clock_report.log; exit 1; }
+	@cat $(TOP)/clock_report.txt

@@ -12,6 +12,16 @@ set pin_spacing_tracks 2
 set place_density 0.62
 set repair_tns_percent 100
 
+# clock tree
+set clock_buffer BUFx12_ASAP7_75t_L
+# hold inside a block reads 4 to 6 ps worse in flat timing
+set hold_margin 15
+
 # routing
 set signal_layers {M2 M6}
+set clock_layers {M3 M6}
+set routing_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2}
 set supply_pin_layer M6
+
+# fill, without decaps, whose shapes can break spacing to routed wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -39,6 +39,20 @@ define_pdn_grid -name rams -macro -cells {fakeram_256x128 fakeram7_64x28} -halo 
 add_pdn_connect -grid rams -layers {M4 M5}
 
 pdngen
+
+# pdngen also makes pins where the M6 and M8 straps meet the die edge; the
+# bumps feed M9 only
+foreach name {VDD VSS} {
+  foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] {
+    set layers {}
+    foreach box [$bpin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+    }
+    if {"M9" ni $layers} {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 

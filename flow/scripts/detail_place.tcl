@@ -3,6 +3,18 @@ source [file dirname [info script]]/report.tcl
 
 open_stage 3_3_stitch
 
+# scan_en is held by case analysis in both modes, so buffer_ports and
+# repair_design left it alone. It gets a port buffer and, without the case
+# analysis, a repaired tree.
+set scan_port [[ord::get_db_block] findBTerm scan_en]
+set core [[ord::get_db_block] getCoreArea]
+set box [[lindex [$scan_port getBPins] 0] getBBox]
+set x [microns [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [dbu 1.0])}]]
+set y [microns [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu 0.27])}]]
+insert_buffer -net [[$scan_port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+  -buffer_name scan_en_buffer -net_name scan_en_buffered
+unset_case_analysis [get_ports scan_en]
+
 # stitched scan nets first
 estimate_parasitics -placement
 repair_design

@@ -3,7 +3,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set project [file normalize [file dirname [info script]]/../..]
 set lane_build [file dirname $build]/bvh_lane
-set lane_view $lane_build/3_place
+set lane_view $lane_build/bvh_lane
 source $project/flow/$level/settings.tcl
 
 set_thread_count $::env(THREADS)
@@ -26,7 +26,7 @@ proc read_timing {{corners {slow fast}}} {
   global platform level lane_view
   define_corners {*}$corners
   foreach corner $corners {
-    set tag [dict get {slow SS fast FF} $corner]
+    set tag [dict get {slow SS typical TT fast FF} $corner]
     foreach flavor {LVT RVT SLVT} {
       foreach group {AO_ OA_ SIMPLE_} {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$group${flavor}_${tag}_nldm_211120.lib.gz

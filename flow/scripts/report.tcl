@@ -1,8 +1,11 @@
-# placed timing, area and cell counts
-proc report_stage {stage} {
+# timing, area and cell counts, on estimated parasitics or on a SPEF that
+# was read already
+proc report_stage {stage {parasitics placement}} {
   global build
   set block [ord::get_db_block]
-  estimate_parasitics -placement
+  if {$parasitics ne "spef"} {
+    estimate_parasitics -$parasitics
+  }
 
   set cells 0
   set flops 0
@@ -36,6 +39,11 @@ proc report_stage {stage} {
       $scene [expr {1e12 * min(0, [sta::worst_slack_scene $corner max])}] \
       $scene [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
       $scene [expr {1e12 * min(0, [sta::worst_slack_scene $corner min])}]]
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach scene {slow fast} {
+      puts $summary [format "%s_clock_mean_ps %.1f" $scene [mean_clock_arrival clk $scene]]
+    }
   }
   close $summary
   puts [exec cat $build/$stage.summary]

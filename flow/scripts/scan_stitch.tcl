@@ -64,7 +64,14 @@ proc port_buffer {bterm {inside ""}} {
   set old [$bterm getNet]
   $bterm disconnect
   remove_dead $old
-  set outside [new_net [$bterm getName]]
+
+  # write_verilog joins a port to the net of its name, so a net that still
+  # carries the name, such as a tie shared by several ports, gives it up
+  set holder [$block findNet [$bterm getName]]
+  if {$holder ne "NULL"} {
+    $holder rename [regsub -all {[][]} [$bterm getName] _]released
+  }
+  set outside [odb::dbNet_create $block [$bterm getName]]
   if {$inside eq ""} {
     set inside [new_net ${name}buffered]
   }

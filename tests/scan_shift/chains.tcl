@@ -1,6 +1,9 @@
 read_db $::env(DATABASE)
-write_verilog $::env(NETLIST)
 set block [ord::get_db_block]
+if {[$block getName] ne $::env(DESIGN)} {
+  error "$::env(DATABASE) holds [$block getName], not $::env(DESIGN)"
+}
+write_verilog $::env(NETLIST)
 
 # write_verilog leaves an input port unconnected when its net has another
 # name, and joins any other net of the port's name to the port
@@ -20,6 +23,16 @@ foreach bterm [$block getBTerms] {
 }
 if {$faults > 0} {
   error "$faults faults at the ports of $::env(DATABASE)"
+}
+
+# lane chains: index, length in flops, inversion parity
+set lane_chains {}
+if {[info exists ::env(LANE_CHAIN_FILE)] && $::env(LANE_CHAIN_FILE) ne ""} {
+  set lane_file [open $::env(LANE_CHAIN_FILE)]
+  foreach line [split [string trim [read $lane_file]] \n] {
+    dict set lane_chains [lindex $line 0] [lrange $line 1 2]
+  }
+  close $lane_file
 }
 
 proc driver {net} {
@@ -59,6 +72,7 @@ foreach item [lsort -integer -index 0 $outputs] {
   set inversions 0
   set steps 0
   set source ""
+  set lanes {}
   while {$net ne "NULL"} {
     set port [input_port $net]
     if {$port ne ""} {
@@ -71,7 +85,8 @@ foreach item [lsort -integer -index 0 $outputs] {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDFH} $master] && [[$iterm getMTerm] getName] eq "QN"} {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^SDFH} $master] && $pin eq "QN"} {
       incr flops
       incr inversions
       set net [[$inst findITerm SI] getNet]
@@ -80,6 +95,15 @@ foreach item [lsort -integer -index 0 $outputs] {
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
+    } elseif {$master eq "bvh_lane" && [regexp {^scan_out\[(\d+)\]$} $pin -> lane_chain]} {
+      if {![dict exists $lane_chains $lane_chain]} {
+        error "chain $chain: passes [$inst getName] chain $lane_chain, which has not been traced"
+      }
+      lassign [dict get $lane_chains $lane_chain] length parity
+      incr flops $length
+      incr inversions $parity
+      lappend lanes "[$inst getName] chain $lane_chain"
+      set net [[$inst findITerm "scan_in\[$lane_chain\]"] getNet]
     } else {
       error "chain $chain: [$inst getName] ($master) on the path"
     }
@@ -88,7 +112,8 @@ foreach item [lsort -integer -index 0 $outputs] {
     error "chain $chain: scan_out\[$chain\] does not trace back to scan_in\[$chain\]"
   }
   set parity [expr {$inversions % 2}]
-  puts "chain $chain: $flops flops, [expr {$parity ? "inverting" : "not inverting"}]"
+  set through [expr {[llength $lanes] ? ", through [join $lanes {, }]" : ""}]
+  puts "chain $chain: $flops flops, [expr {$parity ? "inverting" : "not inverting"}]$through"
   puts $chain_file "$chain $flops $parity"
 }
 close $chain_file

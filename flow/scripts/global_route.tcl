@@ -1,0 +1,28 @@
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/report.tcl
+
+open_stage 4_cts
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/5_1_grt.congestion.rpt -congestion_iterations 100 -verbose
+
+# timing on routed estimates
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# repairs moved cells, so the routes of their nets are redone
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/5_1_grt.incremental.rpt
+
+repair_antennas -iterations 5
+check_antennas
+
+report_stage 5_1_grt global_routing
+save_stage 5_1_grt
