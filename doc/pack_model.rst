@@ -29,6 +29,10 @@ The model makes the following assumptions.
   references that the parent read with the child's record, so a node popped
   from them skips the read of its own record. An entry that sinks below the
   top 8 loses them.
+* With a push delay of ``d`` cycles, the children of a node that finishes in
+  cycle ``t`` can be popped from cycle ``t + d`` on. The default of 0 lets the
+  pop of the same cycle take them. A start delay of ``s`` cycles moves the
+  first read of a popped node ``s`` cycles later.
 
 The tree ``chain_2046`` holds 66 equal boxes on each of the 31 keys of
 ``chain_31``, so its upper levels form a chain of depth 30 over balanced
@@ -63,6 +67,22 @@ K    lists  cached  random         equal          chain
 16   4      8       1,117   94     1,525   141    1,428   105
 24   4      8       1,052   110    1,452   166    1,404   133
 ===  =====  ======  ======  =====  ======  =====  ======  =====
+
+The register stages of the packer add two cycles between a context's finish
+and the first pop of its children (the collect register and the list push
+register) and one cycle between a pop and the node's first read (the start
+register). The model at ``K = 16`` with four lists and cached references gives
+the figures below, with ``--push-delay 0 2`` and ``--start-delay 0 1``. The
+added latency costs about 5% for random keys and for the chain, whose nodes
+wait for their parent at every level, and 1% for equal keys.
+
+=====  =====  ======  =====  =====
+push   start  random  equal  chain
+=====  =====  ======  =====  =====
+0      0      1,117   1,525  1,428
+2      0      1,127   1,519  1,531
+2      1      1,172   1,541  1,504
+=====  =====  ======  =====  =====
 
 A node takes about 3.4 read rounds, or 17 cycles, so one node a cycle needs
 at least 17 nodes in flight. With one list, the nodes near the top of the

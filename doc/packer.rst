@@ -2,11 +2,21 @@ Packer
 ======
 
 The packer turns the binary radix tree held in the lanes' node stores into
-output nodes and hands them to the fabric interface. It is built from sixteen
-node contexts, four for each lane, a two-stage assembler, one work list for
-each lane, the ``fakeram7_64x28`` pending-node stack and an output stage with
-the write register and the two output buffers. A context collapses one binary
-node at a time, and the assembler takes one finished context a cycle.
+output nodes and hands them to the fabric interface. It is built from four lane
+groups, each with four node contexts and a collect register, a two-stage
+assembler, one work list for each lane, the ``fakeram7_64x28`` pending-node
+stack and an output stage with an input register, the write register and the
+two output buffers. A context collapses one binary node at a time. Each group
+takes its finished contexts into its own collect register, and the assembler
+takes one collect register a cycle.
+
+The wide transfers between a lane group and the central stages (the finished
+node, the output index of a continued child and the bundle of small children)
+pass through a register at the boundary, and a lane's work list feeds only the
+contexts of its own group. The contexts and their arbitration can therefore be
+placed in the part of the spine that faces their lane. The grant of a growing
+continuation (see Work lists) is the one narrow decision that reaches from the
+central stages into a group's take within a cycle.
 
 Node processing
 ---------------
@@ -25,17 +35,21 @@ field per position keeps the slot order of the specification.
 
 Every slot holds the child's grid box, its size class, its references and an
 index, which is the node index for an internal child and the box index once a
-leaf read has returned. The parent's origin and the three exponents are formed
-when the parent record arrives, so the assembler needs no subtractor for
-``pmax - pmin``.
+leaf read has returned. The context keeps the parent's whole grid box and
+forms the three exponents from it, so the assembler needs no subtractor for
+``pmax - pmin`` and the response path ends at the box register.
+
+A pop is decided in one cycle and written to the start registers of the
+chosen context's group, and the context starts from them in the next cycle. A
+context with a start pending is not free, so it is never chosen twice.
 
 Two cases skip reads.
 
 * A node of size class 1 covers two leaves, ``p`` and ``p + 1``. Its context
   issues the parent read and both leaf reads at once instead of waiting for
   the parent's references.
-* When the assembler takes a context, the context continues with one of its
-  own children if that child may be popped (see Work lists). The child's box
+* When its group takes a finished context, the context continues with one of
+  its own children if that child may be popped (see Work lists). The child's box
   and references are already in its slot, so the parent read is skipped. A
   small child is preferred, and otherwise the growing child of the smallest
   size class, which is the one that would be popped next.
@@ -66,9 +80,14 @@ read carries the context and the slot.
 
 Each lane channel grants one read a cycle. A lane first grants the contexts of
 its own group in round-robin order. A lane without such a request grants one
-read of another group, provided that group receives no other response of that
-kind in the same cycle. Each group therefore has one node response bus and one
-leaf response bus, selected by tag bits 7:6 from the eight response channels.
+read of the foreign group that a rotating offset assigns to it: lane ``l``
+serves group ``(l + k) mod 4``, where ``k`` steps through 1, 2 and 3 from
+cycle to cycle. The grant is made only if that group has no request of the
+same kind to its own lane. For a given ``k`` the lanes map to distinct groups,
+so each group receives at most one response of each kind a cycle without a
+search across lanes. A foreign read waits at most two cycles for its offset.
+Each group therefore has one node response bus and one leaf response bus,
+selected by tag bits 7:6 from the eight response channels.
 Reads to another lane occur only for the few nodes whose children lie on both
 sides of a lane boundary, for small children kept by a context of another
 lane, and in the fallback described under Stack depth.
@@ -76,19 +95,32 @@ lane, and in the fallback described under Stack depth.
 Assembly and output
 -------------------
 
-Stage A takes one context with all its children read, in round-robin order,
-and registers the parent origin, the exponents and the four children in slot
-order. Stage B quantizes every child against the origin, assigns output
-indices and places the children on the work lists. Output indices come from a
-running counter that starts at 1 after the root. Small children of a node get
-the first indices, then its growing children, then the child that its context
-continues with. Stage B waits while the output stage cannot take the line or a
-lane list lacks room for its pushes.
+A lane group takes one context with all its children read, in round-robin
+order, whenever its collect register is empty. The take copies the context's
+origin, exponents, slots, slot order and output index into the collect
+register, and in the same cycle the context is freed or continues with a child
+(see Work lists). A group can take a context every second cycle.
 
-The line goes straight to the write register when the register is empty or
-being taken. Otherwise it is stored in the output buffers, and stored lines
-are moved to the write register in cycles in which stage B offers none. The
-write register holds its content while ``write_ready`` is low. Bits 511:384
+Stage A takes one full collect register a cycle, in round-robin order over the
+groups, and registers the parent origin, the exponents and the four children
+in slot order. Stage B quantizes every child against the origin, assigns
+output indices and hands the growing children to the work lists. Output
+indices come from a running counter that starts at 1 after the root. Small
+children of a node get the first indices, then its growing children, then the
+child that its context continues with. The collect register counts the node's
+small and growing children and its growing children for each lane, and stage A
+registers these counts, so stage B only adds them to the list counts. Stage B
+waits while the output stage cannot take the line or a lane list lacks room
+for its pushes. The output index of the continued child and the bundle of
+small children reach the producing context through a register, one cycle after
+stage B.
+
+The line is registered in the output stage's input register. From there it
+goes to the write register when the register is empty or being taken.
+Otherwise it is stored in the output buffers, and stored lines are moved to
+the write register in cycles in which the input register is empty. The input
+register takes a new line in the cycle in which its line leaves. The write
+register holds its content while ``write_ready`` is low. Bits 511:384
 and 63:51 of a line are zero, so a stored line takes three words, and the
 output index is kept in the zero field.
 
@@ -123,9 +155,15 @@ small children before it starts.
 
 Growing children (size class 3 and above) are pushed onto the list of the lane
 that holds them, the largest size class first, so the smallest is popped
-first. Each lane list keeps up to 16 entries in registers. A list with 13
-entries or more moves its oldest entry to the stack SRAM, and a list with 8 or
-fewer takes the SRAM's top entry back when that entry is its own.
+first. A push is held in the list's push register for one cycle and then
+written, and the lane's list is not popped while its push register is full,
+so a pop always sees the newest entries. Each lane list keeps up to 16
+entries in registers. Room for a push and the refill threshold count the held
+push with the entries. A list with 13 written entries or more moves its oldest
+entry to the stack SRAM, and a list with 8 or fewer entries and held pushes
+takes the SRAM's top entry back when that entry is its own. The SRAM's top
+entry is read ahead and held in a register, so the refill and the pop logic
+never wait for the macro's access time.
 
 .. list-table::
    :header-rows: 1
@@ -141,10 +179,19 @@ fewer takes the SRAM's top entry back when that entry is its own.
    * - 27:26
      - owning lane (stack word only)
 
-At most three growing nodes of a lane are processed at once. One growing node
-is popped a cycle, under the stack limit below. The reservation of a growing
-node is the largest number of growing children it can have: 1 for size class
-3 (at most 8 leaves), 3 for size class 4 and 4 above.
+At most three growing nodes of a lane are popped for processing at once. One
+growing node is popped a cycle, under the stack limit below. The reservation
+of a growing node is the largest number of growing children it can have: 1
+for size class 3 (at most 8 leaves), 3 for size class 4 and 4 above.
+
+A context continues with a small child whenever it has one. It continues with
+a growing child only if that child lies in its own lane and passes the stack
+limit, and at most one context a cycle does so, in a cycle without a growing
+pop. A context that qualifies is held back from the take until its group is
+granted the turn (round-robin over the groups), and growing pops stop in the
+cycle after any context was held back. A continuation may therefore take a
+lane above three growing nodes for the few cycles until its parent leaves
+stage B.
 
 Stack depth
 -----------
@@ -153,7 +200,11 @@ Let ``D`` be the number of growing entries on the lists and in the SRAM, and
 ``R`` the sum of the reservations of the growing nodes being processed. A node
 completes with at most its reservation in pushes, so ``D + R`` never rises
 when a node completes. A pop or a continuation of a growing node with
-reservation ``r`` is allowed only if ``D + R - 1 + r <= 61``. One exception
+reservation ``r`` is allowed only if ``D + R - 1 + r <= 61``. The packer
+keeps ``D + R`` in one register and compares it with one constant for each of
+the reservations 1, 3 and 4, so the check needs no adder. A finished node
+hands back its unused reservation one cycle after stage B, which overstates
+``D + R`` for that cycle and never understates it. One exception
 keeps the build from stopping: when no growing node is being processed, the
 top entry of the lane that took the last such exception is popped anyway.
 The children of that node go to the same lane, so from then on the lists
@@ -259,7 +310,51 @@ models that answer with the five-cycle round trip, a write port that is always
 ready, and node records built from the radix tree of the specification. Every
 line was decoded from the root and compared with a reference collapse. Runs
 with ``write_ready`` low for 30 to 70 percent of the cycles, with drops of up
-to 200 cycles, and with core resets in mid-pack gave the same trees.
+to 200 cycles, and with core resets in mid-pack gave the same trees. These
+figures predate the collect registers, the list push registers, the registered
+pop start and the output input register. That unit testbench is not part of
+the repository, so they were not measured again.
+
+The top-level testbench measures the whole build. The pack phase is taken
+below as the cycles from the first line write to ``cmd_done``, before and
+after the register stages were added. Each pop now starts its context one
+cycle later, and the children of a finished node reach the lists two cycles
+later. Because every group takes its own finished contexts, up to four
+contexts are released in one cycle, which makes up part of this. The workload figure (``random_2048_c``) went from 6,926 to
+6,934 build cycles with 465 conflict cycles, or 6,469 against the target of
+6,500.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - output nodes
+     - pack cycles before
+     - pack cycles after
+   * - ``random_2048_a``
+     - 987
+     - 1,502
+     - 1,570
+   * - ``random_2048_b``
+     - 993
+     - 1,490
+     - 1,537
+   * - ``random_2048_c``
+     - 991
+     - 1,540
+     - 1,543
+   * - ``equal_2048``
+     - 1,365
+     - 1,680
+     - 1,742
+   * - ``planar_2048``
+     - 987
+     - 1,507
+     - 1,627
+   * - ``skewed_2048``
+     - 982
+     - 1,504
+     - 1,531
 
 Parameters
 ----------

@@ -526,7 +526,10 @@ port is ready; the two output buffers hold nodes only while the fabric holds
 ready low.
 
 The packer keeps 16 node contexts, four for each lane, and one work list per
-lane. Children of size class 1 and 2 stay with the context that produced them;
+lane. Each lane group takes its finished contexts into a collect register of
+its own, and the central assembler takes one collect register a cycle, so a
+finished node crosses from its group to the assembler through a register.
+Children of size class 1 and 2 stay with the context that produced them;
 larger children go on their lane's list, whose top 16 entries are registers and
 whose rest spills to the 64x28 SRAM. A pop is allowed only while the entries
 held plus the worst-case pushes of the nodes in flight stay within the SRAM, so

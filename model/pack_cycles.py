@@ -19,9 +19,10 @@ class Entry:
 
 
 class Slot:
-    def __init__(self, entry, order):
+    def __init__(self, entry, order, ready=0):
         self.index = entry.index
         self.order = order
+        self.ready = ready
         self.known = set()
         self.requested = set()
         self.queue = []
@@ -56,12 +57,14 @@ def collapse_step(nodes, slot):
         children[best:best + 1] = [expanded.left, expanded.right]
 
 
-def simulate(build, in_flight, work_lists, cached=0, capacity=None):
+def simulate(build, in_flight, work_lists, cached=0, capacity=None, push_delay=0, start_delay=0):
     """Return (pack cycles, maximum stack depth, node reads, leaf reads, output nodes).
 
     The top `cached` stack entries keep the child references read by the parent, so their pop
     needs no read of the node's own record. With a capacity, a pop waits until the stack has room
     for four pushes from every node in flight, but is always allowed when none is in flight.
+    A pushed child can be popped `push_delay` cycles after its parent finishes, and a popped node
+    presents its first read `start_delay` cycles later than without the delay.
     """
     nodes = build.nodes
     lists = [[] for _ in range(work_lists)]
@@ -71,6 +74,7 @@ def simulate(build, in_flight, work_lists, cached=0, capacity=None):
 
     lists[list_of(build.root[1])].append(Entry(build.root[1], False))
     slots = []
+    pushes = []
     writes = []
     responses = {}
     cycle = 0
@@ -100,8 +104,13 @@ def simulate(build, in_flight, work_lists, cached=0, capacity=None):
             internal = [r[1] for r in children if r[0] == "node"]
             internal.sort(key=lambda index: -nodes[index].size_class)
             for index in internal:
-                lists[list_of(index)].append(Entry(index, True))
+                pushes.append((cycle + push_delay, index))
             writes.append(cycle + 1)
+
+        # pushes that have passed the assembler and list registers
+        while pushes and pushes[0][0] <= cycle:
+            index = pushes.pop(0)[1]
+            lists[list_of(index)].append(Entry(index, True))
 
         # entries below the register top lose their references
         for entries in lists:
@@ -117,13 +126,15 @@ def simulate(build, in_flight, work_lists, cached=0, capacity=None):
             for slot in slots:
                 busy[list_of(slot.index)] += 1
             chosen = min(candidates, key=lambda k: (busy[k], k))
-            slots.append(Slot(lists[chosen].pop(), pops))
+            slots.append(Slot(lists[chosen].pop(), pops, cycle + 1 + start_delay))
             pops += 1
         deepest = max(deepest, sum(len(entries) for entries in lists))
 
         # one node read and one leaf read a lane a cycle, oldest node first
         taken = set()
         for slot in sorted(slots, key=lambda s: s.order):
+            if slot.ready > cycle:
+                continue
             remaining = []
             for reference in slot.queue:
                 port = (lane_of(reference), reference[0])
@@ -141,7 +152,7 @@ def simulate(build, in_flight, work_lists, cached=0, capacity=None):
             written += 1
             last_write = cycle
 
-        if not slots and not any(lists) and not writes and not responses:
+        if not slots and not any(lists) and not pushes and not writes and not responses:
             break
         cycle += 1
     if written != len(build.output):
@@ -163,18 +174,23 @@ def main(argv=None):
     parser.add_argument("--lists", type=int, nargs="+", default=[1, 4])
     parser.add_argument("--cached", type=int, nargs="+", default=[0], help="register entries with child references")
     parser.add_argument("--capacity", type=int, default=0, help="stack entries kept free for pushes, 0 for none")
+    parser.add_argument("--push-delay", type=int, nargs="+", default=[0], help="cycles from a finish to the pop of its children")
+    parser.add_argument("--start-delay", type=int, nargs="+", default=[0], help="extra cycles from a pop to the first read")
     args = parser.parse_args(argv)
 
-    print("%-14s %5s %3s %5s %6s %6s %6s %6s %6s" % (
-        "tree", "nodes", "K", "lists", "cached", "cycles", "stack", "nreads", "lreads"))
+    print("%-14s %5s %3s %5s %6s %5s %5s %6s %6s %6s %6s" % (
+        "tree", "nodes", "K", "lists", "cached", "push", "start", "cycles", "stack", "nreads", "lreads"))
     for name, build in trees(args.trees):
         for lists in args.lists:
             for cached in args.cached:
-                for in_flight in args.in_flight:
-                    cycles, depth, node_reads, leaf_reads, written = simulate(
-                        build, in_flight, lists, cached, args.capacity or None)
-                    print("%-14s %5d %3d %5d %6d %6d %6d %6d %6d" % (
-                        name, written, in_flight, lists, cached, cycles, depth, node_reads, leaf_reads))
+                for push in args.push_delay:
+                    for start in args.start_delay:
+                        for in_flight in args.in_flight:
+                            cycles, depth, node_reads, leaf_reads, written = simulate(
+                                build, in_flight, lists, cached, args.capacity or None, push, start)
+                            print("%-14s %5d %3d %5d %6d %5d %5d %6d %6d %6d %6d" % (
+                                name, written, in_flight, lists, cached, push, start, cycles, depth,
+                                node_reads, leaf_reads))
     return 0
 
 

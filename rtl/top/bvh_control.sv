@@ -236,12 +236,20 @@ module bvh_control
   // build cycles, counted one ahead so that the value in the cycle before
   // cmd_done is the figure to keep
   logic [31:0] elapsed;
+  logic [31:0] elapsed_next;
+
+  // lookahead increment, because a plain adder is mapped to a carry chain
+  // behind the enable
+  always_comb begin
+    for (int b = 0; b < 32; b++)
+      elapsed_next[b] = elapsed[b] ^ (&(elapsed | ~((32'd1 << b) - 32'd1)));
+  end
 
   always_ff @(posedge clk) begin
     if (accept)
       elapsed <= 32'd3;
     else if (busy_q)
-      elapsed <= elapsed + 1'b1;
+      elapsed <= elapsed_next;
   end
 
   // read span of a scatter pass against its largest lane

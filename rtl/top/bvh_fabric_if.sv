@@ -279,6 +279,15 @@ module bvh_fabric_if (
     end
   end
 
+  // The address increment is written as a lookahead over the lower bits,
+  // because a plain adder is mapped to a carry chain behind the issue enable.
+  logic [33:0] read_addr_next;
+
+  always_comb begin
+    for (int b = 0; b < 34; b++)
+      read_addr_next[b] = read_addr[b] ^ (&(read_addr | ~((34'd1 << b) - 34'd1)));
+  end
+
   always_ff @(posedge clk) begin
     if (load_start) begin
       read_tag <= '0;
@@ -286,7 +295,7 @@ module bvh_fabric_if (
       last_tag <= line_total;
     end else if (read_issue) begin
       read_tag <= read_tag + 10'd1;
-      read_addr <= read_addr + 34'd1;
+      read_addr <= read_addr_next;
     end
   end
 

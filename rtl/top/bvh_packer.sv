@@ -50,6 +50,17 @@ module bvh_packer
       reserve = 3'd4;
   endfunction
 
+  function automatic logic room_for(input logic [3:0] size_class, input logic [3:0] room);
+    if (size_class <= 4'd2)
+      room_for = room[0];
+    else if (size_class == 4'd3)
+      room_for = room[1];
+    else if (size_class == 4'd4)
+      room_for = room[2];
+    else
+      room_for = room[3];
+  endfunction
+
   function automatic logic [3:0] bit_length(input logic [10:0] value);
     bit_length = 4'd0;
     for (int b = 0; b < 11; b++)
@@ -120,9 +131,7 @@ module bvh_packer
   logic [10:0]   bundle_top_out [CONTEXTS];
   logic [15:0]   bundle_top_pair;
   logic [15:0]   resume;
-  logic          resume_mode_s;
-  logic          resume_taken;
-  logic          resume_growing;
+  logic [15:0]   resume_mode_s;
   logic [31:0]   follow_kind;
   logic [31:0]   follow_position;
   logic [63:0]   follow_class;
@@ -130,6 +139,7 @@ module bvh_packer
   logic [15:0]   out_write;
   logic          stage_out_write;
   logic [10:0]   out_value;
+  logic [10:0]   out_value_q;
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     if (c % 4 < CONTEXTS_PER_LANE) begin : g_present
@@ -161,9 +171,9 @@ module bvh_packer
         .done                 (context_done[c]),
         .take                 (take[c]),
         .resume               (resume[c]),
-        .resume_mode_s        (resume_mode_s),
+        .resume_mode_s        (resume_mode_s[c]),
         .out_write            (out_write[c]),
-        .out_value            (out_value),
+        .out_value            (out_value_q),
         .follow_kind          (follow_kind[2 * c +: 2]),
         .follow_position      (follow_position[2 * c +: 2]),
         .follow_class         (follow_class[4 * c +: 4]),
@@ -221,6 +231,77 @@ module bvh_packer
     end
   end
 
+  // one held record per lane group, next to its contexts
+  logic [15:0]   resume_ok;
+  logic [15:0]   resume_prefer;
+  logic [15:0]   takeable;
+  logic [3:0]    group_valid;
+  logic [3:0]    group_taken;
+  logic [7:0]    group_source;
+  logic [3:0]    group_continued;
+  logic [7:0]    group_follow;
+  logic [43:0]   group_out;
+  logic [15:0]   group_class;
+  logic [3:0]    group_mode_s;
+  logic [11:0]   group_count;
+  logic [31:0]   group_order;
+  logic [143:0]  group_origin;
+  logic [47:0]   group_exponent;
+  logic [1151:0] group_box;
+  logic [15:0]   group_leaf;
+  logic [175:0]  group_index;
+  logic [63:0]   group_size;
+  logic [47:0]   group_pushes;
+  logic [11:0]   group_minors;
+  logic [11:0]   group_growings;
+
+  for (genvar g = 0; g < 4; g++) begin : g_collect
+    bvh_packer_collect #(
+      .GROUP (2'(g))
+    ) u_collect (
+      .clk              (pack_clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .clear            (clear),
+      .context_done     (takeable[4 * g +: 4]),
+      .prefer           (resume_prefer[4 * g +: 4]),
+      .resume_ok        (resume_ok[4 * g +: 4]),
+      .take             (take[4 * g +: 4]),
+      .resume           (resume[4 * g +: 4]),
+      .context_out      (context_out[44 * g +: 44]),
+      .context_class    (context_class[16 * g +: 16]),
+      .context_mode_s   (context_mode_s[4 * g +: 4]),
+      .context_count    (context_count[12 * g +: 12]),
+      .context_order    (context_order[32 * g +: 32]),
+      .context_origin   (context_origin[144 * g +: 144]),
+      .context_exponent (context_exponent[48 * g +: 48]),
+      .context_box      (context_box[1152 * g +: 1152]),
+      .context_leaf     (context_leaf[16 * g +: 16]),
+      .context_index    (context_index[176 * g +: 176]),
+      .context_size     (context_size[64 * g +: 64]),
+      .context_follow   (follow_position[8 * g +: 8]),
+      .valid            (group_valid[g]),
+      .taken            (group_taken[g]),
+      .source           (group_source[2 * g +: 2]),
+      .continued        (group_continued[g]),
+      .follow           (group_follow[2 * g +: 2]),
+      .out_index        (group_out[11 * g +: 11]),
+      .node_class       (group_class[4 * g +: 4]),
+      .mode_s           (group_mode_s[g]),
+      .child_count      (group_count[3 * g +: 3]),
+      .child_order      (group_order[8 * g +: 8]),
+      .origin           (group_origin[36 * g +: 36]),
+      .exponent         (group_exponent[12 * g +: 12]),
+      .slot_box         (group_box[288 * g +: 288]),
+      .slot_leaf        (group_leaf[4 * g +: 4]),
+      .slot_index       (group_index[44 * g +: 44]),
+      .slot_size        (group_size[16 * g +: 16]),
+      .lane_pushes      (group_pushes[12 * g +: 12]),
+      .minor_count      (group_minors[3 * g +: 3]),
+      .growing_count    (group_growings[3 * g +: 3])
+    );
+  end
+
   // responses, at most one of each kind per lane group a cycle
   always_comb begin
     for (int g = 0; g < 4; g++) begin
@@ -255,14 +336,16 @@ module bvh_packer
     end
   end
 
-  // reads: own lane first, then one foreign group whose bus is free
-  logic [1:0] turn [2][4];
+  // Reads: own lane first, then the foreign group that the rotating offset
+  // assigns to the lane, if that group's response bus is free. The offset
+  // maps lanes to distinct groups, so no two lanes grant the same group.
+  logic [1:0]  turn [2][4];
+  logic [1:0]  foreign_offset;
   logic [15:0] channel_grant [2];
 
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
       logic [3:0] own_any;
-      logic [3:0] taken;
       channel_grant[channel] = 16'd0;
       own_any = 4'd0;
       for (int l = 0; l < 4; l++) begin
@@ -277,23 +360,16 @@ module bvh_packer
           end
         end
       end
-      taken = own_any;
       for (int l = 0; l < 4; l++) begin
-        logic       found;
-        logic [3:0] pick;
-        found = 1'b0;
-        pick = 4'd0;
-        if (!own_any[l]) begin
-          for (int c = CONTEXTS - 1; c >= 0; c--) begin
-            if (request_valid[c] && request_leaf[c] == channel[0] && request_index[c][10:9] == 2'(l) && !taken[c / 4]) begin
-              found = 1'b1;
-              pick = 4'(c);
-            end
-          end
-          if (found) begin
-            channel_grant[channel][pick] = 1'b1;
-            taken[pick[3:2]] = 1'b1;
-          end
+        for (int g = 0; g < 4; g++) begin
+          logic [3:0] pick;
+          pick = 4'd0;
+          for (int k = 3; k >= 0; k--)
+            if (request_valid[4 * g + k] && request_leaf[4 * g + k] == channel[0]
+                && request_index[4 * g + k][10:9] == 2'(l))
+              pick = 4'd1 << k;
+          if (g != l && foreign_offset == 2'(g - l) && !own_any[l] && !own_any[g])
+            channel_grant[channel][4 * g +: 4] = channel_grant[channel][4 * g +: 4] | pick;
         end
       end
     end
@@ -318,7 +394,9 @@ module bvh_packer
       for (int channel = 0; channel < 2; channel++)
         for (int l = 0; l < 4; l++)
           turn[channel][l] <= 2'd0;
+      foreign_offset <= 2'd1;
     end else begin
+      foreign_offset <= foreign_offset == 2'd3 ? 2'd1 : foreign_offset + 2'd1;
       for (int channel = 0; channel < 2; channel++)
         for (int l = 0; l < 4; l++)
           for (int k = 0; k < 4; k++)
@@ -336,6 +414,8 @@ module bvh_packer
   logic [3:0]   list_refill;
   logic [25:0]  refill_entry;
   logic [4:0]   list_count [4];
+  logic [4:0]   list_total [4];
+  logic [3:0]   list_settled;
   logic [25:0]  list_top [4];
   logic [25:0]  list_bottom [4];
   logic [19:0]  list_count_flat;
@@ -354,15 +434,19 @@ module bvh_packer
       .refill       (list_refill[l]),
       .refill_entry (refill_entry),
       .count        (list_count[l]),
+      .total        (list_total[l]),
+      .settled      (list_settled[l]),
       .top_entry    (list_top[l]),
       .bottom_entry (list_bottom[l])
     );
-    assign list_count_flat[5 * l +: 5] = list_count[l];
+    assign list_count_flat[5 * l +: 5] = list_total[l];
   end
 
   // spill and refill through the stack sram
   logic [6:0]  stack_depth;
   logic        peek_valid;
+  logic        peek_pending;
+  logic [27:0] peek_entry;
   logic        spill;
   logic [1:0]  spill_lane;
   logic        peek;
@@ -382,11 +466,11 @@ module bvh_packer
         spill = 1'b1;
         spill_lane = 2'(l);
       end
-    peek = !spill && stack_depth != 7'd0 && !peek_valid;
-    peek_owner = stack_rdata[27:26];
+    peek = !spill && stack_depth != 7'd0 && !peek_valid && !peek_pending;
+    peek_owner = peek_entry[27:26];
     refill = 1'b0;
     for (int l = 0; l < 4; l++)
-      if (!spill && peek_valid && peek_owner == 2'(l) && list_count[l] <= 5'(REFILL_AT))
+      if (!spill && peek_valid && peek_owner == 2'(l) && list_total[l] <= 5'(REFILL_AT))
         refill = 1'b1;
     for (int l = 0; l < 4; l++) begin
       list_spill[l] = spill && spill_lane == 2'(l);
@@ -398,7 +482,7 @@ module bvh_packer
     stack_wdata = {spill_lane, list_bottom[spill_lane]};
   end
 
-  assign refill_entry = stack_rdata[25:0];
+  assign refill_entry = peek_entry[25:0];
 
   bvh_sram_64x28 u_stack (
     .clk   (pack_clk),
@@ -413,14 +497,22 @@ module bvh_packer
     if (!rst_n || clear) begin
       stack_depth <= 7'd0;
       peek_valid <= 1'b0;
+      peek_pending <= 1'b0;
     end else begin
       if (spill)
         stack_depth <= stack_depth + 7'd1;
       else if (refill)
         stack_depth <= stack_depth - 7'd1;
-      peek_valid <= peek || (peek_valid && !spill && !refill);
+      peek_pending <= peek;
+      peek_valid <= (peek_pending && !spill) || (peek_valid && !spill && !refill);
     end
   end
+
+  // The stack's read data is registered before the pop and refill logic use
+  // it, because the macro's access time takes a quarter of the period.
+  always_ff @(posedge pack_clk)
+    if (peek_pending)
+      peek_entry <= stack_rdata;
 
   // assembler
   logic         line_valid;
@@ -442,21 +534,25 @@ module bvh_packer
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .clear            (clear),
-    .context_done     (context_done),
-    .take             (take),
-    .context_out      (context_out),
-    .context_class    (context_class),
-    .context_mode_s   (context_mode_s),
-    .context_count    (context_count),
-    .context_order    (context_order),
-    .context_origin   (context_origin),
-    .context_exponent (context_exponent),
-    .context_box      (context_box),
-    .context_leaf     (context_leaf),
-    .context_index    (context_index),
-    .context_size     (context_size),
-    .context_follow   (follow_position),
-    .resume           (resume_taken),
+    .group_valid      (group_valid),
+    .group_taken      (group_taken),
+    .group_source     (group_source),
+    .group_continued  (group_continued),
+    .group_follow     (group_follow),
+    .group_out        (group_out),
+    .group_class      (group_class),
+    .group_mode_s     (group_mode_s),
+    .group_count      (group_count),
+    .group_order      (group_order),
+    .group_origin     (group_origin),
+    .group_exponent   (group_exponent),
+    .group_box        (group_box),
+    .group_leaf       (group_leaf),
+    .group_index      (group_index),
+    .group_size       (group_size),
+    .group_pushes     (group_pushes),
+    .group_minors     (group_minors),
+    .group_growings   (group_growings),
     .next_out         (next_out[10:0]),
     .list_count       (list_count_flat),
     .line_valid       (line_valid),
@@ -478,26 +574,47 @@ module bvh_packer
 
   assign list_push = fire ? push_count : 12'd0;
 
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++)
-      out_write[c] = stage_out_write && fire_context == 4'(c);
-  end
+  // Output indices and small-child bundles go back to the contexts through a
+  // register, so stage b's fire does not fan out across the lane groups.
+  logic writeback_clk;
 
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      bundle_write[c] = fire && fire_class > 4'd2 && fire_context == 4'(c);
-      bundle_reserve[c] = take[c] && context_class[4 * c +: 4] > 4'd2;
+  bvh_clock_gate u_writeback_gate (
+    .clk          (pack_clk),
+    .enable       (fire),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gclk         (writeback_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    if (!rst_n || clear) begin
+      out_write <= 16'd0;
+      bundle_write <= 16'd0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        out_write[c] <= stage_out_write && fire_context == 4'(c);
+        bundle_write[c] <= fire && fire_class > 4'd2 && fire_context == 4'(c);
+      end
     end
   end
 
-  assign bundle_write_count = small_count;
-  assign bundle_write_out = next_out[10:0];
-  assign bundle_write_entries = small_entries;
+  always_ff @(posedge writeback_clk) begin
+    out_value_q <= out_value;
+    bundle_write_count <= small_count;
+    bundle_write_out <= next_out[10:0];
+    bundle_write_entries <= small_entries;
+  end
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++)
+      bundle_reserve[c] = take[c] && context_class[4 * c +: 4] > 4'd2;
+  end
 
   bvh_packer_output u_output (
     .clk          (pack_clk),
     .rst_n        (rst_n),
     .clear        (clear),
+    .scan_en      (scan_en),
     .node_line    (node_line),
     .line_valid   (line_valid),
     .line_ready   (line_ready),
@@ -516,10 +633,10 @@ module bvh_packer
   );
 
   // pops: a small child from a bundle, or a growing node under the stack limit
-  logic [6:0]  depth;
-  logic [6:0]  reserved;
-  logic [2:0]  growing_flight [4];
-  logic [1:0]  take_group;
+  // entries on the lists and the stack plus the reservations in flight
+  logic [7:0]  load;
+  logic [3:0]  room;
+  logic [3:0]  growing_flight [4];
   logic [1:0]  mode_s_lane;
   logic [1:0]  growing_turn;
   logic [3:0]  growing_possible;
@@ -534,11 +651,28 @@ module bvh_packer
   logic        nothing_growing;
   logic [4:0]  growing_total;
   logic [2:0]  resume_reserve;
+  logic [15:0] fallback_route;
+  logic [15:0] growing_follow;
+  logic [15:0] resume_fits;
+  logic [3:0]  growing_want;
+  logic [3:0]  growing_grant;
+  logic [1:0]  resume_turn;
+  logic        fallback_resume;
+  logic [15:0] resume_candidate;
+  logic        resume_wait;
+
+  // the stack limit for each reservation, as constant compares
+  always_comb begin
+    room[0] = load <= 8'(STACK_LIMIT + 1);
+    room[1] = load <= 8'(STACK_LIMIT);
+    room[2] = load <= 8'(STACK_LIMIT - 2);
+    room[3] = load <= 8'(STACK_LIMIT - 3);
+  end
 
   always_comb begin
     growing_total = 5'd0;
     for (int g = 0; g < 4; g++)
-      growing_total = growing_total + {2'b0, growing_flight[g]};
+      growing_total = growing_total + {1'b0, growing_flight[g]};
   end
 
   always_comb begin
@@ -547,7 +681,7 @@ module bvh_packer
       logic [3:0] free;
       logic [3:0] bundle_free;
       logic [3:0] bundle_full;
-      free = ~context_busy[4 * g +: 4];
+      free = ~context_busy[4 * g +: 4] & ~context_start[4 * g +: 4];
       for (int k = 0; k < 4; k++) begin
         bundle_free[k] = free[k] && bundle_count[4 * g + k] == 3'd0 && !bundle_reserved[4 * g + k];
         bundle_full[k] = bundle_count[4 * g + k] != 3'd0;
@@ -564,35 +698,34 @@ module bvh_packer
           small_source[g] = 4'd1 << k;
       end
       small_possible[g] = |free && |bundle_full;
-      growing_possible[g] = |bundle_free && list_count[g] != 5'd0 && !launch && !resume_growing;
-      if (growing_flight[g] != 3'd0)
+      growing_possible[g] = |bundle_free && list_count[g] != 5'd0 && list_settled[g] && !launch
+                            && !fallback_resume && !resume_wait;
+      if (growing_flight[g] != 4'd0)
         nothing_growing = 1'b0;
     end
   end
 
   always_comb begin
-    logic [7:0] load;
     logic [1:0] stay_lane;
     logic       stay_found;
     growing_pop = 4'd0;
     pop_mode_s = 1'b0;
-    load = {1'b0, depth} + {1'b0, reserved};
     for (int i = 3; i >= 0; i--) begin
       logic [1:0] g;
       g = growing_turn + 2'(i);
-      if (growing_possible[g] && growing_flight[g] < 3'(GROWING_PER_LANE)
-          && load + {5'd0, reserve(list_top[g][25:22])} <= 8'(STACK_LIMIT + 1))
+      if (growing_possible[g] && growing_flight[g] < 4'(GROWING_PER_LANE)
+          && room_for(list_top[g][25:22], room))
         growing_pop = 4'd1 << g;
     end
     // sequential fallback: only the lane of the last fallback pop, so the
     // stack stays depth-first while the limit is exceeded
     stay_found = 1'b0;
     stay_lane = mode_s_lane;
-    if (list_count[mode_s_lane] != 5'd0)
+    if (list_total[mode_s_lane] != 5'd0)
       stay_found = 1'b1;
     else if (stack_depth == 7'd0 || (peek_valid && peek_owner != mode_s_lane)) begin
       for (int l = 3; l >= 0; l--)
-        if (list_count[l] != 5'd0) begin
+        if (list_total[l] != 5'd0) begin
           stay_found = 1'b1;
           stay_lane = 2'(l);
         end
@@ -608,63 +741,109 @@ module bvh_packer
         pop_reserve = reserve(list_top[g][25:22]);
   end
 
-  // the finished context continues with one child when it may pop it
+  // The finished context continues with one child when it may pop it. At
+  // most one context a cycle continues with a growing child, and only in a
+  // cycle without a growing pop, so both use the plain stack limit. A context
+  // that waits for this turn is held back from the take, and growing pops
+  // stop in the cycle after any such wait.
   always_comb begin
-    logic [7:0] load;
-    resume = 16'd0;
-    resume_taken = 1'b0;
-    resume_growing = 1'b0;
-    resume_mode_s = 1'b0;
-    load = {1'b0, depth} + {1'b0, reserved};
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (take[c] && CONTINUE_CHILD) begin
-        if (follow_kind[2 * c +: 2] == 2'd1) begin
-          resume_taken = 1'b1;
-        end else if (follow_kind[2 * c +: 2] == 2'd2) begin
-          if (context_mode_s[c] && growing_total == 5'd1) begin
-            resume_taken = 1'b1;
-            resume_mode_s = 1'b1;
-          end else if (follow_lane[2 * c +: 2] == 2'(c / 4)
-                       && load + {5'd0, reserve(follow_class[4 * c +: 4])} <= 8'(STACK_LIMIT + 1)) begin
-            resume_taken = 1'b1;
+      growing_follow[c] = follow_kind[2 * c +: 2] == 2'd2;
+      fallback_route[c] = context_mode_s[c] && growing_total == 5'd1;
+      resume_fits[c] = follow_lane[2 * c +: 2] == 2'(c / 4)
+                       && room_for(follow_class[4 * c +: 4], room);
+      resume_candidate[c] = CONTINUE_CHILD && context_done[c] && growing_follow[c]
+                            && !fallback_route[c] && resume_fits[c];
+    end
+    fallback_resume = |(context_done & growing_follow & fallback_route);
+    for (int g = 0; g < 4; g++)
+      growing_want[g] = !group_valid[g] && |resume_candidate[4 * g +: 4];
+    growing_grant = 4'd0;
+    if (resume_wait)
+      for (int i = 3; i >= 0; i--) begin
+        logic [1:0] g;
+        g = resume_turn + 2'(i);
+        if (growing_want[g])
+          growing_grant = 4'd1 << g;
+      end
+    for (int g = 0; g < 4; g++) begin
+      logic [3:0] first;
+      first = 4'd0;
+      for (int k = 3; k >= 0; k--)
+        if (resume_candidate[4 * g + k])
+          first = 4'd1 << k;
+      resume_prefer[4 * g +: 4] = growing_grant[g] ? first : 4'd0;
+    end
+    takeable = context_done & ~(resume_candidate & ~resume_prefer);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      resume_ok[c] = 1'b0;
+      if (CONTINUE_CHILD) begin
+        if (follow_kind[2 * c +: 2] == 2'd1)
+          resume_ok[c] = 1'b1;
+        else if (growing_follow[c])
+          resume_ok[c] = fallback_route[c] || resume_prefer[c];
+      end
+      resume_mode_s[c] = growing_follow[c] && fallback_route[c];
+    end
+  end
+
+  // A pop is decided here and the chosen context starts from the start
+  // registers in the next cycle, so the pop logic ends at a register. The
+  // context counts as taken while its start is pending.
+  logic [15:0] pop_start;
+  logic [10:0] pop_node [4];
+  logic [10:0] pop_out [4];
+  logic [3:0]  pop_class [4];
+  logic [3:0]  pop_group_mode_s;
+  logic        pop_leaf_root;
+
+  always_comb begin
+    pop_start = 16'd0;
+    bundle_pop = 16'd0;
+    list_pop = growing_pop;
+    pop_leaf_root = 1'b0;
+    pop_group_mode_s = 4'd0;
+    for (int g = 0; g < 4; g++) begin
+      pop_node[g] = list_top[g][10:0];
+      pop_out[g] = list_top[g][21:11];
+      pop_class[g] = list_top[g][25:22];
+      if (growing_pop[g]) begin
+        pop_start[4 * g +: 4] = growing_target[g];
+        pop_group_mode_s[g] = pop_mode_s;
+      end else if (small_possible[g] && !launch) begin
+        pop_start[4 * g +: 4] = small_target[g];
+        bundle_pop[4 * g +: 4] = small_source[g];
+        for (int k = 0; k < 4; k++)
+          if (small_source[g][k]) begin
+            pop_node[g] = bundle_top_node[4 * g + k];
+            pop_out[g] = bundle_top_out[4 * g + k];
+            pop_class[g] = bundle_top_pair[4 * g + k] ? 4'd1 : 4'd2;
           end
-          resume_growing = resume_taken;
-        end
-        resume[c] = resume_taken;
+      end
+      if (launch && (count == 12'd1 ? g == 0 : root_index[10:9] == 2'(g))) begin
+        pop_start[4 * g] = 1'b1;
+        pop_node[g] = root_index;
+        pop_out[g] = 11'd0;
+        pop_class[g] = count == 12'd1 ? 4'd0 : bit_length(11'(count - 12'd1));
+        pop_leaf_root = count == 12'd1;
       end
     end
   end
 
-  always_comb begin
-    context_start = 16'd0;
-    bundle_pop = 16'd0;
-    list_pop = growing_pop;
-    start_leaf_root = 1'b0;
-    start_mode_s = 4'd0;
+  always_ff @(posedge pack_clk) begin
+    if (!rst_n || clear)
+      context_start <= 16'd0;
+    else
+      context_start <= pop_start;
+  end
+
+  always_ff @(posedge pack_clk) begin
+    start_leaf_root <= pop_leaf_root;
+    start_mode_s <= pop_group_mode_s;
     for (int g = 0; g < 4; g++) begin
-      start_node[g] = list_top[g][10:0];
-      start_out[g] = list_top[g][21:11];
-      start_class[g] = list_top[g][25:22];
-      if (growing_pop[g]) begin
-        context_start[4 * g +: 4] = growing_target[g];
-        start_mode_s[g] = pop_mode_s;
-      end else if (small_possible[g] && !launch) begin
-        context_start[4 * g +: 4] = small_target[g];
-        bundle_pop[4 * g +: 4] = small_source[g];
-        for (int k = 0; k < 4; k++)
-          if (small_source[g][k]) begin
-            start_node[g] = bundle_top_node[4 * g + k];
-            start_out[g] = bundle_top_out[4 * g + k];
-            start_class[g] = bundle_top_pair[4 * g + k] ? 4'd1 : 4'd2;
-          end
-      end
-      if (launch && (count == 12'd1 ? g == 0 : root_index[10:9] == 2'(g))) begin
-        context_start[4 * g] = 1'b1;
-        start_node[g] = root_index;
-        start_out[g] = 11'd0;
-        start_class[g] = count == 12'd1 ? 4'd0 : bit_length(11'(count - 12'd1));
-        start_leaf_root = count == 12'd1;
-      end
+      start_node[g] <= pop_node[g];
+      start_out[g] <= pop_out[g];
+      start_class[g] <= pop_class[g];
     end
   end
 
@@ -675,18 +854,35 @@ module bvh_packer
 
   assign fire_growing = fire && fire_class > 4'd2;
 
+  logic [3:0] resume_group;
+
   always_comb begin
-    take_group = 2'd0;
     resume_reserve = 3'd0;
+    for (int g = 0; g < 4; g++)
+      resume_group[g] = |(resume[4 * g +: 4] & growing_follow[4 * g +: 4]);
     for (int c = 0; c < CONTEXTS; c++)
-      if (take[c]) begin
-        take_group = 2'(c / 4);
-        if (resume_growing)
-          resume_reserve = reserve(follow_class[4 * c +: 4]);
-      end
+      if (resume[c] && growing_follow[c])
+        resume_reserve = reserve(follow_class[4 * c +: 4]);
   end
   assign fire_reserve = fire_growing ? reserve(fire_class) : 3'd0;
   assign root_class = bit_length(11'(count - 12'd1));
+
+  // A finished growing node hands back its unused reservation and its place
+  // in flight one cycle after stage B, so these counters do not wait for the
+  // fire. They only overstate the load for that cycle.
+  logic [2:0] release_reserve;
+  logic [3:0] release_group;
+
+  always_ff @(posedge pack_clk) begin
+    if (!rst_n || start) begin
+      release_reserve <= 3'd0;
+      release_group <= 4'd0;
+    end else begin
+      release_reserve <= fire_reserve - (fire_growing ? pushed : 3'd0);
+      for (int g = 0; g < 4; g++)
+        release_group[g] <= fire_growing && fire_context[3:2] == 2'(g);
+    end
+  end
 
   always_ff @(posedge pack_clk) begin
     if (!rst_n) begin
@@ -695,43 +891,47 @@ module bvh_packer
       done <= 1'b0;
       written <= 11'd0;
       next_out <= 12'd1;
-      depth <= 7'd0;
-      reserved <= 7'd0;
+      load <= 8'd0;
       mode_s_lane <= 2'd0;
       growing_turn <= 2'd0;
+      resume_turn <= 2'd0;
+      resume_wait <= 1'b0;
       for (int g = 0; g < 4; g++)
-        growing_flight[g] <= 3'd0;
+        growing_flight[g] <= 4'd0;
     end else if (start) begin
       running <= 1'b1;
       launch <= 1'b1;
       done <= 1'b0;
       written <= 11'd0;
       next_out <= 12'd1;
-      depth <= 7'd0;
-      reserved <= 7'd0;
+      load <= 8'd0;
       mode_s_lane <= 2'd0;
       growing_turn <= 2'd0;
+      resume_turn <= 2'd0;
+      resume_wait <= 1'b0;
       for (int g = 0; g < 4; g++)
-        growing_flight[g] <= 3'd0;
+        growing_flight[g] <= 4'd0;
     end else begin
       launch <= 1'b0;
       done <= 1'b0;
       if (launch && count != 12'd1) begin
-        reserved <= {4'd0, reserve(root_class)};
+        load <= {5'd0, reserve(root_class)};
         if (root_class > 4'd2)
-          growing_flight[root_index[10:9]] <= 3'd1;
+          growing_flight[root_index[10:9]] <= 4'd1;
       end else begin
-        reserved <= reserved + {4'd0, pop_reserve} + {4'd0, resume_reserve} - {4'd0, fire_reserve};
+        load <= load - {7'd0, any_growing_pop} + {5'd0, pop_reserve} + {5'd0, resume_reserve}
+                - {5'd0, release_reserve};
         for (int g = 0; g < 4; g++)
-          growing_flight[g] <= growing_flight[g] + {2'b0, growing_pop[g]}
-                               + {2'b0, resume_growing && take_group == 2'(g)}
-                               - {2'b0, fire_growing && fire_context[3:2] == 2'(g)};
+          growing_flight[g] <= growing_flight[g] + {3'b0, growing_pop[g]}
+                               + {3'b0, resume_group[g]} - {3'b0, release_group[g]};
       end
-      depth <= depth + (fire ? {4'd0, pushed} : 7'd0) - {6'd0, any_growing_pop};
       if (fire)
         next_out <= next_out + {9'd0, internal_count};
       if (write_valid && write_ready)
         written <= written + 11'd1;
+      resume_wait <= |growing_want;
+      if (|growing_grant)
+        resume_turn <= resume_turn + 2'd1;
       if (any_growing_pop) begin
         growing_turn <= growing_turn + 2'd1;
         if (pop_mode_s)

@@ -6,21 +6,25 @@ module bvh_packer_assembler #(
   input  logic          scan_en,
   input  logic          clear,
 
-  input  logic [15:0]   context_done,
-  output logic [15:0]   take,
-  input  logic [175:0]  context_out,
-  input  logic [63:0]   context_class,
-  input  logic [15:0]   context_mode_s,
-  input  logic [47:0]   context_count,
-  input  logic [127:0]  context_order,
-  input  logic [575:0]  context_origin,
-  input  logic [191:0]  context_exponent,
-  input  logic [4607:0] context_box,
-  input  logic [63:0]   context_leaf,
-  input  logic [703:0]  context_index,
-  input  logic [255:0]  context_size,
-  input  logic [31:0]   context_follow,
-  input  logic          resume,
+  input  logic [3:0]    group_valid,
+  output logic [3:0]    group_taken,
+  input  logic [7:0]    group_source,
+  input  logic [3:0]    group_continued,
+  input  logic [7:0]    group_follow,
+  input  logic [43:0]   group_out,
+  input  logic [15:0]   group_class,
+  input  logic [3:0]    group_mode_s,
+  input  logic [11:0]   group_count,
+  input  logic [31:0]   group_order,
+  input  logic [143:0]  group_origin,
+  input  logic [47:0]   group_exponent,
+  input  logic [1151:0] group_box,
+  input  logic [15:0]   group_leaf,
+  input  logic [175:0]  group_index,
+  input  logic [63:0]   group_size,
+  input  logic [47:0]   group_pushes,
+  input  logic [11:0]   group_minors,
+  input  logic [11:0]   group_growings,
 
   input  logic [10:0]   next_out,
   input  logic [19:0]   list_count,
@@ -43,31 +47,31 @@ module bvh_packer_assembler #(
   output logic [10:0]   out_value
 );
 
-  // stage a: one finished context a cycle
+  // stage a: one held group record a cycle
   logic        held;
-  logic [3:0]  pointer;
-  logic [3:0]  chosen;
-  logic        any_done;
+  logic [1:0]  pointer;
+  logic [1:0]  chosen;
+  logic        any_valid;
   logic        advance;
 
   always_comb begin
-    any_done = 1'b0;
+    any_valid = 1'b0;
     chosen = pointer;
-    for (int i = 15; i >= 0; i--) begin
-      logic [3:0] candidate;
-      candidate = pointer + 4'(i);
-      if (context_done[candidate]) begin
-        any_done = 1'b1;
+    for (int i = 3; i >= 0; i--) begin
+      logic [1:0] candidate;
+      candidate = pointer + 2'(i);
+      if (group_valid[candidate]) begin
+        any_valid = 1'b1;
         chosen = candidate;
       end
     end
   end
 
-  assign advance = any_done && (!held || fire);
+  assign advance = any_valid && (!held || fire);
 
   always_comb begin
-    for (int c = 0; c < 16; c++)
-      take[c] = advance && chosen == 4'(c);
+    for (int g = 0; g < 4; g++)
+      group_taken[g] = advance && chosen == 2'(g);
   end
 
   logic        stage_clk;
@@ -84,6 +88,9 @@ module bvh_packer_assembler #(
   logic [3:0]  child_size [4];
   logic        continued;
   logic [1:0]  continued_position;
+  logic [11:0] node_pushes;
+  logic [2:0]  node_minors;
+  logic [2:0]  node_growings;
 
   bvh_clock_gate u_stage_gate (
     .clk          (clk),
@@ -93,84 +100,46 @@ module bvh_packer_assembler #(
     .gclk         (stage_clk)
   );
 
-  // selected context, one-hot and-or
-  logic [10:0]  pick_out;
-  logic [3:0]   pick_class;
-  logic         pick_mode_s;
-  logic [2:0]   pick_count;
-  logic [7:0]   pick_order;
-  logic [35:0]  pick_origin;
-  logic [11:0]  pick_exponent;
-  logic [287:0] pick_box;
-  logic [3:0]   pick_leaf;
-  logic [43:0]  pick_index;
-  logic [15:0]  pick_size;
-  logic [1:0]   pick_follow;
-
-  always_comb begin
-    pick_out = 11'd0;
-    pick_class = 4'd0;
-    pick_mode_s = 1'b0;
-    pick_count = 3'd0;
-    pick_order = 8'd0;
-    pick_origin = 36'd0;
-    pick_exponent = 12'd0;
-    pick_box = 288'd0;
-    pick_leaf = 4'd0;
-    pick_index = 44'd0;
-    pick_size = 16'd0;
-    pick_follow = 2'd0;
-    for (int c = 0; c < 16; c++) begin
-      if (take[c]) begin
-        pick_out = pick_out | context_out[11 * c +: 11];
-        pick_class = pick_class | context_class[4 * c +: 4];
-        pick_mode_s = pick_mode_s | context_mode_s[c];
-        pick_count = pick_count | context_count[3 * c +: 3];
-        pick_order = pick_order | context_order[8 * c +: 8];
-        pick_origin = pick_origin | context_origin[36 * c +: 36];
-        pick_exponent = pick_exponent | context_exponent[12 * c +: 12];
-        pick_box = pick_box | context_box[288 * c +: 288];
-        pick_leaf = pick_leaf | context_leaf[4 * c +: 4];
-        pick_index = pick_index | context_index[44 * c +: 44];
-        pick_size = pick_size | context_size[16 * c +: 16];
-        pick_follow = pick_follow | context_follow[2 * c +: 2];
-      end
-    end
-  end
-
+  // children in slot order
   always_ff @(posedge stage_clk) begin
-    node_context <= chosen;
-    node_out <= pick_out;
-    node_class <= pick_class;
-    node_mode_s <= pick_mode_s;
-    node_count <= pick_count;
-    continued <= resume;
-    continued_position <= pick_follow;
-    origin <= pick_origin;
-    exponent <= pick_exponent;
-    for (int position = 0; position < 4; position++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        if (pick_order[2 * position +: 2] == 2'(slot)) begin
-          child_box[position] <= pick_box[72 * slot +: 72];
-          child_leaf[position] <= pick_leaf[slot];
-          child_index[position] <= pick_index[11 * slot +: 11];
-          child_size[position] <= pick_size[4 * slot +: 4];
+    for (int g = 0; g < 4; g++)
+      if (chosen == 2'(g)) begin
+        node_context <= {2'(g), group_source[2 * g +: 2]};
+        node_out <= group_out[11 * g +: 11];
+        node_class <= group_class[4 * g +: 4];
+        node_mode_s <= group_mode_s[g];
+        node_count <= group_count[3 * g +: 3];
+        continued <= group_continued[g];
+        continued_position <= group_follow[2 * g +: 2];
+        node_pushes <= group_pushes[12 * g +: 12];
+        node_minors <= group_minors[3 * g +: 3];
+        node_growings <= group_growings[3 * g +: 3];
+        origin <= group_origin[36 * g +: 36];
+        exponent <= group_exponent[12 * g +: 12];
+        for (int position = 0; position < 4; position++) begin
+          for (int slot = 0; slot < 4; slot++) begin
+            if (group_order[8 * g + 2 * position +: 2] == 2'(slot)) begin
+              child_box[position] <= group_box[288 * g + 72 * slot +: 72];
+              child_leaf[position] <= group_leaf[4 * g + slot];
+              child_index[position] <= group_index[44 * g + 11 * slot +: 11];
+              child_size[position] <= group_size[16 * g + 4 * slot +: 4];
+            end
+          end
         end
       end
-    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       held <= 1'b0;
-      pointer <= 4'd0;
+      pointer <= 2'd0;
     end else begin
       if (advance)
         held <= 1'b1;
       else if (fire)
         held <= 1'b0;
       if (advance)
-        pointer <= chosen + 4'd1;
+        pointer <= chosen + 2'd1;
     end
   end
 
@@ -185,8 +154,6 @@ module bvh_packer_assembler #(
   logic [1:0]  place [4];
 
   always_comb begin
-    logic [2:0] smalls;
-    logic [2:0] growings;
     logic [2:0] small_before;
     logic [2:0] growing_before;
     for (int i = 0; i < 4; i++) begin
@@ -195,27 +162,21 @@ module bvh_packer_assembler #(
       minor[i] = internal[i] && child_size[i] <= 4'd2 && !(continued && continued_position == 2'(i));
       growing[i] = internal[i] && child_size[i] > 4'd2 && !(continued && continued_position == 2'(i));
     end
-    smalls = 3'd0;
-    growings = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      smalls = smalls + {2'd0, minor[i]};
-      growings = growings + {2'd0, growing[i]};
-    end
     small_before = 3'd0;
     growing_before = 3'd0;
     for (int i = 0; i < 4; i++) begin
       if (minor[i])
         child_out[i] = next_out + {8'd0, small_before};
       else if (growing[i])
-        child_out[i] = next_out + {8'd0, smalls} + {8'd0, growing_before};
+        child_out[i] = next_out + {8'd0, node_minors} + {8'd0, growing_before};
       else
-        child_out[i] = next_out + {8'd0, smalls} + {8'd0, growings};
+        child_out[i] = next_out + {8'd0, node_minors} + {8'd0, node_growings};
       small_before = small_before + {2'd0, minor[i]};
       growing_before = growing_before + {2'd0, growing[i]};
     end
-    small_count = smalls;
-    pushed = growings;
-    internal_count = smalls + growings + {2'd0, continued};
+    small_count = node_minors;
+    pushed = node_growings;
+    internal_count = node_minors + node_growings + {2'd0, continued};
   end
 
   // small children stay with the context, in slot order
@@ -255,12 +216,11 @@ module bvh_packer_assembler #(
   logic room;
 
   always_comb begin
-    push_count = 12'd0;
+    push_count = node_pushes;
     push_entries = 416'd0;
     for (int l = 0; l < 4; l++)
       for (int j = 0; j < 4; j++)
         if (growing[j] && lane[j] == 2'(l)) begin
-          push_count[3 * l +: 3] = push_count[3 * l +: 3] + 3'd1;
           for (int m = 0; m < 4; m++)
             if (place[j] == 2'(m))
               push_entries[104 * l + 26 * m +: 26] = {child_size[j], child_out[j], child_index[j]};

@@ -127,32 +127,31 @@ module bvh_packer_context #(
   end
 
   // parent origin and exponents
-  logic        parent_clk;
-  logic        origin_write;
-  logic [71:0] origin_box;
-  logic [11:0] new_exponent;
-
-  logic [1:0] follow_slot;
-
-  assign origin_write = parent_write || (leaf_root && leaf_hit) || resume;
-  assign origin_box = resume ? box[follow_slot] : parent_write ? node_record[71:0] : leaf_record[71:0];
-
-  always_comb begin
+  function automatic logic [11:0] exponents(input logic [71:0] grid_box);
     for (int axis = 0; axis < 3; axis++) begin
       logic [11:0] extent;
-      extent = origin_box[36 + 12 * axis +: 12] - origin_box[12 * axis +: 12];
+      extent = grid_box[36 + 12 * axis +: 12] - grid_box[12 * axis +: 12];
       if (extent >= 12'd2048)
-        new_exponent[4 * axis +: 4] = 4'd4;
+        exponents[4 * axis +: 4] = 4'd4;
       else if (extent >= 12'd1024)
-        new_exponent[4 * axis +: 4] = 4'd3;
+        exponents[4 * axis +: 4] = 4'd3;
       else if (extent >= 12'd512)
-        new_exponent[4 * axis +: 4] = 4'd2;
+        exponents[4 * axis +: 4] = 4'd2;
       else if (extent >= 12'd256)
-        new_exponent[4 * axis +: 4] = 4'd1;
+        exponents[4 * axis +: 4] = 4'd1;
       else
-        new_exponent[4 * axis +: 4] = 4'd0;
+        exponents[4 * axis +: 4] = 4'd0;
     end
-  end
+  endfunction
+
+  logic        parent_clk;
+  logic        origin_write;
+  logic [71:0] record_box;
+  logic [71:0] parent_box;
+  logic [1:0]  follow_slot;
+
+  assign origin_write = parent_write || (leaf_root && leaf_hit) || resume;
+  assign record_box = parent_write ? node_record[71:0] : leaf_record[71:0];
 
   bvh_clock_gate u_parent_gate (
     .clk          (clk),
@@ -162,10 +161,12 @@ module bvh_packer_context #(
     .gclk         (parent_clk)
   );
 
-  always_ff @(posedge parent_clk) begin
-    origin <= origin_box[35:0];
-    exponent <= new_exponent;
-  end
+  // the whole parent box is kept, and the exponents are formed from it
+  always_ff @(posedge parent_clk)
+    parent_box <= resume ? box[follow_slot] : record_box;
+
+  assign origin = parent_box[35:0];
+  assign exponent = exponents(parent_box);
 
   // state after this cycle's responses
   logic [3:0]  valid_now;
@@ -188,69 +189,106 @@ module bvh_packer_context #(
   logic       expand;
   logic [1:0] expand_position;
   logic [1:0] expand_slot;
+  logic [3:0] expand_hot;
   logic       found;
-  logic [3:0] best_size;
 
   always_comb begin
+    logic [3:0] size_at [3];
+    logic [2:0] candidate;
+    logic [2:0] largest;
     complete = child_count != 3'd0;
     for (int s = 0; s < 4; s++)
       if (3'(s) < child_count && !valid_now[s])
         complete = 1'b0;
-    found = 1'b0;
-    best_size = 4'd0;
-    expand_position = 2'd0;
     for (int position = 0; position < 3; position++) begin
-      if (3'(position) < child_count && !slot_leaf[order[position]]) begin
-        if (!found || size_now[order[position]] > best_size) begin
-          found = 1'b1;
-          best_size = size_now[order[position]];
-          expand_position = 2'(position);
-        end
-      end
+      candidate[position] = 3'(position) < child_count && !slot_leaf[order[position]];
+      size_at[position] = size_now[order[position]];
     end
-    expand_slot = order[expand_position];
+
+    // comparisons side by side; the earlier position wins a tie
+    for (int position = 0; position < 3; position++) begin
+      largest[position] = candidate[position];
+      for (int other = 0; other < 3; other++)
+        if (other != position && candidate[other]
+            && (size_at[other] > size_at[position] || (size_at[other] == size_at[position] && other < position)))
+          largest[position] = 1'b0;
+    end
+    found = |candidate;
+    expand_position = 2'd0;
+    expand_slot = 2'd0;
+    expand_hot = 4'd0;
+    for (int position = 0; position < 3; position++)
+      if (largest[position]) begin
+        expand_position = expand_position | 2'(position);
+        expand_slot = expand_slot | order[position];
+        for (int s = 0; s < 4; s++)
+          if (order[position] == 2'(s))
+            expand_hot[s] = 1'b1;
+      end
     expand = busy && complete && child_count != 3'd4 && found;
   end
 
   logic [23:0] expand_refs;
 
   always_comb begin
-    expand_refs = refs_now[0];
-    if (expand_slot == 2'd1)
-      expand_refs = refs_now[1];
-    else if (expand_slot == 2'd2)
-      expand_refs = refs_now[2];
+    expand_refs = 24'd0;
+    for (int s = 0; s < 3; s++)
+      if (expand_hot[s])
+        expand_refs = expand_refs | refs_now[s];
   end
 
-  // child to continue with: the last small one, else the smallest growing one
-  always_comb begin
-    logic small_found;
-    logic growing_found;
-    logic [1:0] small_position;
-    logic [1:0] growing_position;
-    logic [3:0] growing_size;
-    small_found = 1'b0;
-    growing_found = 1'b0;
-    small_position = 2'd0;
-    growing_position = 2'd0;
-    growing_size = 4'd0;
+  // The child to continue with is the last small one, else the smallest
+  // growing one. It is chosen from the state after this cycle's responses and
+  // registered, so the choice is ready in the first cycle of done.
+  always_ff @(posedge clk) begin
+    logic [3:0] size_at [4];
+    logic [3:0] minor;
+    logic [3:0] growing;
+    logic [3:0] last_small;
+    logic [3:0] smallest;
+    logic [3:0] pick;
+    logic [1:0] position_next;
+    logic [1:0] slot_next;
+    logic [3:0] class_next;
+    logic [1:0] lane_next;
     for (int position = 0; position < 4; position++) begin
-      if (3'(position) < child_count && !slot_leaf[order[position]]) begin
-        if (size[order[position]] <= 4'd2) begin
-          small_found = 1'b1;
-          small_position = 2'(position);
-        end else if (!growing_found || size[order[position]] <= growing_size) begin
-          growing_found = 1'b1;
-          growing_position = 2'(position);
-          growing_size = size[order[position]];
-        end
+      logic internal;
+      internal = 3'(position) < child_count && !slot_leaf[order[position]];
+      size_at[position] = size_now[order[position]];
+      minor[position] = internal && size_at[position] <= 4'd2;
+      growing[position] = internal && size_at[position] > 4'd2;
+    end
+
+    // comparisons side by side; the later position wins a tie
+    for (int position = 0; position < 4; position++) begin
+      last_small[position] = minor[position];
+      smallest[position] = growing[position];
+      for (int other = 0; other < 4; other++) begin
+        if (other > position && minor[other])
+          last_small[position] = 1'b0;
+        if (other != position && growing[other]
+            && (size_at[other] < size_at[position] || (size_at[other] == size_at[position] && other > position)))
+          smallest[position] = 1'b0;
       end
     end
-    follow_kind = small_found ? 2'd1 : growing_found ? 2'd2 : 2'd0;
-    follow_position = small_found ? small_position : growing_position;
-    follow_slot = order[follow_position];
-    follow_class = size[follow_slot];
-    follow_lane = index[follow_slot][10:9];
+    pick = |minor ? last_small : smallest;
+
+    position_next = 2'd0;
+    slot_next = 2'd0;
+    class_next = 4'd0;
+    lane_next = 2'd0;
+    for (int position = 0; position < 4; position++)
+      if (pick[position]) begin
+        position_next = position_next | 2'(position);
+        slot_next = slot_next | order[position];
+        class_next = class_next | size_at[position];
+        lane_next = lane_next | index[order[position]][10:9];
+      end
+    follow_kind <= |minor ? 2'd1 : |growing ? 2'd2 : 2'd0;
+    follow_position <= position_next;
+    follow_slot <= slot_next;
+    follow_class <= class_next;
+    follow_lane <= lane_next;
   end
 
   // read requests, one a cycle
