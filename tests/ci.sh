@@ -22,8 +22,8 @@ step() {
 rm -f "$log"/*.result
 
 # sign-off of the sources at both levels
-step signoff_lane signoff run signoff/bvh_lane.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/ci_bvh_lane &
-step signoff_top signoff run signoff/flaxen_bvh.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/ci_flaxen_bvh &
+step signoff_lane signoff run signoff/bvh_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_bvh_lane &
+step signoff_top signoff run signoff/flaxen_bvh.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_flaxen_bvh &
 
 # lane through global placement, then its checks
 (

@@ -65,24 +65,38 @@ foreach lane $lanes location [list [list 0 $north] [list $east $north] [list 0 $
   $lane setPlacementStatus FIRM
 }
 
-# Output buffers face each other across a pin channel on the spine axis,
-# above the band of fabric registers. The stack sits west of them with its
-# pins toward the open spine.
+# Output buffers stand on the south edge against the lanes, their pins
+# facing each other across the spine, so that the fabric band and the open
+# spine lie between them and no net has to cross a buffer. They end below the
+# south lanes' pins. The stack stands between them at their top, its pins
+# toward the west buffer.
 set ram_master [[ord::get_db] findMaster fakeram_256x128]
 set ram_width [microns [$ram_master getWidth]]
-set centre [expr {$die_width / 2}]
-set bottom [expr {ceil(($fabric_band + $macro_halo) / 0.048) * 0.048}]
+set ram_height [microns [$ram_master getHeight]]
+set bottom [expr {ceil($margin / 0.048) * 0.048}]
 set buffers [sort_by_name [find_instances fakeram_256x128]]
 if {[llength $buffers] != 2} {
   error "expected two output buffer SRAMs, found [llength $buffers]"
 }
-set left [expr {$centre - $pin_channel / 2 - $ram_width}]
-place_macro -macro_name [[lindex $buffers 0] getName] -location [list $left $bottom] -orientation MY -exact
-place_macro -macro_name [[lindex $buffers 1] getName] -location [list [expr {$centre + $pin_channel / 2}] $bottom] -orientation R0 -exact
+set west_buffer [expr {$lane_width + $macro_halo}]
+set east_buffer [expr {$east - $macro_halo - $ram_width}]
+place_macro -macro_name [[lindex $buffers 0] getName] -location [list $west_buffer $bottom] -orientation MY -exact
+place_macro -macro_name [[lindex $buffers 1] getName] -location [list $east_buffer $bottom] -orientation R0 -exact
+set lowest_pin $die_height
+foreach iterm [[lindex $lanes 2] getITerms] {
+  if {[$iterm getSigType] eq "SIGNAL"} {
+    set lowest_pin [expr {min($lowest_pin, [microns [[$iterm getBBox] yMin]])}]
+  }
+}
+if {$bottom + $ram_height + $macro_halo > $lowest_pin} {
+  error "output buffers reach the south lanes' pins at $lowest_pin um"
+}
 set stack [find_instances fakeram7_64x28]
-set stack_width [microns [[[lindex $stack 0] getMaster] getWidth]]
+set stack_master [[lindex $stack 0] getMaster]
+set centre [expr {$die_width / 2}]
+set stack_bottom [expr {$bottom + $ram_height - [microns [$stack_master getHeight]]}]
 place_macro -macro_name [[lindex $stack 0] getName] \
-  -location [list [expr {$left - $macro_halo - $stack_width}] $bottom] -orientation R0 -exact
+  -location [list [expr {$centre - [microns [$stack_master getWidth]] / 2}] $stack_bottom] -orientation R0 -exact
 
 # keep-outs
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -119,11 +133,13 @@ foreach west [list 0 $east] {
   odb::dbBlockage_create $block [dbu $west] $channel_bottom [dbu [expr {$west + $lane_width}]] $channel_top
 }
 
-# soft blockage over the buffer pin channel
-set core [[ord::get_db_block] getCoreArea]
-set blockage [odb::dbBlockage_create [ord::get_db_block] \
-  [dbu [expr {$centre - $pin_channel / 2}]] [dbu $bottom] [dbu [expr {$centre + $pin_channel / 2}]] \
-  [dbu [expr {$bottom + [microns [$ram_master getHeight]]}]]]
-$blockage setSoft
+# soft blockages over the buffer pin channels
+set west_channel [expr {$west_buffer + $ram_width + $macro_halo}]
+set east_channel [expr {$east_buffer - $macro_halo - $pin_channel}]
+foreach from [list $west_channel $east_channel] {
+  set blockage [odb::dbBlockage_create $block [dbu $from] [dbu $bottom] \
+    [dbu [expr {$from + $pin_channel}]] [dbu [expr {$bottom + $ram_height}]]]
+  $blockage setSoft
+}
 
 save_stage 2_1_floorplan

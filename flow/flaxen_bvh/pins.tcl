@@ -1,4 +1,4 @@
-# fabric port on the south edge and scan on the north edge, both within the spine
+# the spine and the lane channel, from the lanes
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set spine_west [microns [$die xMin]]
@@ -35,7 +35,21 @@ foreach bterm [$block getBTerms] {
     lappend command $name
   }
 }
-set_io_pin_constraint -region bottom:$spine_west-$spine_east -pin_names $fabric
+
+# fabric pins between the output buffers on the south edge
+set fabric_west $spine_west
+set fabric_east $spine_east
+foreach ram [find_instances fakeram_256x128] {
+  set box [$ram getBBox]
+  if {[$box xMax] < $middle_x} {
+    set fabric_west [expr {max($fabric_west, [microns [$box xMax]] + $macro_halo)}]
+  } else {
+    set fabric_east [expr {min($fabric_east, [microns [$box xMin]] - $macro_halo)}]
+  }
+}
+set_io_pin_constraint -region bottom:$fabric_west-$fabric_east -pin_names $fabric
+
+# scan on the north edge within the spine
 set_io_pin_constraint -region top:$spine_west-$spine_east -pin_names $scan
 
 # command port, ring, clocks and resets on the west edge inside the channel window

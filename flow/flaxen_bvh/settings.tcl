@@ -1,9 +1,10 @@
 # floorplan
-set utilisation 0.53
+# The spine is sized for 44% of the top's synthesised area, since placement
+# buffering adds a fifth to it and at 53% global routing overflowed.
+set utilisation 0.44
 set channel_height 10.0
-set fabric_band 20.0
 set macro_halo 2.0
-set pin_channel 16.0
+set pin_channel 8.0
 
 # pins
 set pin_layers_side {M4 M6}
@@ -12,8 +13,7 @@ set pin_spacing_tracks 2
 
 # placement
 set place_density 0.55
-# no setup repair, since the failing paths are logic depth in the packer
-set repair_tns_percent 0
+set repair_tns_percent 100
 
 # clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
@@ -26,6 +26,8 @@ set balance_step 10
 # routing
 set signal_layers {M2 M7}
 set clock_layers {M3 M7}
+# M2 and M3 keep room for the cells' pin access
+set routing_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 
 # fill, without decaps, whose shapes can break spacing to routed wires
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

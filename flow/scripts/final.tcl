@@ -1,9 +1,20 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/report.tcl
 
-open_stage 5_2_route
+open_stage 5_3_eco
 
-filler_placement $fill_cells
+# timing with the built tree, and port budgets from its mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# each threshold voltage's implant needs fillers of its own flavour
+set fillers {}
+foreach cell $fill_cells {
+  foreach flavour {L R SL} {
+    lappend fillers [regsub {_[A-Z]+$} $cell _$flavour]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -11,9 +22,11 @@ check_placement -verbose
 # router's patches
 save_stage 6_final
 write_def $build/6_final.def
-write_verilog -remove_cells [concat $fill_cells TAPCELL*] $build/6_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL*] $build/6_final.v
 write_sdc $build/6_final.sdc
 
+# fillers out of the cell count
+remove_fillers
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
