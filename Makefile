@@ -86,7 +86,7 @@ $(eval $(call stage,$(1),3_place,flow/scripts/detail_place.tcl,$(BUILD)/$(1)/3_3
 $(eval $(call stage,$(1),4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/$(1)/3_place.odb,$(2)))
 $(eval $(call stage,$(1),5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/$(1)/4_cts.odb,$(2)))
 $(eval $(call stage,$(1),5_2_route,flow/scripts/detail_route.tcl,$(BUILD)/$(1)/5_1_grt.odb,$(2)))
-$(eval $(call stage,$(1),5_3_eco,flow/scripts/timing_eco.tcl,$(BUILD)/$(1)/5_2_route.odb,$(2)))
+$(eval $(call stage,$(1),5_3_eco,flow/scripts/timing_eco.tcl,$(BUILD)/$(1)/5_2_route.odb,flow/scripts/extract.tcl $(2)))
 $(eval $(call stage,$(1),6_final,flow/scripts/final.tcl,$(BUILD)/$(1)/5_3_eco.odb,$(2)))
 endef
 

@@ -102,8 +102,11 @@ Outline
 
 The lanes fill the four corners. The die width is two lane widths and the
 spine. The spine width is set by the top's own synthesised area (cells and its
-three SRAMs) at 53% over the full die height. The height is two lane heights
-and the channel between them, which is at most 10 um.
+three SRAMs) at 44% over the full die height. The lane uses 53%, but the top's
+placement buffering adds about a fifth to its area, and at 53% the placed top
+overflowed in global routing (see the runs record of the top's congestion).
+The height is two lane heights and the channel between them, which is at most
+10 um.
 
 .. list-table::
    :header-rows: 1
@@ -111,19 +114,18 @@ and the channel between them, which is at most 10 um.
    * - item
      - value
    * - synthesised cell area
-     - 17,351 um2 (138,510 cells, 20,023 flip-flops)
+     - 18,913 um2 after tie cells (150,855 cells)
    * - SRAM area
      - 2,897 um2
    * - spine
-     - 92.34 um wide
+     - 119.77 um wide
    * - channel
      - 9.96 um
    * - die
-     - 408.46 x 413.91 um
+     - 435.89 x 413.91 um
 
-The plan assumed 16,000 cells of the top's own and a 100 um spine. The top
-RTL synthesises to about 138,500 cells, which the 53% rule fits in a 92 um
-spine.
+The plan assumed 16,000 cells of the top's own and a 100 um spine. The
+pipelined top RTL synthesises to 150,855 cells.
 
 Lanes
 ~~~~~
@@ -161,15 +163,18 @@ a hard placement blockage over the lane columns, so it holds no cells.
 Macros and bands
 ~~~~~~~~~~~~~~~~
 
-The two output buffers face each other across a 16 um pin channel on the
-spine axis, with their bottom edge 22 um above the south edge. The 64x28 stack
-stands 2 um west of the buffers with its pins toward the open spine. The macro
-halos and the soft channel blockage are as in the lane.
+The two output buffers stand on the south edge against the lanes, the west
+one mirrored (``MY``) and the east one in ``R0``, so that their pins face each
+other across the spine and no net has to cross a buffer. They end below the
+south lanes' lowest pins, and the floorplan script stops if they would reach
+them. The 64x28 stack stands at the spine centre, top-aligned with the
+buffers, its pins toward the west buffer. An 8 um soft blockage lies in front
+of each buffer's pins. The macro halos are as in the lane.
 
-The band below the buffers, 20 um tall, is meant for the registers of the
-``l2_`` pins. Nothing holds them there yet, and the placer leaves most of them
-20 to 30 um from their pins (see the results). The netlist ties 139 bits of
-``l2_req_data`` low, and those pins have no register.
+The ``l2_`` pins lie between the two buffers. Their registers are placed by
+timing-driven placement, and their distance from the pins is given with the
+results. The netlist ties 139 bits of ``l2_req_data`` low, and those pins
+have no register.
 
 Pins
 ~~~~
@@ -183,7 +188,7 @@ Pins
      - layers
    * - ``l2_`` (1,086)
      - south
-     - the spine
+     - between the output buffers
      - M5, M7
    * - ``cmd_``, ``ring_``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n`` (153)
      - west
@@ -232,13 +237,32 @@ break the spacing rules there. Signals route on M2 to M7.
 Clock structure
 ---------------
 
-``clk`` enters on the west edge at the north end of the channel window and is
-buffered along the channel to a trunk at the die centre. Four branches of equal
-length reach the lane clock pins, which are all 52.3 um from the centre, so the
-branch delay is the same for every lane and is added to the lane insertion
-delay when the top's registers are balanced. The SRAM clock pins are meant to
-be on the register tree about 40 ps ahead of the registers that drive them.
-The tree is built in a later stage. The placed timing below has ideal clocks.
+Both levels build their register trees with BUFx12_ASAP7_75t_L buffers and
+clock wires on M5, whose resistance is about a third of the platform's
+estimate. Clock gates sit inside the trees as the RTL places them.
+
+The tree builder would put the SRAMs on a macro tree of their own, clocked
+well apart from the registers. Their clock pins are therefore taken off the
+clock net before the tree is built. Afterwards each SRAM gets a BUFx12 beside
+its clock pin, fed from a net of the SRAM's own gated tree within 40 um. The
+net is the one whose arrival at the fast corner comes nearest to the mean
+arrival of the registers that drive the SRAM's inputs, less 40 ps and the new
+buffer's delay. The SRAM is then clocked about 40 ps ahead of its drivers, and
+its 50 ps hold time comes mostly from the tree and not from hold buffers.
+
+At the top the lane clock pins are also taken off before the tree. ``clk``
+enters on the west edge at the north end of the channel window. A buffer at
+the die centre, fed from the clock port, drives four branch buffers, one
+beside each lane clock pin. The lane clock pins all lie the same distance
+from the centre, so the four branches are equal. The top's registers must be
+clocked with the lanes' registers, which sit the lane's mean insertion delay
+behind the lane clock pin. A chain of BUFx4 delay buffers is therefore added
+at the clock port in front of whichever side is early, until the mean
+arrival of the top's registers and the lane pin arrival plus the lane
+insertion agree within 10 ps at the slow corner. The lane insertion is read
+from the routed lane's own timing report. The skew and insertion at both
+levels are reported by the project's clock report (``make clock-report``),
+because sign-off counts only one level's registers.
 
 Port budgets
 ------------

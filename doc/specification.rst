@@ -613,9 +613,9 @@ Size
 ----
 
 The requirements estimate 27,000 cells a lane and 16,000 of the top's own,
-124,000 in all. Synthesis at full size gives 62,250 cells a lane and 138,500 of the
-top's own (commit ``fa11c50``), about 387,500 in all, and this is the planned
-size from now on. The first synthesis, before the packer's fixes, gave 266,500
+124,000 in all. Synthesis at full size gives 62,250 cells a lane and 150,855 of
+the top's own (commit ``4a105a4``), about 400,000 in all, and this is the
+planned size from now on. The first synthesis, before the packer's fixes, gave 266,500
 for the top. In the lane, the six exact snapping datapaths take about half the
 cells. In the spine, the packer's 16 node contexts, which the pack budget of
 about 1,450 cycles needs, take about 70%. The digit width stays at 6 bits: 5
@@ -631,8 +631,20 @@ floorplan description. In short: the lane is 158.06 x 201.96 um (aspect ratio
 1.28, 53% starting utilisation), with its six SRAMs upright in three facing
 pairs along the north edge and its 572 pins on the east edge; the top places
 the four lanes 2x2 as north-west R0, north-east MY, south-west MX and
-south-east R180 around a 92 um spine (408.46 x 413.91 um die), with a 10 um channel between the north
-and south lanes. The static IR-drop limit of 2.5% per rail is shared as 0.5%
+south-east R180 around a 120 um spine (435.89 x 413.91 um die), with a 10 um
+channel between the north and south lanes. The static IR-drop limit of 2.5% per rail is shared as 0.5%
 inside a lane and 2.0% at the top, because the drops of the two levels add.
 Lane port budgets give the top 60% of the period on each boundary path and the
 lane 40% (600 ps each side), one set for all four placements.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``4a105a4``: the lane RTL unchanged since commit
+``f24d3ed``, and the top RTL with the pipelined packer. From here on an RTL
+change needs a reason from a report, a review or a failing test, and the
+commit that makes it names that reason. The top's placed timing
+still misses the period by 307 ps in the stack limit's pop accounting (see
+the runs record of the top's placement), so the first change that the freeze
+expects is one more register stage there, with its cycle cost.
+

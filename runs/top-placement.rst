@@ -100,3 +100,46 @@ and have no register.
    * - spine width (um)
      - 145.42
      - 92.34
+
+Placement with the pipelined packer
+-----------------------------------
+
+The top RTL of commit ``4a105a4`` (the pipelined packer, see the packer
+pipelining record) synthesises to 150,855 cells in 13 minutes. It was placed
+on the floorplan of the congestion record (spine at 44% of the top's own area,
+output buffers on the south edge) and on the placed lane's abstract (LEF and a
+timing model for each corner from the lane's detailed placement), with setup
+repair at detailed placement, on 6 threads. The stage scripts were run one
+after another outside make, into a build folder of their own, while the lane
+was being routed; the make flow places the top on the routed lane's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - floorplan
+     - spine 119.77 um, die 435.89 x 413.91 um
+   * - global placement
+     - 26 minutes; timing-driven worst slack -550 ps
+   * - detailed placement
+     - setup repair on 9,012 failing endpoints, from -577.3 ps to -307.8 ps,
+       32 minutes
+
+From the placement report::
+
+  cells 161868
+  slvt_pct 8.8
+  slow_setup_wns_ps -307.2
+  slow_setup_tns_ps -1429315.9
+  fast_hold_wns_ps -0.1
+
+The top still misses the period by 307 ps, against -50 ps allowed at this
+stage. The worst path no longer spreads over the spine: it runs from
+``u_packer.growing_flight`` through the pop decision and the list pop to
+``u_packer.g_list[1].u_list.entry`` through 26 logic cells and 14 placement
+and repair buffers, almost all SLVT already. Its logic depth is the stack limit's accounting
+(``growing_flight`` and ``load``) and the pop that it allows, in one cycle. The
+next fix is one more register in that loop, which the pack cycle model puts
+at 100 to 200 more pack cycles, against 31 left in the cycle budget; it has
+not been made.

@@ -52,7 +52,9 @@ proc lane_pin_arrival {} {
 }
 
 # A delay chain grows at the clock port, in front of whichever side is
-# early, one buffer a round, until the offset is under half a buffer.
+# early. Each round adds as many buffers as the offset needs at the delay
+# per buffer that the last round measured, until the offset is under the
+# balance step.
 set register_loads {}
 foreach term [$port_net getITerms] {
   if {[$term getInst] ne $root} {
@@ -62,34 +64,43 @@ foreach term [$port_net getITerms] {
 set lane_loads [list [$root findITerm A]]
 set chain_master [[ord::get_db] findMaster $delay_buffer]
 set chain_count 0
-for {set round 0} {$round < 40} {incr round} {
+set per_buffer 15.0
+set last_offset ""
+for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set registers [mean_clock_arrival clk slow]
   set lanes [expr {[lane_pin_arrival] + $lane_insertion}]
   set offset [expr {$registers - $lanes}]
-  puts [format "clock balance: registers %.1f ps, lane registers %.1f ps, offset %.1f ps" $registers $lanes $offset]
+  if {$last_offset ne "" && $added > 0 && abs($last_offset - $offset) > 1.0} {
+    set per_buffer [expr {abs($last_offset - $offset) / $added}]
+  }
+  puts [format "clock balance: registers %.1f ps, lane registers %.1f ps, offset %.1f ps, %.1f ps a buffer" \
+    $registers $lanes $offset $per_buffer]
   if {abs($offset) < $balance_step} {
     break
   }
-  set loads [expr {$offset > 0 ? $lane_loads : $register_loads}]
-  set delay [odb::dbInst_create $block $chain_master clock_delay_$chain_count]
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_delay_$chain_count]
-  $net setSigType CLOCK
-  foreach term $loads {
-    $term disconnect
-    $term connect $net
+  set added [expr {max(1, int(abs($offset) / $per_buffer))}]
+  for {set index 0} {$index < $added} {incr index} {
+    set loads [expr {$offset > 0 ? $lane_loads : $register_loads}]
+    set delay [odb::dbInst_create $block $chain_master clock_delay_$chain_count]
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_delay_$chain_count]
+    $net setSigType CLOCK
+    foreach term $loads {
+      $term disconnect
+      $term connect $net
+    }
+    [$delay findITerm A] connect $port_net
+    [$delay findITerm Y] connect $net
+    if {$offset > 0} {
+      set lane_loads [list [$delay findITerm A]]
+    } else {
+      set register_loads [list [$delay findITerm A]]
+    }
+    incr chain_count
   }
-  [$delay findITerm A] connect $port_net
-  [$delay findITerm Y] connect $net
-  if {$offset > 0} {
-    set lane_loads [list [$delay findITerm A]]
-  } else {
-    set register_loads [list [$delay findITerm A]]
-  }
-  incr chain_count
-  detailed_placement
+  set last_offset $offset
 }
 puts "clock balance: $chain_count delay buffers"

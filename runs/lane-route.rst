@@ -1,0 +1,101 @@
+Lane clock tree and routing
+===========================
+
+The lane was taken from its placed database (run 9) through the clock tree,
+global and detailed routing, a timing ECO on the routed database, fill and
+GDS, on 8 threads (``make lane``), with the lane RTL of ``f24d3ed``. Each
+stage saves its database, and a stage is redone only when its inputs change.
+
+Clock tree
+----------
+
+The tree is built with BUFx12_ASAP7_75t_L buffers and clock wires estimated
+on M5. The tree builder would put the six SRAMs on a macro tree of their own,
+so their clock pins are taken off before the tree and hung on the register
+tree afterwards. Three ways of doing that were tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - SRAM clock pin
+     - result
+   * - 1
+     - on the net one buffer above the leaf of the nearest register
+     - wrong: the nearest register could be behind another unit's clock
+       gate, so ``u_node0`` was put behind the refit slot's gate; stopped
+   * - 2
+     - on a net of the SRAM's own gated tree, chosen by arrival only
+     - the chosen nets lay far from the SRAMs: 276 ps of wire and 624 ps of
+       slew at ``u_node0/clk``, hold -258 ps at the sort SRAMs' ``wd_in``
+       before repair and -142 ps after 1,518 hold buffers
+   * - 3
+     - a BUFx12 beside each SRAM clock pin, fed from the net of the SRAM's
+       own tree within 40 um whose fast-corner arrival is nearest to the mean
+       arrival of the SRAM's driving registers less 40 ps and the buffer
+     - every SRAM within 0.1 to 7 ps of its target, setup and hold met
+
+From the log of try 3::
+
+  clock: u_refit.u_node0.u_ram from clknet_0_refit_clk_regs, drivers at 247.2 ps, target 192.2 ps, off by 0.8 ps
+  clock: u_sort_bank.g_sram\[3\].u_sort.u_ram from clknet_2_2_0_build_clk_regs, drivers at 246.5 ps, target 191.5 ps, off by 6.4 ps
+
+The global routing log then showed ``scan_en`` driving 9,310 pins
+unbuffered. Case analysis holds it in both modes, so neither ``buffer_ports``
+nor ``repair_design`` had touched it, and in ``shift`` its slew would break
+the limits. The placement stage now gives it a port buffer and repairs it
+with the case analysis lifted (175 buffers), and the lane was placed again
+from there.
+
+Hold repair at the tree inserted 9,144 buffers (3.8% of the area), nearly all
+on the scan paths from one flip-flop's ``QN`` to the next one's ``SI``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - slow setup WNS
+     - fast hold WNS
+     - slow mean clock arrival
+   * - placed (run 9)
+     - 60,923
+     - 0 (+62.1)
+     - -0.4 (ideal clock)
+     -
+   * - clock tree, estimated parasitics
+     - 71,111
+     - 0
+     - 0
+     - 451 ps
+   * - global route
+     - 71,313
+     - 0
+     - 0
+     -
+
+Routing and timing ECO
+----------------------
+
+Global routing on M2 to M6 (adjustments 0.3, 0.25, 0.2, 0.2 and 0.2) had no
+overflow, and detailed routing ended with no violation after 64 iterations at
+most (17,759 after the first, 2,052 after the second). Timed with extracted
+parasitics and the built tree, the routed lane missed hold by up to 124 ps at
+the slow corner and 86 ps at the fast one, at the ``SI`` pins of the first
+flip-flops after the ``scan_in`` buffers and at a few port registers, since
+the extracted tree is faster than its estimate (mean arrival 269 ps against
+451 ps at the slow corner) and the port budgets count from that mean. The
+global route stage had repaired with ideal clocks, because its session reads
+the constraints before the tree is known to be built; that is a fault of the
+stage script, still open.
+
+A timing ECO stage (``flow/scripts/timing_eco.tcl``) repairs the routed
+database: it reads parasitics that a separate session extracted (extraction
+drops the router's patches from the database it reads), locks the placed
+cells, repairs hold in two rounds and setup, legalises only the new and
+resized cells, takes up the wires of their nets and routes again. The first
+version extracted in its own session, and its detailed routing counted over
+a million violations in its first iteration before it was stopped. The first
+hold round left -41.5 ps at ``ctl_root_index[10]/SI`` ("Unable to repair all
+hold checks within margin"); the second inserted 74 more buffers and reached
++15 ps (1,464 new or resized cells in all).
