@@ -87,7 +87,7 @@ $(eval $(call stage,$(1),4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/$(1)/3_place
 $(eval $(call stage,$(1),5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/$(1)/4_cts.odb,$(2)))
 $(eval $(call stage,$(1),5_2_route,flow/scripts/detail_route.tcl,$(BUILD)/$(1)/5_1_grt.odb,$(2)))
 $(eval $(call stage,$(1),5_3_eco,flow/scripts/timing_eco.tcl,$(BUILD)/$(1)/5_2_route.odb,flow/scripts/extract.tcl $(2)))
-$(eval $(call stage,$(1),6_final,flow/scripts/final.tcl,$(BUILD)/$(1)/5_3_eco.odb,$(2)))
+$(eval $(call stage,$(1),6_final,flow/scripts/final.tcl,$(BUILD)/$(1)/5_3_eco.odb,flow/scripts/extract.tcl $(2)))
 endef
 
 $(eval $(call stages,bvh_lane,))
@@ -130,6 +130,8 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
 	@echo "$*: GDS"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(@D)/klayout.lyt --lef-files $(LEF_INPUTS) --reference-dir $(@D) > $(@D)/logs/gds.log 2>&1
+	@# only the listed LEFs: the lane's own abstract lies beside its DEF
+	@sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $(@D)/klayout.lyt
 	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$(@D)/6_final.def \
 	  -rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$(@D)/6_final.part.gds -rd tech_file=$(@D)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/logs/gds.log 2>&1 \

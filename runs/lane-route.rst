@@ -99,3 +99,23 @@ a million violations in its first iteration before it was stopped. The first
 hold round left -41.5 ps at ``ctl_root_index[10]/SI`` ("Unable to repair all
 hold checks within margin"); the second inserted 74 more buffers and reached
 +15 ps (1,464 new or resized cells in all).
+
+Reading the routed lane back with its SPEF shows the SRAM clock buffers
+slower than assumed: ``ram_clock_1`` takes 75.7 ps at the fast corner into
+the SRAM's clock pin, against the 15 ps that the stage allows for it, so
+``u_node1`` is clocked about 50 ps after its driving registers instead of
+40 ps ahead, and its hold is met by hold buffers (+9.6 ps at ``wd_in[52]``).
+The buffer delay in the clock stage is a fault to correct in the next
+clock tree run.
+
+The same routed lane timed with parasitics extracted within the final
+stage's own session gave a mean slow-corner clock arrival of 269 ps and hold
+misses of up to 96 ps; read back from the written SPEF in a fresh session it
+gives 450 ps and hold met, as the ECO stage had measured. The final stage now
+extracts in a session of its own and reads the SPEF back, as sign-off does.
+
+The first full sign-off run stopped in every check that reads the netlist:
+the clock stage names each SRAM clock buffer after its net
+(``ram_clock_0``), and Yosys refuses a cell and a wire of one name. The final
+stage now gives such cells a suffix before the database and the netlist are
+written.

@@ -130,3 +130,69 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 408.5 x 413.9 die, spine 92.3 um
      - ``top-placement.rst``
+   * - 11
+     - ``f24d3ed``
+     - ``bvh_lane``
+     - clock tree, three ways of hanging the SRAMs
+     - 0
+     - 0
+     - 0 (estimated), 9,144 hold buffers
+     - -
+     - -
+     - 71,111 cells, 57.9% used
+     - ``lane-route.rst``
+   * - 12
+     - ``f24d3ed``
+     - ``bvh_lane``
+     - detailed route, timing ECO, fill, GDS, views
+     - -1.5
+     - -2.2
+     - 0
+     - 0
+     - 0 (router)
+     - 72,709 cells, 58.4% used
+     - ``lane-route.rst``
+   * - 13
+     - ``f5e7ed6`` and the lane's own bench
+     - both
+     - coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lane 26/30, 99.8% lines; top 26/30, 99.3% lines
+     - ``../doc/verification.rst``
+   * - 14
+     - ``4a105a4``
+     - ``flaxen_bvh``
+     - synthesis of the pipelined packer, testbench, mutants
+     - -16 (no wires)
+     - -120
+     - -
+     - -
+     - -
+     - 150,855 cells; 6,934 build cycles, 465 conflict
+     - ``packer-pipeline.rst``
+   * - 15
+     - ``fa11c50``
+     - ``flaxen_bvh``
+     - global route of three floorplans
+     - -
+     - -
+     - -
+     - 1,225 to 0
+     - -
+     - 427.3 x 413.9 die (try 3)
+     - ``top-congestion.rst``
+   * - 16
+     - ``4a105a4``
+     - ``flaxen_bvh``
+     - detailed placement on placed lane abstracts
+     - -307.2
+     - -1,429,316
+     - -0.1
+     - 0 (run 15)
+     - -
+     - 435.9 x 413.9 die, 161,868 cells
+     - ``top-placement.rst``

@@ -8,6 +8,7 @@ lefdef.lef_files = [os.path.join(platform, "lef", name) for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeram7_64x28.lef")] + extra.split()
 lefdef.macro_resolution_mode = 1
+lefdef.read_lef_with_def = False
 lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE (100/0)"
 

@@ -7,61 +7,66 @@ radix tree bottom-up and writes it back as 64-byte 4-wide nodes. The design is
 one top level, `flaxen_bvh`, around four instances of one hardened lane
 partition, `bvh_lane`, in ASAP7 at 1.0 GHz.
 
-![placed top: four lane abstracts around the spine](doc/images/flaxen_bvh_placed.png)
+![placed top (run 16): four lane abstracts around the spine, output buffers on the south edge](doc/images/flaxen_bvh_placed.png)
 
-The design is not signed off. The RTL, the testbench, the reference model and
-both levels' flows through placement are in place. The lane meets timing at
-placement; the top does not yet, and routing, GDS, the full sign-off and flat
-timing have not run. Open items stand in `signoff/pending`.
+The design is not signed off. The lane is routed to GDS with its timing ECO
+and hand-off views; the top is placed on its routing floorplan but misses
+the period by 307 ps at placement, and its clock tree, routing, GDS, full
+sign-off and flat timing have not run to the end. Open items stand in
+`signoff/pending`. The RTL is frozen at commit `4a105a4`.
 
 ## Targets and results
 
 Figures name their run in `runs/runs.rst`. Placement timing is at the slow
 corner with ideal clocks, estimated parasitics, 5% derates and 30 ps of setup
-uncertainty.
+uncertainty; routed timing uses the built clock tree and extracted
+parasitics.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| build cycles without conflicts | at most 6,500 | 6,461 (6,926 less 465 conflict cycles) | 4 |
-| lane setup, placed | WNS 0 at 1.0 GHz | 0 ps (worst slack +62.1 ps) | 9 |
-| lane hold, placed, fast corner | 0 | -0.4 ps before the clock tree | 9 |
-| top setup, placed | WNS 0 at 1.0 GHz | -1,063.4 ps, TNS -4.2 us (logic depth in the packer) | 10 |
-| SLVT share of cells | at most 28% | 18.6% in the lane | 3 |
+| build cycles without conflicts | at most 6,500 | 6,469 (6,934 less 465 conflict cycles) | 14 |
+| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup -1.5 ps (TNS -2.2 ps) at SS, hold met at SS and FF, with the flow's own extraction | 12 |
+| top setup, placed | WNS no worse than -50 ps | -307.2 ps, TNS -1.43 us (pop accounting in the packer) | 16 |
+| SLVT share of cells | at most 28% | 15.6% in the routed lane, 8.8% in the placed top | 12, 16 |
 | lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
 | lane starting utilisation | 53% | 53.0% | 3 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
-| channel between lanes | at most 10 um | 9.96 um | 10 |
-| cells | about 124,000 | about 387,500 after synthesis (62,256 a lane, 138,520 top) | 9, 10 |
-| mutants caught | 85% of all, 70% of control | lane 24 of 30 (fails), top 26 of 30; control passes at both | 7 |
-| static IR drop | at most 2.5% a rail | not run | |
-| routing, DRC, LVS | clean | not run | |
-| flat timing | met | not run | |
+| channel between lanes | at most 10 um | 9.96 um | 16 |
+| top routing congestion | no overflow | 0 after global routing of the placed top | 15 |
+| cells | about 124,000 | about 400,000 after synthesis (62,256 a lane, 150,855 top) | 9, 14 |
+| mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 26 of 30; control 16 and 15 of 20 | 13, 14 |
+| coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.3% and 97.8% | 13 |
+| static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane: sign-off run 17 not finished at this commit; top not run | 17 |
+| routing, DRC, LVS | clean | lane routed with no router violation; sign-off's DRC and LVS in run 17 | 12, 17 |
+| flat timing | met | not run (the top is not routed) | |
 
-The figures come from commits `f24d3ed` to `fa11c50`; each run record says
-which. The placed lane is pictured in `doc/images/bvh_lane_placed.png`.
+The figures come from commits `f24d3ed` to `c247cf1`; each run record says
+which. The routed lane is pictured in `doc/images/bvh_lane_routed.png`.
 
 ## Closed and open
 
 Closed: the specification and review table, the reference model and cases,
-the RTL at full size, the testbench (all twelve runs pass at both levels), the
-top's mutant score, both levels' constraints, the lane's placement on its
-designed floorplan with timing met, and the early constraint checks of both
-levels.
+the RTL at full size and its freeze, the testbench (all twelve runs pass at
+both levels) and the lane's own testbench, mutant scores and coverage at both
+levels in CI, both levels' constraints, the lane's clock tree, routing, timing
+ECO, GDS and hand-off views, the top's routable floorplan, and the project's
+own checks (four-state reset, scan shift through every chain of both levels,
+the lane and top floorplan checks, the clock report and the flat timing
+script).
 
-Open: the top's placed timing (logic depth in the packer), the lane's mutant
-score, the top's size against the locked cell count, the scan netlist written
-after stitching, and everything from the clock tree on (routing, GDS, full
-sign-off, flat timing, IR drop, coverage, gate-level simulation, the RTL
-freeze and the parity ECO).
+Open: the top's placed timing (one more register in the packer's pop
+accounting), the top's clock tree, routing and GDS, the full sign-off of the
+top, flat timing across both levels, the top's size against the locked cell
+count, and the parity ECO.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `lane/`, `top/` |
-| `tb/` | the top-level testbench and simulation models of the SRAMs |
-| `model/` | the bit-accurate Python reference model and the case generator |
-| `tests/` | generated cases, the project's own checks |
+| `tb/` | the top-level testbench, the lane's own testbench and simulation models of the SRAMs |
+| `model/` | the bit-accurate Python reference model, the case generator and the pack cycle model |
+| `tests/` | generated cases and the project's own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the flow's own Tcl stages |
 | `signoff/` | sign-off configurations, locked limits and open items |
@@ -72,19 +77,24 @@ freeze and the parity ECO).
 ## Tools
 
 The project needs OpenROAD, OpenROAD-flow-scripts, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog, Python 3 and the `signoff` command, which is the
-project's sign-off. All of them come with the machine image; `.ci/run`
-installs the distribution packages it needs.
+Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3 and the
+`signoff` command, which is the project's sign-off. All of them come with the
+machine image; `.ci/run` installs the distribution packages it needs.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, testbench and mutants at both levels, the lane flow through global placement with its checks, the early constraint checks and the floorplan check |
-| `make flow` | synthesis and placement of the lane, its abstract, then the top |
+| `make ci` | the test command: sign-off of lock, design, testbench, coverage and mutants at both levels, the lane flow through global placement with its checks, the early constraint checks and the floorplan check |
+| `make lane` | the lane from synthesis to GDS, with its views for the top (LEF, Liberty for each corner) |
+| `make flow` | the lane, then the top to GDS on the routed lane's views |
+| `make signoff` | both levels to GDS, `signoff run` at each level, flat timing and the project's own checks |
 | `make bench` | the testbench runs through sign-off at both levels |
 | `make four-state` | the four-state reset simulation |
-| `make scan-shift` | the scan shift simulation of the lane's chains |
+| `make scan-shift`, `make scan-shift-top` | the scan shift simulation through every chain of the lane, and of the top with the lanes' netlists |
+| `make top-check`, `make floorplan-check` | the floorplan targets of the top and of the lane |
+| `make clock-report` | clock skew and insertion at both levels |
+| `make flat-timing` | flat timing across both levels in both modes at SS and FF |
 
 `build/` holds every result and may be a link to a folder outside the
 checkout.
