@@ -97,14 +97,18 @@ top-level testbench (``+test=NAME``); run records are in ``runs/``.
      - medium
      - Four equal branches; the top balances to the lane pin arrival plus the
        lane insertion.
-     - flat timing across both levels; skew report at the lane ports
+     - flat timing across both levels and the clock report at the lane
+       ports (``make flat-timing``, ``make clock-report``); not run yet,
+       since the top is not routed. The balance itself is in the top's clock
+       stage log of run 16's database.
    * - DR-12
      - Six SRAMs over the lane macro row reach about 2.4 W/mm2, above a 1.75%
        top share of the drop.
      - medium
      - Shares of 0.5% in the lane and 2.0% at the top; M8 and M9 sized over
        the macro rows first.
-     - ``ir`` check at both levels
+     - ``ir`` check at both levels: the lane's in sign-off run 17, the
+       top's not run yet
    * - DR-13
      - A lane only as wide as its macro row leaves slivers without taps or
        halos.

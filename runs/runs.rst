@@ -196,3 +196,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 435.9 x 413.9 die, 161,868 cells
      - ``top-placement.rst``
+   * - 17
+     - ``f24d3ed``
+     - ``bvh_lane``
+     - ``signoff run``, in progress at this record
+     - -1.5
+     - -2.2
+     - met
+     - -
+     - router 0
+     - slew misses at 44 pins
+     - ``lane-signoff.rst``

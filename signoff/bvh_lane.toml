@@ -28,6 +28,17 @@ top = "bvh_lane_tb"
 files = ["tb/bvh_lane_tb.sv"]
 plusargs = ["+test=build", "+test=reset"]
 
+[[allow]]
+what = "constant_output"
+names = ["xo_data[225]", "xo_data[226]", "xo_data[227]", "xo_data[228]", "xo_data[229]", "xo_data[230]",
+         "xo_data[231]", "xo_data[232]", "xo_data[233]", "xo_data[234]", "xo_data[235]", "xo_data[236]"]
+reason = "no record that the lane sends on its second outbound channel uses that channel's bits 101 to 112, so the RTL drives them low"
+
+[[allow]]
+what = "unread_input"
+names = ["xi_data[237]", "xi_data[246]", "xi_data[247]"]
+reason = "no record that the lane takes from its second inbound channel uses that channel's bits 113, 122 and 123"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
