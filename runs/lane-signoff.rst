@@ -13,8 +13,13 @@ now renames such cells, and the run below is the second.
    * - check
      - result
    * - lock, size, design, grid, equiv, placement, bench, parasitics,
-       macros, corners, crossings, lvs, coverage
-     - pass
+       macros, corners, crossings, lvs, coverage, exceptions, constrained,
+       clocks, sdc, routing, power, gatesim, rtl
+     - pass (gatesim 24 of 24 items)
+   * - ir
+     - fail: VDD drop 0.565% against the lane's 0.5% share, 3.96 mV at
+       ``ram_clock_2_cell`` (73.6, 200.9), the clock buffer beside an SRAM
+       clock pin at the macro row's lower edge; VSS within
    * - structure
      - fail: 12 constant outputs (``xo_data[236:225]``) and 3 unread inputs
        (``xi_data[237]``, ``xi_data[246]``, ``xi_data[247]``) not listed;
@@ -38,6 +43,6 @@ From the run::
 
 The timing ECO stage repairs setup by sizes and thresholds only and does no
 design repair, which would have caught the slew misses; both are the next
-changes to that stage. Gate-level simulation, mutants, power, IR drop, DRC,
-routing, clocks and the constraint checks had not reported when this record
-was written, and no figure is claimed for them here.
+changes to that stage. DRC, mutants, the level and goal checks had not
+reported when this record was written, and no figure is claimed for them
+here.

@@ -143,3 +143,18 @@ and repair buffers, almost all SLVT already. Its logic depth is the stack limit'
 next fix is one more register in that loop, which the pack cycle model puts
 at 100 to 200 more pack cycles, against 31 left in the cycle budget; it has
 not been made.
+
+A clock tree run on this placement (``flow/scripts/clock_tree.tcl`` on the
+placed lane's timing views and the routed lane's mean insertion, 7 threads)
+built the register tree with a mean arrival of about 1,010 ps at the slow
+corner, hung the three SRAMs within 1 to 7 ps of their targets, and balanced
+the lane branches in five rounds with 22 delay buffers::
+
+  clock balance: registers 1010.1 ps, lane registers 777.7 ps, offset 232.4 ps, 15.0 ps a buffer
+  clock balance: registers 1007.5 ps, lane registers 1138.6 ps, offset -131.1 ps, 24.2 ps a buffer
+  clock balance: registers 1112.4 ps, lane registers 1110.4 ps, offset 1.9 ps, 24.1 ps a buffer
+
+Its setup repair then worked on 13,385 failing endpoints for over 50 minutes
+without finishing and was stopped, so the top has no clock tree database.
+With the top 307 ps short of the period, repair at the tree cannot close it;
+the RTL change above comes first.
