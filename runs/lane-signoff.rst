@@ -16,6 +16,14 @@ now renames such cells, and the run below is the second.
        macros, corners, crossings, lvs, coverage, exceptions, constrained,
        clocks, sdc, routing, power, gatesim, rtl
      - pass (gatesim 24 of 24 items)
+   * - drc
+     - pass: the deck ran on 68 of the die's 336 windows, and its 23,664
+       markers lie in 16 rules that stock blocks break too
+   * - mutants
+     - pass with the lane's own bench; 80% of all (24 of 30) and 70% of
+       control by the top's bench alone, which is what a release counts
+   * - record
+     - error: ``runs/signoff.csv`` had no row for the lane yet
    * - ir
      - fail: VDD drop 0.565% against the lane's 0.5% share, 3.96 mV at
        ``ram_clock_2_cell`` (73.6, 200.9), the clock buffer beside an SRAM
@@ -41,8 +49,13 @@ From the run::
   PASS  lvs          7 of 7 items passed, 632 s
         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins
 
+The run ended ``SIGNOFF FAIL bvh_lane (not signed off): 23 passed; failed:
+structure, ir, slack, electrical, record``, with these figures::
+
+  power_mw=54.903 setup_slack_ns=-0.001478 hold_slack_ns=0.005347
+  cell_area_um2=9862.4 wire_length_um=4.4752e+05 synth_cells=62250
+
 The timing ECO stage repairs setup by sizes and thresholds only and does no
 design repair, which would have caught the slew misses; both are the next
-changes to that stage. DRC, mutants, the level and goal checks had not
-reported when this record was written, and no figure is claimed for them
-here.
+changes to that stage. The IR miss sits at the clock buffers that the clock
+stage places beside the SRAM clock pins, at the macro row's lower edge.

@@ -199,11 +199,11 @@ parasitics. A dash marks a figure that the stage does not give.
    * - 17
      - ``f24d3ed``
      - ``bvh_lane``
-     - ``signoff run``, in progress at this record
+     - ``signoff run``: 23 passed, 5 failed
      - -1.5
      - -2.2
-     - met
+     - +5.3
      - -
-     - router 0
-     - slew misses at 44 pins
+     - 0 judged
+     - IR 0.565%, slew misses at 44 pins, 54.9 mW
      - ``lane-signoff.rst``

@@ -36,8 +36,8 @@ parasitics.
 | cells | about 124,000 | about 400,000 after synthesis (62,256 a lane, 150,855 top) | 9, 14 |
 | mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 26 of 30; control 16 and 15 of 20 | 13, 14 |
 | coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.3% and 97.8% | 13 |
-| static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane: sign-off run 17 not finished at this commit; top not run | 17 |
-| routing, DRC, LVS | clean | lane routed with no router violation; sign-off's DRC and LVS in run 17 | 12, 17 |
+| static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.565% on VDD against its 0.5% share (fails); top not run | 17 |
+| routing, DRC, LVS | clean | lane: routing, DRC (stock-block marker classes only) and LVS pass; top not run | 17 |
 | flat timing | met | not run (the top is not routed) | |
 
 The figures come from commits `f24d3ed` to `c247cf1`; each run record says
