@@ -119,3 +119,14 @@ the clock stage names each SRAM clock buffer after its net
 (``ram_clock_0``), and Yosys refuses a cell and a wire of one name. The final
 stage now gives such cells a suffix before the database and the netlist are
 written.
+
+The project's clock report on the routed lane (``tests/clock_report.tcl``
+with ``STAGE=6_final``, its SPEF read back)::
+
+  pins           count  slow mean  slow min  slow max  fast mean  fast min  fast max
+  clk registers   9256      449.5     412.0     477.7      253.5     229.9     280.1
+  clk SRAMs          6      468.2     435.7     507.6      276.9     259.3     305.5
+
+The registers' arrivals spread over 66 ps at the slow corner, and the SRAMs
+are clocked on average 19 ps after the registers' mean, not ahead of it as
+planned, for the buffer delay given above.
