@@ -59,3 +59,16 @@ The timing ECO stage repairs setup by sizes and thresholds only and does no
 design repair, which would have caught the slew misses; both are the next
 changes to that stage. The IR miss sits at the clock buffers that the clock
 stage places beside the SRAM clock pins, at the macro row's lower edge.
+
+Scan shift on the final netlist
+-------------------------------
+
+``tests/scan_shift/run.sh`` on ``build/bvh_lane/6_final.odb`` (the routed
+lane, hold buffers on the scan paths included) passed in 229 s::
+
+  chain 0: 2314 flops, not inverting, 512 bits out as shifted in
+  SCAN-SHIFT PASS: 4 chains shifted for 2826 cycles
+
+and failed as intended on the same netlist with ``tests/cases/scan_break.sh``.
+The top's chains have not been shifted on a final netlist, since the top is
+not routed.
