@@ -10,9 +10,10 @@ partition, `bvh_lane`, in ASAP7 at 1.0 GHz.
 ![placed top (run 16): four lane abstracts around the spine, output buffers on the south edge](doc/images/flaxen_bvh_placed.png)
 
 The design is not signed off. The lane is routed to GDS with its timing ECO
-and hand-off views; the top is placed on its routing floorplan but misses
-the period by 307 ps at placement, and its clock tree, routing, GDS, full
-sign-off and flat timing have not run to the end. Open items stand in
+and hand-off views, and its sign-off passes 23 checks and fails on IR drop,
+slew and 1.5 ps of setup. The top is placed on a floorplan that routes but
+misses the period by 307 ps at placement, and its clock tree, routing, GDS,
+full sign-off and flat timing have not run to the end. Open items stand in
 `signoff/pending`. The RTL is frozen at commit `4a105a4`.
 
 ## Targets and results
@@ -25,7 +26,7 @@ parasitics.
 | target | requirement | measured | run |
 |---|---|---|---|
 | build cycles without conflicts | at most 6,500 | 6,469 (6,934 less 465 conflict cycles) | 14 |
-| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup -1.5 ps (TNS -2.2 ps) at SS, hold met at SS and FF, with the flow's own extraction | 12 |
+| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup -1.5 ps on 2 endpoints (TNS -2.2 ps) at SS, hold +5.3 ps, by sign-off | 17 |
 | top setup, placed | WNS no worse than -50 ps | -307.2 ps, TNS -1.43 us (pop accounting in the packer) | 16 |
 | SLVT share of cells | at most 28% | 15.6% in the routed lane, 8.8% in the placed top | 12, 16 |
 | lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
@@ -54,10 +55,12 @@ own checks (four-state reset, scan shift through every chain of both levels,
 the lane and top floorplan checks, the clock report and the flat timing
 script).
 
-Open: the top's placed timing (one more register in the packer's pop
-accounting), the top's clock tree, routing and GDS, the full sign-off of the
-top, flat timing across both levels, the top's size against the locked cell
-count, and the parity ECO.
+Open: the lane's IR drop, slew and setup misses (design repair in the timing
+ECO stage, and the SRAM clock buffers), the top's placed timing (one more
+register in the packer's pop accounting), the top's clock tree, routing and
+GDS, the full sign-off of the top, flat timing across both levels, the
+top's size against the locked cell count, and the parity ECO. The flow's
+global-route stage still repairs with ideal clocks.
 
 ## Layout of the repository
 
