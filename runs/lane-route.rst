@@ -130,3 +130,7 @@ with ``STAGE=6_final``, its SPEF read back)::
 The registers' arrivals spread over 66 ps at the slow corner, and the SRAMs
 are clocked on average 19 ps after the registers' mean, not ahead of it as
 planned, for the buffer delay given above.
+
+The global-route stage was corrected afterwards to time with the built tree
+(commit after ``4a0b266``); the lane of runs 12 and 17 was made before that
+correction and has not been rebuilt with it.

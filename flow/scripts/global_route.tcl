@@ -3,6 +3,10 @@ source [file dirname [info script]]/report.tcl
 
 open_stage 4_cts
 
+# repair with the built tree, and port budgets from its mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
