@@ -59,8 +59,9 @@ Open: the lane's IR drop, slew and setup misses (design repair in the timing
 ECO stage, and the SRAM clock buffers), the top's placed timing (one more
 register in the packer's pop accounting), the top's clock tree, routing and
 GDS, the full sign-off of the top, flat timing across both levels, the
-top's size against the locked cell count, and the parity ECO. The flow's
-global-route stage still repairs with ideal clocks.
+top's size against the locked cell count, and the parity ECO. The lane was
+routed before the global-route stage was corrected to repair with the built
+clock tree, and has not been rebuilt since.
 
 ## Layout of the repository
 
