@@ -60,6 +60,14 @@ design repair, which would have caught the slew misses; both are the next
 changes to that stage. The IR miss sits at the clock buffers that the clock
 stage places beside the SRAM clock pins, at the macro row's lower edge.
 
+A second run with ``--record`` (run 18, ``-j 8``), with the spare bits listed,
+wrote the lane's row of ``runs/signoff.csv`` and ended::
+
+  SIGNOFF OPEN bvh_lane (not signed off): 24 passed; open: ir, slack, electrical
+
+Every check that fails stands in ``signoff/pending``, so the lane is open,
+not signed off.
+
 Scan shift on the final netlist
 -------------------------------
 

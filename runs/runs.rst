@@ -207,3 +207,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - 0 judged
      - IR 0.565%, slew misses at 44 pins, 54.9 mW
      - ``lane-signoff.rst``
+   * - 18
+     - ``f24d3ed``
+     - ``bvh_lane``
+     - ``signoff run --record``: SIGNOFF OPEN, 24 passed
+     - -1.5
+     - -2.2
+     - +5.3
+     - -
+     - 0 judged
+     - open: IR, slew, setup
+     - ``lane-signoff.rst``

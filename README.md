@@ -10,8 +10,8 @@ partition, `bvh_lane`, in ASAP7 at 1.0 GHz.
 ![placed top (run 16): four lane abstracts around the spine, output buffers on the south edge](doc/images/flaxen_bvh_placed.png)
 
 The design is not signed off. The lane is routed to GDS with its timing ECO
-and hand-off views, and its sign-off passes 23 checks and fails on IR drop,
-slew and 1.5 ps of setup. The top is placed on a floorplan that routes but
+and hand-off views, and its sign-off is open (SIGNOFF OPEN, 24 checks
+passed): IR drop, slew and 1.5 ps of setup stand in the pending list. The top is placed on a floorplan that routes but
 misses the period by 307 ps at placement, and its clock tree, routing, GDS,
 full sign-off and flat timing have not run to the end. Open items stand in
 `signoff/pending`. The RTL is frozen at commit `4a105a4`.
