@@ -144,7 +144,7 @@ Lanes
    * - ``u_lane1``
      - north-east
      - MY
-     - (250.49, 212.94)
+     - (277.93, 212.94)
    * - ``u_lane2``
      - south-west
      - MX
@@ -152,9 +152,9 @@ Lanes
    * - ``u_lane3``
      - south-east
      - R180
-     - (250.49, 200.94)
+     - (277.93, 200.94)
 
-Every lane's pins face the spine, and every lane clock pin is 52.3 um
+Every lane's pins face the spine, and every lane clock pin is 66.0 um
 (Manhattan) from the die centre. The north lanes start on the M4 pitch and
 the mirrored south lanes end half a pitch off it, which puts every lane pin
 on a top M4 track. The channel keeps only its spine part of each row and has
@@ -377,12 +377,30 @@ database and writes its own into ``build/LEVEL/``.
      - scan chains
    * - ``3_place.odb``
      - ``flow/scripts/detail_place.tcl``
-     - repair, setup repair, detailed placement
+     - ``scan_en`` port buffer and tree, repair, setup repair, detailed
+       placement
+   * - ``4_cts.odb``
+     - ``flow/scripts/clock_tree.tcl``
+     - clock tree, SRAM clock buffers, lane branches at the top, setup and
+       hold repair
+   * - ``5_1_grt.odb``
+     - ``flow/scripts/global_route.tcl``
+     - global routing, repair on its parasitics, antenna check
+   * - ``5_2_route.odb``
+     - ``flow/scripts/detail_route.tcl``
+     - detailed routing
+   * - ``5_3_eco.odb``
+     - ``flow/scripts/timing_eco.tcl``
+     - hold and setup repair on extracted parasitics, routing again
+   * - ``6_final.odb``
+     - ``flow/scripts/final.tcl``
+     - fillers, DEF, netlist, SDC, SPEF; the GDS is streamed by KLayout
 
-The placed lane is abstracted for the top by ``flow/scripts/abstract.tcl`` as a
-LEF (``3_place.lef``) and a timing model for each corner
-(``3_place_slow.lib``, ``3_place_fast.lib``), each corner in a session of its
-own and from the constraints without ``set_driving_cell``. Settings of each
+The routed lane is abstracted for the top by ``flow/scripts/abstract.tcl`` as
+a LEF (``bvh_lane.lef``) and a timing model for each corner
+(``bvh_lane_slow.lib``, ``bvh_lane_typical.lib``, ``bvh_lane_fast.lib``),
+each corner in a session of its own, from the routed database with its SPEF
+and from the constraints without ``set_driving_cell``. Settings of each
 level are in ``flow/LEVEL/settings.tcl``. A stage is redone when the content of
 one of its inputs changes, since ``make`` compares hashes of the inputs and not
 dates. ``make flow`` builds both levels.
@@ -399,99 +417,11 @@ upside down, a pin on the north edge and a cut chain, which must fail.
 Results
 -------
 
-Both levels were run with ``make flow`` on 8 threads, the lane on the RTL of
-commit ``f24d3ed`` and the top on that of commit ``fa11c50``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - lane
-     - top
-   * - cells after synthesis
-     - 62,250
-     - 138,510
-   * - cells after placement
-     - 60,923
-     - 156,966
-   * - flip-flops and clock gates
-     - 9,309
-     - 20,147
-   * - buffers after placement
-     - 3,045
-     - 32,134
-   * - SLVT share of cells
-     - 18.6%
-     - 8.9%
-   * - utilisation after placement
-     - 55.0% of the core
-     - 62.4% of the spine
-   * - slow setup WNS
-     - 0 ps (worst slack +62.1 ps)
-     - -1,063.4 ps
-   * - slow setup TNS
-     - 0 ps
-     - -4,199,394 ps
-   * - fast hold WNS
-     - -0.4 ps
-     - 0 ps
-
-Timing is placed timing with ideal clocks, estimated parasitics, 5% derates
-on cells and nets, 10% on the SRAMs' typical-only views, and 30 ps of setup
-and 8 ps of hold uncertainty. The top is timed against the lane's placed
-timing models, so its figures on lane paths are estimates.
-
-The lane meets setup at placement. Its worst paths end in the carry-save
-registers of a snapping datapath's multiplier.
-
-The top misses setup by 1.06 ns at 7,704 endpoints, of which 7,210 are in the
-packer (contexts 4,256, lists 1,700, output 521, assembler 423). The worst
-path runs from a context's ``order`` register to a list entry
-(``u_packer.g_list[3].u_list.entry``) through 29 logic cells and 16 buffers
-on nets of fanout up to 31 that span the spine. Timed without wires, the same
-netlist still misses by 408 ps, from a context's ``order`` register to
-another context's ``index``, so the cause is the packer's logic depth, and
-wire adds the rest. Setup repair at placement is therefore left out at the
-top, and the fix is more pipelining in the packer.
-
-The top's global placement ended at a routing congestion of 1.09, with 39% of
-its tiles overflowed, at 77% density in the spine.
-
-The registers of the ``l2_`` pins lie a median 27 um (inputs) and 23 um
-(outputs) from their pins, and 623 of the 947 are more than 20 um away, so the
-20 um rule is not met yet. An inclusive placement region over the band was
-ignored by the global placer, and the same region with a group made it diverge
-(GPL-0304) at a target density of zero inside the band.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - lane
-     - top
-   * - synthesis
-     - 272 s
-     - 1,447 s
-   * - floorplan
-     - 32 s
-     - 32 s
-   * - power grid
-     - 32 s
-     - 28 s
-   * - scan swap
-     - 28 s
-     - 26 s
-   * - pins
-     - 91 s
-     - 131 s
-   * - global placement
-     - 564 s
-     - 1,336 s
-   * - scan stitching
-     - 33 s
-     - 34 s
-   * - detailed placement
-     - 104 s
-     - 308 s
-
-Clock tree, routing, IR drop and DRC were not run at either level.
+The figures of each run are in the runs records: the lane's placement, clock
+tree, routing and sign-off, and the top's congestion and placement. In short,
+the routed lane has 72,709 cells at 58.4% of its core, 15.6% SLVT, a clock
+tree of 449.5 ps mean insertion at the slow corner, and sign-off open on IR
+drop (0.565% against its 0.5% share), slew at 44 pins and 1.5 ps of setup.
+The top, placed on the placed lane's abstract with the pipelined packer, has
+161,868 cells, 8.8% SLVT, no overflow in global routing, and misses setup by
+307 ps in the packer's pop accounting. The top has not been routed.
