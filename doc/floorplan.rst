@@ -423,5 +423,6 @@ the routed lane has 72,709 cells at 58.4% of its core, 15.6% SLVT, a clock
 tree of 449.5 ps mean insertion at the slow corner, and sign-off open on IR
 drop (0.565% against its 0.5% share), slew at 44 pins and 1.5 ps of setup.
 The top, placed on the placed lane's abstract with the pipelined packer, has
-161,868 cells, 8.8% SLVT, no overflow in global routing, and misses setup by
-307 ps in the packer's pop accounting. The top has not been routed.
+161,868 cells and 8.8% SLVT, and misses setup by 307 ps in the packer's pop
+accounting. Its floorplan routed globally without overflow on the netlist
+before the packer's pipelining; the new placement has not been routed.

@@ -33,7 +33,7 @@ parasitics.
 | lane starting utilisation | 53% | 53.0% | 3 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
 | channel between lanes | at most 10 um | 9.96 um | 16 |
-| top routing congestion | no overflow | 0 after global routing of the placed top | 15 |
+| top routing congestion | no overflow | 0 after global routing of the placed top, on the netlist before the packer's pipelining | 15 |
 | cells | about 124,000 | about 400,000 after synthesis (62,256 a lane, 150,855 top) | 9, 14 |
 | mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 26 of 30; control 16 and 15 of 20 | 13, 14 |
 | coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.3% and 97.8% | 13 |
