@@ -647,9 +647,13 @@ module bvh_packer
   logic [3:0]  growing_pop;
   logic        any_growing_pop;
   logic        pop_mode_s;
-  logic [2:0]  pop_reserve;
   logic        nothing_growing;
+  logic        single_growing;
   logic [4:0]  growing_total;
+  logic [3:0]  growing_settle [4];
+  logic [4:0]  settle_total;
+  logic [7:0]  load_settle;
+  logic [7:0]  load_pop [4];
   logic [2:0]  resume_reserve;
   logic [15:0] fallback_route;
   logic [15:0] growing_follow;
@@ -669,14 +673,25 @@ module bvh_packer
     room[3] = load <= 8'(STACK_LIMIT - 3);
   end
 
+  // The sum of the nodes in flight, kept for the checks only: the fallback
+  // and the sequential pop read it through the registered flags
+  // nothing_growing and single_growing, and synthesis drops it with the
+  // assertions.
   always_comb begin
     growing_total = 5'd0;
     for (int g = 0; g < 4; g++)
       growing_total = growing_total + {1'b0, growing_flight[g]};
   end
 
+  always @(posedge pack_clk) begin
+    if (rst_n) begin
+      nothing_growing_is_sum: assert (nothing_growing == (growing_flight[0] == 4'd0 && growing_flight[1] == 4'd0
+                                                          && growing_flight[2] == 4'd0 && growing_flight[3] == 4'd0));
+      single_growing_is_sum: assert (single_growing == (growing_total == 5'd1));
+    end
+  end
+
   always_comb begin
-    nothing_growing = 1'b1;
     for (int g = 0; g < 4; g++) begin
       logic [3:0] free;
       logic [3:0] bundle_free;
@@ -700,8 +715,6 @@ module bvh_packer
       small_possible[g] = |free && |bundle_full;
       growing_possible[g] = |bundle_free && list_count[g] != 5'd0 && list_settled[g] && !launch
                             && !fallback_resume && !resume_wait;
-      if (growing_flight[g] != 4'd0)
-        nothing_growing = 1'b0;
     end
   end
 
@@ -735,10 +748,6 @@ module bvh_packer
       pop_mode_s = 1'b1;
     end
     any_growing_pop = |growing_pop;
-    pop_reserve = 3'd0;
-    for (int g = 0; g < 4; g++)
-      if (growing_pop[g])
-        pop_reserve = reserve(list_top[g][25:22]);
   end
 
   // The finished context continues with one child when it may pop it. At
@@ -749,7 +758,7 @@ module bvh_packer
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       growing_follow[c] = follow_kind[2 * c +: 2] == 2'd2;
-      fallback_route[c] = context_mode_s[c] && growing_total == 5'd1;
+      fallback_route[c] = context_mode_s[c] && single_growing;
       resume_fits[c] = follow_lane[2 * c +: 2] == 2'(c / 4)
                        && room_for(follow_class[4 * c +: 4], room);
       resume_candidate[c] = CONTINUE_CHILD && context_done[c] && growing_follow[c]
@@ -867,6 +876,26 @@ module bvh_packer
   assign fire_reserve = fire_growing ? reserve(fire_class) : 3'd0;
   assign root_class = bit_length(11'(count - 12'd1));
 
+  // The growing pop is the latest signal of the cycle. The counters' next
+  // values are formed without it, and for each lane that it may pop, so that
+  // the pop only selects among them (placed timing of the pop accounting,
+  // runs/top-placement.rst).
+  logic settle_none;
+
+  always_comb begin
+    settle_none = 1'b1;
+    settle_total = 5'd0;
+    for (int g = 0; g < 4; g++) begin
+      growing_settle[g] = growing_flight[g] + {3'b0, resume_group[g]} - {3'b0, release_group[g]};
+      settle_total = settle_total + {1'b0, growing_settle[g]};
+      if (growing_settle[g] != 4'd0)
+        settle_none = 1'b0;
+    end
+    load_settle = load + {5'd0, resume_reserve} - {5'd0, release_reserve};
+    for (int g = 0; g < 4; g++)
+      load_pop[g] = load_settle - 8'd1 + {5'd0, reserve(list_top[g][25:22])};
+  end
+
   // A finished growing node hands back its unused reservation and its place
   // in flight one cycle after stage B, so these counters do not wait for the
   // fire. They only overstate the load for that cycle.
@@ -896,6 +925,8 @@ module bvh_packer
       growing_turn <= 2'd0;
       resume_turn <= 2'd0;
       resume_wait <= 1'b0;
+      nothing_growing <= 1'b1;
+      single_growing <= 1'b0;
       for (int g = 0; g < 4; g++)
         growing_flight[g] <= 4'd0;
     end else if (start) begin
@@ -909,21 +940,29 @@ module bvh_packer
       growing_turn <= 2'd0;
       resume_turn <= 2'd0;
       resume_wait <= 1'b0;
+      nothing_growing <= 1'b1;
+      single_growing <= 1'b0;
       for (int g = 0; g < 4; g++)
         growing_flight[g] <= 4'd0;
     end else begin
       launch <= 1'b0;
       done <= 1'b0;
       if (launch && count != 12'd1) begin
+        // nothing is in flight in the launch cycle, the cycle after start
         load <= {5'd0, reserve(root_class)};
+        nothing_growing <= root_class <= 4'd2;
+        single_growing <= root_class > 4'd2;
         if (root_class > 4'd2)
           growing_flight[root_index[10:9]] <= 4'd1;
       end else begin
-        load <= load - {7'd0, any_growing_pop} + {5'd0, pop_reserve} + {5'd0, resume_reserve}
-                - {5'd0, release_reserve};
+        load <= load_settle;
         for (int g = 0; g < 4; g++)
-          growing_flight[g] <= growing_flight[g] + {3'b0, growing_pop[g]}
-                               + {3'b0, resume_group[g]} - {3'b0, release_group[g]};
+          if (growing_pop[g])
+            load <= load_pop[g];
+        for (int g = 0; g < 4; g++)
+          growing_flight[g] <= growing_settle[g] + {3'b0, growing_pop[g]};
+        nothing_growing <= settle_none && !any_growing_pop;
+        single_growing <= any_growing_pop ? settle_total == 5'd0 : settle_total == 5'd1;
       end
       if (fire)
         next_out <= next_out + {9'd0, internal_count};

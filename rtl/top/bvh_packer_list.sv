@@ -24,7 +24,6 @@ module bvh_packer_list #(
   logic [25:0]     entry [DEPTH];
   logic [BITS-1:0] top;
   logic [BITS-1:0] bottom;
-  logic [BITS-1:0] push_base;
 
   // pushes are registered here and written one cycle later, so the assembler
   // stage ends at this register
@@ -32,7 +31,6 @@ module bvh_packer_list #(
   logic [103:0]    pending_entries;
 
   assign bottom = top - count[BITS-1:0] + BITS'(1);
-  assign push_base = pop ? top : top + BITS'(1);
   assign top_entry = entry[top];
   assign settled = pending_count == 3'd0;
   assign bottom_entry = entry[bottom];
@@ -54,19 +52,36 @@ module bvh_packer_list #(
   always_ff @(posedge clk)
     pending_entries <= push_entries;
 
-  // the deepest pushed entry comes first
+  function automatic logic [25:0] pending_pick(input logic [1:0] position, input logic [103:0] entries);
+    case (position)
+      2'd0: pending_pick = entries[25:0];
+      2'd1: pending_pick = entries[51:26];
+      2'd2: pending_pick = entries[77:52];
+      default: pending_pick = entries[103:78];
+    endcase
+  endfunction
+
+  // The deepest pushed entry comes first, above the top, or in its place
+  // when the top is popped. The pop comes late in the cycle, so each entry's
+  // write is formed for both cases and the pop only selects (placed timing
+  // of the pop accounting, runs/top-placement.rst).
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      logic [BITS-1:0] offset;
-      offset = BITS'(e) - push_base;
-      if (offset < BITS'(pending_count)) begin
-        case (offset[1:0])
-          2'd0: entry[e] <= pending_entries[25:0];
-          2'd1: entry[e] <= pending_entries[51:26];
-          2'd2: entry[e] <= pending_entries[77:52];
-          default: entry[e] <= pending_entries[103:78];
-        endcase
-      end else if (refill && BITS'(e) == bottom - BITS'(1))
+      logic [BITS-1:0] offset_keep;
+      logic [BITS-1:0] offset_pop;
+      logic            write_keep;
+      logic            write_pop;
+      logic [25:0]     data_keep;
+      logic [25:0]     data_pop;
+      offset_keep = BITS'(e) - top - BITS'(1);
+      offset_pop = BITS'(e) - top;
+      write_keep = offset_keep < BITS'(pending_count);
+      write_pop = offset_pop < BITS'(pending_count);
+      data_keep = pending_pick(offset_keep[1:0], pending_entries);
+      data_pop = pending_pick(offset_pop[1:0], pending_entries);
+      if (pop ? write_pop : write_keep)
+        entry[e] <= pop ? data_pop : data_keep;
+      else if (refill && BITS'(e) == bottom - BITS'(1))
         entry[e] <= refill_entry;
     end
   end
