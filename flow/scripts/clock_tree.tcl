@@ -28,14 +28,21 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sin
   -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
-# Each SRAM clock pin gets a buffer of its own beside the pin, fed from a net
+# Each SRAM clock pin gets a buffer of its own near the pin, fed from a net
 # of its own tree. That net is the one nearby whose arrival at the fast
 # corner comes nearest to the mean arrival of the registers that drive the
-# SRAM, less a lead of 40 ps and the new buffer. The SRAM then takes its
-# 50 ps hold time mostly from the tree and not from hold buffers.
+# SRAM, less a lead of 40 ps and the new buffer with its wires. The SRAM then
+# takes its 50 ps hold time mostly from the tree and not from hold buffers.
+# The buffer's delay is first taken as 15 ps; once all buffers stand it is
+# measured, and each buffer is fed again from the net that the measured delay
+# calls for (the routed lane of run 12 measured about 75 ps against 15).
 set ram_clock_lead 40
 set ram_buffer_delay 15
 set ram_search_um 40
+# The clock pins lie at the macros' north ends, next to the die's edge, where
+# the supply rails are fed from one side only: the buffer stands this far
+# south of the pin (sign-off run 17 read 0.565% of drop at such a buffer).
+set ram_buffer_drop_um 12
 
 proc tree_nets {root} {
   set nets [list $root]
@@ -75,9 +82,45 @@ proc driver_of {net x y} {
   return {}
 }
 
+# the tree net nearest to a target arrival, preferring nets whose driver is
+# within the search distance of the pin
+proc nearest_net {root x y target} {
+  global ram_search_um
+  set best $root
+  set best_error 1e18
+  foreach limit [list $ram_search_um 1e9] {
+    foreach net [tree_nets $root] {
+      set driver [driver_of $net $x $y]
+      if {[llength $driver] == 0 || [lindex $driver 1] > $limit} {
+        continue
+      }
+      set error [expr {abs([lindex $driver 0] - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best_error < 1e18} {
+      break
+    }
+  }
+  return [list $best $best_error]
+}
+
+# fast-corner arrival at the driver of a net
+proc net_arrival {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [fast_arrival [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]]
+    }
+  }
+  return 0.0
+}
+
 estimate_parasitics -placement
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
 set index 0
+set ram_targets {}
 foreach item $rams {
   lassign $item inst root
   sta::worst_slack_cmd min
@@ -96,23 +139,8 @@ foreach item $rams {
   set best $root
   if {$count > 0} {
     set target [expr {$total / $count - $ram_clock_lead - $ram_buffer_delay}]
-    set best_error 1e18
-    foreach limit [list $ram_search_um 1e9] {
-      foreach net [tree_nets $root] {
-        set driver [driver_of $net $x $y]
-        if {[llength $driver] == 0 || [lindex $driver 1] > $limit} {
-          continue
-        }
-        set error [expr {abs([lindex $driver 0] - $target)}]
-        if {$error < $best_error} {
-          set best $net
-          set best_error $error
-        }
-      }
-      if {$best_error < 1e18} {
-        break
-      }
-    }
+    lassign [nearest_net $root $x $y $target] best best_error
+    lappend ram_targets [list $index $name $root $x $y [expr {$total / $count - $ram_clock_lead}]]
     puts [format "clock: %s from %s, drivers at %.1f ps, target %.1f ps, off by %.1f ps" $name [$best getName] \
       [expr {$total / $count}] $target $best_error]
   } else {
@@ -120,7 +148,7 @@ foreach item $rams {
   }
 
   set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master ram_clock_$index]
-  $buffer setLocation $x $y
+  $buffer setLocation $x [expr {$y - [ord::microns_to_dbu $ram_buffer_drop_um]}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create [ord::get_db_block] ram_clock_$index]
   $net setSigType CLOCK
@@ -131,6 +159,25 @@ foreach item $rams {
 }
 detailed_placement
 
+# second pass: each buffer's delay with its wires as placed, and its input
+# moved to the net that this delay calls for
+estimate_parasitics -placement
+foreach item $ram_targets {
+  lassign $item index name root x y pin_target
+  sta::worst_slack_cmd min
+  set buffer [$block findInst ram_clock_$index]
+  set input [[$buffer findITerm A] getNet]
+  set pin_arrival [fast_arrival [get_pins $name/clk]]
+  set delay [expr {$pin_arrival - [net_arrival $input]}]
+  lassign [nearest_net $root $x $y [expr {$pin_target - $delay}]] best best_error
+  puts [format "clock: ram_clock_%d measured %.1f ps from its input net to the SRAM, fed from %s, off by %.1f ps" \
+    $index $delay [$best getName] $best_error]
+  if {$best ne $input} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+  }
+}
+
 # port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -140,7 +187,7 @@ if {[llength $blocks]} {
   source $project/flow/$level/block_clock.tcl
 }
 
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -15,7 +15,9 @@ global_route -congestion_report_file $build/5_1_grt.congestion.rpt -congestion_i
 
 # timing on routed estimates
 estimate_parasitics -global_routing
-repair_design
+# margins, since slews grow once the wires are extracted (sign-off run 17
+# read 44 pins over the limit on the routed lane)
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 

@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# Slews and loads on the extracted wires: the routed lane of run 12 had 44
+# pins over the slew limit at sign-off. A margin keeps them off the limit.
+repair_design -slew_margin 10 -cap_margin 10
 # a second hold round reaches paths that the first one left at its limit
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -hold -hold_margin $hold_margin
