@@ -70,10 +70,16 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# driver pin, its arrival and its distance from a point, or nothing
+# driver pin, its arrival and its distance from a point, or nothing. Only a
+# tree buffer may feed an SRAM's buffer: a clock gate's own output net, with
+# the SRAM's long wire on it, slowed the gate to 279 ps and its whole branch
+# with it (a trial of this stage on the lane).
 proc driver_of {net x y} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
+      if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+        return {}
+      }
       lassign [centre [$term getBBox]] driver_x driver_y
       set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
       return [list [fast_arrival $pin] [microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]]
@@ -159,22 +165,24 @@ foreach item $rams {
 }
 detailed_placement
 
-# second pass: each buffer's delay with its wires as placed, and its input
-# moved to the net that this delay calls for
-estimate_parasitics -placement
-foreach item $ram_targets {
-  lassign $item index name root x y pin_target
-  sta::worst_slack_cmd min
-  set buffer [$block findInst ram_clock_$index]
-  set input [[$buffer findITerm A] getNet]
-  set pin_arrival [fast_arrival [get_pins $name/clk]]
-  set delay [expr {$pin_arrival - [net_arrival $input]}]
-  lassign [nearest_net $root $x $y [expr {$pin_target - $delay}]] best best_error
-  puts [format "clock: ram_clock_%d measured %.1f ps from its input net to the SRAM, fed from %s, off by %.1f ps" \
-    $index $delay [$best getName] $best_error]
-  if {$best ne $input} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $best
+# second and third passes: each buffer's delay with its wires as placed, and
+# its input moved to the net that this delay calls for
+foreach round {2 3} {
+  estimate_parasitics -placement
+  foreach item $ram_targets {
+    lassign $item index name root x y pin_target
+    sta::worst_slack_cmd min
+    set buffer [$block findInst ram_clock_$index]
+    set input [[$buffer findITerm A] getNet]
+    set pin_arrival [fast_arrival [get_pins $name/clk]]
+    set delay [expr {$pin_arrival - [net_arrival $input]}]
+    lassign [nearest_net $root $x $y [expr {$pin_target - $delay}]] best best_error
+    puts [format "clock: pass %d, ram_clock_%d at %.1f ps against %.1f, %.1f ps from its input net, fed from %s" \
+      $round $index $pin_arrival $pin_target $delay [$best getName]]
+    if {$best ne $input} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $best
+    }
   }
 }
 
