@@ -34,8 +34,7 @@ set_propagated_clock [all_clocks]
 # SRAM, less a lead of 40 ps and the new buffer with its wires. The SRAM then
 # takes its 50 ps hold time mostly from the tree and not from hold buffers.
 # The buffer's delay is first taken as 15 ps; once all buffers stand it is
-# measured, and each buffer is fed again from the net that the measured delay
-# calls for (the routed lane of run 12 measured about 75 ps against 15).
+# measured (the routed lane of run 12 measured about 75 ps against 15).
 set ram_clock_lead 40
 set ram_buffer_delay 15
 set ram_search_um 40
@@ -165,25 +164,47 @@ foreach item $rams {
 }
 detailed_placement
 
-# second and third passes: each buffer's delay with its wires as placed, and
-# its input moved to the net that this delay calls for
-foreach round {2 3} {
+# Then each buffer's delay with its wires as placed is measured, and its
+# input is moved to the net that this delay calls for. A move changes the
+# wire and so the delay: it is kept only if the SRAM's arrival comes nearer
+# to its target, and a buffer within 5 ps of its target stays.
+proc ram_arrival {name} {
   estimate_parasitics -placement
+  sta::worst_slack_cmd min
+  return [fast_arrival [get_pins $name/clk]]
+}
+
+foreach round {1 2} {
   foreach item $ram_targets {
     lassign $item index name root x y pin_target
-    sta::worst_slack_cmd min
     set buffer [$block findInst ram_clock_$index]
     set input [[$buffer findITerm A] getNet]
-    set pin_arrival [fast_arrival [get_pins $name/clk]]
-    set delay [expr {$pin_arrival - [net_arrival $input]}]
-    lassign [nearest_net $root $x $y [expr {$pin_target - $delay}]] best best_error
-    puts [format "clock: pass %d, ram_clock_%d at %.1f ps against %.1f, %.1f ps from its input net, fed from %s" \
-      $round $index $pin_arrival $pin_target $delay [$best getName]]
-    if {$best ne $input} {
+    set before [ram_arrival $name]
+    if {abs($before - $pin_target) < 5.0} {
+      continue
+    }
+    set delay [expr {$before - [net_arrival $input]}]
+    set best [lindex [nearest_net $root $x $y [expr {$pin_target - $delay}]] 0]
+    if {$best eq $input} {
+      continue
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    set after [ram_arrival $name]
+    if {abs($after - $pin_target) < abs($before - $pin_target)} {
+      puts [format "clock: round %d, ram_clock_%d moved to %s, %.1f ps to %.1f ps against %.1f" \
+        $round $index [$best getName] $before $after $pin_target]
+    } else {
       [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $best
+      [$buffer findITerm A] connect $input
+      puts [format "clock: round %d, ram_clock_%d kept on %s at %.1f ps against %.1f (%s gave %.1f)" \
+        $round $index [$input getName] $before $pin_target [$best getName] $after]
     }
   }
+}
+foreach item $ram_targets {
+  lassign $item index name root x y pin_target
+  puts [format "clock: %s at %.1f ps against %.1f" $name [ram_arrival $name] $pin_target]
 }
 
 # port budgets count from the built tree's mean arrival
