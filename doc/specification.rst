@@ -643,8 +643,33 @@ RTL freeze
 The RTL is frozen at commit ``4a105a4``: the lane RTL unchanged since commit
 ``f24d3ed``, and the top RTL with the pipelined packer. From here on an RTL
 change needs a reason from a report, a review or a failing test, and the
-commit that makes it names that reason. The top's placed timing
-still misses the period by 307 ps in the stack limit's pop accounting (see
-the runs record of the top's placement), so the first change that the freeze
-expects is one more register stage there, with its cycle cost.
+commit that makes it names that reason.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``9b77ab7``
+     - packer: the fallback's flags ``nothing_growing`` and
+       ``single_growing`` registered; the next values of ``load`` and
+       ``growing_flight`` formed ahead of the growing pop, which only
+       selects; each lane-list entry's write formed for both pop cases.
+       Cycle behaviour unchanged (all twelve bench runs print the same lines;
+       the list is proven equivalent to the one before).
+     - run 16 placed the top at -307.2 ps slow-corner WNS, its worst paths
+       from ``growing_flight`` through the pop decision into the lists, the
+       load counter and the contexts (runs record of the top's placement)
+   * - the commit that adds ``tests/rtl_change/list_top``
+     - packer lane list: the top entry registered (``top_entry``), its next
+       value formed for the keep and pop cases beside each entry's write, in
+       place of a read multiplexer on ``top``. Cycle behaviour unchanged (all
+       twelve bench runs print the same lines); a k-induction proof shows the
+       register equals the entry at ``top`` whenever the list is not empty.
+     - placement run 19 on commit ``9b77ab7``: the worst pre-repair paths ran
+       from ``top`` through the 64-entry read multiplexer (about 300 ps) into
+       the growing pop and the load counter
 

@@ -30,8 +30,16 @@ module bvh_packer_list #(
   logic [2:0]      pending_count;
   logic [103:0]    pending_entries;
 
+  function automatic logic [25:0] pending_pick(input logic [1:0] position, input logic [103:0] entries);
+    case (position)
+      2'd0: pending_pick = entries[25:0];
+      2'd1: pending_pick = entries[51:26];
+      2'd2: pending_pick = entries[77:52];
+      default: pending_pick = entries[103:78];
+    endcase
+  endfunction
+
   assign bottom = top - count[BITS-1:0] + BITS'(1);
-  assign top_entry = entry[top];
   assign settled = pending_count == 3'd0;
   assign bottom_entry = entry[bottom];
 
@@ -52,14 +60,36 @@ module bvh_packer_list #(
   always_ff @(posedge clk)
     pending_entries <= push_entries;
 
-  function automatic logic [25:0] pending_pick(input logic [1:0] position, input logic [103:0] entries);
-    case (position)
-      2'd0: pending_pick = entries[25:0];
-      2'd1: pending_pick = entries[51:26];
-      2'd2: pending_pick = entries[77:52];
-      default: pending_pick = entries[103:78];
-    endcase
-  endfunction
+  // The top entry is held in a register of its own, so that the pop decision
+  // does not wait for a read of the list (placed timing of the pop
+  // accounting, runs/top-placement.rst). It is the entry that the writes of
+  // this cycle leave at the next top: the last pushed one, or else the
+  // refilled one where the refill lands there, or else the entry below the
+  // top when popped and the top itself when not. It equals entry[top]
+  // whenever the list holds an entry; an empty list's top entry is read by
+  // nobody.
+  logic [BITS-1:0] below;
+  logic [25:0]     keep_entry;
+  logic [25:0]     pop_entry;
+
+  assign below = top - BITS'(1);
+  assign keep_entry = refill && top == bottom - BITS'(1) ? refill_entry : top_entry;
+  assign pop_entry = refill && below == bottom - BITS'(1) ? refill_entry : entry[below];
+
+  always_ff @(posedge clk) begin
+    if (pending_count != 3'd0)
+      top_entry <= pending_pick(2'(pending_count - 3'd1), pending_entries);
+    else if (pop)
+      top_entry <= pop_entry;
+    else
+      top_entry <= keep_entry;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && count != 5'd0) begin
+      top_is_entry: assert (top_entry == entry[top]);
+    end
+  end
 
   // The deepest pushed entry comes first, above the top, or in its place
   // when the top is popped. The pop comes late in the cycle, so each entry's

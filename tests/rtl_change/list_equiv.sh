@@ -1,8 +1,9 @@
 #!/bin/sh
 # Sequential equivalence of the packer's lane list before and after the
-# change that forms each entry's write for both pop cases (commit 9b77ab7),
-# against the list of commit 55bf469, by Yosys equiv_make, equiv_simple and
-# equiv_induct. With BAD=1 the new list is first broken (an entry written one
+# change that forms each entry's write for both pop cases: the list of commit
+# 9b77ab7 against that of commit 55bf469, by Yosys equiv_make, equiv_simple
+# and equiv_induct. (The list's later registered top entry differs on an empty
+# list, which nobody reads; tests/rtl_change/list_top proves it.) With BAD=1 the new list is first broken (an entry written one
 # place off when popped), and the proof must then fail.
 # Usage: tests/rtl_change/list_equiv.sh [work folder]
 set -e
@@ -10,7 +11,7 @@ cd "$(dirname "$0")/../.."
 work=${1:-build/checks/list_equiv}
 mkdir -p "$work"
 git show 55bf469:rtl/top/bvh_packer_list.sv | sed 's/module bvh_packer_list/module list_old/' > "$work/list_old.sv"
-sed 's/module bvh_packer_list/module list_new/' rtl/top/bvh_packer_list.sv > "$work/list_new.sv"
+git show 9b77ab7:rtl/top/bvh_packer_list.sv | sed 's/module bvh_packer_list/module list_new/' > "$work/list_new.sv"
 if [ "${BAD:-0}" = 1 ]; then
   sed -i "s/offset_pop = BITS'(e) - top;/offset_pop = BITS'(e) - top + BITS'(1);/" "$work/list_new.sv"
   grep -q "top + BITS'(1);" "$work/list_new.sv" || { echo "LIST EQUIV ERROR: the break was not applied"; exit 1; }
