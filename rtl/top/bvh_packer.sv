@@ -881,6 +881,8 @@ module bvh_packer
   // the pop only selects among them (placed timing of the pop accounting,
   // runs/top-placement.rst).
   logic settle_none;
+  logic [2:0] release_reserve;
+  logic [3:0] release_group;
 
   always_comb begin
     settle_none = 1'b1;
@@ -899,8 +901,6 @@ module bvh_packer
   // A finished growing node hands back its unused reservation and its place
   // in flight one cycle after stage B, so these counters do not wait for the
   // fire. They only overstate the load for that cycle.
-  logic [2:0] release_reserve;
-  logic [3:0] release_group;
 
   always_ff @(posedge pack_clk) begin
     if (!rst_n || start) begin
