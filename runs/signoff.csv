@@ -2,15 +2,15 @@ name,figure,value
 bvh_lane,bench_build_cycles,6934
 bvh_lane,bench_conflict_cycles,465
 bvh_lane,bench_equal_build_cycles,6441
-bvh_lane,cell_area_um2,9862.44
+bvh_lane,cell_area_um2,9809.98
 bvh_lane,core_area_um2,31319.2
 bvh_lane,die_area_um2,31921.4
 bvh_lane,excepted_endpoints,0
 bvh_lane,exceptions,2
-bvh_lane,hold_slack_ns,0.005347
+bvh_lane,hold_slack_ns,0.009972
 bvh_lane,period_ns,1
-bvh_lane,power_mw,54.9032
-bvh_lane,setup_slack_ns,-0.001478
+bvh_lane,power_mw,54.8675
+bvh_lane,setup_slack_ns,0.002159
 bvh_lane,synth_cells,62250
 bvh_lane,timed_endpoints,39090
-bvh_lane,wire_length_um,447515
+bvh_lane,wire_length_um,446541
