@@ -107,7 +107,8 @@ top-level testbench (``+test=NAME``); run records are in ``runs/``.
      - medium
      - Shares of 0.5% in the lane and 2.0% at the top; M8 and M9 sized over
        the macro rows first.
-     - ``ir`` check at both levels: the lane's in sign-off run 17, the
+     - ``ir`` check at both levels: the lane's passes in sign-off run 21
+       (0.403% on VDD against its 0.5% share; run 17 read 0.565%), the
        top's not run yet
    * - DR-13
      - A lane only as wide as its macro row leaves slivers without taps or

@@ -134,3 +134,16 @@ planned, for the buffer delay given above.
 The global-route stage was corrected afterwards to time with the built tree
 (commit after ``4a0b266``); the lane of runs 12 and 17 was made before that
 correction and has not been rebuilt with it.
+
+Run 20: rebuild with measured SRAM clock buffers and slew margins
+-----------------------------------------------------------------
+
+``make lane THREADS=8`` from an empty build folder, about 2 h 20 min to the
+views. 6_final.summary: 71,968 cells, 14,089 buffers, 15.7% SLVT,
+58.2% used, setup and hold WNS 0.0 at both corners on the flow's read-back of
+its own SPEF, mean clock insertion 449.2 ps SS and 249.3 ps FF. At the clock
+stage (fast corner) the SRAMs' clock arrivals stood at 204.6 ps against a
+target of 207.2 (node 0) and 222.6 against 211.3 (node 1); the sort SRAMs
+came about 7 ps ahead of their drivers' mean instead of the planned 40 ps,
+which the sign-off's hold (+10.0 ps) and setup (+2.2 ps) tolerate but which
+stays open against the clock plan.

@@ -80,3 +80,21 @@ lane, hold buffers on the scan paths included) passed in 229 s::
 and failed as intended on the same netlist with ``tests/cases/scan_break.sh``.
 The top's chains have not been shifted on a final netlist, since the top is
 not routed.
+
+Run 21: the rebuilt lane signs off
+----------------------------------
+
+The lane was rebuilt from synthesis by ``make lane THREADS=8`` (run 20) with
+the clock stage's SRAM clock buffers moved 12 um south of the macro row and
+kept only where their measured arrival came nearer its target, and with slew
+and capacitance margins on design repair at the tree, at global route and in
+the timing ECO. ``signoff run signoff/bvh_lane.toml -j 6`` first failed only
+because the three pending rows for slew, setup and IR no longer matched a
+miss; with them removed, the run with ``--record`` ended::
+
+  SIGNOFF PASS bvh_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup slack +2.2 ps at SS (``in_data[203]`` into the Morton
+unit's minimum), hold +10.0 ps at FF, no slew or capacitance miss (worst
+0.317 ns against 0.32 at FF), IR drop 0.403% on VDD and 0.385% on VSS
+against the lane's 0.5% share, 54.9 mW.

@@ -218,3 +218,47 @@ parasitics. A dash marks a figure that the stage does not give.
      - 0 judged
      - open: IR, slew, setup
      - ``lane-signoff.rst``
+   * - 19
+     - ``9b77ab7``
+     - ``flaxen_bvh``
+     - detailed placement (scratch folder, 7 threads, on run 12's lane views)
+     - -150.7
+     - -522,400
+     - -94.8 (before the tree)
+     - -
+     - -
+     - 155,634 cells, 85.2% used
+     - ``top-placement.rst``
+   * - 20
+     - ``9b77ab7`` (lane RTL as ``f24d3ed``)
+     - ``bvh_lane``
+     - rebuilt from synthesis to GDS and views, ``make lane THREADS=8``
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0
+     - -
+     - 71,968 cells, 58.2% used, 15.7% SLVT
+     - ``lane-route.rst``
+   * - 21
+     - ``e23b642`` (lane RTL as ``f24d3ed``)
+     - ``bvh_lane``
+     - ``signoff run -j 6 --record``: SIGNOFF PASS, 27 passed
+     - +2.2
+     - 0
+     - +10.0
+     - -
+     - 0
+     - IR 0.403% VDD, 0 slew misses, 54.9 mW
+     - ``lane-signoff.rst``
+   * - 22
+     - ``f575a14``
+     - ``flaxen_bvh``
+     - detailed placement on run 20's lane views, ``make`` with 8 threads
+     - -237.7
+     - -918,795
+     - -34.8 (before the tree)
+     - -
+     - -
+     - 155,504 cells, 85.1% used, 6.2% SLVT
+     - ``top-placement.rst``

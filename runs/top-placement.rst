@@ -158,3 +158,38 @@ Its setup repair then worked on 13,385 failing endpoints for over 50 minutes
 without finishing and was stopped, so the top has no clock tree database.
 With the top 307 ps short of the period, repair at the tree cannot close it;
 the RTL change above comes first.
+
+Runs 19 and 22: pop accounting formed ahead of the pop, registered list top
+---------------------------------------------------------------------------
+
+Commit ``9b77ab7`` formed the next values of ``load`` and ``growing_flight``
+for both outcomes of the growing pop and registered the fallback's flags; the
+twelve bench runs print the same lines as before. Synthesis gave 145,827
+cells (795 s). Run 19 placed it in a scratch folder on run 12's lane views
+(7 threads): 155,634 cells, slow-corner WNS -150.7 ps, TNS -522.4 ns, fast
+hold -94.8 ps before the tree. Before repair, the worst paths ran from the
+lane list's ``top`` through the 64-entry read multiplexer (about 300 ps) into
+the growing pop, so commit ``f575a14`` registered the list's top entry,
+proven equal to the entry at ``top`` by ``tests/rtl_change/list_top``.
+
+Run 22 is that commit through ``make`` (8 threads) on the views of the rebuilt
+lane (run 20). Synthesis: 146,257 cells (730 s); global placement 1,365 s,
+detailed placement and repair 836 s. From the placement report::
+
+  cells 155504
+  slvt_pct 6.2
+  slow_setup_wns_ps -237.7
+  slow_setup_tns_ps -918794.6
+  fast_hold_wns_ps -34.8
+
+The list's read multiplexer is gone from the worst paths, but the slack is
+worse than run 19's. The worst path now is a loop of logic depth, not of
+wire: ``u_packer.load`` through the four ``room`` comparators, the sixteen
+contexts' resume choice and ``resume_reserve``, into ``load_settle`` and back
+to ``load`` (about 30 cells, 1,180 ps, two placement buffers). The next
+endpoints are ``single_growing``, a context's ``index`` and ``follow_class``
+and ``g_port[3].u_port.xi_data`` (-215 ps each). The loop needs the room test
+one cycle ahead of the choice that spends it (room registered against the
+largest reservation that one cycle can add), whose cycle cost the pack model
+has to give first; it has not been made. The placed top stays 188 ps outside
+the -50 ps allowed at this stage.
