@@ -663,7 +663,7 @@ Changes after the freeze:
      - run 16 placed the top at -307.2 ps slow-corner WNS, its worst paths
        from ``growing_flight`` through the pop decision into the lists, the
        load counter and the contexts (runs record of the top's placement)
-   * - the commit that adds ``tests/rtl_change/list_top``
+   * - ``f575a14``
      - packer lane list: the top entry registered (``top_entry``), its next
        value formed for the keep and pop cases beside each entry's write, in
        place of a read multiplexer on ``top``. Cycle behaviour unchanged (all
@@ -672,4 +672,8 @@ Changes after the freeze:
      - placement run 19 on commit ``9b77ab7``: the worst pre-repair paths ran
        from ``top`` through the 64-entry read multiplexer (about 300 ps) into
        the growing pop and the load counter
-
+   * - ``e23b642``
+     - packer: two declarations moved ahead of their first use; no logic
+       change
+     - Icarus Verilog refused the order from ``9b77ab7``, so the four-state
+       reset check did not compile

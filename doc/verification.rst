@@ -352,3 +352,14 @@ each of them and checks that they agree.
 * The reset value of ``SCRATCH`` and of the sticky errors is not assumed.
   Their state is read after every core reset before it is checked.
 * ``BUILD_COUNT`` may or may not count refused descriptors.
+
+Known weaknesses
+----------------
+
+* The twelve runs do not reach the packer lane list's refill of the top
+  entry: a variant of ``bvh_packer_list`` with the refill dropped from
+  either the keep or the pop case of ``top_entry`` printed the same lines in
+  all twelve runs (trial edits on the working tree that became commit ``f575a14``,
+  not kept). The k-induction proof in ``tests/rtl_change/list_top`` covers
+  those cases; the bench needs a stimulus that empties a lane list down to
+  one entry while another is pushed.
