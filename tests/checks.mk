@@ -2,7 +2,7 @@ BUILD ?= build
 LANE_SCAN_DATABASE ?= $(BUILD)/bvh_lane/6_final.odb
 TOP_SCAN_DATABASE ?= $(BUILD)/flaxen_bvh/6_final.odb
 
-.PHONY: four-state scan-shift scan-shift-top top-check clock-report
+.PHONY: four-state rtl-proofs scan-shift scan-shift-top top-check clock-report
 
 four-state:
 	@tests/four_state/run.sh $(BUILD)/four_state
@@ -10,6 +10,18 @@ four-state:
 	@! tests/four_state/run.sh $(BUILD)/four_state tests/cases/reset_one_cycle.svh
 	@grep -q "^FOUR-STATE FAIL: [0-9]* unknown samples" $(BUILD)/four_state/reset_one_cycle.log
 	@echo "failed as expected"
+
+# proofs of the RTL changes after the freeze, each seen to fail on its break
+RTL_PROOFS := list_top load_room
+
+rtl-proofs:
+	@for proof in $(RTL_PROOFS); do \
+	  tests/rtl_change/$$proof/run.sh $(BUILD)/checks/$$proof || exit 1; \
+	  echo "expected to fail: $$proof with BAD=1"; \
+	  ! BAD=1 tests/rtl_change/$$proof/run.sh $(BUILD)/checks/$${proof}_bad > $(BUILD)/checks/$${proof}_bad.log 2>&1 || exit 1; \
+	  grep -q "failed assertion" $(BUILD)/checks/$${proof}_bad.log || exit 1; \
+	  echo "failed as expected"; \
+	done
 
 scan-shift: $(LANE_SCAN_DATABASE)
 	@tests/scan_shift/run.sh $(BUILD)/scan_shift $(LANE_SCAN_DATABASE)

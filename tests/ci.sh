@@ -36,12 +36,13 @@ step signoff_top signoff run signoff/flaxen_bvh.toml --only lock,design,bench,co
 step early_top make --no-print-directory early-top &
 
 step four_state make --no-print-directory four-state &
+step rtl_proofs make --no-print-directory rtl-proofs &
 
 wait
 
 passed=$(grep -l pass "$log"/*.result | wc -l)
 failed=$(grep -l fail "$log"/*.result | wc -l)
-expected=7
+expected=8
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "$missing steps left no result"

@@ -650,11 +650,6 @@ module bvh_packer
   logic        nothing_growing;
   logic        single_growing;
   logic [4:0]  growing_total;
-  logic [3:0]  growing_settle [4];
-  logic [4:0]  settle_total;
-  logic [7:0]  load_settle;
-  logic [7:0]  load_pop [4];
-  logic [2:0]  resume_reserve;
   logic [15:0] fallback_route;
   logic [15:0] growing_follow;
   logic [15:0] resume_fits;
@@ -664,14 +659,6 @@ module bvh_packer
   logic        fallback_resume;
   logic [15:0] resume_candidate;
   logic        resume_wait;
-
-  // the stack limit for each reservation, as constant compares
-  always_comb begin
-    room[0] = load <= 8'(STACK_LIMIT + 1);
-    room[1] = load <= 8'(STACK_LIMIT);
-    room[2] = load <= 8'(STACK_LIMIT - 2);
-    room[3] = load <= 8'(STACK_LIMIT - 3);
-  end
 
   // The sum of the nodes in flight, kept for the checks only: the fallback
   // and the sequential pop read it through the registered flags
@@ -863,39 +850,54 @@ module bvh_packer
 
   assign fire_growing = fire && fire_class > 4'd2;
 
-  logic [3:0] resume_group;
+  logic [15:0] resume_growing;
+  logic [47:0] follow_reserve;
+  logic [11:0] pop_reserve;
 
   always_comb begin
-    resume_reserve = 3'd0;
+    resume_growing = resume & growing_follow;
     for (int g = 0; g < 4; g++)
-      resume_group[g] = |(resume[4 * g +: 4] & growing_follow[4 * g +: 4]);
+      pop_reserve[3 * g +: 3] = reserve(list_top[g][25:22]);
     for (int c = 0; c < CONTEXTS; c++)
-      if (resume[c] && growing_follow[c])
-        resume_reserve = reserve(follow_class[4 * c +: 4]);
+      follow_reserve[3 * c +: 3] = reserve(follow_class[4 * c +: 4]);
   end
   assign fire_reserve = fire_growing ? reserve(fire_class) : 3'd0;
   assign root_class = bit_length(11'(count - 12'd1));
 
-  // The growing pop is the latest signal of the cycle. The counters' next
-  // values are formed without it, and for each lane that it may pop, so that
-  // the pop only selects among them (placed timing of the pop accounting,
-  // runs/top-placement.rst).
-  logic settle_none;
+  // The pop and the continuation are the latest signals of the cycle. The
+  // accounting forms its next values for each of them from registers and
+  // only selects among them (placed timing of the pop accounting and of the
+  // load loop, runs/top-placement.rst).
   logic [2:0] release_reserve;
   logic [3:0] release_group;
 
-  always_comb begin
-    settle_none = 1'b1;
-    settle_total = 5'd0;
-    for (int g = 0; g < 4; g++) begin
-      growing_settle[g] = growing_flight[g] + {3'b0, resume_group[g]} - {3'b0, release_group[g]};
-      settle_total = settle_total + {1'b0, growing_settle[g]};
-      if (growing_settle[g] != 4'd0)
-        settle_none = 1'b0;
-    end
-    load_settle = load + {5'd0, resume_reserve} - {5'd0, release_reserve};
-    for (int g = 0; g < 4; g++)
-      load_pop[g] = load_settle - 8'd1 + {5'd0, reserve(list_top[g][25:22])};
+  bvh_packer_load #(
+    .STACK_LIMIT (STACK_LIMIT),
+    .CONTEXTS    (CONTEXTS)
+  ) u_load (
+    .clk             (pack_clk),
+    .rst_n           (rst_n),
+    .start           (start),
+    .launch          (launch && count != 12'd1),
+    .launch_reserve  (reserve(root_class)),
+    .launch_growing  (root_class > 4'd2),
+    .launch_lane     (root_index[10:9]),
+    .release_reserve (release_reserve),
+    .release_group   (release_group),
+    .pop             (growing_pop),
+    .pop_reserve     (pop_reserve),
+    .resume          (resume_growing),
+    .resume_reserve  (follow_reserve),
+    .room            (room),
+    .load            (load),
+    .growing_flight  (growing_flight),
+    .nothing_growing (nothing_growing),
+    .single_growing  (single_growing)
+  );
+
+  always @(posedge pack_clk) begin
+    if (rst_n)
+      one_step_a_cycle: assert ((({growing_pop, resume_growing}) & ({growing_pop, resume_growing} - 20'd1)) == 20'd0);
   end
 
   // A finished growing node hands back its unused reservation and its place
@@ -920,50 +922,23 @@ module bvh_packer
       done <= 1'b0;
       written <= 11'd0;
       next_out <= 12'd1;
-      load <= 8'd0;
       mode_s_lane <= 2'd0;
       growing_turn <= 2'd0;
       resume_turn <= 2'd0;
       resume_wait <= 1'b0;
-      nothing_growing <= 1'b1;
-      single_growing <= 1'b0;
-      for (int g = 0; g < 4; g++)
-        growing_flight[g] <= 4'd0;
     end else if (start) begin
       running <= 1'b1;
       launch <= 1'b1;
       done <= 1'b0;
       written <= 11'd0;
       next_out <= 12'd1;
-      load <= 8'd0;
       mode_s_lane <= 2'd0;
       growing_turn <= 2'd0;
       resume_turn <= 2'd0;
       resume_wait <= 1'b0;
-      nothing_growing <= 1'b1;
-      single_growing <= 1'b0;
-      for (int g = 0; g < 4; g++)
-        growing_flight[g] <= 4'd0;
     end else begin
       launch <= 1'b0;
       done <= 1'b0;
-      if (launch && count != 12'd1) begin
-        // nothing is in flight in the launch cycle, the cycle after start
-        load <= {5'd0, reserve(root_class)};
-        nothing_growing <= root_class <= 4'd2;
-        single_growing <= root_class > 4'd2;
-        if (root_class > 4'd2)
-          growing_flight[root_index[10:9]] <= 4'd1;
-      end else begin
-        load <= load_settle;
-        for (int g = 0; g < 4; g++)
-          if (growing_pop[g])
-            load <= load_pop[g];
-        for (int g = 0; g < 4; g++)
-          growing_flight[g] <= growing_settle[g] + {3'b0, growing_pop[g]};
-        nothing_growing <= settle_none && !any_growing_pop;
-        single_growing <= any_growing_pop ? settle_total == 5'd0 : settle_total == 5'd1;
-      end
       if (fire)
         next_out <= next_out + {9'd0, internal_count};
       if (write_valid && write_ready)

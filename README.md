@@ -86,7 +86,8 @@ SRAMs, against the planned 40).
 ## Tools
 
 The project needs OpenROAD, OpenROAD-flow-scripts, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3 and the
+Verilator 5, Icarus Verilog, SymbiYosys with Yices, KLayout with its Python
+module, Python 3 and the
 `signoff` command, which is the project's sign-off. All of them come with the
 machine image; `.ci/run` installs the distribution packages it needs.
 
@@ -94,12 +95,13 @@ machine image; `.ci/run` installs the distribution packages it needs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, testbench, coverage and mutants at both levels, the lane flow through global placement with its checks, the early constraint checks and the floorplan check |
+| `make ci` | the test command: sign-off of lock, design, testbench, coverage and mutants at both levels, the lane flow through global placement with its checks, the early constraint checks, the floorplan check, the four-state reset simulation and the RTL change proofs |
 | `make lane` | the lane from synthesis to GDS, with its views for the top (LEF, Liberty for each corner) |
 | `make flow` | the lane, then the top to GDS on the routed lane's views |
 | `make signoff` | both levels to GDS, `signoff run` at each level, flat timing and the project's own checks |
 | `make bench` | the testbench runs through sign-off at both levels |
 | `make four-state` | the four-state reset simulation |
+| `make rtl-proofs` | the k-induction proofs of the packer's changes after the RTL freeze, each also run on its break, where it must fail |
 | `make scan-shift`, `make scan-shift-top` | the scan shift simulation through every chain of the lane, and of the top with the lanes' netlists |
 | `make top-check`, `make floorplan-check` | the floorplan targets of the top and of the lane |
 | `make clock-report` | clock skew and insertion at both levels |
