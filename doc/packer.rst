@@ -200,9 +200,14 @@ Let ``D`` be the number of growing entries on the lists and in the SRAM, and
 ``R`` the sum of the reservations of the growing nodes being processed. A node
 completes with at most its reservation in pushes, so ``D + R`` never rises
 when a node completes. A pop or a continuation of a growing node with
-reservation ``r`` is allowed only if ``D + R - 1 + r <= 61``. The packer
-keeps ``D + R`` in one register and compares it with one constant for each of
-the reservations 1, 3 and 4, so the check needs no adder. A finished node
+reservation ``r`` is allowed only if ``D + R - 1 + r <= 61``. The check reads registered room flags, one for
+each reservation 0, 1, 3 and 4, so it needs no adder or comparator. The
+accounting (``bvh_packer_load``) forms the flags each cycle for every step
+that the cycle can take, -1 to 4 entries, from registers only, and the pop or
+continuation that happens selects one of them; ``D + R`` itself is held as
+the value after the cycle's release plus the step of the cycle before. A
+k-induction proof (``tests/rtl_change/load_room``) shows this equal to a
+single ``D + R`` register compared with one constant per reservation. A finished node
 hands back its unused reservation one cycle after stage B, which overstates
 ``D + R`` for that cycle and never understates it. One exception
 keeps the build from stopping: when no growing node is being processed, the

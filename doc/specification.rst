@@ -677,3 +677,17 @@ Changes after the freeze:
        change
      - Icarus Verilog refused the order from ``9b77ab7``, so the four-state
        reset check did not compile
+   * - ``fbb30ed``
+     - packer: the pack accounting moved into ``bvh_packer_load``. The stack
+       limit's room flags are registers, formed each cycle for every step the
+       cycle can take and selected by the pop or continuation that happens;
+       the load is held as the value after release plus the last cycle's
+       step; the growing counts in flight and the fallback's flags are formed
+       for each outcome the same way. Cycle behaviour unchanged (all twelve
+       bench runs print the same lines); a k-induction proof
+       (``tests/rtl_change/load_room``) shows it equal to the accounting
+       before it.
+     - placement run 22 on commit ``f575a14``: the worst path was a loop from
+       ``load`` through the room comparators, the resume choice over sixteen
+       contexts and ``resume_reserve`` back to ``load`` (about 30 cells,
+       1,180 ps)

@@ -262,3 +262,47 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 155,504 cells, 85.1% used, 6.2% SLVT
      - ``top-placement.rst``
+   * - 23
+     - ``fbb30ed``
+     - ``bvh_packer``
+     - synthesis of the packer alone without wires (scratch pre-screen, SS libraries, no derate or uncertainty)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - worst arrival 922 ps before, about 737 ps after; 117,057 cells
+     - ``top-placement.rst``
+   * - 24
+     - ``fbb30ed`` (lane RTL as ``f24d3ed``)
+     - ``bvh_lane``
+     - rebuilt from an empty build folder to GDS and views, ``make lane THREADS=8`` (62 minutes)
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0
+     - -
+     - 71,968 cells, 58.2% used, 15.7% SLVT (as run 20)
+     - ``lane-route.rst``
+   * - 25
+     - ``fbb30ed``
+     - ``flaxen_bvh``
+     - detailed placement on run 24's lane views, ``make`` with 8 threads
+     - -101.9
+     - -67,836
+     - -35.5 (before the tree)
+     - -
+     - -
+     - 155,460 cells, 84.8% used, 9.2% SLVT
+     - ``top-placement.rst``
+   * - 26
+     - ``fbb30ed`` (lane RTL as ``f24d3ed``)
+     - ``bvh_lane``
+     - ``signoff run -j 4`` on run 24's lane (not recorded)
+     - +2.2
+     - 0
+     - +10.0
+     - -
+     - 0
+     - SIGNOFF PASS, 28 passed, 54.9 mW
+     - ``lane-signoff.rst``

@@ -193,3 +193,95 @@ one cycle ahead of the choice that spends it (room registered against the
 largest reservation that one cycle can add), whose cycle cost the pack model
 has to give first; it has not been made. The placed top stays 188 ps outside
 the -50 ps allowed at this stage.
+
+Runs 23 and 25: registered room flags
+-------------------------------------
+
+Commit ``fbb30ed`` moved the pack accounting into ``bvh_packer_load``. The
+room flags of the stack limit are registers, formed each cycle for every
+step the cycle can take and selected by the pop or continuation that
+happens; the counts of growing nodes in flight and the fallback's flags are
+formed the same way. The k-induction proof ``tests/rtl_change/load_room``
+shows the new accounting equal to the old one, and the twelve bench runs
+print the same figures (``build_cycles`` 6,934, ``conflict_cycles`` 465,
+``equal_build_cycles`` 6,441).
+
+Run 23 judged the change before the top was synthesised: the packer alone,
+synthesised with the top's settings and timed at the slow corner without
+wires, derates or uncertainty, in a scratch folder. This is a measure of
+logic depth only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - packer RTL
+     - cells
+     - worst arrival (ps)
+     - worst endpoint
+   * - ``8a0e449``
+     - 112,147
+     - 922
+     - ``load``
+   * - room flags registered
+     - 114,055
+     - 782
+     - ``single_growing``
+   * - ``fbb30ed`` (counts in flight too)
+     - 117,057
+     - 737
+     - a context's ``bundle_count``
+
+The top on ``fbb30ed`` synthesises to 149,450 cells (421 s). Run 25 placed it
+by ``make`` on the views of the lane rebuilt in run 24 (8 threads; global
+placement 722 s, detailed placement with repair 901 s)::
+
+  cells 155460
+  slvt_pct 9.2
+  utilisation_pct 84.8
+  slow_setup_wns_ps -101.9
+  slow_setup_tns_ps -67835.5
+  fast_hold_wns_ps -35.5
+
+The loop through ``load`` is gone, and the slack improves by 136 ps and the
+total by a factor of 13. It still misses the -50 ps allowed at this stage by
+52 ps. Of the 2,873 failing endpoints, 392 are worse than -50 ps. Grouped by
+start and end (a scratch report of the placed database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - worst (ps)
+   * - crossbar queue slots (``u_crossbar...value``)
+     - a context's ``index`` and other record registers
+     - 661
+     - -101.9
+   * - ``u_control.phase`` (the pack phase gating responses)
+     - a context's ``index``
+     - 229
+     - -87.8
+   * - a context's ``follow_class``
+     - the group's held record (``slot_box`` and others) and the contexts'
+       ``parent_box`` and ``out_index``
+     - 1,005
+     - -64.3
+   * - ``u_load.single_growing``
+     - the lane lists' ``entry`` and ``top_entry``
+     - 573
+     - -54.5
+   * - other
+     - other
+     - 405
+     - -66.6
+
+The worst path is a read response: a crossbar queue slot, through the tag
+decode of the response bus (about 330 ps), a long wire to the contexts, and
+the context's expansion choice, which compares the arriving record's size
+class with the held ones in the same cycle, into the expanded child's
+``index``. A register on the response costs a cycle of every read's round
+trip, which the cycle budget (31 cycles left) does not allow. The next fixes
+are logic-only: a copy of the pack-phase flag registered beside the packer,
+and the expansion choice formed for each arriving slot ahead of the record.
+Neither has been made.

@@ -7,13 +7,13 @@ radix tree bottom-up and writes it back as 64-byte 4-wide nodes. The design is
 one top level, `flaxen_bvh`, around four instances of one hardened lane
 partition, `bvh_lane`, in ASAP7 at 1.0 GHz.
 
-![placed top (run 22): four lane abstracts around the spine, output buffers on the south edge](doc/images/flaxen_bvh_placed.png)
+![placed top (run 25): four lane abstracts around the spine, output buffers on the south edge](doc/images/flaxen_bvh_placed.png)
 
 The design is not signed off. The lane is routed to GDS with its timing ECO
 and hand-off views, and signs off (SIGNOFF PASS, 27 checks passed, run 21).
-The top is placed on a floorplan that routes but misses the period by 238 ps
-at placement (run 22), and its clock tree, routing, GDS, full sign-off and
-flat timing have not run. Open items stand in `signoff/pending`. The RTL was
+The top is placed on a floorplan that routes but misses the period by 102 ps
+at placement (run 25), against 50 ps allowed at that stage; its clock tree,
+routing, GDS, full sign-off and flat timing have not run. Open items stand in `signoff/pending`. The RTL was
 frozen at commit `4a105a4`; the top's packer has changed since for placed
 timing, each change listed with its reason in the specification's RTL freeze
 section.
@@ -28,22 +28,22 @@ parasitics.
 | target | requirement | measured | run |
 |---|---|---|---|
 | build cycles without conflicts | at most 6,500 | 6,469 (6,934 less 465 conflict cycles) | 14 |
-| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off | 21 |
-| top setup, placed | WNS no worse than -50 ps | -237.7 ps, TNS -0.92 us (the stack limit's load loop in the packer) | 22 |
-| SLVT share of cells | at most 28% | 15.7% in the routed lane, 6.2% in the placed top | 20, 22 |
+| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off | 21, 26 |
+| top setup, placed | WNS no worse than -50 ps | -101.9 ps, TNS -67.8 ns (read responses into the packer's contexts) | 25 |
+| SLVT share of cells | at most 28% | 15.7% in the routed lane, 9.2% in the placed top | 24, 25 |
 | lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
 | lane starting utilisation | 53% | 53.0% | 3 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
 | channel between lanes | at most 10 um | 9.96 um | 16 |
 | top routing congestion | no overflow | 0 after global routing of the placed top, on the netlist before the packer's pipelining | 15 |
-| cells | about 124,000 | about 395,000 after synthesis (62,250 a lane, 146,257 top) | 20, 22 |
+| cells | about 124,000 | about 398,000 after synthesis (62,250 a lane, 149,450 top) | 24, 25 |
 | mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 26 of 30; control 16 and 15 of 20 | 13, 14 |
 | coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.3% and 97.8% | 13 |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top not run | 21 |
 | routing, DRC, LVS | clean | lane: routing, DRC and LVS pass in sign-off; top not run | 21 |
 | flat timing | met | not run (the top is not routed) | |
 
-The figures come from commits `f24d3ed` to `e23b642`; each run record says
+The figures come from commits `f24d3ed` to `fbb30ed`; each run record says
 which. The routed lane is pictured in `doc/images/bvh_lane_routed.png`.
 
 ## Closed and open
@@ -61,8 +61,9 @@ Closed since: the lane's IR drop, slew and setup misses (the lane rebuilt
 with measured SRAM clock buffer places and slew margins, run 20, signs off in
 run 21).
 
-Open: the top's placed timing (the packer's stack-limit loop from `load`
-through the room test and the resume choice, run 22), the top's clock tree,
+Open: the top's placed timing (read responses from the crossbar queues into
+the packer contexts' expansion choice, run 25; the stack limit's loop is
+gone since commit `fbb30ed`), the top's clock tree,
 routing and GDS, the full sign-off of the top, flat timing across both
 levels, the top's size against the locked cell count, the parity ECO, and
 the lane's SRAM clock lead (about 7 ps ahead of their drivers for the sort
