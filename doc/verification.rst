@@ -353,6 +353,37 @@ each of them and checks that they agree.
   Their state is read after every core reset before it is checked.
 * ``BUILD_COUNT`` may or may not count refused descriptors.
 
+Proofs of the RTL changes
+-------------------------
+
+The packer changes after the RTL freeze that keep its cycle behaviour carry
+k-induction proofs (SymbiYosys with Yices), run by ``make rtl-proofs`` and in
+CI. Each is also run on a break of the change (``BAD=1``), where it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - what it shows
+     - assumptions
+   * - ``tests/rtl_change/list_top``
+     - the lane list's registered top entry equals the entry at ``top``
+       whenever the list holds one
+     - starts in reset; no pop or spill beyond the entries held
+   * - ``tests/rtl_change/load_room``
+     - the pack accounting of ``bvh_packer_load`` (load, room flags, growing
+       nodes in flight per lane, the none and one flags) equals the
+       single-register accounting it replaced, kept in the harness as it
+       stood in commit ``8a0e449``
+     - starts in reset; at most one growing pop or growing continuation a
+       cycle; reservations of 0 to 4
+
+The second proof's one-step assumption is the packer's assertion
+``one_step_a_cycle``, which the twelve bench runs check in every cycle. A
+trial on a scratch copy (commit ``b6fae44`` with the assertion made to fail
+on any growing pop) failed four of the runs with that assertion, so the bench
+does evaluate it.
+
 Known weaknesses
 ----------------
 
