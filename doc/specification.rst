@@ -285,6 +285,16 @@ Cycle budget
    * - total
      - about 6,470, against the target of 6,500
 
+The build is cycle-exact. With the testbench's L2 model and seeds, the third
+of three back-to-back 2,048-box builds (``random_2048_c``) takes exactly
+6,934 build cycles with 465 conflict cycles, and a 2,048-box build of equal
+keys (``equal_2048``) takes exactly 6,441 cycles from the cycle that accepts
+its descriptor to the cycle of ``cmd_done``. These are the reference cycle
+figures: an RTL change after
+the freeze that is meant to keep the cycle behaviour keeps them, and any
+other value is a failure. The workload's build cycles less its conflict
+cycles must not exceed 6,500.
+
 ``BUILD_CYCLES`` counts from the cycle after ``cmd_valid && cmd_ready`` to the
 cycle of ``cmd_done``. ``CONFLICT_CYCLES`` sums, over the scatter passes, the
 cycles by which each pass's read span exceeded the largest lane record count of

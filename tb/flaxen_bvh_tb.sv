@@ -10,6 +10,12 @@ module flaxen_bvh_tb;
   localparam int RESET_LENGTH = 12;
   localparam int RESET_QUIET = 7;
 
+  // reference cycle figures, Flaxen-BVH specification, section Cycle budget
+  localparam int WORKLOAD_BUILD_CYCLES = 6934;
+  localparam int WORKLOAD_CONFLICT_CYCLES = 465;
+  localparam int BUILD_CYCLE_TARGET = 6500;
+  localparam int EQUAL_BUILD_CYCLES = 6441;
+
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_STATUS = 7'h01;
   localparam logic [6:0] REG_CONTROL = 7'h02;
@@ -721,11 +727,22 @@ module flaxen_bvh_tb;
                      build_cycles));
     $display("FIGURE build_cycles %0d", build_cycles);
     $display("FIGURE conflict_cycles %0d", conflict_cycles);
+    if (build_cycles != WORKLOAD_BUILD_CYCLES)
+      fail($sformatf("BUILD_CYCLES %0d, expected %0d", build_cycles, WORKLOAD_BUILD_CYCLES));
+    if (conflict_cycles != WORKLOAD_CONFLICT_CYCLES)
+      fail($sformatf("CONFLICT_CYCLES %0d, expected %0d", conflict_cycles,
+                     WORKLOAD_CONFLICT_CYCLES));
+    if (build_cycles - conflict_cycles > BUILD_CYCLE_TARGET)
+      fail($sformatf("BUILD_CYCLES less CONFLICT_CYCLES %0d, above %0d",
+                     build_cycles - conflict_cycles, BUILD_CYCLE_TARGET));
   endtask
 
   task automatic test_equal();
     build("equal_2048", box_place(0), node_place(0));
     $display("FIGURE equal_build_cycles %0d", finished_cycles);
+    if (finished_cycles != EQUAL_BUILD_CYCLES)
+      fail($sformatf("equal_2048 took %0d cycles, expected %0d", finished_cycles,
+                     EQUAL_BUILD_CYCLES));
   endtask
 
   task automatic test_planar();
