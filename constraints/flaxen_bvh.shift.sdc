@@ -31,10 +31,19 @@ set_output_delay {*}$core -max 450 [get_ports {cmd_ready cmd_done}]
 set_output_delay {*}$core -min 0 [get_ports {cmd_ready cmd_done}]
 
 # scan ports
-set_input_delay {*}$core -max 5000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 5000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chains 0 to 19 shift core registers; chain 20 shifts the register ring's
+# and is timed against ring_clk (the first tree run on the top timed it
+# against clk's 1 ns insertion).
+set core_scan_ports {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports -filter "direction == input" $core_scan_ports]
+set core_scan_out [get_ports -filter "direction == output" $core_scan_ports]
+set_input_delay {*}$core -max 5000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 5000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 
 # register ring
 set ring [at_mean_arrival ring_clk]
@@ -42,6 +51,10 @@ set_input_delay {*}$ring -max 1600 [get_ports {ring_in_valid ring_in_data*}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
 set_output_delay {*}$ring -max 1600 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max 5000 [get_ports {scan_in[20]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$ring -max 5000 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[20]}]
 
 # resets
 set_input_delay {*}$core 0 [get_ports rst_n]
