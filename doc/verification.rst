@@ -294,10 +294,14 @@ excluded from coverage.
      - 26 of 30, 24 by the top-level testbench alone
      - 16 of 20, 14 by the top-level testbench alone
    * - ``flaxen_bvh``
-     - 99.3% (1,760 of 1,772)
-     - 97.8% (726 of 742)
+     - 99.5% (1,977 of 1,986)
+     - 97.8% (787 of 805)
      - 26 of 30
-     - 15 of 20
+     - 18 of 20
+
+The ``flaxen_bvh`` row is from the local run of ``.ci/run`` on a clean clone
+of commit ``885a6da`` (run 27); the mutant draw follows the design, so it
+changed with the packer's accounting module. The lane row is from run 13.
 
 The lane testbench adds no line or branch. The lane line that no run reaches
 is the case in which two arrivals leave the lane in the same cycle, which a
@@ -386,6 +390,15 @@ does evaluate it.
 
 Known weaknesses
 ----------------
+
+* Mutant 19 of the top's draw on commit ``885a6da`` survives: it inverts one
+  room flag in ``bvh_packer_load`` after a growing continuation of one
+  context. The same inversion applied to every context changed the
+  workload's build cycles to 6,944 and the equal-keys build to 6,394 in a
+  trial, which the exact cycle checks now catch; for the one context of the
+  draw the twelve runs print the reference figures. The proof
+  ``tests/rtl_change/load_room`` covers the room flags of every context (its
+  break is of this kind and fails).
 
 * The twelve runs do not reach the packer lane list's refill of the top
   entry: a variant of ``bvh_packer_list`` with the refill dropped from

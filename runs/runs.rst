@@ -306,3 +306,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - 0
      - SIGNOFF PASS, 28 passed, 54.9 mW
      - ``lane-signoff.rst``
+   * - 27
+     - ``885a6da``
+     - both
+     - ``.ci/run`` on a clean clone with an empty HOME: 8 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top mutants 26 of 30, control 18 of 20; top lines 99.5%, branches 97.8%
+     - ``../doc/verification.rst``

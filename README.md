@@ -37,8 +37,8 @@ parasitics.
 | channel between lanes | at most 10 um | 9.96 um | 16 |
 | top routing congestion | no overflow | 0 after global routing of the placed top, on the netlist before the packer's pipelining | 15 |
 | cells | about 124,000 | about 398,000 after synthesis (62,250 a lane, 149,450 top) | 24, 25 |
-| mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 26 of 30; control 16 and 15 of 20 | 13, 14 |
-| coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.3% and 97.8% | 13 |
+| mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 26 of 30; control 16 and 18 of 20 | 13, 27 |
+| coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.5% and 97.8% | 13, 27 |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top not run | 21 |
 | routing, DRC, LVS | clean | lane: routing, DRC and LVS pass in sign-off; top not run | 21 |
 | flat timing | met | not run (the top is not routed) | |
