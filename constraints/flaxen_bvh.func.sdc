@@ -57,8 +57,12 @@ set_output_delay {*}$ring -max 500 [get_ports {scan_out[20]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[20]}]
 
 # resets
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# at the clock's edge at the port, without the tree's latency: the bound
+# below ignores clock latency, and the first tree run on the top (scratch,
+# without repair) read -497 ps on rst_n when the port was referenced to a
+# register at the mean arrival (about 1.17 ns)
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 
 # The reset pins are asynchronous and reach only the first stages of their
 # synchronisers, so they are bounded to one core cycle with no hold check.
