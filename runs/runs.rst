@@ -317,3 +317,25 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - top mutants 26 of 30, control 18 of 20; top lines 99.5%, branches 97.8%
      - ``../doc/verification.rst``
+   * - 28
+     - ``fbb30ed``, constraints ``fbb30ed`` and ``885a6da``
+     - ``flaxen_bvh``
+     - clock tree stage by ``make`` (8 threads), twice; setup repair stopped
+     - -819.2, then -387.5 (before repair)
+     - -
+     - -
+     - -
+     - -
+     - no database; 8,745 failing endpoints
+     - ``top-clock.rst``
+   * - 29
+     - ``fbb30ed``, constraints ``885a6da``
+     - ``flaxen_bvh``
+     - clock tree without repair (scratch folder, 6 threads)
+     - -497.2 (a constraint error), -354.1 at a gate enable
+     - -
+     - -
+     - -
+     - -
+     - registers at 1,016.7 ps, 8,311 failing endpoints
+     - ``top-clock.rst``
