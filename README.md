@@ -12,7 +12,10 @@ partition, `bvh_lane`, in ASAP7 at 1.0 GHz.
 The design is not signed off. The lane is routed to GDS with its timing ECO
 and hand-off views, and signs off (SIGNOFF PASS, 27 checks passed, run 21).
 The top is placed on a floorplan that routes but misses the period by 102 ps
-at placement (run 25), against 50 ps allowed at that stage; its clock tree,
+at placement (run 25), against 50 ps allowed at that stage. Its clock tree
+was built once without repair (run 29, scratch): 1.02 ns of insertion, most
+of it balance delay for the gated branches, with the coarse gates' enables
+354 ps late; the tree stage's setup repair did not converge (run 28). Its
 routing, GDS, full sign-off and flat timing have not run. Open items stand in `signoff/pending`. The RTL was
 frozen at commit `4a105a4`; the top's packer has changed since for placed
 timing, each change listed with its reason in the specification's RTL freeze
@@ -41,9 +44,10 @@ parasitics.
 | coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.5% and 97.8% | 13, 27 |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top not run | 21 |
 | routing, DRC, LVS | clean | lane: routing, DRC and LVS pass in sign-off; top not run | 21 |
+| top clock tree | built and repaired | built without repair only: registers at 1,016.7 ps at SS, gate enables -354.1 ps, 8,311 failing endpoints | 28, 29 |
 | flat timing | met | not run (the top is not routed) | |
 
-The figures come from commits `f24d3ed` to `fbb30ed`; each run record says
+The figures come from commits `f24d3ed` to `6934597`; each run record says
 which. The routed lane is pictured in `doc/images/bvh_lane_routed.png`.
 
 ## Closed and open
@@ -61,7 +65,9 @@ Closed since: the lane's IR drop, slew and setup misses (the lane rebuilt
 with measured SRAM clock buffer places and slew margins, run 20, signs off in
 run 21).
 
-Open: the top's placed timing (read responses from the crossbar queues into
+Open: the top's clock structure (registered enables beside the coarse clock
+gates, no gate behind a gate on the packer's clock, bounded repair at the
+tree; `runs/top-clock.rst`), the top's placed timing (read responses from the crossbar queues into
 the packer contexts' expansion choice, run 25; the stack limit's loop is
 gone since commit `fbb30ed`), the top's clock tree,
 routing and GDS, the full sign-off of the top, flat timing across both
