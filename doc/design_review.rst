@@ -100,7 +100,9 @@ top-level testbench (``+test=NAME``); run records are in ``runs/``.
      - flat timing across both levels and the clock report at the lane
        ports (``make flat-timing``, ``make clock-report``); not run yet,
        since the top is not routed. The balance itself is in the top's clock
-       stage log of run 16's database.
+       stage logs: run 16, and runs 28 and 29 (lane registers 1,008.3 ps
+       against the top's 1,016.7 ps at the slow corner after 17 delay
+       buffers, ``runs/top-clock.rst``).
    * - DR-12
      - Six SRAMs over the lane macro row reach about 2.4 W/mm2, above a 1.75%
        top share of the drop.
