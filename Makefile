@@ -91,7 +91,8 @@ $(eval $(call stage,$(1),6_final,flow/scripts/final.tcl,$(BUILD)/$(1)/5_3_eco.od
 endef
 
 $(eval $(call stages,bvh_lane,))
-$(eval $(call stages,flaxen_bvh,$(LANE_VIEWS)))
+# the top's own clock stage script is an input of its stages too
+$(eval $(call stages,flaxen_bvh,$(LANE_VIEWS) flow/flaxen_bvh/block_clock.tcl))
 
 # lane views for the top from the routed lane: LEF, and a timing model per
 # corner, each corner in a session of its own since a session with several
