@@ -133,10 +133,13 @@ Runs
    * - ``workload``
      - ``random_2048_a``, ``_b`` and ``_c`` back to back with an ideal L2,
        and after the last build it prints ``FIGURE build_cycles`` and
-       ``FIGURE conflict_cycles`` from the registers
+       ``FIGURE conflict_cycles`` from the registers, then fails unless they
+       are the specification's reference figures (6,934 and 465) and their
+       difference is at most 6,500
      - sustained throughput and the activity for power, DR-1, DR-2, DR-3
    * - ``equal``
-     - ``equal_2048``, printing ``FIGURE equal_build_cycles``
+     - ``equal_2048``, printing ``FIGURE equal_build_cycles`` and failing
+       unless it is the reference figure 6,441
      - DR-1, DR-2, DR-4 (1,365 nodes, longest prefixes)
    * - ``planar``
      - ``planar_2048``, ``chain_31`` and ``skewed_2048``
