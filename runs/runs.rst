@@ -339,3 +339,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - registers at 1,016.7 ps, 8,311 failing endpoints
      - ``top-clock.rst``
+   * - 30
+     - ``c2c077c``
+     - both
+     - ``.ci/run`` on a clean clone with an empty HOME, with a scratch clock tree run beside it: 7 passed, 1 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top mutants 25 of 30: mutant 27 (``pack_phase`` stuck at 1 in the fabric's write valid) stayed a survivor where run 27 set it aside
+     - ``../doc/verification.rst``

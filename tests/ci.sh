@@ -21,9 +21,14 @@ step() {
 
 rm -f "$log"/*.result
 
-# sign-off of the sources at both levels
+# sign-off of the sources at both levels, first and without the flow steps
+# beside them: a mutant whose set-aside analysis does not finish in time
+# stays a survivor. The top's mutant 27 was set aside in run 27 and stayed a
+# survivor in run 30 with other jobs running; the time limit is the likely
+# cause, not a proven one (runs/runs.rst).
 step signoff_lane signoff run signoff/bvh_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_bvh_lane &
 step signoff_top signoff run signoff/flaxen_bvh.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_flaxen_bvh &
+wait
 
 # lane through global placement, then its checks
 (
