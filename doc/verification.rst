@@ -397,9 +397,10 @@ Known weaknesses
 * The top's mutant score sits at the bar. On the same draw, run 27 set aside
   mutant 27 (``pack_phase`` stuck at 1 where it qualifies the packer's write
   valid into the fabric interface) and run 30 kept it as a survivor, giving
-  25 of 30 and a failed check. The packer's write valid is a register that
-  is low outside the pack phase, so no test can catch this mutant; the
-  set-aside analysis has a time limit. CI now runs the sign-off of the
+  25 of 30 and a failed check. The packer's write valid is a register that,
+  by reading the RTL, is low outside the pack phase, so no test should
+  catch this mutant; this was reasoned, not proved here. The set-aside
+  analysis has a time limit. CI now runs the sign-off of the
   sources before the flow steps. The other survivors of that draw (0, 14,
   19, 29 and control 91 and 102) stand as listed in the report; 102, a
   second arrival in one cycle at a crossbar queue, is a stimulus the twelve
