@@ -350,3 +350,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - top mutants 25 of 30: mutant 27 (``pack_phase`` stuck at 1 in the fabric's write valid) stayed a survivor where run 27 set it aside
      - ``../doc/verification.rst``
+   * - 31
+     - ``0707206``
+     - both
+     - ``.ci/run`` on a clean clone with an empty HOME, nothing else running (29 minutes): 8 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top mutants 26 of 30 (13, 27 and 31 set aside), control 18 of 20
+     - ``../doc/verification.rst``
