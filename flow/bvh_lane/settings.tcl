@@ -16,6 +16,12 @@ set repair_tns_percent 100
 set clock_buffer BUFx12_ASAP7_75t_L
 # hold inside a block reads 4 to 6 ps worse in flat timing
 set hold_margin 15
+# options of clock_tree_synthesis beyond the flow's own
+set tree_options {}
+
+# setup repair after the clock tree, at global route and in the routed ECO:
+# the arguments of repair_timing -setup, or none for no repair
+set routed_setup_repair {-repair_tns 100}
 
 # routing
 set signal_layers {M2 M6}

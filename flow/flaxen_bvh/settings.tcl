@@ -19,6 +19,14 @@ set repair_tns_percent 100
 set clock_buffer BUFx12_ASAP7_75t_L
 # hold inside a block reads 4 to 6 ps worse in flat timing
 set hold_margin 15
+# options of clock_tree_synthesis beyond the flow's own
+set tree_options {}
+
+# No setup repair after the clock tree: at the top it made no progress in 18
+# and 22 minutes (clock tree runs 28 and 29) against misses that lie in the
+# packer's logic and in the clock gates' enables, which the RTL is to mend.
+# Hold is still repaired.
+set routed_setup_repair {}
 # lane branch balance, in steps of one delay buffer
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_step 10

@@ -25,7 +25,7 @@ foreach inst [find_instances bvh_lane] {
 # clock wires on M5, whose resistance is a third of the platform's estimate
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable \
-  -apply_ndr none -dont_use_dummy_load
+  -apply_ndr none -dont_use_dummy_load {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Each SRAM clock pin gets a buffer of its own near the pin, fed from a net
@@ -217,7 +217,9 @@ if {[llength $blocks]} {
 }
 
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -repair_tns 100
+if {[llength $routed_setup_repair]} {
+  repair_timing -setup {*}$routed_setup_repair
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -18,7 +18,9 @@ estimate_parasitics -global_routing
 # margins, since slews grow once the wires are extracted (sign-off run 17
 # read 44 pins over the limit on the routed lane)
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -repair_tns 100
+if {[llength $routed_setup_repair]} {
+  repair_timing -setup {*}$routed_setup_repair
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # repairs moved cells, so the routes of their nets are redone

@@ -34,7 +34,9 @@ repair_timing -hold -hold_margin $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 # Buffering needs trees from the global routes, which new cells have left
 # incomplete (RSZ-0074), so setup is repaired by sizes and thresholds alone.
-repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+if {[llength $routed_setup_repair]} {
+  repair_timing -setup {*}$routed_setup_repair -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
 
 # resized cells are unlocked too, since they may now overlap a neighbour
 set changed {}
