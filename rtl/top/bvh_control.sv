@@ -10,6 +10,10 @@ module bvh_control
   output logic                         cmd_done,
   output logic                         busy,
   output logic [2:0]                   phase,
+  output logic                         load_phase,
+  output logic                         hist_phase,
+  output logic                         queue_phase,
+  output logic                         pack_phase,
   output logic                         start,
   output logic [2:0]                   pass,
   output logic                         last_pass,
@@ -91,6 +95,10 @@ module bvh_control
 
   // lane status is current only when nothing reached the lane pins lately
   logic [2:0] phase_q;
+  logic       load_q;
+  logic       hist_q;
+  logic       queue_q;
+  logic       pack_q;
   logic       start_q;
   logic       traffic;
   logic [1:0] quiet;
@@ -165,6 +173,10 @@ module bvh_control
       error_q <= 1'b0;
       error_wait <= 1'b0;
       phase_q <= PHASE_IDLE;
+      load_q <= 1'b0;
+      hist_q <= 1'b0;
+      queue_q <= 1'b0;
+      pack_q <= 1'b0;
       start_q <= 1'b0;
       pass_q <= '0;
       cmd_done <= 1'b0;
@@ -192,6 +204,10 @@ module bvh_control
 
       if (phase_end) begin
         phase_q <= phase_next;
+        load_q <= phase_next == PHASE_LOAD;
+        hist_q <= phase_next == PHASE_HIST;
+        queue_q <= phase_next == PHASE_SCATTER || phase_next == PHASE_REFIT;
+        pack_q <= phase_next == PHASE_PACK;
         start_q <= phase_next != PHASE_IDLE;
         if (phase_q == PHASE_LOAD)
           pass_q <= '0;
@@ -208,6 +224,24 @@ module bvh_control
 
   assign busy = busy_q;
   assign phase = phase_q;
+
+  // The phase flags are registers of their own, set with the phase, since
+  // they open the units' clock gates: a gate takes its clock some 450 ps
+  // ahead of the registers (clock tree run 29), so its enable must come
+  // from a register over a short wire and not from a decode of phase_q
+  // across the spine (u_packer_gate's enable missed by 354 ps there, and
+  // the pack decode on the packer's response valids by 87.8 ps in placement
+  // run 25). They equal the decode of the phase in every cycle.
+  assign load_phase = load_q;
+  assign hist_phase = hist_q;
+  assign queue_phase = queue_q;
+  assign pack_phase = pack_q;
+
+  always @(posedge clk) begin
+    if (rst_n)
+      flags_are_phase: assert (load_q == (phase_q == PHASE_LOAD) && hist_q == (phase_q == PHASE_HIST)
+        && queue_q == (phase_q == PHASE_SCATTER || phase_q == PHASE_REFIT) && pack_q == (phase_q == PHASE_PACK));
+  end
   assign start = start_q;
   assign pass = pass_q;
   assign last_pass = final_pass;

@@ -65,6 +65,10 @@ module flaxen_bvh
   // control
   logic                         busy;
   logic [2:0]                   phase;
+  logic                         load_phase;
+  logic                         hist_phase;
+  logic                         queue_phase;
+  logic                         pack_phase;
   logic                         start;
   logic [2:0]                   pass;
   logic                         last_pass;
@@ -104,6 +108,10 @@ module flaxen_bvh
     .cmd_done          (cmd_done),
     .busy              (busy),
     .phase             (phase),
+    .load_phase        (load_phase),
+    .hist_phase        (hist_phase),
+    .queue_phase       (queue_phase),
+    .pack_phase        (pack_phase),
     .start             (start),
     .pass              (pass),
     .last_pass         (last_pass),
@@ -132,16 +140,7 @@ module flaxen_bvh
     .node_count        (node_count)
   );
 
-  // phase decode
-  logic load_phase;
-  logic hist_phase;
-  logic queue_phase;
-  logic pack_phase;
-
-  assign load_phase = phase == PHASE_LOAD;
-  assign hist_phase = phase == PHASE_HIST;
-  assign queue_phase = phase == PHASE_SCATTER || phase == PHASE_REFIT;
-  assign pack_phase = phase == PHASE_PACK;
+  // phase flags: registers in the control, each equal to a decode of phase
 
   // unit clock gates
   logic distributor_clk;
