@@ -701,3 +701,15 @@ Changes after the freeze:
        ``load`` through the room comparators, the resume choice over sixteen
        contexts and ``resume_reserve`` back to ``load`` (about 30 cells,
        1,180 ps)
+   * - ``9e7300e``
+     - control: the four phase flags that open the units' coarse clock gates
+       (load, hist, queue, pack) are registers of their own, set with the
+       phase, in place of decodes of the phase register at the top. Cycle
+       behaviour unchanged (the bench prints the same figures, 6,934 / 465 /
+       6,441); a k-induction proof (``tests/rtl_change/phase_flags``) shows
+       them equal to the decode in every cycle.
+     - clock tree run 29 (a scratch tree on placement run 25): a coarse gate
+       takes its clock some 450 ps ahead of the registers, and
+       ``u_packer_gate``'s enable, decoded from the phase across the spine,
+       missed by 354 ps; placement run 25 read the same decode on the
+       packer's response valids at -87.8 ps

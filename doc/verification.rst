@@ -363,7 +363,7 @@ each of them and checks that they agree.
 Proofs of the RTL changes
 -------------------------
 
-The packer changes after the RTL freeze that keep its cycle behaviour carry
+The changes after the RTL freeze that keep the cycle behaviour carry
 k-induction proofs (SymbiYosys with Yices), run by ``make rtl-proofs`` and in
 CI. Each is also run on a break of the change (``BAD=1``), where it must fail.
 
@@ -384,6 +384,14 @@ CI. Each is also run on a break of the change (``BAD=1``), where it must fail.
        stood in commit ``8a0e449``
      - starts in reset; at most one growing pop or growing continuation a
        cycle; reservations of 0 to 4
+   * - ``tests/rtl_change/phase_flags``
+     - the control's registered phase flags (load, hist, queue, pack), which
+       open the units' clock gates, equal the decode of its phase register in
+       every cycle after reset (assertion ``flags_are_phase``); the break sets
+       the pack flag at reset and fails at step 2
+     - starts in reset; any inputs. The clock gate in front of the command
+       descriptor is modelled as open, which lets that register take any
+       value in every cycle, a superset of what the real register can hold
 
 The second proof's one-step assumption is the packer's assertion
 ``one_step_a_cycle``, which the twelve bench runs check in every cycle. A
