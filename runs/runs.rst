@@ -361,3 +361,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - top mutants 26 of 30 (13, 27 and 31 set aside), control 18 of 20
      - ``../doc/verification.rst``
+   * - 32
+     - ``9e7300e``
+     - ``flaxen_bvh``
+     - detailed placement on run 24's lane views, ``make`` with 8 threads
+     - -72.0
+     - -147,961
+     - -34.8 (before the tree)
+     - -
+     - -
+     - 154,708 cells, 84.7% used, 10.8% SLVT
+     - ``top-placement.rst``

@@ -285,3 +285,63 @@ trip, which the cycle budget (31 cycles left) does not allow. The next fixes
 are logic-only: a copy of the pack-phase flag registered beside the packer,
 and the expansion choice formed for each arriving slot ahead of the record.
 Neither has been made.
+
+Run 32: registered phase flags
+------------------------------
+
+Commit ``9e7300e`` makes the four phase flags that open the coarse clock
+gates registers of the control, set with the phase, in place of decodes of
+``phase`` at the top (the reason is the gate enable of clock tree run 29). The
+top was synthesised and placed again by ``make`` with 8 threads, on the lane
+views of run 24, with the constraints of ``6934597``::
+
+  cells 154708
+  flops 23646
+  slvt_pct 10.8
+  utilisation_pct 84.7
+  slow_setup_wns_ps -72.0
+  slow_setup_tns_ps -147961.0
+  fast_hold_wns_ps -34.8
+
+Synthesis gives 149,014 cells, and the four flag registers stand beside the
+three phase bits (``u_control.load_phase`` and so on), not merged with them.
+The worst slack improves by 30 ps and misses the -50 ps allowed at this stage
+by 22 ps; the total gets worse, since 4,000 endpoints now fail against 2,873.
+Grouped by start point (a scratch report of the 4,000 worst endpoints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - endpoints
+     - worst (ps)
+   * - ``u_control.pack_phase``, through the response gating into a
+       context's expansion and follow choice
+     - 379
+     - -72.0
+   * - ``u_packer.u_load.single_growing``, the loop through the pop decision
+     - 2,812
+     - -70.8
+   * - crossbar queue slots (``u_crossbar...value``, ``read_slot``)
+     - 589
+     - -69.9
+   * - a context's ``child_count`` and ``follow_class``
+     - 180
+     - -65.1
+   * - other (collector, assembler, lane ports, fabric tag)
+     - 40
+     - -61.9
+
+The flag register drives the gate, the four response valids, the output
+buffer's selects and the crossbar, and placement buffers it three times
+(152 ps to the first gate of the response decode). Its paths now end where
+the queue slots' do, in the expansion and follow choice, so the restructured
+choice below serves both. The load loop through ``single_growing`` has grown
+from 573 to 2,812 endpoints at about the same slack.
+
+A restructured expansion and follow choice (each case of arriving slot
+formed ahead of the record, the late node write only selecting) was written
+in a scratch clone and proved equal to the present context by k-induction.
+Synthesised alone without wires, it moves the context's worst slack from the
+late response inputs from -560 to -414 ps, for about 12% more cells a
+context. It has not been placed at the top and is not in the RTL.
