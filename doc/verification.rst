@@ -188,10 +188,14 @@ Runs
        ``rst_n`` is asserted alone two ring cycles into a ``SCRATCH`` write,
        with an access during the reset and accesses from the first cycles
        after it, and four more core resets come 8 to 11 ring cycles into
-       further writes.
+       further writes. Two ring resets carry frames of their own, a
+       ``SCRATCH`` write and part of another in the first and a ``SCRATCH``
+       write and an ``ID`` read in the second, with the last byte on the
+       final edge of ``ring_rst_n`` low and a ``SCRATCH`` read in the first
+       ring cycle after it.
      - A ring reset leaves the build untouched. R2-4 (a refused write is
        never done after the reset). ``BUILD_COUNT`` is cleared by the core
-       reset.
+       reset. Bytes sampled with ``ring_rst_n`` low are dropped.
    * - ``registers``
      - ``ID``, ``SCRATCH`` patterns, writes to unused and read-only
        addresses and ``CONTROL`` reads, then descriptors with counts 0,
@@ -413,6 +417,16 @@ Known weaknesses
   19, 29 and control 91 and 102) stand as listed in the report; 102, a
   second arrival in one cycle at a crossbar queue, is a stimulus the twelve
   runs do not make.
+
+* Mutants 14 and 0 of that draw change no output. Mutant 14 lets the ring
+  port load its command and address register from a byte that arrives in a
+  ring reset. The reset still holds the frame state, and the first command
+  byte after the reset loads the register again in the cycle that starts the
+  frame, before the request rises, so the core never samples the stray value.
+  The ``ring_reset`` run sends such bytes. Mutant 0 inverts the top bit of a
+  snapping offset on its hold path, which is clocked only while the lane is in
+  reset, and every build loads the offset from its header before the first
+  box.
 
 * Mutant 19 of the top's draw on commit ``885a6da`` survives: it inverts one
   room flag in ``bvh_packer_load`` after a growing continuation of one

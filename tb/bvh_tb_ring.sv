@@ -17,6 +17,7 @@ module bvh_tb_ring (
   int          resets = 0;
   bit          stray_pending = 1'b0;
   logic [7:0]  stray_byte = '0;
+  logic [7:0]  held_bytes [$];
   int          accesses = 0;
   int          answer_bytes = 0;
   longint      ring_cycle = 0;
@@ -67,6 +68,9 @@ module bvh_tb_ring (
       stray_pending = 1'b0;
       ring_in_valid <= 1'b1;
       ring_in_data <= stray_byte;
+    end else if (held && reset_hold < held_bytes.size()) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= held_bytes.pop_front();
     end else if (!held && outgoing.size() != 0) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= outgoing.pop_front();
@@ -93,6 +97,13 @@ module bvh_tb_ring (
     reset_hold = length;
     while (reset_hold > 2)
       @(posedge ring_clk);
+  endtask
+
+  // Bytes queued here go out on the last edges of the next reset, the last
+  // one sampled on the final edge with ring_rst_n low.
+  task automatic reset_with_bytes(input int length, input logic [7:0] bytes [$]);
+    held_bytes = bytes;
+    reset(length);
   endtask
 
   task automatic send_stray(input logic [7:0] value);

@@ -1051,6 +1051,24 @@ module flaxen_bvh_tb;
     settle_scratch(value, 1'b1);
     $display("%t: ring reset after a write frame, SCRATCH 0x%08h", $time, value);
 
+    // frames sent while ring_rst_n is low
+    write_register(REG_SCRATCH, 32'h2468_ace0);
+    u_ring.reset_with_bytes(20, '{{1'b1, REG_SCRATCH}, 8'hdf, 8'h9b, 8'h57, 8'h13,
+                                  {1'b1, REG_SCRATCH}, 8'h11, 8'h22});
+    u_ring.read(REG_SCRATCH, value);
+    if (value != 32'h2468_ace0)
+      fail($sformatf("SCRATCH 0x%08h after a write frame sent in a ring reset", value));
+    u_ring.reset_with_bytes(12, '{{1'b1, REG_SCRATCH}, 8'h33, 8'h44, 8'h55, 8'h66,
+                                  {1'b0, REG_ID}});
+    u_ring.read(REG_SCRATCH, value);
+    if (value != 32'h2468_ace0)
+      fail($sformatf("SCRATCH 0x%08h after a read of ID sent in a ring reset", value));
+    write_register(REG_SCRATCH, 32'h0f1e_2d3c);
+    read_register(REG_SCRATCH, value);
+    if (value != 32'h0f1e_2d3c)
+      fail($sformatf("SCRATCH 0x%08h after frames sent in ring resets", value));
+    $display("%t: frames sent in ring resets dropped", $time);
+
     wait_done(1);
     check_registers(1'b1);
 
