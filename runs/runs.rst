@@ -372,3 +372,25 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 154,708 cells, 84.7% used, 10.8% SLVT
      - ``top-placement.rst``
+   * - 33
+     - ``9e7300e``
+     - ``flaxen_bvh``
+     - clock tree by ``make`` with 8 threads, hold repair only (62 minutes)
+     - -334.3
+     - -825,718
+     - -113.4 (-109.7 slow)
+     - -
+     - -
+     - 179,392 cells, 86.0% used, 21,406 hold buffers
+     - ``top-clock.rst``
+   * - 34
+     - ``9e7300e``
+     - ``flaxen_bvh``
+     - global route on run 33; hold repair stopped after 47 minutes
+     - -
+     - -
+     - -133.1 (before repair)
+     - 0
+     - -
+     - 2,195,551 um of wire, 44.8% of the resource
+     - ``top-clock.rst``

@@ -114,3 +114,110 @@ next changes, none of them made:
 * setup repair at the tree bounded in passes for the top, which needs a
   setting that the lane's stage does not read, so that the lane's stages and
   views stay as built.
+
+Run 33: the tree on registered phase flags
+------------------------------------------
+
+Commit ``9e7300e`` (registered phase flags) was placed in run 32 and taken
+through the clock stage by ``make`` with 8 threads. The top now repairs only
+slews and hold after the tree (``routed_setup_repair`` is empty in its
+settings), so the stage ended in 62 minutes, most of them in hold repair::
+
+  cells 179392
+  buffers 44512
+  utilisation_pct 86.0
+  slow_setup_wns_ps -334.3
+  slow_setup_tns_ps -825717.6
+  slow_hold_wns_ps -109.7
+  fast_hold_wns_ps -113.4
+  slow_clock_mean_ps 917.4
+  fast_clock_mean_ps 534.4
+
+Hold repair found 17,455 endpoints at -159.5 ps and inserted 21,406 buffers,
+and stopped at -113.4 ps (RSZ-0064). Registers sit at 917.4 ps at the slow
+corner (1,016.7 ps in run 29). The phase-flag gate enables no longer fail: of
+the 91 failing gate enables, the worst are the fine gates. A scratch report
+of the stage's database groups the failing endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup (slow corner)
+     - endpoints
+     - worst (ps)
+   * - gate enables (``u_stage_gate``, the contexts' ``u_parent_gate``,
+       the fabric's request gates)
+     - 91
+     - -343.8
+   * - packer registers
+     - 9,444
+     - -205.5
+   * - lane ports (``g_port``)
+     - 489
+     - -173.0
+   * - output buffer SRAMs (``u_obuf0``, ``u_obuf1``)
+     - 276
+     - -215.1
+   * - other
+     - 67
+     - -105.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold (fast corner, after repair)
+     - endpoints
+     - worst (ps)
+   * - from input ports (``l2_rsp_*``)
+     - 529
+     - -172.4
+   * - to or from the lanes' pins
+     - 2,478
+     - -127.9
+   * - lane ports (``g_port``)
+     - 505
+     - -127.3
+   * - fabric, packer and other registers
+     - 3,476
+     - -111.2
+
+A fine gate takes its enable from the response decode in the same cycle
+(``origin_write`` for a context's parent gate), and its clock pin sits
+ahead of the registers by its own subtree, some 400 ps here, so the enable
+has about 600 ps in place of a cycle. The ungated registers (``clk_regs``)
+hang behind a chain of 20 balance buffers (``delaybuf_114`` to
+``delaybuf_133``), which puts the fabric's input registers about 140 ps
+after the mean arrival that the input ports count from, at the fast corner;
+the input ports' hold misses follow from that. The lane branches were
+balanced at the slow corner only, and the lanes' pins miss hold at the fast
+one.
+
+A scratch trial of the tree builder's ``-balance_levels`` on the same placed
+database built the same tree: this build reports the option as obsolete
+(CTS-0132), and the fabric's input registers read the same -137.2 ps of hold
+before repair. The gates and the balance chain are the next work, not an
+option of the tree builder: fine gates whose enables come from the response
+decode turned into load enables or fed from registers, and the balance of the
+lane branches judged at both corners.
+
+Run 34: global route on run 33's tree, stopped
+----------------------------------------------
+
+The global-route stage started from run 33's database. Global routing
+itself took a minute and left no overflow::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              855191        460706           53.87%             0 /  0 /  0
+  M3             1477900        910976           61.64%             0 /  0 /  0
+  M4             1358023        581898           42.85%             0 /  0 /  0
+  M5             1342877        689180           51.32%             0 /  0 /  0
+  M6              998416        206798           20.71%             0 /  0 /  0
+  M7             1002204        301910           30.12%             0 /  0 /  0
+  Total          7034611       3151468           44.80%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 2195551 um
+
+Hold repair on the routed estimates then found 9,307 endpoints at -133.1 ps.
+After 47 minutes and five legalisation rounds it had added 1,679 cells and
+was still running. Setup stood at -334 ps with 10,367 failing endpoints, so
+the run was stopped ahead of detailed routing: the misses come from the
+tree's structure and not from wires. The top has no routed database yet.
