@@ -221,3 +221,41 @@ After 47 minutes and five legalisation rounds it had added 1,679 cells and
 was still running. Setup stood at -334 ps with 10,367 failing endpoints, so
 the run was stopped ahead of detailed routing: the misses come from the
 tree's structure and not from wires. The top has no routed database yet.
+
+The project's clock report on run 33's database (``make clock-report
+CLOCK_STAGE=4_cts``, placement estimates) gives the lane branches and the
+registers, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - slow mean
+     - slow min to max
+     - fast mean
+     - fast min to max
+   * - top registers (23,389)
+     - 1,032.9
+     - 964.1 to 1,130.4
+     - 666.2
+     - 618.0 to 762.5
+   * - top SRAMs (3)
+     - 1,012.4
+     - 970.1 to 1,037.0
+     - 667.5
+     - 620.4 to 704.0
+   * - lane clock pins (4)
+     - 552.4 to 554.0
+     -
+     - 372.2 to 373.7
+     -
+   * - lane registers (pin plus the lane's insertion)
+     - 1,002.3
+     - 1,001.6 to 1,003.2
+     - 622.2
+     - 621.5 to 623.0
+
+The four lane branches are equal within 1.6 ps (DR-11). The lanes' registers
+sit 30.6 ps ahead of the top's mean at the slow corner and 44.0 ps at the
+fast one: the balance chain was sized on the arrivals before hold repair,
+and the top's registers spread over 166 ps.

@@ -40,18 +40,26 @@ add_pdn_connect -grid rams -layers {M4 M5}
 
 pdngen
 
-# pdngen also makes pins where the M6 and M8 straps meet the die edge; the
-# bumps feed M9 only
+# pdngen also makes pin shapes where the M6 and M8 straps meet the die edge,
+# all in one pin with the M9 shapes; the bumps feed M9 only, so the pin is
+# made again from its M9 shapes
 foreach name {VDD VSS} {
-  foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] {
-    set layers {}
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      lappend layers [[$box getTechLayer] getName]
+      set layer [$box getTechLayer]
+      if {[$layer getName] eq "M9"} {
+        lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
-    if {"M9" ni $layers} {
-      odb::dbBPin_destroy $bpin
-    }
+    odb::dbBPin_destroy $bpin
   }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach shape $shapes {
+    odb::dbBox_create $bpin {*}$shape
+  }
+  $bpin setPlacementStatus FIRM
 }
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
