@@ -7,16 +7,19 @@ radix tree bottom-up and writes it back as 64-byte 4-wide nodes. The design is
 one top level, `flaxen_bvh`, around four instances of one hardened lane
 partition, `bvh_lane`, in ASAP7 at 1.0 GHz.
 
-![placed top (run 25): four lane abstracts around the spine, output buffers on the south edge](doc/images/flaxen_bvh_placed.png)
+![placed top (run 32): four lane abstracts around the spine, output buffers on the south edge](doc/images/flaxen_bvh_placed.png)
 
 The design is not signed off. The lane is routed to GDS with its timing ECO
 and hand-off views, and signs off (SIGNOFF PASS, 27 checks passed, run 21).
-The top is placed on a floorplan that routes but misses the period by 102 ps
-at placement (run 25), against 50 ps allowed at that stage. Its clock tree
-was built once without repair (run 29, scratch): 1.02 ns of insertion, most
-of it balance delay for the gated branches, with the coarse gates' enables
-354 ps late; the tree stage's setup repair did not converge (run 28). Its
-routing, GDS, full sign-off and flat timing have not run. Open items stand in `signoff/pending`. The RTL was
+The top is placed on a floorplan that routes but misses the period by 72 ps
+at placement (run 32), against 50 ps allowed at that stage. Its clock tree
+stage runs (run 33) but leaves setup at -334 ps and hold at -113 ps after
+21,406 hold buffers: the fine clock gates' enables come too late for gates
+that take their clock 400 ps ahead of the registers, and the ungated
+registers hang behind 20 balance buffers. Global routing on that tree has no
+overflow (run 34); the run was stopped in hold repair ahead of detailed
+routing. The top's routing, GDS, full sign-off and flat timing have not run.
+Open items stand in `signoff/pending`. The RTL was
 frozen at commit `4a105a4`; the top's packer has changed since for placed
 timing, each change listed with its reason in the specification's RTL freeze
 section.
@@ -32,22 +35,22 @@ parasitics.
 |---|---|---|---|
 | build cycles without conflicts | at most 6,500 | 6,469 (6,934 less 465 conflict cycles) | 14 |
 | lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off | 21, 26 |
-| top setup, placed | WNS no worse than -50 ps | -101.9 ps, TNS -67.8 ns (read responses into the packer's contexts) | 25 |
-| SLVT share of cells | at most 28% | 15.7% in the routed lane, 9.2% in the placed top | 24, 25 |
+| top setup, placed | WNS no worse than -50 ps | -72.0 ps, TNS -148.0 ns (pack-phase flag and read responses into the packer's contexts, the load loop) | 32 |
+| SLVT share of cells | at most 28% | 15.7% in the routed lane, 10.8% in the placed top | 24, 32 |
 | lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
 | lane starting utilisation | 53% | 53.0% | 3 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
 | channel between lanes | at most 10 um | 9.96 um | 16 |
-| top routing congestion | no overflow | 0 after global routing of the placed top, on the netlist before the packer's pipelining | 15 |
-| cells | about 124,000 | about 398,000 after synthesis (62,250 a lane, 149,450 top) | 24, 25 |
+| top routing congestion | no overflow | 0 after global routing of the top's clock stage, 44.8% of the resource | 34 |
+| cells | about 124,000 | about 398,000 after synthesis (62,250 a lane, 149,014 top) | 24, 32 |
 | mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 26 of 30; control 16 and 18 of 20 | 13, 27 |
 | coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.5% and 97.8% | 13, 27 |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top not run | 21 |
 | routing, DRC, LVS | clean | lane: routing, DRC and LVS pass in sign-off; top not run | 21 |
-| top clock tree | built and repaired | built without repair only: registers at 1,016.7 ps at SS, gate enables -354.1 ps, 8,311 failing endpoints | 28, 29 |
+| top clock tree | built and repaired | built with hold repair only: registers at 1,032.9 ps mean at SS, setup -334.3 ps (fine gate enables), hold -113.4 ps; lane branches equal within 1.6 ps | 33 |
 | flat timing | met | not run (the top is not routed) | |
 
-The figures come from commits `f24d3ed` to `6934597`; each run record says
+The figures come from commits `f24d3ed` to `9e7300e`; each run record says
 which. The routed lane is pictured in `doc/images/bvh_lane_routed.png`.
 
 ## Closed and open
@@ -65,15 +68,15 @@ Closed since: the lane's IR drop, slew and setup misses (the lane rebuilt
 with measured SRAM clock buffer places and slew margins, run 20, signs off in
 run 21).
 
-Open: the top's clock structure (registered enables beside the coarse clock
-gates, no gate behind a gate on the packer's clock, bounded repair at the
-tree; `runs/top-clock.rst`), the top's placed timing (read responses from the crossbar queues into
-the packer contexts' expansion choice, run 25; the stack limit's loop is
-gone since commit `fbb30ed`), the top's clock tree,
-routing and GDS, the full sign-off of the top, flat timing across both
-levels, the top's size against the locked cell count, the parity ECO, and
-the lane's SRAM clock lead (about 7 ps ahead of their drivers for the sort
-SRAMs, against the planned 40).
+Open: the top's clock structure (the fine gates whose enables come from the
+same cycle's response decode, gates behind gates, and the balance chain in
+front of the ungated registers; `runs/top-clock.rst`), the top's placed
+timing (the pack-phase flag and read responses into the packer contexts'
+expansion and follow choice, and the load loop, run 32), the top's routing
+and GDS, the full sign-off of the top, flat timing across both levels, the
+top's size against the locked cell count, the parity ECO, and the lane's SRAM
+clock lead (about 7 ps ahead of their drivers for the sort SRAMs, against the
+planned 40).
 
 ## Layout of the repository
 
