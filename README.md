@@ -10,7 +10,7 @@ partition, `bvh_lane`, in ASAP7 at 1.0 GHz.
 ![placed top (run 32): four lane abstracts around the spine, output buffers on the south edge](doc/images/flaxen_bvh_placed.png)
 
 The design is not signed off. The lane is routed to GDS with its timing ECO
-and hand-off views, and signs off (SIGNOFF PASS, 27 checks passed, run 21).
+and hand-off views, and signs off (SIGNOFF PASS, 28 checks passed, run 26).
 The top is placed on a floorplan that routes but misses the period by 72 ps
 at placement (run 32), against 50 ps allowed at that stage. Its clock tree
 stage runs (run 33) but leaves setup at -334 ps and hold at -113 ps after
@@ -20,7 +20,7 @@ registers hang behind 20 balance buffers. Global routing on that tree has no
 overflow (run 34); the run was stopped in hold repair ahead of detailed
 routing. The top's routing, GDS, full sign-off and flat timing have not run.
 Open items stand in `signoff/pending`. The RTL was
-frozen at commit `4a105a4`; the top's packer has changed since for placed
+frozen at commit `4a105a4`; the top's packer and control have changed since for
 timing, each change listed with its reason in the specification's RTL freeze
 section.
 
