@@ -394,3 +394,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 2,195,551 um of wire, 44.8% of the resource
      - ``top-clock.rst``
+   * - 35
+     - ``4b09d25`` with the restructured expansion choice (scratch branch, dropped)
+     - ``flaxen_bvh``
+     - detailed placement on run 24's lane views, 8 threads, scratch folder
+     - -109.4
+     - -338,466
+     - -35.3 (before the tree)
+     - -
+     - -
+     - 159,502 cells, 84.6% used, 11.0% SLVT
+     - ``top-placement.rst``

@@ -344,4 +344,26 @@ formed ahead of the record, the late node write only selecting) was written
 in a scratch clone and proved equal to the present context by k-induction.
 Synthesised alone without wires, it moves the context's worst slack from the
 late response inputs from -560 to -414 ps, for about 12% more cells a
-context. It has not been placed at the top and is not in the RTL.
+context. Placed at the top it was worse (run 35) and is not in the RTL.
+
+Run 35: the restructured expansion choice, placed (scratch)
+-----------------------------------------------------------
+
+The restructured expansion and follow choice above was synthesised and
+placed as in run 32, in a scratch folder on a branch of ``4b09d25``, with 8
+threads::
+
+  synthesis: 152,848 cells (149,014 in run 32)
+  cells 159502
+  slvt_pct 11.0
+  utilisation_pct 84.6
+  slow_setup_wns_ps -109.4
+  slow_setup_tns_ps -338466.3
+  fast_hold_wns_ps -35.3
+
+It is worse than run 32 by 37 ps and more than doubles the total. The worst
+endpoints move to the lane lists, the load counts and ``start_class``
+(-109.4 to -104.2 ps), with the contexts' ``follow_lane`` among them: the
+3,800 extra cells in the sixteen contexts lengthen the spine's other paths
+more than the earlier choice shortens its own. The change was dropped; the
+pre-screen without wires (-560 to -414 ps) did not predict placement here.
