@@ -147,3 +147,14 @@ target of 207.2 (node 0) and 222.6 against 211.3 (node 1); the sort SRAMs
 came about 7 ps ahead of their drivers' mean instead of the planned 40 ps,
 which the sign-off's hold (+10.0 ps) and setup (+2.2 ps) tolerate but which
 stays open against the clock plan.
+
+Run 36: rebuild after the settings change
+-----------------------------------------
+
+Commit ``6add163`` moved the clock tree's options and the setup repair after
+the tree into each level's settings, which changes the inputs of every lane
+stage, so ``make lane`` with 8 threads rebuilt the lane from the floorplan in
+62 minutes. The lane keeps its own repair (``-repair_tns 100``) and no tree
+options. It gave 71,968 cells again, and its final database hashed as run
+24's, so the views were not written again and the top's stages kept their
+stamps. Sign-off run 26 stands for this lane.

@@ -405,3 +405,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 159,502 cells, 84.6% used, 11.0% SLVT
      - ``top-placement.rst``
+   * - 36
+     - ``6add163`` (lane RTL as ``f24d3ed``)
+     - ``bvh_lane``
+     - ``make lane`` with 8 threads from the floorplan, after the flow settings moved into each level's settings (62 minutes)
+     - +2.2 (as run 26)
+     - 0
+     - +10.0 (as run 26)
+     - 0
+     - -
+     - 71,968 cells; the final database is byte for byte run 24's, so the views' stamps did not change
+     - ``lane-route.rst``
