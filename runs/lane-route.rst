@@ -157,4 +157,5 @@ stage, so ``make lane`` with 8 threads rebuilt the lane from the floorplan in
 62 minutes. The lane keeps its own repair (``-repair_tns 100``) and no tree
 options. It gave 71,968 cells again, and its final database hashed as run
 24's, so the views were not written again and the top's stages kept their
-stamps. Sign-off run 26 stands for this lane.
+stamps. Sign-off was not run again: run 26 read the same database, while
+the GDS, DEF and SPEF written from it this time have not been signed off.
