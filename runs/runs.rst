@@ -416,3 +416,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 71,968 cells; the final database is byte for byte run 24's, so the views' stamps did not change
      - ``lane-route.rst``
+   * - 37
+     - ``9e7300e`` with the gate nesting removed (scratch branch)
+     - ``flaxen_bvh``
+     - detailed placement, then the clock stage without repair, 8 threads, scratch folders
+     - -171.4 placed, -484.2 after the tree
+     - -644,328 placed, -1,088,681 after the tree
+     - -85.7 (after the tree, before repair)
+     - -
+     - -
+     - 155,818 cells placed, 84.8% used, 8.3% SLVT; registers at 776.5 ps
+     - ``top-clock.rst``

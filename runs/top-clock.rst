@@ -259,3 +259,50 @@ The four lane branches are equal within 1.6 ps (DR-11). The lanes' registers
 sit 30.6 ps ahead of the top's mean at the slow corner and 44.0 ps at the
 fast one: the balance chain was sized on the arrivals before hold repair,
 and the top's registers spread over 166 ps.
+
+Run 37: clock gates without nesting (scratch)
+---------------------------------------------
+
+A scratch branch removed the gate nesting at the top: every gate takes the
+ungated clock, with the enclosing gates' enables (each with its reset term)
+folded into its own, and ``u_packer_gate`` is gone (129 gates in place of
+130). The bench prints the same figures, four-state and the proofs pass, a
+structural check finds no gate behind another (and 114 on ``9e7300e``), and a
+trace of the 117 changed gated clocks in all twelve bench runs matched the
+nested design's cycle for cycle. Synthesis gave 149,082 cells. It was placed
+as in run 32 and taken through the clock stage without any repair, in a
+scratch folder with 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - nested (runs 32 and 33)
+     - without nesting (run 37)
+   * - placed slow WNS (ps)
+     - -72.0
+     - -171.4
+   * - placed slow TNS (ns)
+     - -148.0
+     - -644.3
+   * - register mean before the lane balance, slow (ps)
+     - 890.4
+     - 649.1
+   * - lane balance
+     - delay buffers ahead of the lanes
+     - 8 delay buffers ahead of the registers, at 776.5 ps
+   * - setup after the tree, before repair (ps)
+     - -334.3 after hold repair
+     - -484.2, TNS -1,088.7 ns
+   * - hold after the tree, before repair (ps)
+     - -159.5
+     - -85.7
+
+The tree is about 240 ps shorter and hold before repair is half as bad, but
+the fine gates' enables miss by more: ``u_stage_gate`` at -484.2 ps and the
+contexts' parent gates at -347 to -369 ps, since the packer's open flag is
+now in each of their enables. The placed figures differ mostly in the list
+and context paths, not in the gates, which shows how far placement of this
+spine moves between two netlists of nearly equal logic. The branch
+(``wip/clock-gates``) is kept out of the RTL until the fine gates' enables
+are mended with it.
