@@ -406,17 +406,23 @@ does evaluate it.
 Known weaknesses
 ----------------
 
-* The top's mutant score sits at the bar. On the same draw, run 27 set aside
-  mutant 27 (``pack_phase`` stuck at 1 where it qualifies the packer's write
-  valid into the fabric interface) and run 30 kept it as a survivor, giving
-  25 of 30 and a failed check. The packer's write valid is a register that,
-  by reading the RTL, is low outside the pack phase, so no test should
-  catch this mutant; this was reasoned, not proved here. The set-aside
-  analysis has a time limit. CI now runs the sign-off of the
-  sources before the flow steps. The other survivors of that draw (0, 14,
-  19, 29 and control 91 and 102) stand as listed in the report; 102, a
-  second arrival in one cycle at a crossbar queue, is a stimulus the twelve
-  runs do not make.
+* The top's mutant score is under the bar since commit ``9e7300e``: 25 of
+  30 against 26, listed in the pending rows. On the earlier draws, runs 27
+  and 31 set aside mutant 27 (``pack_phase`` stuck at 1 where it qualifies
+  the packer's write valid into the fabric interface) by the rule for
+  mutants that show only in scan mode, and run 30 kept it. Since the phase
+  flags became registers, the analysis stops at its fixed CPU limits (20 s
+  for the proof, 101 s for the scan-mode rule; both logs empty) in every
+  run, with the machine quiet too (run 38), and a larger ``patience`` (8 and
+  16, run 39) does not raise those limits. By reading the RTL the packer's
+  write valid is low whenever its clock is gated off outside the pack phase,
+  so no functional test can catch this mutant; this was reasoned, not
+  proved. By reading the RTL too, mutant 29 (bit 4 of the prefix scan's
+  digit count forced after a clear) makes ``done`` come after 32 digits in place of 64, which the
+  phase end masks since it also waits for the lanes to settle. The other
+  survivors are 0, 14 and 19 (below) and control 91 and 102; 102, a second
+  arrival in one cycle at a crossbar queue, is a stimulus the twelve runs do
+  not make.
 
 * Mutants 14 and 0 of that draw change no output. Mutant 14 lets the ring
   port load its command and address register from a byte that arrives in a

@@ -427,3 +427,25 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 155,818 cells placed, 84.8% used, 8.3% SLVT; registers at 776.5 ps
      - ``top-clock.rst``
+   * - 38
+     - ``cedf1bd``
+     - both
+     - ``.ci/run`` on a clean clone with an empty HOME, nothing else running: 7 passed, 1 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top mutants 25 of 30: mutant 27 stays a survivor, its proof and scan-mode analysis stopped at their CPU limits
+     - ``../doc/verification.rst``
+   * - 39
+     - ``cedf1bd`` with ``patience`` 8 and 16 (scratch clones)
+     - ``flaxen_bvh``
+     - ``signoff run --only lock,design,bench,coverage,mutants -j 4``, both at once
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25 of 30 in both; the proofs' CPU limits stay 20 s and 101 s
+     - ``../doc/verification.rst``

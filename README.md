@@ -43,7 +43,7 @@ parasitics.
 | channel between lanes | at most 10 um | 9.96 um | 16 |
 | top routing congestion | no overflow | 0 after global routing of the top's clock stage, 44.8% of the resource | 34 |
 | cells | about 124,000 | about 398,000 after synthesis (62,250 a lane, 149,014 top) | 24, 32 |
-| mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 26 of 30; control 16 and 18 of 20 | 13, 27 |
+| mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 25 of 30 since the phase flags (pending row; mutant 27 no longer set aside); control 16 and 18 of 20 | 13, 38 |
 | coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.5% and 97.8% | 13, 27 |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top not run | 21 |
 | routing, DRC, LVS | clean | lane: routing, DRC and LVS pass in sign-off; top not run | 21 |
