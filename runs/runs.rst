@@ -449,3 +449,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 25 of 30 in both; the proofs' CPU limits stay 20 s and 101 s
      - ``../doc/verification.rst``
+   * - 40
+     - ``760a99f``
+     - both
+     - ``.ci/run`` on a clean clone with an empty HOME, nothing else running (31 minutes): 8 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top mutants 25 of 30, open under its pending row; top lines 99.5%, branches 97.8%
+     - ``../doc/verification.rst``
