@@ -22,6 +22,9 @@ set tree_options {}
 # setup repair after the clock tree, at global route and in the routed ECO:
 # the arguments of repair_timing -setup, or none for no repair
 set routed_setup_repair {-repair_tns 100}
+# hold repair at global route and in the routed ECO (1), or at the clock
+# tree only (0)
+set routed_hold_repair 1
 
 # routing
 set signal_layers {M2 M6}

@@ -27,6 +27,13 @@ set tree_options {}
 # packer's logic and in the clock gates' enables, which the RTL is to mend.
 # Hold is still repaired.
 set routed_setup_repair {}
+# Hold is repaired at the clock tree only. At global route, hold repair on
+# the tree of clock run 33 ran 47 minutes without finishing (run 34), against
+# misses that come from the tree's structure: the balance chain ahead of the
+# ungated registers, and setup misses that stop hold buffers on the same
+# paths (RSZ-0064). The routed ECO then has no repair to make, and the
+# detailed routes stand.
+set routed_hold_repair 0
 # lane branch balance, in steps of one delay buffer
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_step 10

@@ -21,7 +21,9 @@ repair_design -slew_margin 15 -cap_margin 10
 if {[llength $routed_setup_repair]} {
   repair_timing -setup {*}$routed_setup_repair
 }
-repair_timing -hold -hold_margin $hold_margin
+if {$routed_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # repairs moved cells, so the routes of their nets are redone
 detailed_placement
