@@ -306,3 +306,49 @@ and context paths, not in the gates, which shows how far placement of this
 spine moves between two netlists of nearly equal logic. The branch
 (``wip/clock-gates``) is kept out of the RTL until the fine gates' enables
 are mended with it.
+
+Run 41: clock gates split by location (scratch)
+-----------------------------------------------
+
+A scratch stage split every clock gate with more than 24 clock pins on its
+output into copies before the tree: the pins were cut into groups by
+halving each group's bounding box at the median along its longer side, and
+each group got a copy of the gate at its centre, on the gate's own clock,
+enable and scan-enable nets, inner gates first. It ran on run 32's placed
+top (gates nested) and on run 37's (gates without nesting), each with 7
+threads in a scratch folder, through the tree, the lane balance and slew
+repair, without hold or setup repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - nested
+     - without nesting
+   * - gates split, copies added
+     - 129, 1,605
+     - 128, 1,298
+   * - register mean, slow (ps)
+     - 926.0
+     - 915.2
+   * - slow setup WNS (ps), TNS (ns)
+     - -541.4, -1,328.8
+     - -503.9, -1,427.2
+   * - fast hold WNS (ps)
+     - -189.4
+     - -117.8
+
+Both are worse than without copies (-334.3 ps in run 33, -484.2 ps in run
+37). The worst paths show why: the copy of ``u_stage_gate`` nearest its
+launch register still takes its clock at 682.7 ps against 1,053.9 ps at
+``u_fabric.l2_req_valid``. Below each copy the tree builder puts a root
+buffer and two leaf buffers even for 13 pins, so a copy sits about as far
+ahead of its registers as the whole gate did; the launch register lies at
+the late end of a register spread of about 200 ps; and the enable, which
+now reaches up to 20 copies across the gate's old spread, gains a chain of
+wire and slew buffers (about 750 ps from ``u_control.start`` to the
+collect gate's copies). The gate's lead over its registers comes from the
+tree builder's structure below a gate and from the register spread, not
+from one gate driving many pins, so the copies were not taken into the
+flow. The enables themselves have to come from registers or from less
+logic.
