@@ -460,3 +460,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - top mutants 25 of 30, open under its pending row; top lines 99.5%, branches 97.8%
      - ``../doc/verification.rst``
+   * - 41
+     - ``9e7300e`` (scratch stage on runs 32 and 37)
+     - ``flaxen_bvh``
+     - clock gates split into copies of at most 24 pins, tree and slew repair, no hold repair
+     - -541.4 nested, -503.9 without nesting
+     - -1,328,832 nested, -1,427,156 without nesting
+     - -189.4 nested, -117.8 without nesting
+     - -
+     - -
+     - 1,605 and 1,298 copies; not taken into the flow
+     - ``top-clock.rst``
