@@ -159,3 +159,17 @@ options. It gave 71,968 cells again, and its final database hashed as run
 24's, so the views were not written again and the top's stages kept their
 stamps. Sign-off was not run again: run 26 read the same database, while
 the GDS, DEF and SPEF written from it this time have not been signed off.
+
+Run 43: rebuild after the routed hold setting
+---------------------------------------------
+
+Commit ``09e98c1`` made hold repair after routing a level setting
+(``routed_hold_repair``, 1 for the lane), which changes the inputs of every
+lane stage. ``make lane`` with 8 threads rebuilt the lane from the floorplan
+in a scratch clone of commit ``e056826`` with a build folder of its own
+(about 60 minutes, on 7 processors beside the top's routing). Every database
+from placement to the final one, the DEF, the netlist, the LEF and the three
+Liberty views hashed as those in the project's build folder; the SPEF and
+the GDS differ only in the date that they carry. The clone's stage stamps
+were then copied into the build folder, so that the lane's stages stand as
+built from the current files. Sign-off was not run again on the lane.
