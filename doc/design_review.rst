@@ -98,12 +98,11 @@ top-level testbench (``+test=NAME``); run records are in ``runs/``.
      - Four equal branches; the top balances to the lane pin arrival plus the
        lane insertion.
      - flat timing across both levels and the clock report at the lane
-       ports (``make flat-timing``, ``make clock-report``). Flat timing has
-       not run, since the top is not routed. The clock report ran on the
-       top's clock stage (run 33): the four lane pins lie within 1.6 ps of
-       each other, and the lanes' registers 30.6 ps ahead of the top's mean
-       at the slow corner and 44.0 ps at the fast one
-       (``runs/top-clock.rst``).
+       ports (``make flat-timing``, ``make clock-report``), both on the
+       routed top of run 42. The four lane pins lie within 4.1 ps of each
+       other, and the lanes' registers 41.1 ps ahead of the top's mean at
+       the slow corner and 19.7 ps at the fast one. Flat timing fails on the
+       top's own setup and hold misses (``runs/top-route.rst``).
    * - DR-12
      - Six SRAMs over the lane macro row reach about 2.4 W/mm2, above a 1.75%
        top share of the drop.

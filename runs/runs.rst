@@ -471,3 +471,25 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 1,605 and 1,298 copies; not taken into the flow
      - ``top-clock.rst``
+   * - 42
+     - ``9e7300e`` (flow ``09e98c1``, sign-off configuration ``f05f5e7``)
+     - ``flaxen_bvh``
+     - routed to GDS on run 33's tree; ``signoff run`` in full; flat timing, scan shift, clock report, top check
+     - -343.9 (sign-off, func SS)
+     - -1,017,752
+     - -105.8 SS, -93.2 FF (sign-off)
+     - 0
+     - 0 after detailed routing; sign-off DRC passes on 370 of 1,848 windows
+     - 179,424 cells, 86.0% used, 9.3% SLVT, 1,835,897 um of wire
+     - ``top-route.rst``
+   * - 43
+     - ``e056826`` (scratch clone)
+     - ``bvh_lane``
+     - ``make lane`` from the floorplan after the routed hold setting
+     - as run 24
+     - as run 24
+     - as run 24
+     - 0
+     - 0
+     - databases and views hash as before
+     - ``lane-route.rst``

@@ -110,110 +110,110 @@ reason = "each lane drives bits 225 to 236 of xo_data low (listed as constant ou
 # flow/scripts/bumps.py for the die of 435.888 x 413.910 um.
 [power]
 sources.VDD = [
-  ["M9", 13.30, 7.30], ["M9", 13.30, 13.30], ["M9", 13.30, 19.30], ["M9", 13.30, 57.30],
-  ["M9", 13.30, 63.30], ["M9", 13.30, 69.30], ["M9", 13.30, 107.30], ["M9", 13.30, 113.30],
-  ["M9", 13.30, 119.30], ["M9", 13.30, 157.30], ["M9", 13.30, 163.30], ["M9", 13.30, 169.30],
-  ["M9", 13.30, 207.30], ["M9", 13.30, 213.30], ["M9", 13.30, 219.30], ["M9", 13.30, 257.30],
-  ["M9", 13.30, 263.30], ["M9", 13.30, 269.30], ["M9", 13.30, 307.30], ["M9", 13.30, 313.30],
-  ["M9", 13.30, 319.30], ["M9", 13.30, 357.30], ["M9", 13.30, 363.30], ["M9", 13.30, 369.30],
-  ["M9", 63.30, 7.30], ["M9", 63.30, 13.30], ["M9", 63.30, 19.30], ["M9", 63.30, 57.30],
-  ["M9", 63.30, 63.30], ["M9", 63.30, 69.30], ["M9", 63.30, 107.30], ["M9", 63.30, 113.30],
-  ["M9", 63.30, 119.30], ["M9", 63.30, 157.30], ["M9", 63.30, 163.30], ["M9", 63.30, 169.30],
-  ["M9", 63.30, 207.30], ["M9", 63.30, 213.30], ["M9", 63.30, 219.30], ["M9", 63.30, 257.30],
-  ["M9", 63.30, 263.30], ["M9", 63.30, 269.30], ["M9", 63.30, 307.30], ["M9", 63.30, 313.30],
-  ["M9", 63.30, 319.30], ["M9", 63.30, 357.30], ["M9", 63.30, 363.30], ["M9", 63.30, 369.30],
-  ["M9", 113.30, 7.30], ["M9", 113.30, 13.30], ["M9", 113.30, 19.30], ["M9", 113.30, 57.30],
-  ["M9", 113.30, 63.30], ["M9", 113.30, 69.30], ["M9", 113.30, 107.30], ["M9", 113.30, 113.30],
-  ["M9", 113.30, 119.30], ["M9", 113.30, 157.30], ["M9", 113.30, 163.30], ["M9", 113.30, 169.30],
-  ["M9", 113.30, 207.30], ["M9", 113.30, 213.30], ["M9", 113.30, 219.30], ["M9", 113.30, 257.30],
-  ["M9", 113.30, 263.30], ["M9", 113.30, 269.30], ["M9", 113.30, 307.30], ["M9", 113.30, 313.30],
-  ["M9", 113.30, 319.30], ["M9", 113.30, 357.30], ["M9", 113.30, 363.30], ["M9", 113.30, 369.30],
-  ["M9", 163.30, 7.30], ["M9", 163.30, 13.30], ["M9", 163.30, 19.30], ["M9", 163.30, 57.30],
-  ["M9", 163.30, 63.30], ["M9", 163.30, 69.30], ["M9", 163.30, 107.30], ["M9", 163.30, 113.30],
-  ["M9", 163.30, 119.30], ["M9", 163.30, 157.30], ["M9", 163.30, 163.30], ["M9", 163.30, 169.30],
-  ["M9", 163.30, 207.30], ["M9", 163.30, 213.30], ["M9", 163.30, 219.30], ["M9", 163.30, 257.30],
-  ["M9", 163.30, 263.30], ["M9", 163.30, 269.30], ["M9", 163.30, 307.30], ["M9", 163.30, 313.30],
-  ["M9", 163.30, 319.30], ["M9", 163.30, 357.30], ["M9", 163.30, 363.30], ["M9", 163.30, 369.30],
-  ["M9", 213.30, 7.30], ["M9", 213.30, 13.30], ["M9", 213.30, 19.30], ["M9", 213.30, 57.30],
-  ["M9", 213.30, 63.30], ["M9", 213.30, 69.30], ["M9", 213.30, 107.30], ["M9", 213.30, 113.30],
-  ["M9", 213.30, 119.30], ["M9", 213.30, 157.30], ["M9", 213.30, 163.30], ["M9", 213.30, 169.30],
-  ["M9", 213.30, 207.30], ["M9", 213.30, 213.30], ["M9", 213.30, 219.30], ["M9", 213.30, 257.30],
-  ["M9", 213.30, 263.30], ["M9", 213.30, 269.30], ["M9", 213.30, 307.30], ["M9", 213.30, 313.30],
-  ["M9", 213.30, 319.30], ["M9", 213.30, 357.30], ["M9", 213.30, 363.30], ["M9", 213.30, 369.30],
-  ["M9", 263.30, 7.30], ["M9", 263.30, 13.30], ["M9", 263.30, 19.30], ["M9", 263.30, 57.30],
-  ["M9", 263.30, 63.30], ["M9", 263.30, 69.30], ["M9", 263.30, 107.30], ["M9", 263.30, 113.30],
-  ["M9", 263.30, 119.30], ["M9", 263.30, 157.30], ["M9", 263.30, 163.30], ["M9", 263.30, 169.30],
-  ["M9", 263.30, 207.30], ["M9", 263.30, 213.30], ["M9", 263.30, 219.30], ["M9", 263.30, 257.30],
-  ["M9", 263.30, 263.30], ["M9", 263.30, 269.30], ["M9", 263.30, 307.30], ["M9", 263.30, 313.30],
-  ["M9", 263.30, 319.30], ["M9", 263.30, 357.30], ["M9", 263.30, 363.30], ["M9", 263.30, 369.30],
-  ["M9", 313.30, 7.30], ["M9", 313.30, 13.30], ["M9", 313.30, 19.30], ["M9", 313.30, 57.30],
-  ["M9", 313.30, 63.30], ["M9", 313.30, 69.30], ["M9", 313.30, 107.30], ["M9", 313.30, 113.30],
-  ["M9", 313.30, 119.30], ["M9", 313.30, 157.30], ["M9", 313.30, 163.30], ["M9", 313.30, 169.30],
-  ["M9", 313.30, 207.30], ["M9", 313.30, 213.30], ["M9", 313.30, 219.30], ["M9", 313.30, 257.30],
-  ["M9", 313.30, 263.30], ["M9", 313.30, 269.30], ["M9", 313.30, 307.30], ["M9", 313.30, 313.30],
-  ["M9", 313.30, 319.30], ["M9", 313.30, 357.30], ["M9", 313.30, 363.30], ["M9", 313.30, 369.30],
-  ["M9", 363.30, 7.30], ["M9", 363.30, 13.30], ["M9", 363.30, 19.30], ["M9", 363.30, 57.30],
-  ["M9", 363.30, 63.30], ["M9", 363.30, 69.30], ["M9", 363.30, 107.30], ["M9", 363.30, 113.30],
-  ["M9", 363.30, 119.30], ["M9", 363.30, 157.30], ["M9", 363.30, 163.30], ["M9", 363.30, 169.30],
-  ["M9", 363.30, 207.30], ["M9", 363.30, 213.30], ["M9", 363.30, 219.30], ["M9", 363.30, 257.30],
-  ["M9", 363.30, 263.30], ["M9", 363.30, 269.30], ["M9", 363.30, 307.30], ["M9", 363.30, 313.30],
-  ["M9", 363.30, 319.30], ["M9", 363.30, 357.30], ["M9", 363.30, 363.30], ["M9", 363.30, 369.30],
-  ["M9", 413.30, 7.30], ["M9", 413.30, 13.30], ["M9", 413.30, 19.30], ["M9", 413.30, 57.30],
-  ["M9", 413.30, 63.30], ["M9", 413.30, 69.30], ["M9", 413.30, 107.30], ["M9", 413.30, 113.30],
-  ["M9", 413.30, 119.30], ["M9", 413.30, 157.30], ["M9", 413.30, 163.30], ["M9", 413.30, 169.30],
-  ["M9", 413.30, 207.30], ["M9", 413.30, 213.30], ["M9", 413.30, 219.30], ["M9", 413.30, 257.30],
-  ["M9", 413.30, 263.30], ["M9", 413.30, 269.30], ["M9", 413.30, 307.30], ["M9", 413.30, 313.30],
-  ["M9", 413.30, 319.30], ["M9", 413.30, 357.30], ["M9", 413.30, 363.30], ["M9", 413.30, 369.30],
+  ["M9", 37.50, 31.50], ["M9", 37.50, 37.50], ["M9", 37.50, 43.50], ["M9", 37.50, 81.50],
+  ["M9", 37.50, 87.50], ["M9", 37.50, 93.50], ["M9", 37.50, 131.50], ["M9", 37.50, 137.50],
+  ["M9", 37.50, 143.50], ["M9", 37.50, 181.50], ["M9", 37.50, 187.50], ["M9", 37.50, 193.50],
+  ["M9", 37.50, 231.50], ["M9", 37.50, 237.50], ["M9", 37.50, 243.50], ["M9", 37.50, 281.50],
+  ["M9", 37.50, 287.50], ["M9", 37.50, 293.50], ["M9", 37.50, 331.50], ["M9", 37.50, 337.50],
+  ["M9", 37.50, 343.50], ["M9", 37.50, 381.50], ["M9", 37.50, 387.50], ["M9", 37.50, 393.50],
+  ["M9", 87.50, 31.50], ["M9", 87.50, 37.50], ["M9", 87.50, 43.50], ["M9", 87.50, 81.50],
+  ["M9", 87.50, 87.50], ["M9", 87.50, 93.50], ["M9", 87.50, 131.50], ["M9", 87.50, 137.50],
+  ["M9", 87.50, 143.50], ["M9", 87.50, 181.50], ["M9", 87.50, 187.50], ["M9", 87.50, 193.50],
+  ["M9", 87.50, 231.50], ["M9", 87.50, 237.50], ["M9", 87.50, 243.50], ["M9", 87.50, 281.50],
+  ["M9", 87.50, 287.50], ["M9", 87.50, 293.50], ["M9", 87.50, 331.50], ["M9", 87.50, 337.50],
+  ["M9", 87.50, 343.50], ["M9", 87.50, 381.50], ["M9", 87.50, 387.50], ["M9", 87.50, 393.50],
+  ["M9", 137.50, 31.50], ["M9", 137.50, 37.50], ["M9", 137.50, 43.50], ["M9", 137.50, 81.50],
+  ["M9", 137.50, 87.50], ["M9", 137.50, 93.50], ["M9", 137.50, 131.50], ["M9", 137.50, 137.50],
+  ["M9", 137.50, 143.50], ["M9", 137.50, 181.50], ["M9", 137.50, 187.50], ["M9", 137.50, 193.50],
+  ["M9", 137.50, 231.50], ["M9", 137.50, 237.50], ["M9", 137.50, 243.50], ["M9", 137.50, 281.50],
+  ["M9", 137.50, 287.50], ["M9", 137.50, 293.50], ["M9", 137.50, 331.50], ["M9", 137.50, 337.50],
+  ["M9", 137.50, 343.50], ["M9", 137.50, 381.50], ["M9", 137.50, 387.50], ["M9", 137.50, 393.50],
+  ["M9", 187.50, 31.50], ["M9", 187.50, 37.50], ["M9", 187.50, 43.50], ["M9", 187.50, 81.50],
+  ["M9", 187.50, 87.50], ["M9", 187.50, 93.50], ["M9", 187.50, 131.50], ["M9", 187.50, 137.50],
+  ["M9", 187.50, 143.50], ["M9", 187.50, 181.50], ["M9", 187.50, 187.50], ["M9", 187.50, 193.50],
+  ["M9", 187.50, 231.50], ["M9", 187.50, 237.50], ["M9", 187.50, 243.50], ["M9", 187.50, 281.50],
+  ["M9", 187.50, 287.50], ["M9", 187.50, 293.50], ["M9", 187.50, 331.50], ["M9", 187.50, 337.50],
+  ["M9", 187.50, 343.50], ["M9", 187.50, 381.50], ["M9", 187.50, 387.50], ["M9", 187.50, 393.50],
+  ["M9", 237.50, 31.50], ["M9", 237.50, 37.50], ["M9", 237.50, 43.50], ["M9", 237.50, 81.50],
+  ["M9", 237.50, 87.50], ["M9", 237.50, 93.50], ["M9", 237.50, 131.50], ["M9", 237.50, 137.50],
+  ["M9", 237.50, 143.50], ["M9", 237.50, 181.50], ["M9", 237.50, 187.50], ["M9", 237.50, 193.50],
+  ["M9", 237.50, 231.50], ["M9", 237.50, 237.50], ["M9", 237.50, 243.50], ["M9", 237.50, 281.50],
+  ["M9", 237.50, 287.50], ["M9", 237.50, 293.50], ["M9", 237.50, 331.50], ["M9", 237.50, 337.50],
+  ["M9", 237.50, 343.50], ["M9", 237.50, 381.50], ["M9", 237.50, 387.50], ["M9", 237.50, 393.50],
+  ["M9", 287.50, 31.50], ["M9", 287.50, 37.50], ["M9", 287.50, 43.50], ["M9", 287.50, 81.50],
+  ["M9", 287.50, 87.50], ["M9", 287.50, 93.50], ["M9", 287.50, 131.50], ["M9", 287.50, 137.50],
+  ["M9", 287.50, 143.50], ["M9", 287.50, 181.50], ["M9", 287.50, 187.50], ["M9", 287.50, 193.50],
+  ["M9", 287.50, 231.50], ["M9", 287.50, 237.50], ["M9", 287.50, 243.50], ["M9", 287.50, 281.50],
+  ["M9", 287.50, 287.50], ["M9", 287.50, 293.50], ["M9", 287.50, 331.50], ["M9", 287.50, 337.50],
+  ["M9", 287.50, 343.50], ["M9", 287.50, 381.50], ["M9", 287.50, 387.50], ["M9", 287.50, 393.50],
+  ["M9", 337.50, 31.50], ["M9", 337.50, 37.50], ["M9", 337.50, 43.50], ["M9", 337.50, 81.50],
+  ["M9", 337.50, 87.50], ["M9", 337.50, 93.50], ["M9", 337.50, 131.50], ["M9", 337.50, 137.50],
+  ["M9", 337.50, 143.50], ["M9", 337.50, 181.50], ["M9", 337.50, 187.50], ["M9", 337.50, 193.50],
+  ["M9", 337.50, 231.50], ["M9", 337.50, 237.50], ["M9", 337.50, 243.50], ["M9", 337.50, 281.50],
+  ["M9", 337.50, 287.50], ["M9", 337.50, 293.50], ["M9", 337.50, 331.50], ["M9", 337.50, 337.50],
+  ["M9", 337.50, 343.50], ["M9", 337.50, 381.50], ["M9", 337.50, 387.50], ["M9", 337.50, 393.50],
+  ["M9", 387.50, 31.50], ["M9", 387.50, 37.50], ["M9", 387.50, 43.50], ["M9", 387.50, 81.50],
+  ["M9", 387.50, 87.50], ["M9", 387.50, 93.50], ["M9", 387.50, 131.50], ["M9", 387.50, 137.50],
+  ["M9", 387.50, 143.50], ["M9", 387.50, 181.50], ["M9", 387.50, 187.50], ["M9", 387.50, 193.50],
+  ["M9", 387.50, 231.50], ["M9", 387.50, 237.50], ["M9", 387.50, 243.50], ["M9", 387.50, 281.50],
+  ["M9", 387.50, 287.50], ["M9", 387.50, 293.50], ["M9", 387.50, 331.50], ["M9", 387.50, 337.50],
+  ["M9", 387.50, 343.50], ["M9", 387.50, 381.50], ["M9", 387.50, 387.50], ["M9", 387.50, 393.50],
 ]
 sources.VSS = [
-  ["M9", 38.30, 32.30], ["M9", 38.30, 38.30], ["M9", 38.30, 44.30], ["M9", 38.30, 82.30],
-  ["M9", 38.30, 88.30], ["M9", 38.30, 94.30], ["M9", 38.30, 132.30], ["M9", 38.30, 138.30],
-  ["M9", 38.30, 144.30], ["M9", 38.30, 182.30], ["M9", 38.30, 188.30], ["M9", 38.30, 194.30],
-  ["M9", 38.30, 232.30], ["M9", 38.30, 238.30], ["M9", 38.30, 244.30], ["M9", 38.30, 282.30],
-  ["M9", 38.30, 288.30], ["M9", 38.30, 294.30], ["M9", 38.30, 332.30], ["M9", 38.30, 338.30],
-  ["M9", 38.30, 344.30], ["M9", 38.30, 382.30], ["M9", 38.30, 388.30], ["M9", 38.30, 394.30],
-  ["M9", 88.30, 32.30], ["M9", 88.30, 38.30], ["M9", 88.30, 44.30], ["M9", 88.30, 82.30],
-  ["M9", 88.30, 88.30], ["M9", 88.30, 94.30], ["M9", 88.30, 132.30], ["M9", 88.30, 138.30],
-  ["M9", 88.30, 144.30], ["M9", 88.30, 182.30], ["M9", 88.30, 188.30], ["M9", 88.30, 194.30],
-  ["M9", 88.30, 232.30], ["M9", 88.30, 238.30], ["M9", 88.30, 244.30], ["M9", 88.30, 282.30],
-  ["M9", 88.30, 288.30], ["M9", 88.30, 294.30], ["M9", 88.30, 332.30], ["M9", 88.30, 338.30],
-  ["M9", 88.30, 344.30], ["M9", 88.30, 382.30], ["M9", 88.30, 388.30], ["M9", 88.30, 394.30],
-  ["M9", 138.30, 32.30], ["M9", 138.30, 38.30], ["M9", 138.30, 44.30], ["M9", 138.30, 82.30],
-  ["M9", 138.30, 88.30], ["M9", 138.30, 94.30], ["M9", 138.30, 132.30], ["M9", 138.30, 138.30],
-  ["M9", 138.30, 144.30], ["M9", 138.30, 182.30], ["M9", 138.30, 188.30], ["M9", 138.30, 194.30],
-  ["M9", 138.30, 232.30], ["M9", 138.30, 238.30], ["M9", 138.30, 244.30], ["M9", 138.30, 282.30],
-  ["M9", 138.30, 288.30], ["M9", 138.30, 294.30], ["M9", 138.30, 332.30], ["M9", 138.30, 338.30],
-  ["M9", 138.30, 344.30], ["M9", 138.30, 382.30], ["M9", 138.30, 388.30], ["M9", 138.30, 394.30],
-  ["M9", 188.30, 32.30], ["M9", 188.30, 38.30], ["M9", 188.30, 44.30], ["M9", 188.30, 82.30],
-  ["M9", 188.30, 88.30], ["M9", 188.30, 94.30], ["M9", 188.30, 132.30], ["M9", 188.30, 138.30],
-  ["M9", 188.30, 144.30], ["M9", 188.30, 182.30], ["M9", 188.30, 188.30], ["M9", 188.30, 194.30],
-  ["M9", 188.30, 232.30], ["M9", 188.30, 238.30], ["M9", 188.30, 244.30], ["M9", 188.30, 282.30],
-  ["M9", 188.30, 288.30], ["M9", 188.30, 294.30], ["M9", 188.30, 332.30], ["M9", 188.30, 338.30],
-  ["M9", 188.30, 344.30], ["M9", 188.30, 382.30], ["M9", 188.30, 388.30], ["M9", 188.30, 394.30],
-  ["M9", 238.30, 32.30], ["M9", 238.30, 38.30], ["M9", 238.30, 44.30], ["M9", 238.30, 82.30],
-  ["M9", 238.30, 88.30], ["M9", 238.30, 94.30], ["M9", 238.30, 132.30], ["M9", 238.30, 138.30],
-  ["M9", 238.30, 144.30], ["M9", 238.30, 182.30], ["M9", 238.30, 188.30], ["M9", 238.30, 194.30],
-  ["M9", 238.30, 232.30], ["M9", 238.30, 238.30], ["M9", 238.30, 244.30], ["M9", 238.30, 282.30],
-  ["M9", 238.30, 288.30], ["M9", 238.30, 294.30], ["M9", 238.30, 332.30], ["M9", 238.30, 338.30],
-  ["M9", 238.30, 344.30], ["M9", 238.30, 382.30], ["M9", 238.30, 388.30], ["M9", 238.30, 394.30],
-  ["M9", 288.30, 32.30], ["M9", 288.30, 38.30], ["M9", 288.30, 44.30], ["M9", 288.30, 82.30],
-  ["M9", 288.30, 88.30], ["M9", 288.30, 94.30], ["M9", 288.30, 132.30], ["M9", 288.30, 138.30],
-  ["M9", 288.30, 144.30], ["M9", 288.30, 182.30], ["M9", 288.30, 188.30], ["M9", 288.30, 194.30],
-  ["M9", 288.30, 232.30], ["M9", 288.30, 238.30], ["M9", 288.30, 244.30], ["M9", 288.30, 282.30],
-  ["M9", 288.30, 288.30], ["M9", 288.30, 294.30], ["M9", 288.30, 332.30], ["M9", 288.30, 338.30],
-  ["M9", 288.30, 344.30], ["M9", 288.30, 382.30], ["M9", 288.30, 388.30], ["M9", 288.30, 394.30],
-  ["M9", 338.30, 32.30], ["M9", 338.30, 38.30], ["M9", 338.30, 44.30], ["M9", 338.30, 82.30],
-  ["M9", 338.30, 88.30], ["M9", 338.30, 94.30], ["M9", 338.30, 132.30], ["M9", 338.30, 138.30],
-  ["M9", 338.30, 144.30], ["M9", 338.30, 182.30], ["M9", 338.30, 188.30], ["M9", 338.30, 194.30],
-  ["M9", 338.30, 232.30], ["M9", 338.30, 238.30], ["M9", 338.30, 244.30], ["M9", 338.30, 282.30],
-  ["M9", 338.30, 288.30], ["M9", 338.30, 294.30], ["M9", 338.30, 332.30], ["M9", 338.30, 338.30],
-  ["M9", 338.30, 344.30], ["M9", 338.30, 382.30], ["M9", 338.30, 388.30], ["M9", 338.30, 394.30],
-  ["M9", 388.30, 32.30], ["M9", 388.30, 38.30], ["M9", 388.30, 44.30], ["M9", 388.30, 82.30],
-  ["M9", 388.30, 88.30], ["M9", 388.30, 94.30], ["M9", 388.30, 132.30], ["M9", 388.30, 138.30],
-  ["M9", 388.30, 144.30], ["M9", 388.30, 182.30], ["M9", 388.30, 188.30], ["M9", 388.30, 194.30],
-  ["M9", 388.30, 232.30], ["M9", 388.30, 238.30], ["M9", 388.30, 244.30], ["M9", 388.30, 282.30],
-  ["M9", 388.30, 288.30], ["M9", 388.30, 294.30], ["M9", 388.30, 332.30], ["M9", 388.30, 338.30],
-  ["M9", 388.30, 344.30], ["M9", 388.30, 382.30], ["M9", 388.30, 388.30], ["M9", 388.30, 394.30],
+  ["M9", 12.50, 6.50], ["M9", 12.50, 12.50], ["M9", 12.50, 18.50], ["M9", 12.50, 56.50],
+  ["M9", 12.50, 62.50], ["M9", 12.50, 68.50], ["M9", 12.50, 106.50], ["M9", 12.50, 112.50],
+  ["M9", 12.50, 118.50], ["M9", 12.50, 156.50], ["M9", 12.50, 162.50], ["M9", 12.50, 168.50],
+  ["M9", 12.50, 206.50], ["M9", 12.50, 212.50], ["M9", 12.50, 218.50], ["M9", 12.50, 256.50],
+  ["M9", 12.50, 262.50], ["M9", 12.50, 268.50], ["M9", 12.50, 306.50], ["M9", 12.50, 312.50],
+  ["M9", 12.50, 318.50], ["M9", 12.50, 356.50], ["M9", 12.50, 362.50], ["M9", 12.50, 368.50],
+  ["M9", 62.50, 6.50], ["M9", 62.50, 12.50], ["M9", 62.50, 18.50], ["M9", 62.50, 56.50],
+  ["M9", 62.50, 62.50], ["M9", 62.50, 68.50], ["M9", 62.50, 106.50], ["M9", 62.50, 112.50],
+  ["M9", 62.50, 118.50], ["M9", 62.50, 156.50], ["M9", 62.50, 162.50], ["M9", 62.50, 168.50],
+  ["M9", 62.50, 206.50], ["M9", 62.50, 212.50], ["M9", 62.50, 218.50], ["M9", 62.50, 256.50],
+  ["M9", 62.50, 262.50], ["M9", 62.50, 268.50], ["M9", 62.50, 306.50], ["M9", 62.50, 312.50],
+  ["M9", 62.50, 318.50], ["M9", 62.50, 356.50], ["M9", 62.50, 362.50], ["M9", 62.50, 368.50],
+  ["M9", 112.50, 6.50], ["M9", 112.50, 12.50], ["M9", 112.50, 18.50], ["M9", 112.50, 56.50],
+  ["M9", 112.50, 62.50], ["M9", 112.50, 68.50], ["M9", 112.50, 106.50], ["M9", 112.50, 112.50],
+  ["M9", 112.50, 118.50], ["M9", 112.50, 156.50], ["M9", 112.50, 162.50], ["M9", 112.50, 168.50],
+  ["M9", 112.50, 206.50], ["M9", 112.50, 212.50], ["M9", 112.50, 218.50], ["M9", 112.50, 256.50],
+  ["M9", 112.50, 262.50], ["M9", 112.50, 268.50], ["M9", 112.50, 306.50], ["M9", 112.50, 312.50],
+  ["M9", 112.50, 318.50], ["M9", 112.50, 356.50], ["M9", 112.50, 362.50], ["M9", 112.50, 368.50],
+  ["M9", 162.50, 6.50], ["M9", 162.50, 12.50], ["M9", 162.50, 18.50], ["M9", 162.50, 56.50],
+  ["M9", 162.50, 62.50], ["M9", 162.50, 68.50], ["M9", 162.50, 106.50], ["M9", 162.50, 112.50],
+  ["M9", 162.50, 118.50], ["M9", 162.50, 156.50], ["M9", 162.50, 162.50], ["M9", 162.50, 168.50],
+  ["M9", 162.50, 206.50], ["M9", 162.50, 212.50], ["M9", 162.50, 218.50], ["M9", 162.50, 256.50],
+  ["M9", 162.50, 262.50], ["M9", 162.50, 268.50], ["M9", 162.50, 306.50], ["M9", 162.50, 312.50],
+  ["M9", 162.50, 318.50], ["M9", 162.50, 356.50], ["M9", 162.50, 362.50], ["M9", 162.50, 368.50],
+  ["M9", 212.50, 6.50], ["M9", 212.50, 12.50], ["M9", 212.50, 18.50], ["M9", 212.50, 56.50],
+  ["M9", 212.50, 62.50], ["M9", 212.50, 68.50], ["M9", 212.50, 106.50], ["M9", 212.50, 112.50],
+  ["M9", 212.50, 118.50], ["M9", 212.50, 156.50], ["M9", 212.50, 162.50], ["M9", 212.50, 168.50],
+  ["M9", 212.50, 206.50], ["M9", 212.50, 212.50], ["M9", 212.50, 218.50], ["M9", 212.50, 256.50],
+  ["M9", 212.50, 262.50], ["M9", 212.50, 268.50], ["M9", 212.50, 306.50], ["M9", 212.50, 312.50],
+  ["M9", 212.50, 318.50], ["M9", 212.50, 356.50], ["M9", 212.50, 362.50], ["M9", 212.50, 368.50],
+  ["M9", 262.50, 6.50], ["M9", 262.50, 12.50], ["M9", 262.50, 18.50], ["M9", 262.50, 56.50],
+  ["M9", 262.50, 62.50], ["M9", 262.50, 68.50], ["M9", 262.50, 106.50], ["M9", 262.50, 112.50],
+  ["M9", 262.50, 118.50], ["M9", 262.50, 156.50], ["M9", 262.50, 162.50], ["M9", 262.50, 168.50],
+  ["M9", 262.50, 206.50], ["M9", 262.50, 212.50], ["M9", 262.50, 218.50], ["M9", 262.50, 256.50],
+  ["M9", 262.50, 262.50], ["M9", 262.50, 268.50], ["M9", 262.50, 306.50], ["M9", 262.50, 312.50],
+  ["M9", 262.50, 318.50], ["M9", 262.50, 356.50], ["M9", 262.50, 362.50], ["M9", 262.50, 368.50],
+  ["M9", 312.50, 6.50], ["M9", 312.50, 12.50], ["M9", 312.50, 18.50], ["M9", 312.50, 56.50],
+  ["M9", 312.50, 62.50], ["M9", 312.50, 68.50], ["M9", 312.50, 106.50], ["M9", 312.50, 112.50],
+  ["M9", 312.50, 118.50], ["M9", 312.50, 156.50], ["M9", 312.50, 162.50], ["M9", 312.50, 168.50],
+  ["M9", 312.50, 206.50], ["M9", 312.50, 212.50], ["M9", 312.50, 218.50], ["M9", 312.50, 256.50],
+  ["M9", 312.50, 262.50], ["M9", 312.50, 268.50], ["M9", 312.50, 306.50], ["M9", 312.50, 312.50],
+  ["M9", 312.50, 318.50], ["M9", 312.50, 356.50], ["M9", 312.50, 362.50], ["M9", 312.50, 368.50],
+  ["M9", 362.50, 6.50], ["M9", 362.50, 12.50], ["M9", 362.50, 18.50], ["M9", 362.50, 56.50],
+  ["M9", 362.50, 62.50], ["M9", 362.50, 68.50], ["M9", 362.50, 106.50], ["M9", 362.50, 112.50],
+  ["M9", 362.50, 118.50], ["M9", 362.50, 156.50], ["M9", 362.50, 162.50], ["M9", 362.50, 168.50],
+  ["M9", 362.50, 206.50], ["M9", 362.50, 212.50], ["M9", 362.50, 218.50], ["M9", 362.50, 256.50],
+  ["M9", 362.50, 262.50], ["M9", 362.50, 268.50], ["M9", 362.50, 306.50], ["M9", 362.50, 312.50],
+  ["M9", 362.50, 318.50], ["M9", 362.50, 356.50], ["M9", 362.50, 362.50], ["M9", 362.50, 368.50],
+  ["M9", 412.50, 6.50], ["M9", 412.50, 12.50], ["M9", 412.50, 18.50], ["M9", 412.50, 56.50],
+  ["M9", 412.50, 62.50], ["M9", 412.50, 68.50], ["M9", 412.50, 106.50], ["M9", 412.50, 112.50],
+  ["M9", 412.50, 118.50], ["M9", 412.50, 156.50], ["M9", 412.50, 162.50], ["M9", 412.50, 168.50],
+  ["M9", 412.50, 206.50], ["M9", 412.50, 212.50], ["M9", 412.50, 218.50], ["M9", 412.50, 256.50],
+  ["M9", 412.50, 262.50], ["M9", 412.50, 268.50], ["M9", 412.50, 306.50], ["M9", 412.50, 312.50],
+  ["M9", 412.50, 318.50], ["M9", 412.50, 356.50], ["M9", 412.50, 362.50], ["M9", 412.50, 368.50],
 ]
 
 [[inserted]]

@@ -7,14 +7,16 @@ bump feeds its strap at three points 6 um apart.
 import sys
 
 width, height = float(sys.argv[1]), float(sys.argv[2])
-pitch, pad_reach, strap_offset, strap_width = 50.0, 6.0, 12.5, 1.6
+pitch, pad_reach, strap_offset = 50.0, 6.0, 12.5
 edge = 8.0
 
-for rail, shift in (("VDD", 0.0), ("VSS", 25.0)):
+# pdngen centres the first strap on the offset and gives it to VSS, the
+# next to VDD
+for rail, shift in (("VDD", 25.0), ("VSS", 0.0)):
     points = []
-    x = strap_offset + strap_width / 2 + shift
+    x = strap_offset + shift
     while x < width - edge:
-        y = strap_offset + strap_width / 2 + shift
+        y = strap_offset + shift
         while y < height - edge:
             for step in (-pad_reach, 0.0, pad_reach):
                 points.append(f'["M9", {x:.2f}, {y + step:.2f}]')

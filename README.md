@@ -7,22 +7,21 @@ radix tree bottom-up and writes it back as 64-byte 4-wide nodes. The design is
 one top level, `flaxen_bvh`, around four instances of one hardened lane
 partition, `bvh_lane`, in ASAP7 at 1.0 GHz.
 
-![placed top (run 32): four lane abstracts around the spine, output buffers on the south edge](doc/images/flaxen_bvh_placed.png)
+![routed top (run 42): four lane abstracts around the spine, output buffers on the south edge](doc/images/flaxen_bvh_routed.png)
 
 The design is not signed off. The lane is routed to GDS with its timing ECO
 and hand-off views, and signs off (SIGNOFF PASS, 28 checks passed, run 26).
-The top is placed on a floorplan that routes but misses the period by 72 ps
-at placement (run 32), against 50 ps allowed at that stage. Its clock tree
-stage runs (run 33) but leaves setup at -334 ps and hold at -113 ps after
-21,406 hold buffers: the fine clock gates' enables come too late for gates
-that take their clock 400 ps ahead of the registers, and the ungated
-registers hang behind 20 balance buffers. Global routing on that tree has no
-overflow (run 34); the run was stopped in hold repair ahead of detailed
-routing. The top's routing, GDS, full sign-off and flat timing have not run.
-Open items stand in `signoff/pending`. The RTL was
-frozen at commit `4a105a4`; the top's packer and control have changed since for
-timing, each change listed with its reason in the specification's RTL freeze
-section.
+The top is routed to GDS with no routing violation (run 42), on the clock
+tree of run 33, and has had its first full sign-off, which fails on timing.
+The fine clock gates take their clock ahead of their registers by their own
+subtrees, and their enables come from the same cycle's response decode, so
+setup misses by 343.9 ps at the slow corner. Hold misses by up to 105.8 ps,
+since the top repairs hold at its tree only. Flat timing across both levels
+gives the same setup and hold misses. The top also misses the period by 72 ps
+at placement (run 32), against 50 ps allowed at that stage. Open items
+stand in `signoff/pending`. The RTL was frozen at commit `4a105a4`; the top's
+packer and control have changed since for timing, each change listed with
+its reason in the specification's RTL freeze section.
 
 ## Targets and results
 
