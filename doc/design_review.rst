@@ -110,8 +110,10 @@ top-level testbench (``+test=NAME``); run records are in ``runs/``.
      - Shares of 0.5% in the lane and 2.0% at the top; M8 and M9 sized over
        the macro rows first.
      - ``ir`` check at both levels: the lane's passes in sign-off run 21
-       (0.403% on VDD against its 0.5% share; run 17 read 0.565%), the
-       top's not run yet
+       (0.403% on VDD against its 0.5% share; run 17 read 0.565%). The
+       top's fails in run 42: 2.335% on VDD at the output buffer SRAM
+       ``u_obuf1`` and 2.188% on VSS at the stack SRAM, against its 2.0%
+       share (``runs/top-route.rst``)
    * - DR-13
      - A lane only as wide as its macro row leaves slivers without taps or
        halos.

@@ -82,3 +82,73 @@ Project checks on the routed top
      - fails on the supply pins only (``VDD pins on M9 M8 M6``), as the
        database predates ``8ae489a``; lanes, channels, spine, signal pins,
        layers and SLVT pass
+
+Sign-off
+--------
+
+``signoff run signoff/flaxen_bvh.toml -j 7`` on run 42's database, with the
+configuration of commit ``09e98c1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, equiv, grid, gatesim (24 of 24), rtl,
+       parasitics, corners, power
+     - pass
+   * - drc
+     - pass: the deck ran on 370 of the die's 1,848 windows, and its 197,853
+       markers lie in 17 rules that stock blocks break too
+   * - size
+     - open: 134,720 cells of the top's own against at most 48,000
+   * - mutants
+     - open: 25 of 30 of all, as in runs 38 to 40; control passes
+   * - structure
+     - fail: 139 constant outputs and 48 unread inputs not listed
+   * - crossings
+     - fail: 368 crossings with no entry
+   * - electrical
+     - fail: 94 pins over the 0.32 ns slew limit at SS (31 at TT, 40 at FF),
+       worst 0.459 ns at ``clone_1_u_fabric.u_request_gate.u_icg/SE`` on the
+       scan-enable net; one output at 25.1 fF against 23.04 fF
+   * - slack
+     - fail: setup -343.9 ps at SS (11,896 of 48,609 endpoints), -145.2 ps
+       at TT and -40.9 ps at FF (2 endpoints, ``l2_req_ready`` into the
+       request gate's copy); hold -105.8 ps at SS, -86.4 ps at TT and
+       -93.2 ps at FF in both modes (1,858 to 3,258 endpoints)
+   * - ir
+     - error: the feed point ``['M9', 13.3, 7.3]`` lies on no wire of VDD
+
+From the run::
+
+  FAIL  slack        27 of 36 items passed, 2780 s
+        fail setup/func/SS: -0.34391 ns (at least 0), u_packer.u_output.store_second$_SDFF_PP0_/QN to
+        u_packer.u_assembler.u_stage_gate.u_icg/ENA; 11896 of 48609 endpoints miss, by 1018 ns in all
+        fail hold/func/FF: -0.093193 ns (at least 0), u_packer.u_assembler.child_box[2][46]$_DFFE_PP_/QN to
+        g_port[1].u_port.xi_data[22]$_DFF_P_/SI; 3258 of 48561 endpoints miss, by 80.93 ns in all
+  ERROR ir           0 of 2 items passed, 6963 s
+        error drop/VDD: power.sources: ['M9', 13.3, 7.3] lies on no wire of VDD
+
+Structure and crossings needed entries that the top's configuration did not
+have yet: the node line's zero bits and the descriptor's reserved bits, the
+register-access handshake and its held data, the reset pins and the lanes'
+constant ``xo_data`` bits. With them (commit ``f05f5e7``), ``signoff run
+--only structure,crossings`` on the same database passes 7 of 7 and 8 of 8.
+
+The feed points were wrong, not the grid. The M9 straps of VSS lie at 11.7
+to 13.3 um and every 50 um from there, those of VDD at 36.7 to 38.3 um: pdngen
+centres the first strap on its offset of 12.5 um and gives it to VSS, while
+``flow/scripts/bumps.py`` put VDD there and took the offset as the strap's
+edge. The generator now puts each rail's points on its own strap centres
+(commit ``44c3d08``).
+
+``signoff run --only ir`` with the new points on the same database::
+
+  FAIL  ir           0 of 2 items passed, 972 s
+        fail drop/VDD: 2.3353 % (at most 2), 16.3 mV at u_obuf1.u_ram (267.254, 42.72)
+        fail drop/VSS: 2.1883 % (at most 2), 15.3 mV at u_packer.u_stack.u_ram (217.836, 81.552)
+
+Both worst points are SRAMs in the south of the spine, whose power comes
+from their Liberty only, so the figures are estimates. The top's grid over
+the spine's SRAMs is the next change to its power plan.

@@ -44,13 +44,15 @@ parasitics.
 | cells | about 124,000 | about 398,000 after synthesis (62,250 a lane, 149,014 top) | 24, 32 |
 | mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 25 of 30 since the phase flags (pending row; mutant 27 no longer set aside); control 16 and 18 of 20 | 13, 38 |
 | coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.5% and 97.8% | 13, 27 |
-| static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top not run | 21 |
+| static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs (estimates) | 21, 42 |
 | routing, DRC, LVS | clean | lane: routing, DRC and LVS pass in sign-off; top not run | 21 |
-| top clock tree | built and repaired | built with hold repair only: registers at 1,032.9 ps mean at SS, setup -334.3 ps (fine gate enables), hold -113.4 ps; lane branches equal within 1.6 ps | 33 |
-| flat timing | met | not run (the top is not routed) | |
+| top clock tree | built and repaired | built with hold repair only (run 33); routed: registers at 916.2 ps mean at SS, lane pins within 4.1 ps of each other, lane registers 41.1 ps ahead at SS and 19.7 ps at FF | 33, 42 |
+| top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off | 42 |
+| flat timing | met | func setup -343.9 ps at SS, hold -96.6 ps at FF; shift hold -98.8 ps at FF | 42 |
 
 The figures come from commits `f24d3ed` to `9e7300e`; each run record says
-which. The routed lane is pictured in `doc/images/bvh_lane_routed.png`.
+which. The routed lane is pictured in `doc/images/bvh_lane_routed.png`, the
+placed top in `doc/images/flaxen_bvh_placed.png`.
 
 ## Closed and open
 
@@ -65,17 +67,20 @@ script).
 
 Closed since: the lane's IR drop, slew and setup misses (the lane rebuilt
 with measured SRAM clock buffer places and slew margins, run 20, signs off in
-run 21).
+run 21), and the first full pass of the top: routing and GDS, the full
+sign-off, flat timing and the scan shift through its final netlists (run 42).
 
 Open: the top's clock structure (the fine gates whose enables come from the
 same cycle's response decode, gates behind gates, and the balance chain in
-front of the ungated registers; `runs/top-clock.rst`), the top's placed
-timing (the pack-phase flag and read responses into the packer contexts'
-expansion and follow choice, and the load loop, run 32), the top's routing
-and GDS, the full sign-off of the top, flat timing across both levels, the
-top's size against the locked cell count, the parity ECO, and the lane's SRAM
-clock lead (about 7 ps ahead of their drivers for the sort SRAMs, against the
-planned 40).
+front of the ungated registers; `runs/top-clock.rst`), and with it the top's
+setup and hold misses in sign-off and flat timing; the top's placed timing
+(the pack-phase flag and read responses into the packer contexts' expansion
+and follow choice, and the load loop, run 32); the top's static drop at the
+spine's SRAMs and the slew on its scan-enable net (run 42); the top's supply
+pins, which the next `make top` builds from M9 only; the top's size against
+the locked cell count; the parity ECO, which follows closure; and the lane's
+SRAM clock lead (about 7 ps ahead of their drivers for the sort SRAMs, against
+the planned 40).
 
 ## Layout of the repository
 
