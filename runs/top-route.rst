@@ -119,8 +119,22 @@ configuration of commit ``09e98c1``:
        -93.2 ps at FF in both modes (1,858 to 3,258 endpoints)
    * - ir
      - error: the feed point ``['M9', 13.3, 7.3]`` lies on no wire of VDD
+   * - clocks
+     - fail: clock slew 107.8 ps at TT against 60 ps at
+       ``g_context[12]``'s slot register ``box_q[57]``, 780 of 23,516 clock
+       pins over, in both modes
+   * - sdc, constrained, exceptions, lvs, placement, macros, routing, goals
+     - pass
+   * - levels
+     - fail: no lane run has judged the lane's GDS as rewritten by runs 36
+       and 43
+   * - record
+     - error: ``runs/signoff.csv`` has no row for the top
 
-From the run::
+The run ended ``SIGNOFF FAIL flaxen_bvh (not signed off): 20 passed; failed:
+structure, crossings, ir, slack, clocks, electrical, levels, record; open:
+mutants, size`` after 3 h 6 min, with ``power_mw=43.403`` and
+``wire_length_um=1.8313e+06``. From the run::
 
   FAIL  slack        27 of 36 items passed, 2780 s
         fail setup/func/SS: -0.34391 ns (at least 0), u_packer.u_output.store_second$_SDFF_PP0_/QN to

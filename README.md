@@ -45,7 +45,7 @@ parasitics.
 | mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 25 of 30 since the phase flags (pending row; mutant 27 no longer set aside); control 16 and 18 of 20 | 13, 38 |
 | coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.5% and 97.8% | 13, 27 |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs (estimates) | 21, 42 |
-| routing, DRC, LVS | clean | lane: routing, DRC and LVS pass in sign-off; top not run | 21 |
+| routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at both levels | 21, 42 |
 | top clock tree | built and repaired | built with hold repair only (run 33); routed: registers at 916.2 ps mean at SS, lane pins within 4.1 ps of each other, lane registers 41.1 ps ahead at SS and 19.7 ps at FF | 33, 42 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off | 42 |
 | flat timing | met | func setup -343.9 ps at SS, hold -96.6 ps at FF; shift hold -98.8 ps at FF | 42 |
