@@ -237,8 +237,18 @@ module bvh_control
   assign queue_phase = queue_q;
   assign pack_phase = pack_q;
 
+  // assertions hold from the first reset on, not from power-up
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen)
       flags_are_phase: assert (load_q == (phase_q == PHASE_LOAD) && hist_q == (phase_q == PHASE_HIST)
         && queue_q == (phase_q == PHASE_SCATTER || phase_q == PHASE_REFIT) && pack_q == (phase_q == PHASE_PACK));
   end

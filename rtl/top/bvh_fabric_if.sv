@@ -301,9 +301,19 @@ module bvh_fabric_if (
 
   assign reads_done = !issuing && (reads_in_flight == 7'd0);
 
+  // assertions hold from the first reset on, not from power-up
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // the distributor takes a line in every cycle
   always @(posedge clk) begin
-    if (rst_n && line_valid)
+    if (rst_n && reset_seen && line_valid)
       assert (line_ready);
   end
 

@@ -670,8 +670,18 @@ module bvh_packer
       growing_total = growing_total + {1'b0, growing_flight[g]};
   end
 
+  // assertions hold from the first reset on, not from power-up
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge pack_clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge pack_clk) begin
+    if (rst_n && reset_seen) begin
       nothing_growing_is_sum: assert (nothing_growing == (growing_flight[0] == 4'd0 && growing_flight[1] == 4'd0
                                                           && growing_flight[2] == 4'd0 && growing_flight[3] == 4'd0));
       single_growing_is_sum: assert (single_growing == (growing_total == 5'd1));
@@ -896,7 +906,7 @@ module bvh_packer
   );
 
   always @(posedge pack_clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen)
       one_step_a_cycle: assert ((({growing_pop, resume_growing}) & ({growing_pop, resume_growing} - 20'd1)) == 20'd0);
   end
 

@@ -85,8 +85,18 @@ module bvh_packer_list #(
       top_entry <= keep_entry;
   end
 
+  // assertions hold from the first reset on, not from power-up
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && count != 5'd0) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && count != 5'd0) begin
       top_is_entry: assert (top_entry == entry[top]);
     end
   end

@@ -173,8 +173,18 @@ module bvh_packer_load #(
     end
   end
 
+  // assertions hold from the first reset on, not from power-up
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen)
       room_is_load: assert (room == room_at(load));
   end
 
