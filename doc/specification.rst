@@ -713,12 +713,15 @@ Changes after the freeze:
        ``u_packer_gate``'s enable, decoded from the phase across the spine,
        missed by 354 ps; placement run 25 read the same decode on the
        packer's response valids at -87.8 ps
-   * - this change
+   * - ``1473a94``
      - the top's assertions (control, fabric interface, packer, lane list and
        pack accounting) are checked only once the unit's reset has been
        asserted, through a register ``reset_seen`` that starts at 0 in
-       simulation and has no load in the netlist. No logic change.
+       simulation and has no load in the netlist. No logic change; the
+       top's synthesis gives 148,409 cells in place of 149,014, with the
+       same 23,516 registers by name.
      - the lane's sign-off (run 44) simulates the lane's netlists under the
        top's RTL from random and all-ones starts, where the reset
-       synchroniser's output is high before the reset has reached it, and
-       ``nothing_growing_is_sum`` failed in the first cycle of every run
+       synchroniser's output can be high before the reset has reached it,
+       and ``nothing_growing_is_sum`` failed in the first cycle from all
+       ones and from two of the three random starts

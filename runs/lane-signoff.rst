@@ -98,3 +98,42 @@ Its figures: setup slack +2.2 ps at SS (``in_data[203]`` into the Morton
 unit's minimum), hold +10.0 ps at FF, no slew or capacitance miss (worst
 0.317 ns against 0.32 at FF), IR drop 0.403% on VDD and 0.385% on VSS
 against the lane's 0.5% share, 54.9 mW.
+
+Runs 44 and 47: the rebuilt lane and the assertions before reset
+----------------------------------------------------------------
+
+The lane's GDS was written again by rebuild runs 36 and 43, which changes the
+date in its header, so the lane was signed off again on commit ``b50460d``
+(run 44, ``signoff run signoff/bvh_lane.toml -j 4 --record``). Every check
+passed as in run 26 except the gate-level simulation::
+
+  SIGNOFF FAIL bvh_lane (not signed off): 26 passed; failed: gatesim
+  fail synth/test=workload: fails from seed1, seed2, ones: %Error: bvh_packer.sv:675:
+    Assertion failed in flaxen_bvh_tb.dut.u_packer.nothing_growing_is_sum
+
+The lane's netlists are simulated under the top's RTL, from three random
+starts and from all ones. The packer's assertions were checked whenever
+``rst_n`` was high. From such a start the reset synchroniser's output can be
+high in the first cycle, before the reset has reached it, while the packer's
+registers hold unrelated values, and the assertion failed at 1 ns in every
+run but those of the third random start. The RTL benches start from zeros and
+never showed it. Run 26 had the same assertions. By reading the RTL, the
+difference is commit ``9e7300e``: the pack flag that opens the packer's clock
+gate is now a register of its own, which an all-ones or random start sets, so
+the packer is clocked in the first cycle; before, the gate's enable was a
+decode of the phase register. This was not simulated on the older commit.
+
+Commit ``1473a94`` checks the top's assertions only after the unit's reset
+has been asserted once. ``--only gatesim`` then passed 24 of 24 runs.
+The lane's own assertions (refit) have the same form; they are simulated only
+in RTL from zeros, since every gate-level run uses the lane's netlist, and
+they were left as they are.
+
+With that commit the full sign-off was run again (run 47,
+``signoff run signoff/bvh_lane.toml -j 3 --record``)::
+
+  SIGNOFF PASS bvh_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those of run 44, and runs/signoff.csv is unchanged by it. The
+top's levels check (``--only levels``) then found nothing failing under its
+pending row, which was removed.

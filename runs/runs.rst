@@ -493,3 +493,47 @@ parasitics. A dash marks a figure that the stage does not give.
      - 0
      - databases and views hash as before
      - ``lane-route.rst``
+   * - 44
+     - ``b50460d``
+     - ``bvh_lane``
+     - ``signoff run -j 4 --record`` on the routed lane of run 43
+     - +2.2
+     - 0
+     - +10.0
+     - -
+     - 0
+     - SIGNOFF FAIL, 26 passed; gatesim failed on the top's assertions before reset
+     - ``lane-signoff.rst``
+   * - 45
+     - ``9e7300e`` (scratch)
+     - ``flaxen_bvh``
+     - run 32's placed database, repaired again in two more rounds
+     - -50.8 after round 2, -48.4 after round 3
+     - -46,423 after round 2, -22,233 after round 3
+     - -
+     - -
+     - -
+     - -
+     - ``top-placement.rst``
+   * - 47
+     - ``1473a94``
+     - ``bvh_lane``
+     - ``signoff run -j 3 --record`` on the routed lane of run 43
+     - +2.2
+     - 0
+     - +10.0
+     - -
+     - 0
+     - SIGNOFF PASS, 27 passed, 54.9 mW; the top's levels check then passes
+     - ``lane-signoff.rst``
+   * - 46
+     - ``1473a94``
+     - ``flaxen_bvh``
+     - placement, three repair rounds (synthesis 148,409 cells)
+     - -73.3
+     - -151,095
+     - -35.7
+     - -
+     - -
+     - 155,410 cells, 84.9% used, 11.1% SLVT
+     - ``top-placement.rst``

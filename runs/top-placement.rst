@@ -367,3 +367,114 @@ endpoints move to the lane lists, the load counts and ``start_class``
 3,800 extra cells in the sixteen contexts lengthen the spine's other paths
 more than the earlier choice shortens its own. The change was dropped; the
 pre-screen without wires (-560 to -414 ps) did not predict placement here.
+
+Run 45: repair rounds on the legal positions (scratch)
+-----------------------------------------------------
+
+The placement stage ran one ``repair_timing -setup -repair_tns 100`` ahead of
+legalisation. On run 32's database that repair took the worst slack from
+-262.9 to -73.7 ps in 2,000 moves, with no area added, and then stopped::
+
+  final | 17 | 1754 | 99 | 14 | 120 | +0.0% | -73.689 | -31628.3 | -155911.2 | 5110 | u_packer.u_load.single_growing$_SDFF_PP0_/D
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The same repair, called again on the placed database of run 32 with fresh
+placement parasitics, went on from there. Each round below is a repair
+followed by ``detailed_placement``, read after legalisation, in a scratch
+folder with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - WNS (ps)
+     - TNS (ns)
+     - endpoints failing
+     - moves of the round
+   * - 1 (run 32)
+     - -72.0
+     - -148.0
+     - 5,001
+     - 1,754 resized, 99 buffers
+   * - 2
+     - -50.8
+     - -46.4
+     - 2,871
+     - 1,677 resized, 86 buffers, 7 clones
+   * - 3
+     - -48.4
+     - -22.2
+     - 2,044 before legalisation
+     - 2,279 resized, 442 buffers, 49 clones
+
+Legalisation after each round cost 2 to 4 ps. The repair's moves are sizes
+and thresholds first, so each round ends where the next size of the worst
+cells no longer helps on the parasitics it started from, and a round on the
+moved cells finds new ones. The third round took about 40 minutes on 4
+threads, most of it in required-time updates (a stack of the process showed
+``Search::findRequireds`` under ``repairSetup_Legacy``). The placement stage now
+repeats the repair and legalisation for ``placed_repair_rounds`` rounds, 3 at
+the top and 1 in the lane, whose databases are unchanged by it (a scratch run
+of the lane's placement and global route stages with the new scripts gave
+files with the same hashes as run 43).
+
+Run 46: the top placed again with three repair rounds
+-----------------------------------------------------
+
+The top was synthesised and placed again by ``make`` with 8 threads on commit
+``1473a94`` (assertions checked from the first reset, no logic change), with
+three repair rounds in the placement stage and the lane views of run 24.
+Synthesis gave 148,409 cells in place of 149,014, with the same 23,516
+registers, since the assertions' text moved the mapping; the die follows the
+synthesised area (434.86 x 413.91 um, spine 118.75 um). The repair rounds,
+read from the stage log::
+
+  round 1  final | 19 | 1686 | 84 | 8 | 50 | +0.0% | -139.111 | -52688.1 | -345208.4 | 6077 | u_packer.g_list[3].u_list.total
+  round 2  final | 14 | 1694 | 64 | 7 | 91 | +0.0% |  -88.874 | -35950.3 | -216910.0 | 5520 | u_packer.g_list[2].u_list.total
+  round 3  final |  1 | 1591 | 27 | 2 | 46 | +0.0% |  -77.233 | -32621.3 | -169017.8 | 4995 | u_packer.g_list[2].u_list.count
+
+and the stage's summary after legalisation::
+
+  cells 155410
+  slvt_pct 11.1
+  utilisation_pct 84.9
+  slow_setup_wns_ps -73.3
+  slow_setup_tns_ps -151094.7
+  fast_hold_wns_ps -35.7
+
+This netlist started from -459.3 ps before repair, against -262.9 ps for run
+32's, and the three rounds brought it back to where run 32 had been after one
+(-72.0 ps). The worst endpoints by start point (a scratch report of the 3,000
+worst endpoints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - endpoints
+     - worst (ps)
+   * - the lane lists' ``top_entry`` (reservation and size bits) through the
+       pop decision
+     - 1,113
+     - -73.3
+   * - crossbar queue slots, through the response decode into the contexts
+     - 641
+     - -67.9
+   * - ``u_packer.mode_s_lane`` and ``single_growing``, the fallback loop
+     - 969
+     - -66.6
+   * - the lists' ``pending_count``
+     - 142
+     - -64.4
+   * - a context's ``child_count``, ``u_control.pack_phase``
+     - 116
+     - -62.3
+
+These are the groups of runs 25 and 32. The target of -50 ps at this stage
+has now missed in three different attempts: the registered phase flags (run
+32, -72.0 ps), the restructured expansion choice (run 35, -109.4 ps) and the
+repair rounds (run 46, -73.3 ps; -48.4 ps on run 32's netlist in run 45).
+Placement moves these paths by 50 to 200 ps between netlists of the same
+function, so the margin has to come from the pop decision and the response
+decode themselves: both need a pipeline stage, which changes the packer's
+cycle behaviour and has not been made.

@@ -11,6 +11,7 @@ set pin_spacing_tracks 2
 # placement
 set place_density 0.62
 set repair_tns_percent 100
+set placed_repair_rounds 1
 
 # clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
@@ -30,6 +31,9 @@ set routed_hold_repair 1
 set signal_layers {M2 M6}
 set clock_layers {M3 M6}
 set routing_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2}
+# the scan enable's tree as repaired at placement met its slew limits at
+# sign-off (run 26)
+set route_scan_enable_repair 0
 set supply_pin_layer M6
 
 # fill, without decaps, whose shapes can break spacing to routed wires

@@ -14,6 +14,9 @@ set pin_spacing_tracks 2
 # placement
 set place_density 0.55
 set repair_tns_percent 100
+# One repair stops short on the packer's deep paths. A second one on the
+# legal positions moved placement run 32 from -72.0 to -50.8 ps.
+set placed_repair_rounds 3
 
 # clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
@@ -43,6 +46,10 @@ set signal_layers {M2 M7}
 set clock_layers {M3 M7}
 # M2 and M3 keep room for the cells' pin access
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+# The scan enable's tree is repaired again on the routed estimates, free of
+# its case analysis: the tree's hold buffers move cells round the clock
+# gates, and sign-off run 42 read 94 slew misses at their scan-enable pins.
+set route_scan_enable_repair 1
 
 # fill, without decaps, whose shapes can break spacing to routed wires
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

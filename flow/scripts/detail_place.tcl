@@ -23,6 +23,13 @@ if {$repair_tns_percent > 0} {
   repair_timing -setup -repair_tns $repair_tns_percent
 }
 detailed_placement
+
+# further rounds of repair on the legal positions
+for {set round 1} {$round < $placed_repair_rounds} {incr round} {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns $repair_tns_percent
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -17,7 +17,13 @@ global_route -congestion_report_file $build/5_1_grt.congestion.rpt -congestion_i
 estimate_parasitics -global_routing
 # margins, since slews grow once the wires are extracted (sign-off run 17
 # read 44 pins over the limit on the routed lane)
+if {$route_scan_enable_repair} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design -slew_margin 15 -cap_margin 10
+if {$route_scan_enable_repair} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 if {[llength $routed_setup_repair]} {
   repair_timing -setup {*}$routed_setup_repair
 }

@@ -10,15 +10,16 @@ partition, `bvh_lane`, in ASAP7 at 1.0 GHz.
 ![routed top (run 42): four lane abstracts around the spine, output buffers on the south edge](doc/images/flaxen_bvh_routed.png)
 
 The design is not signed off. The lane is routed to GDS with its timing ECO
-and hand-off views, and signs off (SIGNOFF PASS, 28 checks passed, run 26).
+and hand-off views, and signs off (SIGNOFF PASS, 27 checks passed, run 47).
 The top is routed to GDS with no routing violation (run 42), on the clock
 tree of run 33, and has had its first full sign-off, which fails on timing.
 The fine clock gates take their clock ahead of their registers by their own
 subtrees, and their enables come from the same cycle's response decode, so
 setup misses by 343.9 ps at the slow corner. Hold misses by up to 105.8 ps,
 since the top repairs hold at its tree only. Flat timing across both levels
-gives the same setup and hold misses. The top also misses the period by 72 ps
-at placement (run 32), against 50 ps allowed at that stage. Open items
+gives the same setup and hold misses. The top also misses the period by 73.3 ps
+at placement (run 46), against 50 ps allowed at that stage, after three
+different attempts. Open items
 stand in `signoff/pending`. The RTL was frozen at commit `4a105a4`; the top's
 packer and control have changed since for timing, each change listed with
 its reason in the specification's RTL freeze section.
@@ -33,15 +34,15 @@ parasitics.
 | target | requirement | measured | run |
 |---|---|---|---|
 | build cycles without conflicts | at most 6,500 | 6,469 (6,934 less 465 conflict cycles) | 14 |
-| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off | 21, 26 |
-| top setup, placed | WNS no worse than -50 ps | -72.0 ps, TNS -148.0 ns (pack-phase flag and read responses into the packer's contexts, the load loop) | 32 |
-| SLVT share of cells | at most 28% | 15.7% in the routed lane, 10.8% in the placed top | 24, 32 |
+| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off | 21, 47 |
+| top setup, placed | WNS no worse than -50 ps | -73.3 ps, TNS -151.1 ns after three repair rounds (the lane lists' top entries through the pop decision, read responses into the packer's contexts); best -72.0 ps | 46, 32 |
+| SLVT share of cells | at most 28% | 15.7% in the routed lane, 11.1% in the placed top | 24, 46 |
 | lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
 | lane starting utilisation | 53% | 53.0% | 3 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
 | channel between lanes | at most 10 um | 9.96 um | 16 |
 | top routing congestion | no overflow | 0 after global routing of the top's clock stage, 44.8% of the resource | 34 |
-| cells | about 124,000 | about 398,000 after synthesis (62,250 a lane, 149,014 top) | 24, 32 |
+| cells | about 124,000 | about 397,000 after synthesis (62,250 a lane, 148,409 top) | 24, 46 |
 | mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 25 of 30 since the phase flags (pending row; mutant 27 no longer set aside); control 16 and 18 of 20 | 13, 38 |
 | coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.5% and 97.8% | 13, 27 |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs (estimates) | 21, 42 |
@@ -50,7 +51,7 @@ parasitics.
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off | 42 |
 | flat timing | met | func setup -343.9 ps at SS, hold -96.6 ps at FF; shift hold -98.8 ps at FF | 42 |
 
-The figures come from commits `f24d3ed` to `9e7300e`; each run record says
+The figures come from commits `f24d3ed` to `1473a94`; each run record says
 which. The routed lane is pictured in `doc/images/bvh_lane_routed.png`, the
 placed top in `doc/images/flaxen_bvh_placed.png`.
 
@@ -74,8 +75,8 @@ Open: the top's clock structure (the fine gates whose enables come from the
 same cycle's response decode, gates behind gates, and the balance chain in
 front of the ungated registers; `runs/top-clock.rst`), and with it the top's
 setup and hold misses in sign-off and flat timing; the top's placed timing
-(the pack-phase flag and read responses into the packer contexts' expansion
-and follow choice, and the load loop, run 32); the top's static drop at the
+(the lane lists' top entries through the pop decision, and read responses
+into the packer contexts' expansion and follow choice, run 46); the top's static drop at the
 spine's SRAMs and the slew on its scan-enable net (run 42); the top's supply
 pins, which the next `make top` builds from M9 only; the top's size against
 the locked cell count; the parity ECO, which follows closure; and the lane's
