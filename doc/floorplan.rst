@@ -114,18 +114,18 @@ The height is two lane heights and the channel between them, which is at most
    * - item
      - value
    * - synthesised cell area
-     - 18,913 um2 after tie cells (150,855 cells)
+     - 18,726 um2 after tie cells (148,409 cells from synthesis, run 46)
    * - SRAM area
      - 2,897 um2
    * - spine
-     - 119.77 um wide
+     - 118.75 um wide
    * - channel
      - 9.96 um
    * - die
-     - 435.89 x 413.91 um
+     - 434.86 x 413.91 um
 
 The plan assumed 16,000 cells of the top's own and a 100 um spine. The
-pipelined top RTL synthesises to 150,855 cells.
+pipelined top RTL synthesises to 148,409 cells (commit ``1473a94``).
 
 Lanes
 ~~~~~
@@ -144,7 +144,7 @@ Lanes
    * - ``u_lane1``
      - north-east
      - MY
-     - (277.93, 212.94)
+     - (276.90, 212.94)
    * - ``u_lane2``
      - south-west
      - MX
@@ -152,9 +152,9 @@ Lanes
    * - ``u_lane3``
      - south-east
      - R180
-     - (277.93, 200.94)
+     - (276.90, 200.94)
 
-Every lane's pins face the spine, and every lane clock pin is 66.0 um
+Every lane's pins face the spine, and every lane clock pin is 65.5 um
 (Manhattan) from the die centre. The north lanes start on the M4 pitch and
 the mirrored south lanes end half a pitch off it, which puts every lane pin
 on a top M4 track. The channel keeps only its spine part of each row and has

@@ -641,7 +641,7 @@ floorplan description. In short: the lane is 158.06 x 201.96 um (aspect ratio
 1.28, 53% starting utilisation), with its six SRAMs upright in three facing
 pairs along the north edge and its 572 pins on the east edge; the top places
 the four lanes 2x2 as north-west R0, north-east MY, south-west MX and
-south-east R180 around a 120 um spine (435.89 x 413.91 um die), with a 10 um
+south-east R180 around a 119 um spine (434.86 x 413.91 um die), with a 10 um
 channel between the north and south lanes. The static IR-drop limit of 2.5% per rail is shared as 0.5%
 inside a lane and 2.0% at the top, because the drops of the two levels add.
 Lane port budgets give the top 60% of the period on each boundary path and the
