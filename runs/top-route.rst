@@ -166,3 +166,26 @@ edge. The generator now puts each rail's points on its own strap centres
 Both worst points are SRAMs in the south of the spine, whose power comes
 from their Liberty only, so the figures are estimates. The top's grid over
 the spine's SRAMs is the next change to its power plan.
+
+The ECO stage's parasitics
+--------------------------
+
+The two extractions of run 42 carry the same net capacitances: all 181,467
+nets of ``5_2_route.spef`` and ``6_final.spef`` have equal totals, clock nets
+included (a scratch comparison of the two files). The difference lies in
+reading them. The ECO stage's log has 376 warnings of this form::
+
+  [WARNING STA-1652] /work/main/build/flaxen_bvh/5_2_route.spef line 819105, pin clock_delay_1:8 not found.
+  [WARNING STA-1652] /work/main/build/flaxen_bvh/5_2_route.spef line 835252, pin ram_clock_2:8 not found.
+
+The top's clock stage names its balance buffers after their nets
+(``clock_delay_N``), as the clock tree script does for the SRAM clock buffers
+(``ram_clock_N``). A cell and a net of one name leave the SPEF's pin
+references unresolved, so those nets kept no wire parasitics in the ECO
+stage and the clock arrived earlier there (837.2 against 916.2 ps). The final
+stage renames such cells before its extraction, which is why its figures and
+sign-off's agree. The lane's ECO stage shows 86 such warnings, on its SRAM
+clock nets, so its hold and slew repair after routing worked on SRAM clock
+arrivals without those wires; the lane's sign-off still passes (run 47). The
+clock stage is to name these cells apart from their nets; that change
+rebuilds both levels from the tree and has not been made.

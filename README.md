@@ -79,7 +79,9 @@ setup and hold misses in sign-off and flat timing; the top's placed timing
 into the packer contexts' expansion and follow choice, run 46); the top's static drop at the
 spine's SRAMs and the slew on its scan-enable net (run 42); the top's supply
 pins, which the next `make top` builds from M9 only; the top's size against
-the locked cell count; the parity ECO, which follows closure; and the lane's
+the locked cell count; the clock stages' buffers named after their nets,
+which leaves those clock nets without wires in the ECO stage's timing at
+both levels (`runs/top-route.rst`); the parity ECO, which follows closure; and the lane's
 SRAM clock lead (about 7 ps ahead of their drivers for the sort SRAMs, against
 the planned 40).
 
