@@ -529,11 +529,11 @@ parasitics. A dash marks a figure that the stage does not give.
    * - 46
      - ``1473a94``
      - ``flaxen_bvh``
-     - placement, three repair rounds (synthesis 148,409 cells)
-     - -73.3
-     - -151,095
-     - -35.7
+     - placement, three repair rounds (synthesis 148,409 cells); then the clock tree and global routing, stopped before detailed routing
+     - -73.3 placed; -602.2 after the tree, -593.2 after global routing
+     - -151,095 placed; -789,320 after global routing
+     - -35.7 placed; -122.1 after global routing
+     - 0
      - -
-     - -
-     - 155,410 cells, 84.9% used, 11.1% SLVT
-     - ``top-placement.rst``
+     - 155,410 cells placed, 179,583 after global routing, 86.1% used, 9.6% SLVT
+     - ``top-placement.rst``, ``top-clock.rst``

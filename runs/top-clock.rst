@@ -352,3 +352,67 @@ tree builder's structure below a gate and from the register spread, not
 from one gate driving many pins, so the copies were not taken into the
 flow. The enables themselves have to come from registers or from less
 logic.
+
+Run 46: the tree on the placement of run 46
+-------------------------------------------
+
+``make`` took run 46's placed top on through the clock stage and global
+routing with 8 threads (79 and 7.5 minutes; no overflow, and 35 buffers in 46
+nets at global route with the scan enable freed of its case analysis; which
+of them lie on the scan-enable tree was not read). The balance step of the top's clock
+stage moved the top's registers as follows::
+
+  clock balance: registers 989.4 ps, lane registers 773.3 ps, offset 216.0 ps, 15.0 ps a buffer
+  clock balance: registers 986.8 ps, lane registers 1110.1 ps, offset -123.3 ps, 24.2 ps a buffer
+  clock balance: registers 1088.8 ps, lane registers 1031.8 ps, offset 57.0 ps, 36.1 ps a buffer
+  clock balance: registers 1088.8 ps, lane registers 1055.9 ps, offset 32.8 ps, 24.1 ps a buffer
+  clock balance: registers 1088.8 ps, lane registers 1080.1 ps, offset 8.7 ps, 24.1 ps a buffer
+  clock balance: 21 delay buffers
+
+The first chain overshot the lanes by 123 ps, and the top's registers were
+then delayed by 100 ps to meet them, so the whole tree ends about 170 ps
+later than run 33's (register mean 1,091.2 ps at SS against 917.4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - setup TNS (ns)
+     - hold WNS at FF (ps)
+     - register mean at SS (ps)
+   * - clock tree, run 33
+     - -334.3
+     - -825.7
+     - -113.4
+     - 917.4
+   * - clock tree, run 46
+     - -602.2
+     - -703.5
+     - -126.4
+     - 1,091.2
+   * - global route, run 46
+     - -593.2
+     - -789.3
+     - -122.1
+     - 1,132.8
+
+The worst endpoint is the enable of the packer's own coarse gate::
+
+  Startpoint: u_control.pack_phase$_SDFFE_PN0P_
+  Endpoint: u_packer.u_pack_gate.u_icg
+                       1205.98 1205.98   clock network delay (propagated)
+     55   43.03   98.96  118.83 1714.77 v place46307/Y (BUFx5_ASAP7_75t_L)
+                               2042.00   data arrival time
+                        572.86 1572.86   clock network delay (propagated)
+                               -593.22   slack (VIOLATED)
+
+The gate takes its clock 633 ps before the flag's register, since the gate
+hangs near the root and the balance delay lies in front of the registers,
+and the flag reaches the gate through a placement buffer tree of 55 to 63
+loads a stage. Next come the output buffer SRAM's address pins at -370 ps,
+whose clock arrives ahead of the registers that drive them. The run was
+stopped before detailed routing: it is 260 ps worse than the routed top of
+run 42, which stays the best routed database. Both findings belong to the
+top's clock structure: the balance delay belongs ahead of the gates and the
+SRAMs as well, and a gate's enable wants a register beside the gate.
