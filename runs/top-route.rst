@@ -189,3 +189,23 @@ clock nets, so its hold and slew repair after routing worked on SRAM clock
 arrivals without those wires; the lane's sign-off still passes (run 47). The
 clock stage is to name these cells apart from their nets; that change
 rebuilds both levels from the tree and has not been made.
+
+Top check on run 46
+-------------------
+
+``make top-check TOP_STAGE=5_1_grt`` on run 46's global route (the grid of
+commit ``8ae489a``) passes the supply pins and fails one pin check::
+
+  pass layers: VDD pins on M9
+  pass layers: VSS pins on M9
+  FAIL pins: cmd_desc[80] is the west pin nearest the north lanes
+
+The clock plan has ``clk`` at the north end of the west window, next to the
+centre buffer, but the pin script left the order within the window to the
+pin placer, which orders by loads, and the new netlist moved a descriptor
+bit above it. The pin script now gives ``clk`` the window's north micron by
+itself. The pin stage alone, run on run 46's scan database in a scratch
+folder, then passes ``clk is the west pin nearest the north lanes``; the
+channel and spine checks fail at that stage only because its cells are
+still where the first placement pass without pins left them. No top has been
+placed since with the new pin script.

@@ -31,7 +31,7 @@ foreach bterm [$block getBTerms] {
     lappend fabric $name
   } elseif {[string match scan_* $name]} {
     lappend scan $name
-  } else {
+  } elseif {$name ne "clk"} {
     lappend command $name
   }
 }
@@ -52,7 +52,11 @@ set_io_pin_constraint -region bottom:$fabric_west-$fabric_east -pin_names $fabri
 # scan on the north edge within the spine
 set_io_pin_constraint -region top:$spine_west-$spine_east -pin_names $scan
 
-# command port, ring, clocks and resets on the west edge inside the channel window
-set_io_pin_constraint -region left:$channel_bottom-$channel_top -pin_names $command
+# command port, ring, clocks and resets on the west edge inside the channel
+# window. clk takes the window's north micron by itself, since the pin placer
+# orders the rest by their loads and put cmd_desc[80] above it in run 46.
+set clk_bottom [expr {$channel_top - 1.0}]
+set_io_pin_constraint -region left:$channel_bottom-$clk_bottom -pin_names $command
+set_io_pin_constraint -region left:$clk_bottom-$channel_top -pin_names clk
 
 place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers_edge -min_distance $pin_spacing_tracks -min_distance_in_tracks
