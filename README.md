@@ -19,8 +19,11 @@ setup misses by 343.9 ps at the slow corner. Hold misses by up to 105.8 ps,
 since the top repairs hold at its tree only. Flat timing across both levels
 gives the same setup and hold misses. The top also misses the period by 73.3 ps
 at placement (run 46), against 50 ps allowed at that stage, after three
-different attempts. Open items
-stand in `signoff/pending`. The RTL was frozen at commit `4a105a4`; the top's
+different attempts. A tree built on that placement (run 46) missed by
+602.2 ps, worse than run 33's, so the top was not routed again, and the
+routed top of run 42 stays the best routed database. It predates the current
+flow and RTL: `make top` builds a different top from this checkout. Open
+items stand in `signoff/pending`. The RTL was frozen at commit `4a105a4`; the top's
 packer and control have changed since for timing, each change listed with
 its reason in the specification's RTL freeze section.
 
@@ -77,8 +80,10 @@ front of the ungated registers; `runs/top-clock.rst`), and with it the top's
 setup and hold misses in sign-off and flat timing; the top's placed timing
 (the lane lists' top entries through the pop decision, and read responses
 into the packer contexts' expansion and follow choice, run 46); the top's static drop at the
-spine's SRAMs and the slew on its scan-enable net (run 42); the top's supply
-pins, which the next `make top` builds from M9 only; the top's size against
+spine's SRAMs and the slew on its scan-enable net (run 42; the scan enable is
+now repaired again at global route, not yet seen routed); the top's clock
+pin order, which the pin script now fixes (run 46's supply pins pass the top
+check); the top's size against
 the locked cell count; the clock stages' buffers named after their nets,
 which leaves those clock nets without wires in the ECO stage's timing at
 both levels (`runs/top-route.rst`); the parity ECO, which follows closure; and the lane's
