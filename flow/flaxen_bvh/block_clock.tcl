@@ -51,10 +51,16 @@ proc lane_pin_arrival {} {
   return [expr {[sta::time_sta_ui [expr {$total / [llength $blocks]}]]}]
 }
 
-# A delay chain grows at the clock port, in front of whichever side is
-# early. Each round adds as many buffers as the offset needs at the delay
-# per buffer that the last round measured, until the offset is under the
-# balance step.
+# A delay chain grows at the clock port in front of the side that is early
+# at the first measurement, and only on that side. The first round adds one
+# buffer to measure the delay a buffer gives; each later round adds as many
+# as the remaining offset needs at that delay, rounded down, so that the
+# chain approaches the balance from below. Should a round still pass the
+# balance, the newest buffers come out of the chain again: the other side
+# never gets a chain (run 46's stage added 14 buffers at an assumed 15 ps
+# each, passed the lanes by 123 ps and then delayed the top's registers by
+# 100 ps). Each buffer and its net take different names, since a cell and a
+# net of one name leave the net's parasitics unread in a later stage.
 set register_loads {}
 foreach term [$port_net getITerms] {
   if {[$term getInst] ne $root} {
@@ -63,44 +69,90 @@ foreach term [$port_net getITerms] {
 }
 set lane_loads [list [$root findITerm A]]
 set chain_master [[ord::get_db] findMaster $delay_buffer]
+set chain {}
 set chain_count 0
-set per_buffer 15.0
-set last_offset ""
-for {set round 0} {$round < 8} {incr round} {
+set per_buffer ""
+
+proc balance_offset {} {
+  global lane_insertion
   estimate_parasitics -placement
   set registers [mean_clock_arrival clk slow]
   set lanes [expr {[lane_pin_arrival] + $lane_insertion}]
-  set offset [expr {$registers - $lanes}]
-  if {$last_offset ne "" && $added > 0 && abs($last_offset - $offset) > 1.0} {
-    set per_buffer [expr {abs($last_offset - $offset) / $added}]
+  puts [format "clock balance: registers %.1f ps, lane registers %.1f ps, offset %.1f ps" \
+    $registers $lanes [expr {$registers - $lanes}]]
+  return [expr {$registers - $lanes}]
+}
+
+# a buffer at the head of the chain, between the port's net and the loads
+proc add_delay {} {
+  global block chain_master chain chain_count port_net loads
+  set delay [odb::dbInst_create $block $chain_master clock_delay_buffer_$chain_count]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_delay_$chain_count]
+  $net setSigType CLOCK
+  foreach term $loads {
+    $term disconnect
+    $term connect $net
   }
-  puts [format "clock balance: registers %.1f ps, lane registers %.1f ps, offset %.1f ps, %.1f ps a buffer" \
-    $registers $lanes $offset $per_buffer]
-  if {abs($offset) < $balance_step} {
+  [$delay findITerm A] connect $port_net
+  [$delay findITerm Y] connect $net
+  set loads [list [$delay findITerm A]]
+  lappend chain $delay
+  incr chain_count
+}
+
+# the buffer at the head of the chain out again
+proc remove_delay {} {
+  global block chain port_net loads
+  set delay [lindex $chain end]
+  set chain [lrange $chain 0 end-1]
+  set net [[$delay findITerm Y] getNet]
+  set next {}
+  foreach term [$net getITerms] {
+    if {[$term getInst] ne $delay} {
+      lappend next $term
+    }
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+  foreach term $next {
+    $term connect $port_net
+  }
+  set loads $next
+}
+
+set offset [balance_offset]
+set early_side [expr {$offset > 0 ? "lanes" : "registers"}]
+set loads [expr {$offset > 0 ? $lane_loads : $register_loads}]
+# the offset that the chain still has to make up, positive while the early
+# side is still early
+set remaining [expr {abs($offset)}]
+for {set round 0} {$round < 8 && $remaining >= $balance_step} {incr round} {
+  set before $remaining
+  set added [expr {$per_buffer eq "" ? 1 : max(1, int($remaining / $per_buffer))}]
+  for {set index 0} {$index < $added} {incr index} {
+    add_delay
+  }
+  set offset [balance_offset]
+  set remaining [expr {$early_side eq "lanes" ? $offset : -$offset}]
+  if {$before - $remaining > 1.0} {
+    set per_buffer [expr {($before - $remaining) / $added}]
+    puts [format "clock balance: %.1f ps a buffer" $per_buffer]
+  }
+  # past the balance: the newest buffers out until the early side is early
+  # again, or within the step; the chain then stands within a buffer's
+  # delay of the balance, and no further buffer can bring it nearer
+  if {$remaining < -$balance_step} {
+    while {$remaining < -$balance_step && [llength $chain] > 0} {
+      remove_delay
+      set offset [balance_offset]
+      set remaining [expr {$early_side eq "lanes" ? $offset : -$offset}]
+    }
     break
   }
-  set added [expr {max(1, int(abs($offset) / $per_buffer))}]
-  for {set index 0} {$index < $added} {incr index} {
-    set loads [expr {$offset > 0 ? $lane_loads : $register_loads}]
-    set delay [odb::dbInst_create $block $chain_master clock_delay_$chain_count]
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_delay_$chain_count]
-    $net setSigType CLOCK
-    foreach term $loads {
-      $term disconnect
-      $term connect $net
-    }
-    [$delay findITerm A] connect $port_net
-    [$delay findITerm Y] connect $net
-    if {$offset > 0} {
-      set lane_loads [list [$delay findITerm A]]
-    } else {
-      set register_loads [list [$delay findITerm A]]
-    }
-    incr chain_count
-  }
-  set last_offset $offset
 }
-puts "clock balance: $chain_count delay buffers"
+detailed_placement
+puts [format "clock balance: %d delay buffers in front of the %s, %.1f ps left" \
+  [llength $chain] $early_side $remaining]

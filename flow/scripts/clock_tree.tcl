@@ -49,7 +49,7 @@ proc tree_nets {root} {
     foreach term [[lindex $nets $index] getITerms] {
       set inst [$term getInst]
       if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]] \
-          && ![string match ram_clock_* [$inst getName]]} {
+          && ![string match ram_clock_buffer_* [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -152,7 +152,7 @@ foreach item $rams {
     puts "clock: $name from [$best getName], no register drives it"
   }
 
-  set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master ram_clock_$index]
+  set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master ram_clock_buffer_$index]
   $buffer setLocation $x [expr {$y - [ord::microns_to_dbu $ram_buffer_drop_um]}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create [ord::get_db_block] ram_clock_$index]
@@ -177,7 +177,7 @@ proc ram_arrival {name} {
 foreach round {1 2} {
   foreach item $ram_targets {
     lassign $item index name root x y pin_target
-    set buffer [$block findInst ram_clock_$index]
+    set buffer [$block findInst ram_clock_buffer_$index]
     set input [[$buffer findITerm A] getNet]
     set before [ram_arrival $name]
     if {abs($before - $pin_target) < 5.0} {
@@ -192,12 +192,12 @@ foreach round {1 2} {
     [$buffer findITerm A] connect $best
     set after [ram_arrival $name]
     if {abs($after - $pin_target) < abs($before - $pin_target)} {
-      puts [format "clock: round %d, ram_clock_%d moved to %s, %.1f ps to %.1f ps against %.1f" \
+      puts [format "clock: round %d, ram_clock_buffer_%d moved to %s, %.1f ps to %.1f ps against %.1f" \
         $round $index [$best getName] $before $after $pin_target]
     } else {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $input
-      puts [format "clock: round %d, ram_clock_%d kept on %s at %.1f ps against %.1f (%s gave %.1f)" \
+      puts [format "clock: round %d, ram_clock_buffer_%d kept on %s at %.1f ps against %.1f (%s gave %.1f)" \
         $round $index [$input getName] $before $pin_target [$best getName] $after]
     }
   }
