@@ -200,6 +200,15 @@ a core reset starts is refused. Every register is 32 bits.
 Other addresses read as zero and ignore writes. ``BUILD_CYCLES``,
 ``CONFLICT_CYCLES`` and ``NODE_COUNT`` change in the cycle of ``cmd_done``.
 
+With the parity ECO, a lane that reads a node record failing its parity check
+raises its sticky error, so ``STATUS.box_error`` is also set by a parity error.
+As for a box error, the bit is set when the OR of the four lanes' errors rises,
+so a parity error in a build whose lanes already hold an error does not set it
+again after a clear. The output of a build that ends with the bit set is not to
+be used. The Parity ECO chapter gives the check, its timing and the build's
+outcome. The frozen design is unchanged, and its ``box_error`` reports boxes
+and headers only.
+
 Lane ports
 ----------
 

@@ -255,6 +255,97 @@ def node_record(node):
     return value
 
 
+# node store parity (the parity ECO)
+
+FIELD_BITS = 25
+FIELD_COUNT = 4
+RECORD_BITS = FIELD_BITS * FIELD_COUNT
+PARITY_SHIFT = RECORD_BITS
+CHECKED_BITS = RECORD_BITS + FIELD_COUNT
+WORD_BITS = 128
+FIELD_MASK = (1 << FIELD_BITS) - 1
+PREFIX_SHIFT = 94
+PREFIX_MASK = 0x3F << PREFIX_SHIFT
+
+# edges after the one at which the node SRAM samples the failing read
+STICKY_EDGE = 1
+CTL_ERROR_EDGE = 2
+STATUS_EDGE = 4
+
+
+def field_of(bit):
+    """The parity field that a word bit belongs to, or None for the unchecked bits 127:104."""
+    if bit < RECORD_BITS:
+        return bit // FIELD_BITS
+    if bit < CHECKED_BITS:
+        return bit - PARITY_SHIFT
+    return None
+
+
+def record_parity(record):
+    """Odd parity: bit f makes field f and itself hold an odd number of ones."""
+    parity = 0
+    for field in range(FIELD_COUNT):
+        ones = bin((record >> (FIELD_BITS * field)) & FIELD_MASK).count("1")
+        parity |= (1 - (ones & 1)) << field
+    return parity
+
+
+def stored_word(record):
+    """The 128-bit node SRAM word that a write of this 100-bit record stores."""
+    return record | (record_parity(record) << PARITY_SHIFT)
+
+
+def parity_failures(word):
+    """Fields of a read word that fail the check, as a 4-bit mask."""
+    record = word & ((1 << RECORD_BITS) - 1)
+    return ((word >> PARITY_SHIFT) & 0xF) ^ record_parity(record)
+
+
+def flip_word(word, bits):
+    for bit in bits:
+        if not 0 <= bit < WORD_BITS:
+            raise ValueError("bit %d is outside the 128-bit word" % bit)
+        word ^= 1 << bit
+    return word
+
+
+def node_place(index):
+    """(lane, node SRAM, address) of the word of internal node index."""
+    return index >> 9, index & 1, (index & 511) >> 1
+
+
+class Flip:
+    """What a flip of some bits of one node word does, as the parity ECO specifies."""
+
+    def __init__(self, node, bits, point, failures, read, result, certain=True):
+        self.node = node
+        self.bits = tuple(bits)
+        self.point = point
+        self.failures = failures
+        self.read = read
+        self.result = result
+        self.certain = certain
+
+    @property
+    def detected(self):
+        """True when the word is read and fails, or for an uncertain read, when it would fail."""
+        return self.read is not None and self.failures != 0
+
+    def describe(self):
+        lane, sram, address = node_place(self.node)
+        text = "flip node %d bits %s at %s: lane %d sram %d address %d, failing fields 0x%x" % (
+            self.node, ",".join(str(bit) for bit in self.bits), self.point, lane, sram, address, self.failures)
+        if self.read is None:
+            text += ", never read, not detected"
+        elif self.failures:
+            text += ", detected at %s (sticky +%d, ctl_error +%d, STATUS.box_error +%d edges after the read)" % (
+                self.read, STICKY_EDGE, CTL_ERROR_EDGE, STATUS_EDGE)
+        else:
+            text += ", read at %s, not detected" % self.read
+        return text + ", result " + self.result
+
+
 # collapse and output nodes
 
 def collapse(nodes, index):
@@ -318,7 +409,7 @@ def decode_output_node(word):
 class Build:
     """Everything the model derives from one image."""
 
-    def __init__(self, lines, count):
+    def __init__(self, lines, count, parity=False):
         self.count = count
         self.header, self.inputs = parse_image(lines, count)
         snapped = [snap_box(self.header, box) for box in self.inputs]
@@ -328,6 +419,12 @@ class Build:
         self.keys = [morton_key(box) for box in self.grid_boxes]
         self.order, self.nodes, self.root = build_tree(self.grid_boxes, self.keys)
         self.output = self.pack()
+        self.parity = parity
+        self.node_words = {}
+        if parity:
+            sorted_keys = [self.keys[i] for i in self.order]
+            self.prefix = [common_prefix(sorted_keys, p) for p in range(count - 1)]
+            self.node_words = {node.index: stored_word(node_record(node)) for node in self.nodes}
 
     def child_entry(self, reference):
         if reference[0] == "leaf":
@@ -361,9 +458,72 @@ class Build:
                 pending.append((child, slot, output_index))
         return words
 
-    def expected_words(self, mem_lines):
+    def first_arrival_words(self, index):
+        """The two words that node index can hold before its second child arrives, left child first.
+
+        Each is (word, defined), where defined masks the bits that the specification fixes. The
+        prefix at a far end of 0 or count - 1 does not exist, so those six bits and the parity of
+        their field are left open.
+        """
+        node = self.nodes[index]
+        words = []
+        for reference, is_left in ((node.left, True), (node.right, False)):
+            if reference[0] == "leaf":
+                first = last = reference[1]
+                box = self.grid_boxes[self.order[first]]
+            else:
+                child = self.nodes[reference[1]]
+                first, last, box = child.first, child.last, child.box
+            far = first if is_left else last
+            if is_left:
+                prefix = self.prefix[first - 1] if first > 0 else None
+            else:
+                prefix = self.prefix[last] if last < self.count - 1 else None
+            record = pack_grid_box(box) | (reference[1] << 72) | (far << 83) | ((prefix or 0) << PREFIX_SHIFT)
+            word = stored_word(record)
+            defined = (1 << WORD_BITS) - 1
+            if prefix is None:
+                defined &= ~(PREFIX_MASK | (1 << (PARITY_SHIFT + 3)))
+            words.append((word, defined))
+        return words
+
+    def flip(self, index, bits, point="pack"):
+        """Model a flip of bits in the word of node index.
+
+        point "pack": the flip lands after the node record is written and before the pack phase
+        reads it. point "refit": it lands in the first-arrival word before the second child's
+        arrival reads it.
+        """
+        if not self.parity:
+            raise ValueError("the build was made without the parity option")
+        if not 0 <= index < 2048:
+            raise ValueError("node %d is outside the 2,048 node words" % index)
+        failures = 0
+        for bit in bits:
+            field = field_of(bit)
+            if field is not None:
+                failures ^= 1 << field
+        changes_record = any(bit < RECORD_BITS for bit in bits)
+        internal = index < self.count - 1
+        if not internal:
+            return Flip(index, bits, point, failures, None, "unchanged")
+        if point == "pack":
+            assert parity_failures(flip_word(self.node_words[index], bits)) == failures
+            read = "the first pack read of node %d" % index
+            result = "not defined" if changes_record else "unchanged"
+            return Flip(index, bits, point, failures, read, result)
+        if point != "refit":
+            raise ValueError("point must be pack or refit")
+
+        # a second arrival within three cycles takes the record from the forwarding table
+        read = "the second arrival's read of node %d, if that arrival reads the SRAM" % index
+        result = "not defined if the word is read, else unchanged" if changes_record else "unchanged"
+        return Flip(index, bits, point, failures, read, result, certain=False)
+
+    def expected_words(self, mem_lines, parity_error=False):
         """The .exp image: summary word, then the nodes with internal child indices cleared."""
-        summary = self.count | (len(self.output) << 12) | (int(self.box_error) << 24) | (mem_lines << 32)
+        box_error = self.box_error or parity_error
+        summary = self.count | (len(self.output) << 12) | (int(box_error) << 24) | (mem_lines << 32)
         words = [summary]
         for word in self.output:
             for slot, (_, _, reference) in enumerate(decode_output_node(word)):
@@ -433,7 +593,14 @@ def main(argv=None):
     parser.add_argument("--exp", help="write the expected-result image to this file")
     parser.add_argument("--compare", action="store_true", help="compare with NAME.exp beside the image")
     parser.add_argument("--records", action="store_true", help="print the sorted records and node records")
+    parser.add_argument("--parity", action="store_true",
+                        help="print every node word with its parity bits, as the parity ECO stores it")
+    parser.add_argument("--flip", metavar="NODE:BIT[,BIT]",
+                        help="model a flip of these bits of a node word (with the parity ECO)")
+    parser.add_argument("--flip-point", choices=("pack", "refit"), default="pack",
+                        help="pack: in the node record before the pack reads; refit: in the first-arrival word")
     args = parser.parse_args(argv)
+    parity = args.parity or args.flip is not None
 
     lines = read_mem(args.mem)
     expected_path = args.mem[:-4] + ".exp" if args.mem.endswith(".mem") else args.mem + ".exp"
@@ -443,8 +610,12 @@ def main(argv=None):
         stored = read_mem(expected_path)
         if count is None:
             count = stored[0] & 0xFFF
-    build = Build(lines, count)
-    words = build.expected_words(len(lines))
+    build = Build(lines, count, parity)
+    flip = None
+    if args.flip is not None:
+        node_text, bit_text = args.flip.split(":")
+        flip = build.flip(int(node_text), [int(bit) for bit in bit_text.split(",")], args.flip_point)
+    words = build.expected_words(len(lines), flip is not None and flip.detected and flip.certain)
 
     print("count %d nodes %d box_error %d" % (count, len(build.output), int(build.box_error)))
     if args.records:
@@ -455,6 +626,14 @@ def main(argv=None):
             print("node %4d %025x" % (node.index, node_record(node)))
         for number, word in enumerate(build.output):
             print("output %4d %0128x" % (number, word))
+    if args.parity:
+        for index in sorted(build.node_words):
+            lane, sram, address = node_place(index)
+            print("word %4d lane %d sram %d address %3d %032x" % (index, lane, sram, address, build.node_words[index]))
+            for side, (word, defined) in zip(("left", "right"), build.first_arrival_words(index)):
+                print("first %4d %-5s %032x defined %032x" % (index, side, word, defined))
+    if flip is not None:
+        print(flip.describe())
 
     status = 0
     faults = check_build(build)
@@ -462,7 +641,11 @@ def main(argv=None):
         print("FAULT " + fault)
     if faults:
         status = 1
-    if args.exp:
+    if args.exp and flip is not None and flip.detected and not flip.certain:
+        print("no expected image: whether the word is read depends on the forwarding table")
+    elif args.exp and flip is not None and flip.detected and flip.result != "unchanged":
+        print("no expected image: the result after an error in bits 99:0 is not defined")
+    elif args.exp:
         write_mem(args.exp, words, "// generated by model/bvh_model.py")
     if args.compare:
         if stored != words:

@@ -537,3 +537,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 155,410 cells placed, 179,583 after global routing, 86.1% used, 9.6% SLVT
      - ``top-placement.rst``, ``top-clock.rst``
+   * - 48
+     - ``1473a94``
+     - ``flaxen_bvh``
+     - scratch: the clock stage of ``f72a1c9`` without its repair steps, on run 46's placed top
+     - -622.5 after the tree
+     - -759,368
+     - -128.2
+     - -
+     - -
+     - 158,586 cells; balance chain of 9 buffers, -2.6 ps left; 94 of 130 clock gates miss
+     - ``top-clock.rst``

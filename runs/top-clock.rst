@@ -416,3 +416,94 @@ stopped before detailed routing: it is 260 ps worse than the routed top of
 run 42, which stays the best routed database. Both findings belong to the
 top's clock structure: the balance delay belongs ahead of the gates and the
 SRAMs as well, and a gate's enable wants a register beside the gate.
+
+Run 48: the balance step that does not overshoot
+-------------------------------------------------
+
+The clock stage's balance step now grows its chain on the side that is early
+at the first measurement and only there. It adds one buffer first to measure
+the delay a buffer gives, then as many as the rest of the offset needs,
+rounded down, and takes the newest buffers out again should a round pass the
+balance. The stage was run in a scratch folder on run 46's placed top with 4
+threads, with the stage's own script less its repair steps (no slew, hold or
+setup repair), so that the tree itself is seen::
+
+  clock balance: registers 989.4 ps, lane registers 773.3 ps, offset 216.0 ps
+  clock balance: registers 986.8 ps, lane registers 796.6 ps, offset 190.3 ps
+  clock balance: 25.8 ps a buffer
+  clock balance: registers 986.8 ps, lane registers 965.3 ps, offset 21.5 ps
+  clock balance: registers 986.8 ps, lane registers 989.4 ps, offset -2.6 ps
+  clock balance: 9 delay buffers in front of the lanes, -2.6 ps left
+
+The chain has 9 buffers in place of 21, all in front of the lanes, and the
+top's registers stay at 986.6 ps mean at SS (run 46: 1,091.2 ps). Setup
+after the unrepaired tree is -622.5 ps at SS and hold -128.2 ps at FF.
+
+A gate report of the same database (each clock gate's clock arrival, its
+registers' mean arrival and its enable's slack, at SS) shows what the tree is
+made of. The tree is as deep as its deepest gated branch, and the balance
+chain was never the cause: it lies ahead of the gates and SRAMs as well as
+the registers, since the clock stage builds the whole top tree behind the
+port net that the chain takes over (run 46's chain moved the gates by the
+same 100 ps as the registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - gate clock (ps)
+     - registers' mean (ps)
+     - enable slack (ps)
+   * - ``u_packer_gate`` (top, ``pack_phase``)
+     - one gate
+     - 354.2
+     - -
+     - -239.2
+   * - ``u_packer.u_pack_gate`` behind it
+     - 5,872 and 87 gates
+     - 480.7
+     - 1,003.7
+     - -622.5
+   * - ``u_packer.u_assembler.u_stage_gate``
+     - 441
+     - 772.6
+     - 973.6
+     - -432.6
+   * - ``u_packer.g_collect[0].u_collect.u_gate``
+     - 427
+     - 734.8
+     - 925.9
+     - -346.1
+   * - ``u_fabric.u_request_data_gate``
+     - 373
+     - 874.5
+     - 1,005.2
+     - -290.1
+   * - 64 context slot gates (mean)
+     - 100 each
+     - 837.4
+     - 977.5
+     - -115.2 (worst -214.4)
+   * - 16 context parent gates (mean)
+     - 72 each
+     - 884.4
+     - 991.9
+     - -217.5 (worst -307.4)
+   * - 25 crossbar queue gates (mean)
+     - 124 each
+     - 838.7
+     - 974.5
+     - +207.4 (worst -21.7)
+
+Of 130 gates, 94 miss. Two gates stand in series in front of the packer's
+5,872 registers and the contexts' gates, so the packer's branch is some
+650 ps deep below its first gate and the rest of the tree is padded to it.
+The coarse gates with several hundred registers lose 200 to 520 ps of
+subtree, and the worst enable, ``running || start || done`` with the reset,
+reaches ``u_pack_gate`` through the reset's own buffer tree (loads of 55 to
+63 a stage) with a slew of 219 ps at the pin, so the gate's setup time alone
+is 129 ps. The fix is in the RTL's gating: no register behind two gates, the
+coarse gates cloned per sub-unit so that each drives a few hundred registers
+at most, and the fine gates fed from the unit's clock with the coarse
+condition in their enable.
