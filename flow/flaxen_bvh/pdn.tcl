@@ -20,8 +20,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 23.0 -pitch 50 -offset 12.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50 -offset 12.5
+# a second strap of each rail runs 12.5 um beside the bumped one, because the
+# spine's SRAMs drew their current along single M8 straps to the bumps. 2.0 um
+# is the widest strap that pdngen takes on M8 and M9 (PDN-0107).
+add_pdn_stripe -grid core -layer M8 -nets VSS -width 2.0 -pitch 50 -offset 25
+add_pdn_stripe -grid core -layer M8 -nets VDD -width 2.0 -pitch 50 -offset 50
+add_pdn_stripe -grid core -layer M9 -nets VSS -width 2.0 -pitch 50 -offset 25
+add_pdn_stripe -grid core -layer M9 -nets VDD -width 2.0 -pitch 50 -offset 50
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
