@@ -160,10 +160,15 @@ ci-flow: $(LANE)/3_3_stitch.odb
 	@SDC=constraints/bvh_lane.func.sdc MODE=func $(CHECK) flow/scripts/check.tcl
 	@SDC=constraints/bvh_lane.shift.sdc MODE=shift $(CHECK) flow/scripts/check.tcl
 
-floorplan-check: $(LANE)/3_3_stitch.odb
-	@$(CHECK) tests/floorplan_check.tcl
+# FLOORPLAN_STAGE=6_final holds the final lane to the same targets
+FLOORPLAN_STAGE ?= 3_3_stitch
+FLOORPLAN_CHECK = LEVEL=bvh_lane BUILD_DIR=$(LANE) THREADS=$(THREADS) STAGE=$(FLOORPLAN_STAGE) \
+  openroad -exit -no_init -threads $(THREADS)
+
+floorplan-check: $(LANE)/$(FLOORPLAN_STAGE).odb
+	@$(FLOORPLAN_CHECK) tests/floorplan_check.tcl
 	@echo "expected to fail: tests/cases/floorplan_bad.tcl"
-	@! CASE=tests/cases/floorplan_bad.tcl $(CHECK) tests/floorplan_check.tcl > $(LANE)/logs/floorplan_bad.log 2>&1
+	@! CASE=tests/cases/floorplan_bad.tcl $(FLOORPLAN_CHECK) tests/floorplan_check.tcl > $(LANE)/logs/floorplan_bad.log 2>&1
 	@grep -q "FAIL macros" $(LANE)/logs/floorplan_bad.log && grep -q "FAIL pins" $(LANE)/logs/floorplan_bad.log \
 	  && grep -q "FAIL scan" $(LANE)/logs/floorplan_bad.log && echo "failed as expected"
 

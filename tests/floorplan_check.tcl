@@ -33,8 +33,12 @@ close $stat
 set start [expr {$synth_area / $core_area}]
 check utilisation {abs($start - $utilisation) < 0.015} [format "%.3f at synthesis against %.2f" $start $utilisation]
 set placed 0.0
+# fillers of a final database are left out
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
+    continue
+  }
   set placed [expr {$placed + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 check utilisation {$placed / $core_area < 0.70} [format "%.3f placed" [expr {$placed / $core_area}]]
