@@ -137,3 +137,34 @@ With that commit the full sign-off was run again (run 47,
 Its figures are those of run 44, and runs/signoff.csv is unchanged by it. The
 top's levels check (``--only levels``) then found nothing failing under its
 pending row, which was removed.
+
+Run 49: the lane rebuilt from its clock stage, on the new locked limits
+-----------------------------------------------------------------------
+
+The locked limits now set the planned size (62,250 cells) and the outline as a
+goal (``die_area_um2`` at most 31,925). The clock stage also names the SRAM
+clock buffers apart from their nets (``ram_clock_buffer_N`` on net
+``ram_clock_N``), so ``make lane`` redid the lane from the clock stage with 8
+threads (4_cts 611 s, 5_1_grt 210 s, 5_2_route 1,177 s, 5_3_eco 1,213 s,
+6_final 93 s). The ECO stage now reads every pin of the routed SPEF: run 43's
+stage gave 86 warnings such as::
+
+  [WARNING STA-1652] ... pin ram_clock_2:8 not found.
+
+and this one gives none, in the ECO stage and in the final stage alike. Its
+repair made the same moves as before (54 slew buffers, 933 hold buffers, one
+threshold swap; 988 new or resized cells), and the final lane has the same
+71,968 cells. The ECO stage's own figures after its repair, +1.5 ps of setup
+at SS and +15.0 ps of hold (its margin), agree with sign-off's +2.2 ps and
++10.0 ps at FF. The three timing views came out byte-identical to run 43's,
+so the top's stages, which hash them, were not redone by the lane.
+
+``signoff run signoff/bvh_lane.toml -j 4 --record`` (32 minutes)::
+
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF PASS bvh_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures are run 47's (setup +2.2 ps at SS, hold +10.0 ps at FF, 54.9 mW,
+die 31,921 um2); runs/signoff.csv moved only in the power's fifth digit.
+``make floorplan-check FLOORPLAN_STAGE=6_final`` on this lane passes every
+item (58.6% placed without fillers).

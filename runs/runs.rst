@@ -548,3 +548,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 158,586 cells; balance chain of 9 buffers, -2.6 ps left; 94 of 130 clock gates miss
      - ``top-clock.rst``
+   * - 49
+     - ``1473a94``
+     - ``bvh_lane``
+     - ``make lane`` from the clock stage (buffers named apart from their nets), then ``signoff run -j 4 --record``
+     - +2.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed, goals included; 71,968 cells, die 31,921 um2; no unresolved SPEF pin in the ECO stage
+     - ``lane-signoff.rst``

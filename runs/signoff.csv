@@ -9,7 +9,7 @@ bvh_lane,excepted_endpoints,0
 bvh_lane,exceptions,2
 bvh_lane,hold_slack_ns,0.009972
 bvh_lane,period_ns,1
-bvh_lane,power_mw,54.8675
+bvh_lane,power_mw,54.8674
 bvh_lane,setup_slack_ns,0.002159
 bvh_lane,synth_cells,62250
 bvh_lane,timed_endpoints,39090
