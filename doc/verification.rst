@@ -139,8 +139,11 @@ Runs
      - sustained throughput and the activity for power, DR-1, DR-2, DR-3
    * - ``equal``
      - ``equal_2048``, printing ``FIGURE equal_build_cycles`` and failing
-       unless it is the reference figure 6,441
-     - DR-1, DR-2, DR-4 (1,365 nodes, longest prefixes)
+       unless it is the reference figure 6,441, then ``reserve_2048``,
+       printing ``FIGURE reserve_build_cycles`` and failing unless it is
+       6,825
+     - DR-1, DR-2, DR-4 (1,365 nodes, longest prefixes), the stack limit
+       (``reserve_2048``)
    * - ``planar``
      - ``planar_2048``, ``chain_31`` and ``skewed_2048``
      - DR-4, a root formed in lane 3 (``skewed_2048``, split at sorted
@@ -207,6 +210,15 @@ Runs
        stalls and latency 16 to 300 cycles in order, which returns responses
        in bursts
      - output buffers under back-pressure (DR-1 fix)
+
+In ``reserve_2048`` every node of 32 boxes or more has four children of a
+quarter each and every 8-box node collapses to one 5-box child and three
+leaves. Every growing node except the 5-box ones therefore pushes as many
+growing children as it reserves, which is the case in which a finished node
+hands back nothing and ``D + R`` stays at the stack limit longest. The
+figure 6,825 is the build's cycle count on the RTL of commit ``e0f6dd4``
+and holds as a reference figure in the same way as 6,441, since the build is
+cycle-exact.
 
 DR-7 is covered by the sign-off tool, which repeats every run on the netlists
 from random and all-ones starts, and by the four-state simulation after reset.
@@ -442,6 +454,24 @@ Known weaknesses
   draw the twelve runs print the reference figures. The proof
   ``tests/rtl_change/load_room`` covers the room flags of every context (its
   break is of this kind and fails).
+
+  The survivor is not caused by a bench that stays below the stack limit.
+  A probe of the packer's accounting in a scratch simulation (not part of
+  the repository) saw ``D + R`` reach 61 or 62 in every 2,048-box case, with
+  138 to 437 cycles a build in which a room flag was low. The stack SRAM
+  held at most 14 words with an ideal L2 (``equal_2048``) and 17 with
+  single-cycle ready drops, and the sequential fallback was never taken.
+  Growing pops stop in the cycle after a continuation, since the group that
+  continued still counts as waiting in that cycle, so the inverted flag can
+  only change a second continuation, of a child of size class 5 or more, in
+  the very next cycle. The probe counted 3 to 7 such cycles in each
+  2,048-box build of the bench, almost all after a continuation by the
+  first context of a group. ``reserve_2048`` keeps the packer at the limit for 422 cycles
+  with 312 growing continuations (73 for ``equal_2048``) and continuations
+  refused by the limit in 13 of the 16 contexts, but mutant 19 still
+  survives it: ``signoff run --only mutants -j 3`` on the working tree of
+  commit ``e0f6dd4`` with ``reserve_2048`` gave 25 of 30 (survivors 0, 14,
+  19, 27 and 29) and 18 of 20 in control logic (survivors 91 and 102).
 
 * The twelve runs do not reach the packer lane list's refill of the top
   entry: a variant of ``bvh_packer_list`` with the refill dropped from

@@ -173,6 +173,40 @@ def case_skewed():
     return [f32(0.0)] * 3, [f32(1.0)] * 3, boxes
 
 
+def key_box(key):
+    """A point box on the unit grid whose Morton key is key."""
+    cells = [0, 0, 0]
+    for j in range(10):
+        for axis in range(3):
+            cells[axis] |= ((key >> (3 * j + 2 - axis)) & 1) << (j + 2)
+    coordinates = [float(c) + 0.25 for c in cells]
+    return [f32(v) for v in coordinates + coordinates]
+
+
+def shape_keys(shape, bit=30, prefix=0):
+    """Keys whose radix tree has the given shape: a count of equal keys, or a pair of shapes."""
+    if isinstance(shape, int):
+        return [prefix] * shape
+    bit -= 1
+    return shape_keys(shape[0], bit, prefix) + shape_keys(shape[1], bit, prefix | (1 << bit))
+
+
+def reserve_shape(count):
+    # An 8-box node collapses to one 5-box child and three leaves, and every
+    # larger node to four children of a quarter each, so every growing node
+    # but the 5-box ones pushes as many growing children as it reserves.
+    if count == 8:
+        return (((5, 1), 1), 1)
+    quarter = reserve_shape(count // 4)
+    return ((quarter, quarter), (quarter, quarter))
+
+
+def case_reserve():
+    boxes = [key_box(key) for key in shape_keys(reserve_shape(2048))]
+    random.Random(18).shuffle(boxes)
+    return [f32(0.0)] * 3, [f32(1.0)] * 3, boxes
+
+
 CASES = [
     ("random_2048_a", case_random(1)),
     ("random_2048_b", case_random(2)),
@@ -191,6 +225,7 @@ CASES = [
     ("header_error_8", case_header_error),
     ("grid_limit_16", case_grid_limit),
     ("skewed_2048", case_skewed),
+    ("reserve_2048", case_reserve),
 ]
 
 # a deeper chain for the packer's cycle model only

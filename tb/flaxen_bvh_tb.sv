@@ -16,6 +16,9 @@ module flaxen_bvh_tb;
   localparam int BUILD_CYCLE_TARGET = 6500;
   localparam int EQUAL_BUILD_CYCLES = 6441;
 
+  // Flaxen-BVH verification, section Runs
+  localparam int RESERVE_BUILD_CYCLES = 6825;
+
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_STATUS = 7'h01;
   localparam logic [6:0] REG_CONTROL = 7'h02;
@@ -743,6 +746,13 @@ module flaxen_bvh_tb;
     if (finished_cycles != EQUAL_BUILD_CYCLES)
       fail($sformatf("equal_2048 took %0d cycles, expected %0d", finished_cycles,
                      EQUAL_BUILD_CYCLES));
+
+    // finished nodes of this tree hand back almost no reservation
+    build("reserve_2048", box_place(1), node_place(1));
+    $display("FIGURE reserve_build_cycles %0d", finished_cycles);
+    if (finished_cycles != RESERVE_BUILD_CYCLES)
+      fail($sformatf("reserve_2048 took %0d cycles, expected %0d", finished_cycles,
+                     RESERVE_BUILD_CYCLES));
   endtask
 
   task automatic test_planar();
