@@ -415,6 +415,218 @@ trial on a scratch copy (commit ``b6fae44`` with the assertion made to fail
 on any growing pop) failed four of the runs with that assertion, so the bench
 does evaluate it.
 
+Parity ECO tests
+----------------
+
+The parity ECO has its own directed testbench, ``parity_tb``, which drives
+``flaxen_bvh`` through its ports with the same L2 model and ring host as the
+top-level testbench. Each run builds one case with one error injected into a
+stored node word and checks that the error is reported as the Parity ECO
+chapter states, or that it is not detected where the chapter says so.
+``tests/parity/run.sh OUTPUT_DIR RTL_DIR [LANE_NETLIST]`` compiles it with
+Verilator against an RTL folder (the patched copy ``build/eco/rtl``, or
+``rtl`` for the frozen design), with the four lanes taken from a lane
+netlist when one is given. It runs every case and the twelve runs of the
+top-level testbench, prints one ``PASS`` or ``FAIL`` line each and a
+summary, and exits non-zero on any failure.
+
+Injection
+~~~~~~~~~
+
+The SRAM model ``tb/models/fakeram_256x128.v`` holds an injection hook that
+is compiled only with the define ``PARITY_FLIP``. The sign-off tool and the
+top-level testbench never set it, so for them the model is unchanged. With
+the define, every instance enters its hierarchical path in the package
+``fakeram_flip``, and the testbench picks the node SRAM of a lane by the
+instance names ``u_laneL`` and ``u_nodeS``, which the lane netlist keeps too.
+The testbench then names a word and the write of that word after which it is
+stored with the chosen bits inverted. The first write of a word is the
+first-arrival record and the second is the node record, so a flip on the
+first write reaches the partner read of refit and a flip on the second
+reaches the pack reads. The model logs the edge of every read of the flipped
+word until the word is written again, and every write and read of the eight
+node SRAMs.
+
+Checks
+~~~~~~
+
+Edge 0 is the edge at which the model logs the first read of the flipped
+word. The testbench sees the lane's ``ctl_error`` port, the spine's register
+of that lane's error (``error_q`` of the spine's lane port), the register
+file's access strobe and the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - read
+     - The first read of the flipped word lies in refit for a flip of the
+       first-arrival word and in pack for a flip of the node record.
+   * - lane error
+     - ``ctl_error`` of the flipped lane is set at edge 2, and no other lane's
+       is set.
+   * - spine
+     - The spine's register of that lane's error is set at edge 3.
+   * - record
+     - For a pack read, ``xo_`` channel 0 of the lane carries the flipped
+       record in the cycle before ``ctl_error`` rises.
+   * - STATUS
+     - A ``STATUS`` read whose access reaches the register file after edge 4
+       shows ``box_error`` set, or clear where a lane already held its error
+       and ``STATUS`` was cleared before the read.
+   * - not detected
+     - No lane's ``ctl_error`` rises in the build, and ``STATUS.box_error``
+       stays clear.
+   * - result unchanged
+     - The build ends, its tree equals the case's expected image, and
+       ``STATUS.box_error`` is as expected. The same build then runs again
+       without the flip and must take the same ``BUILD_CYCLES``, start with
+       the lane's ``ctl_error`` still set, end its load with it clear and end
+       with ``box_error`` clear.
+   * - result not defined
+     - After the checks above the build is ended by a core reset, and the
+       same case is built again without the flip. It must pass the tree check
+       with no lane error.
+   * - writes
+     - In a build without a flip, every node SRAM write stores the odd parity
+       of bits 99:0 in bits 103:100 and zero in bits 127:104, every internal
+       node's word is written exactly twice, no word above ``count - 2`` is
+       written, and the word of every node after refit equals the model's
+       ``word`` line.
+
+Cases
+~~~~~
+
+Node numbers are internal node indices. A node lies in lane ``p >> 9``, node
+SRAM ``p & 1``, at address ``(p & 511) >> 1``. The nodes of the refit cases
+were chosen from the node SRAM reads of a build without a flip, so that the
+second arrival reads the SRAM, except in ``refit_forwarded``, where the two
+leaves of node 0 arrive one cycle apart and the second takes the forwarding
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - build
+     - node
+     - bits
+     - flipped word
+     - expected
+   * - ``pack_field0`` to ``pack_field3``
+     - ``pairs_16``, ``chain_31``
+     - 4, 9, 12, 17
+     - 5, 33, 61, 97
+     - node record
+     - detected, not defined
+   * - ``pack_parity``
+     - ``pairs_16``
+     - 3
+     - 101
+     - node record
+     - detected, unchanged
+   * - ``pack_double``
+     - ``pairs_16``
+     - 6
+     - 3 and 7
+     - node record
+     - not detected
+   * - ``pack_spare``
+     - ``pairs_16``
+     - 5
+     - 110
+     - node record
+     - not detected, unchanged
+   * - ``refit_field0`` to ``refit_field3``
+     - ``chain_31``
+     - 8, 21, 14, 27
+     - 14, 45, 70, 88
+     - first-arrival record
+     - detected, not defined
+   * - ``refit_parity``
+     - ``chain_31``
+     - 11
+     - 103
+     - first-arrival record
+     - detected, unchanged
+   * - ``refit_double``
+     - ``chain_31``
+     - 19
+     - 60 and 102
+     - first-arrival record
+     - not detected
+   * - ``refit_forwarded``
+     - ``chain_31``
+     - 0
+     - 2
+     - first-arrival record, never read
+     - not detected, unchanged
+   * - ``prior_error``
+     - ``nonfinite_64``
+     - 20
+     - 100
+     - node record
+     - every lane holds a box error, ``STATUS`` is cleared after the load and
+       stays clear
+   * - ``prior_error_lane1``
+     - ``nonfinite_lane1_64``
+     - 20
+     - 100
+     - node record
+     - lane 1 alone holds a box error, lane 0 raises its error at edge 2 and
+       ``STATUS`` stays clear after its clear
+   * - ``lane1_pack``, ``lane2_pack``, ``lane3_pack``
+     - ``random_2048_a``
+     - 700, 1101, 1800
+     - 30, 102, 90
+     - node record
+     - detected; the parity bit 102 leaves the result unchanged
+   * - ``lane1_refit``, ``lane2_refit``, ``lane3_refit``
+     - ``random_2048_a``
+     - 519, 1535, 1545
+     - 80, 1, 52
+     - first-arrival record
+     - detected, not defined
+   * - ``writes_pairs_16``, ``writes_random_2048_a``
+     - the named case
+     - none
+     - none
+     - none
+     - the writes rule
+
+``nonfinite_lane1_64`` is ``nonfinite_64`` with only box 17 non-finite. It
+is written by ``tests/parity/make_cases.py`` into the output folder of each
+run of the script and is not kept in ``tests/cases``.
+
+A frozen design does not raise the error, so against ``rtl`` the script must
+fail. There every case that expects a detection fails with ``no error``, the
+two writes cases fail on bits 103:100, and the cases that expect no
+detection and the twelve runs pass.
+
+In the ECO's sign-off, ``parity_tb`` is an extra testbench of the lane with
+the twelve short cases (``pack_field0`` to ``pack_field3``,
+``refit_field0`` to ``refit_field3``, ``pack_parity``, ``pack_double``,
+``refit_forwarded`` and ``prior_error``), compiled with ``PARITY_FLIP``. It
+counts for coverage and mutants there, and it reaches the checker's failure
+path, which no run of the top-level testbench reaches. The sign-off tool
+repeats only the top-level testbench on the netlists, so the netlist runs of
+the cases come from the script with a netlist.
+
+Limits
+~~~~~~
+
+* The edge at which ``STATUS.box_error`` is set (edge 4) lies inside the
+  register file and is not observed. The testbench checks that a ``STATUS``
+  read taken after it shows the bit, and the spine's register at edge 3.
+* The lane's own sticky bit (edge 1) is not observed, since it has no port.
+* Every case starts from a power-on reset and builds one case. A flip at a
+  chosen time, and a flip of a word that is never written, are not made.
+* The testbench reaches inside ``dut`` for the lane ports, the spine's
+  lane-error registers and the register file's access strobe.
+* The hook and the testbench need Verilator. Icarus 13 does not take the
+  hook's queues of structures.
+
 Known weaknesses
 ----------------
 
