@@ -559,3 +559,25 @@ parasitics. A dash marks a figure that the stage does not give.
      - 0
      - SIGNOFF PASS, 28 passed, goals included; 71,968 cells, die 31,921 um2; no unresolved SPEF pin in the ECO stage
      - ``lane-signoff.rst``
+   * - 50
+     - ``1473a94``
+     - ``flaxen_bvh``
+     - ``make top`` on commit ``30c5c7a``: placement, clock tree, global routing (detailed routing followed)
+     - -57.7 placed; -381.8 after the tree; -382.1 after global routing
+     - -49,853 placed; -722,934 after global routing
+     - -126.9 after global routing
+     - 0
+     - -
+     - 155,691 cells placed, 181,726 after global routing, 11.3% SLVT placed
+     - ``top-clock.rst``
+   * - 51
+     - working copy on ``1473a94``: no register behind two clock gates
+     - ``flaxen_bvh``
+     - scratch: placement with one repair round, the clock stage without its repair steps
+     - -60.7 placed; -252.6 after the tree
+     - -113,506 placed; -504,693 after the tree
+     - -76.2 after the tree
+     - -
+     - -
+     - 155,676 cells placed, 158,968 after the tree; 80 of 160 gates miss, registers at 696.6 ps
+     - ``top-clock.rst``

@@ -507,3 +507,113 @@ is 129 ps. The fix is in the RTL's gating: no register behind two gates, the
 coarse gates cloned per sub-unit so that each drives a few hundred registers
 at most, and the fine gates fed from the unit's clock with the coarse
 condition in their enable.
+
+Run 50: the committed flow on the top, through global routing
+--------------------------------------------------------------
+
+``make top`` with 8 threads on commit ``30c5c7a`` (RTL of ``1473a94``; the
+new pin order, the grid with two M8 and M9 straps a rail, the balance step of
+run 48 and the clock buffers named apart from their nets). The lane's views
+were byte-identical after run 49, so synthesis stood and the top was redone
+from its floorplan.
+
+Placement with three repair rounds read -57.7 ps (TNS -49.9 ns, 155,691
+cells, 11.3% SLVT), against run 46's -73.3 ps on the same RTL. The balance
+step needed 6 buffers in front of the lanes and left 8.7 ps::
+
+  clock balance: registers 919.5 ps, lane registers 764.6 ps, offset 155.0 ps
+  clock balance: registers 916.9 ps, lane registers 787.7 ps, offset 129.2 ps
+  clock balance: 25.7 ps a buffer
+  clock balance: registers 916.9 ps, lane registers 908.2 ps, offset 8.7 ps
+  clock balance: 6 delay buffers in front of the lanes, 8.7 ps left
+
+Hold repair at the tree found 18,194 endpoints at -157.9 ps and inserted 3,300
+buffers before it stopped (RSZ-0064, unable to repair all hold checks within
+the margin); the stage took 108 minutes. Global routing took 7 minutes with
+no overflow (45.3% of the resource) and repaired 35 slew violations with 25
+buffers, the scan enable freed of its case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - setup TNS (ns)
+     - hold WNS at FF (ps)
+     - register mean at SS (ps)
+   * - clock tree, run 46
+     - -602.2
+     - -703.5
+     - -126.4
+     - 1,091.2
+   * - clock tree, run 50
+     - -381.8
+     - -510.3
+     - -116.7
+     - 916.7
+   * - global route, run 50
+     - -382.1
+     - -722.9
+     - -126.9
+     - 933.6
+
+The worst endpoints after global routing are the address pins of the output
+buffer SRAM ``u_obuf1`` (-382.1 ps) and the assembler's stage gate. The
+SRAM's clock buffer found no tree net near its target::
+
+  clock: u_obuf1.u_ram at 442.4 ps against 515.3
+
+so the SRAM takes its clock 73 ps early at FF and about 150 ps early at SS,
+which its address paths lose. The gates are the structure that run 48
+describes.
+
+Run 51: no register behind two gates (scratch)
+----------------------------------------------
+
+The clock gating was restructured in the RTL (a working copy, not yet
+committed when this ran): every fine gate takes the unit's clock ahead of any
+gate with the coarse condition in its enable, so no register stands behind
+two gates, and the coarse gates are cloned per sub-unit (160 gates in place of
+130; the largest, a lane list's, has 563 registers). Synthesis gave a cell
+area of 21,685 um2 against 21,546 um2. In a scratch folder the top was
+placed with one repair round and given the clock stage without its repair
+steps, as in run 48, with 5 threads.
+
+Placement read -60.7 ps (TNS -113.5 ns; run 46 read -139.1 ps after its
+first round). The tree's registers came in at 583 ps, so the balance step
+now delays the top's registers to the lanes::
+
+  clock balance: registers 583.4 ps, lane registers 710.1 ps, offset -126.7 ps
+  clock balance: 4 delay buffers in front of the registers, 3.0 ps left
+
+.. list-table::
+   :header-rows: 1
+
+   * - unrepaired tree
+     - run 48
+     - run 51
+   * - setup WNS at SS (ps)
+     - -622.5
+     - -252.6
+   * - hold WNS at FF (ps)
+     - -128.2
+     - -76.2
+   * - register mean at SS (ps)
+     - 986.6
+     - 696.6
+   * - gates that miss
+     - 94 of 130
+     - 80 of 160
+   * - context slot gates, mean enable slack (ps)
+     - -115.2
+     - -30.1
+   * - context parent gates, mean (worst) enable slack (ps)
+     - -217.5 (-307.4)
+     - -156.0 (-252.6)
+
+The packer's coarse gate no longer leads: the worst gates are now the
+contexts' parent gates, whose enable ``origin_write`` comes from the same
+cycle's response decode (-252.6 ps), and the fabric's request gates
+(-209.4 ps), whose enable is ``l2_req_ready`` by the plan's stated exception.
+These need enables from registers beside the gates, or the response decode a
+cycle earlier, which is the next change.
