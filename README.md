@@ -10,22 +10,25 @@ partition, `bvh_lane`, in ASAP7 at 1.0 GHz.
 ![routed top (run 42): four lane abstracts around the spine, output buffers on the south edge](doc/images/flaxen_bvh_routed.png)
 
 The design is not signed off. The lane is routed to GDS with its timing ECO
-and hand-off views, and signs off (SIGNOFF PASS, 27 checks passed, run 47).
-The top is routed to GDS with no routing violation (run 42), on the clock
-tree of run 33, and has had its first full sign-off, which fails on timing.
-The fine clock gates take their clock ahead of their registers by their own
-subtrees, and their enables come from the same cycle's response decode, so
-setup misses by 343.9 ps at the slow corner. Hold misses by up to 105.8 ps,
-since the top repairs hold at its tree only. Flat timing across both levels
-gives the same setup and hold misses. The top also misses the period by 73.3 ps
-at placement (run 46), against 50 ps allowed at that stage, after three
-different attempts. A tree built on that placement (run 46) missed by
-602.2 ps, worse than run 33's, so the top was not routed again, and the
-routed top of run 42 stays the best routed database. It predates the current
-flow and RTL: `make top` builds a different top from this checkout. Open
-items stand in `signoff/pending`. The RTL was frozen at commit `4a105a4`; the top's
-packer and control have changed since for timing, each change listed with
-its reason in the specification's RTL freeze section.
+and hand-off views, and signs off (SIGNOFF PASS, 28 checks passed, run 49, on
+the locked limits with the outline goal). The top is routed to GDS with no
+routing violation (run 42, on the clock tree of run 33), and has had its
+first full sign-off, which fails on timing: setup misses by 343.9 ps at the
+slow corner and hold by up to 105.8 ps. Flat timing across both levels gives
+the same misses. Run 42 predates the current flow and RTL. The top built by
+the current flow (run 50) places at -57.7 ps, against 50 ps allowed at that
+stage, and misses by 382.1 ps after its tree and global routing. The cause is
+the clock structure: two gates stand in series in front of the packer's
+registers, so the top's tree is 917 ps deep and every gate takes its clock
+well ahead of its enable's register. A working copy of the RTL with no
+register behind two gates (scratch run 51) cut the tree's registers from 987
+to 697 ps and the unrepaired miss from 622.5 to 252.6 ps; it is not yet
+committed. The parity ECO has its specification, model, RTL patch and tests
+(36 of 36 pass on the patched RTL and on its netlist); its physical script
+has not yet been applied to the routed lane. Open items stand in
+`signoff/pending`. The RTL was frozen at commit `4a105a4`; the top's packer
+and control have changed since for timing, each change listed with its
+reason in the specification's RTL freeze section.
 
 ## Targets and results
 
@@ -37,24 +40,24 @@ parasitics.
 | target | requirement | measured | run |
 |---|---|---|---|
 | build cycles without conflicts | at most 6,500 | 6,469 (6,934 less 465 conflict cycles) | 14 |
-| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off | 21, 47 |
-| top setup, placed | WNS no worse than -50 ps | -73.3 ps, TNS -151.1 ns after three repair rounds (the lane lists' top entries through the pop decision, read responses into the packer's contexts); best -72.0 ps | 46, 32 |
-| SLVT share of cells | at most 28% | 15.7% in the routed lane, 11.1% in the placed top | 24, 46 |
+| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off | 21, 49 |
+| top setup, placed | WNS no worse than -50 ps | -57.7 ps, TNS -49.9 ns after three repair rounds (the lane lists' top entries through the pop decision, read responses into the packer's contexts) | 50 |
+| SLVT share of cells | at most 28% | 15.7% in the routed lane, 11.3% in the placed top | 24, 50 |
 | lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
 | lane starting utilisation | 53% | 53.0% | 3 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
 | channel between lanes | at most 10 um | 9.96 um | 16 |
-| top routing congestion | no overflow | 0 after global routing of the top's clock stage, 44.8% of the resource | 34 |
+| top routing congestion | no overflow | 0 after global routing, 45.3% of the resource | 50 |
 | cells | about 124,000 | about 397,000 after synthesis (62,250 a lane, 148,409 top) | 24, 46 |
 | mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 25 of 30 since the phase flags (pending row; mutant 27 no longer set aside); control 16 and 18 of 20 | 13, 38 |
 | coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.5% and 97.8% | 13, 27 |
-| static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs (estimates) | 21, 42 |
+| static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs by sign-off, 1.71% and 1.59% by a scratch estimate with the grid of commit `30c5c7a`, the lanes' own power left out in both (estimates) | 21, 42 |
 | routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at both levels | 21, 42 |
-| top clock tree | built and repaired | built with hold repair only (run 33); routed: registers at 916.2 ps mean at SS, lane pins within 4.1 ps of each other, lane registers 41.1 ps ahead at SS and 19.7 ps at FF | 33, 42 |
+| top clock tree | built and repaired | run 50: -381.8 ps after the tree, registers at 916.7 ps mean at SS, balance chain of 6 buffers 8.7 ps from the lanes, hold repair stopped at 3,300 buffers; run 51 (RTL not committed, no repair): -252.6 ps, registers at 696.6 ps | 50, 51 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off | 42 |
 | flat timing | met | func setup -343.9 ps at SS, hold -96.6 ps at FF; shift hold -98.8 ps at FF | 42 |
 
-The figures come from commits `f24d3ed` to `1473a94`; each run record says
+The figures come from commits `f24d3ed` to `30c5c7a`; each run record says
 which. The routed lane is pictured in `doc/images/bvh_lane_routed.png`, the
 placed top in `doc/images/flaxen_bvh_placed.png`.
 
@@ -74,21 +77,27 @@ with measured SRAM clock buffer places and slew margins, run 20, signs off in
 run 21), and the first full pass of the top: routing and GDS, the full
 sign-off, flat timing and the scan shift through its final netlists (run 42).
 
-Open: the top's clock structure (the fine gates whose enables come from the
-same cycle's response decode, gates behind gates, and the balance chain in
-front of the ungated registers; `runs/top-clock.rst`), and with it the top's
-setup and hold misses in sign-off and flat timing; the top's placed timing
-(the lane lists' top entries through the pop decision, and read responses
-into the packer contexts' expansion and follow choice, run 46); the top's static drop at the
-spine's SRAMs and the slew on its scan-enable net (run 42; the scan enable is
-now repaired again at global route, not yet seen routed); the top's clock
-pin order, which the pin script now fixes (run 46's supply pins pass the top
-check); the top's size against
-the locked cell count; the clock stages' buffers named after their nets,
-which leaves those clock nets without wires in the ECO stage's timing at
-both levels (`runs/top-route.rst`); the parity ECO, which follows closure; and the lane's
-SRAM clock lead (about 7 ps ahead of their drivers for the sort SRAMs, against
-the planned 40).
+Closed this round: the clock stages name their buffers apart from their nets,
+so the lane's ECO stage reads every pin of its parasitics and agrees with
+sign-off (run 49); the balance step no longer overshoots (runs 48 and 50); the
+top's size passes on the corrected planned size; the top's pins pass the top
+check on run 50's global route; the floorplan check also runs on the final
+lane (`FLOORPLAN_STAGE=6_final`).
+
+Open: the top's clock structure (the RTL with no register behind two gates
+is measured in run 51 but not committed; the contexts' parent gates and the
+fabric's request gates still need enables from registers beside them;
+`runs/top-clock.rst`), and with it the top's setup and hold misses in
+sign-off and flat timing; the top's placed timing (the lane lists' top
+entries through the pop decision, and read responses into the packer
+contexts, run 50); the top's static drop, with the new grid estimated but
+not yet signed off, and the lanes' own power not counted in the top's drop;
+the slew on the scan-enable net (repaired at global route since run 50, not
+yet seen by sign-off); the output buffer SRAM `u_obuf1`, whose clock buffer
+finds no tree net near its target; the top's mutant score (mutant 19 needs an
+exact cycle figure that the bench does not give); the parity ECO's physical
+script, its sign-off and the release; and the lane's SRAM clock lead (about
+7 ps ahead of their drivers for the sort SRAMs, against the planned 40).
 
 ## Layout of the repository
 
