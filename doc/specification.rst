@@ -619,6 +619,130 @@ outside its phases, and wide enable-loaded registers have their own gates.
 Every gate is held open while the synchronised reset of its domain is asserted.
 SRAMs, clock gates and synchronisers each sit behind one wrapper module.
 
+Every gate takes the root clock of its domain, so no register or SRAM is
+behind two gates in series. A unit that is gated by phase receives the root
+clock and its phase flag, and each of its gates ANDs the flag into its own
+enable. An ICG latches its enable while its clock is low, and while an upstream
+gate is closed the downstream latch follows its enable, so one gate on the AND
+of two enables gives the same clock as the two gates in series. The coarse gate
+is repeated for each group of a unit's plain registers, every copy on the same
+enable, so that each copy sits beside the registers it drives. The packer's
+coarse enable (the packer enable below) is ``pack_phase`` and the packer's own
+``running || start || done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate (``clk`` domain unless noted)
+     - copies
+     - enable
+     - registers behind each
+   * - ``u_prefix_gate``
+     - 1
+     - ``hist_phase``
+     - 18
+   * - ``u_distributor.u_unit_gate``
+     - 1
+     - ``load_phase``
+     - 34
+   * - ``u_distributor.u_line_gate``, ``u_flag_gate``
+     - 1 each
+     - ``load_phase`` and a line valid, ``load_phase`` and ``out_valid``
+     - 512
+   * - ``u_crossbar.u_unit_gate`` (ports, boundary keys)
+     - 1
+     - ``queue_phase`` or ``pack_phase``
+     - 212
+   * - ``u_crossbar.g_source[s].u_queue.u_unit_gate``
+     - 4
+     - ``queue_phase`` or ``pack_phase``
+     - 20
+   * - ``u_crossbar.g_source[s].u_queue.g_bank[b].g_slot[k].u_gate``
+     - 24
+     - as above, and the entry's load
+     - 124
+   * - ``u_packer.u_pack_gate`` (control, pack accounting, stack SRAM)
+     - 1
+     - packer enable
+     - 286
+   * - ``u_packer.g_list[l].u_list_gate``
+     - 4
+     - packer enable
+     - 563
+   * - ``u_packer.g_context[c].g_present.u_context.u_unit_gate``
+     - 16
+     - packer enable
+     - 174
+   * - ``u_context.g_slot[s].u_gate``
+     - 64
+     - packer enable and ``data_write[s]``
+     - 100
+   * - ``u_context.u_parent_gate``
+     - 16
+     - packer enable and ``origin_write``
+     - 72
+   * - ``u_packer.g_collect[g].u_collect.u_unit_gate``
+     - 4
+     - packer enable
+     - 3
+   * - ``u_collect.u_gate``
+     - 4
+     - packer enable and a take
+     - 427
+   * - ``u_packer.u_assembler.u_unit_gate``
+     - 1
+     - packer enable
+     - 3
+   * - ``u_packer.u_assembler.u_stage_gate``
+     - 1
+     - packer enable and ``advance``
+     - 441
+   * - ``u_packer.u_output.u_unit_gate``
+     - 1
+     - packer enable
+     - 534
+   * - ``u_packer.u_output.u_input_gate``
+     - 1
+     - packer enable and ``input_load``
+     - 299
+   * - ``u_packer.u_writeback_gate``
+     - 1
+     - packer enable and ``fire``
+     - 73
+   * - ``u_fabric.u_prefetch_data_gate``
+     - 1
+     - a write taken
+     - 373
+   * - ``u_fabric.u_request_gate``, ``u_request_data_gate``
+     - 1 each
+     - ``!l2_req_valid || l2_req_ready``, and for the data a write
+     - 47, 373
+   * - ``u_fabric.u_response_data_gate``
+     - 1
+     - a read outstanding or issued
+     - 512
+   * - ``u_control.u_desc_gate``
+     - 1
+     - ``cmd_ready``
+     - 80
+   * - ``g_port[l].u_port.u_gate``
+     - 4
+     - a build running
+     - 269
+   * - ``u_ring_node.u_core.u_access_gate``, ``u_response_gate``
+     - 1 each
+     - a register access accepted, the response captured
+     - 40, 32
+   * - ``u_ring_node.u_port.u_answer_gate`` (``ring_clk``)
+     - 1
+     - an answer loaded or sent
+     - 40
+
+The counts are flip-flops of the top's synthesised netlist. The other 568
+flip-flops of the ``clk`` domain and 87 of ``ring_clk`` are ungated. The
+output buffers take the root clock, and the stack SRAM takes the clock of
+``u_pack_gate``.
+
 Size
 ----
 
@@ -725,3 +849,29 @@ Changes after the freeze:
        synchroniser's output can be high before the reset has reached it,
        and ``nothing_growing_is_sum`` failed in the first cycle from all
        ones and from two of the three random starts
+   * - ``pending``
+     - the top's clock gates: every gate takes the root clock, so no register
+       is behind two gates in series. The distributor, crossbar and packer
+       take the root clock and their phase flag, and each of their gates ANDs
+       the flag (in the packer with ``running || start || done``) into its
+       enable. The coarse gate is repeated for each packer context and lane
+       list, the collect and assembler control, the output, the packer's
+       control, each crossbar source queue and the crossbar ports. The top's
+       ``u_distributor_gate``, ``u_crossbar_gate`` and ``u_packer_gate`` are
+       gone, the new gates are ``u_unit_gate`` in each unit and
+       ``u_list_gate``, and register names are unchanged. Cycle behaviour
+       unchanged (all twelve bench runs print the same lines); a sequential
+       equivalence proof (``tests/rtl_change/clock_gates``) shows every
+       register and output of the three units, and every gated clock they
+       share, equal to those of commit ``1473a94``. The top's synthesis gives 149,665 cells in place
+       of 148,409 and 159 clock gates in place of 130, with the same 23,516
+       registers.
+     - clock tree run 46 at the slow corner: ``u_packer.u_pack_gate`` sat
+       behind ``u_packer_gate`` and drove 5,872 registers and 87 further
+       gates. It took its clock at 705 ps and its registers theirs at
+       1,234 ps on average, so every register behind it was some 1,200 ps
+       from the clock port and the tree builder padded the other branches to
+       match. Its enable missed by 574.5 ps and ``u_packer_gate``'s by
+       195 ps, and the coarse gates with large subtrees missed by their
+       subtree's depth (``u_stage_gate`` by 303 ps, the collect gates by up
+       to 258 ps)

@@ -408,6 +408,17 @@ CI. Each is also run on a break of the change (``BAD=1``), where it must fail.
      - starts in reset; any inputs. The clock gate in front of the command
        descriptor is modelled as open, which lets that register take any
        value in every cycle, a superset of what the real register can hold
+   * - ``tests/rtl_change/clock_gates``
+     - the distributor, crossbar and packer as clocked now (the root clock and
+       their phase flag, ANDed into each gate's enable) equal the same units of
+       commit ``1473a94`` behind the top's coarse gate, in every register,
+       output and shared gated clock (Yosys ``equiv_simple`` and
+       ``equiv_induct``, the gates modelled as latches); the break drops the
+       coarse enable from the contexts' slot gates, and a bounded check from
+       equal zero states then shows the slot clock differing at step 1
+     - the two sides agree for one clock phase; the start from power-up is
+       not covered. The top's own wiring of each unit's enable is copied
+       into the harness and run by the bench, not proved
 
 The second proof's one-step assumption is the packer's assertion
 ``one_step_a_cycle``, which the twelve bench runs check in every cycle. A

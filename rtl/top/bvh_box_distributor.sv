@@ -1,5 +1,6 @@
 module bvh_box_distributor (
   input  logic         clk,
+  input  logic         enable,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         start,
@@ -35,8 +36,17 @@ module bvh_box_distributor (
   endfunction
 
   logic reset_active;
+  logic unit_clk;
 
   assign reset_active = !rst_n;
+
+  bvh_clock_gate u_unit_gate (
+    .clk          (clk),
+    .enable       (enable),
+    .reset_active (reset_active),
+    .scan_en      (scan_en),
+    .gclk         (unit_clk)
+  );
 
   // Every line leaves in one cycle and sends at most one box to each lane,
   // so a line is never refused.
@@ -82,7 +92,7 @@ module bvh_box_distributor (
   logic [511:0] out_data;
   logic         line_gclk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n)
       out_valid <= 1'b0;
     else
@@ -94,7 +104,7 @@ module bvh_box_distributor (
 
   bvh_clock_gate u_line_gate (
     .clk          (clk),
-    .enable       (line_valid),
+    .enable       (enable && line_valid),
     .reset_active (reset_active),
     .scan_en      (scan_en),
     .gclk         (line_gclk)
@@ -196,7 +206,7 @@ module bvh_box_distributor (
 
   bvh_clock_gate u_flag_gate (
     .clk          (clk),
-    .enable       (out_valid),
+    .enable       (enable && out_valid),
     .reset_active (reset_active),
     .scan_en      (scan_en),
     .gclk         (flag_gclk)
@@ -218,12 +228,12 @@ module bvh_box_distributor (
 
   assign line_total = 10'((13'(count) * 13'd3 + 13'd7) >> 3);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start)
       count_q <= count;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n)
       lines_left <= '0;
     else if (start)

@@ -2,6 +2,7 @@ module bvh_crossbar
   import bvh_pkg::*;
 (
   input  logic                             clk,
+  input  logic                             enable,
   input  logic                             rst_n,
   input  logic                             scan_en,
   input  logic                             clear,
@@ -25,6 +26,17 @@ module bvh_crossbar
   localparam int PAIR_WIDTH = 2 * CHANNEL_WIDTH;
   localparam int BOUNDARY_WIDTH = 2 * KEY_WIDTH + 2;
 
+  // ports and boundary keys
+  logic unit_clk;
+
+  bvh_clock_gate u_unit_gate (
+    .clk          (clk),
+    .enable       (enable),
+    .reset_active (~rst_n),
+    .scan_en      (scan_en),
+    .gclk         (unit_clk)
+  );
+
   // source queues, written from the lane pins
   logic [2*LANES-1:0]     offer_valid;
   logic [4*LANES-1:0]     offer_lane;
@@ -37,6 +49,7 @@ module bvh_crossbar
   for (genvar s = 0; s < LANES; s++) begin : g_source
     bvh_crossbar_queue u_queue (
       .clk            (clk),
+      .enable         (enable),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
       .clear          (clear),
@@ -75,7 +88,7 @@ module bvh_crossbar
       end
 
       bvh_crossbar_port u_port (
-        .clk        (clk),
+        .clk        (unit_clk),
         .rst_n      (rst_n),
         .clear      (clear),
         .request    (request),
@@ -133,7 +146,7 @@ module bvh_crossbar
 
       assign take = capture && sent_valid[2*l] && sent_data[FIRST+LOCAL_HIGH:FIRST+LOCAL_LOW] == 9'd0;
 
-      always_ff @(posedge clk)
+      always_ff @(posedge unit_clk)
         if (take)
           first_key[l] <= sent_data[FIRST +: KEY_WIDTH];
     end
@@ -143,7 +156,7 @@ module bvh_crossbar
 
       assign take = capture && sent_valid[2*l+1] && sent_data[LAST+LOCAL_HIGH:LAST+LOCAL_LOW] == 9'd511;
 
-      always_ff @(posedge clk)
+      always_ff @(posedge unit_clk)
         if (take)
           last_key[l] <= sent_data[LAST +: KEY_WIDTH];
     end

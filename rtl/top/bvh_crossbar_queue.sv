@@ -2,6 +2,7 @@ module bvh_crossbar_queue
   import bvh_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       enable,
   input  logic                       rst_n,
   input  logic                       scan_en,
   input  logic                       clear,
@@ -35,6 +36,15 @@ module bvh_crossbar_queue
   logic [CHANNEL_WIDTH-1:0]   head0;
   logic [CHANNEL_WIDTH-1:0]   head1;
   logic [2*CHANNEL_WIDTH-1:0] first_entry;
+  logic                       unit_clk;
+
+  bvh_clock_gate u_unit_gate (
+    .clk          (clk),
+    .enable       (enable),
+    .reset_active (~rst_n),
+    .scan_en      (scan_en),
+    .gclk         (unit_clk)
+  );
 
   // arrivals, channel 0 first
   assign arrive = xo_valid & {2{queue_mode}};
@@ -71,7 +81,7 @@ module bvh_crossbar_queue
 
       bvh_clock_gate u_gate (
         .clk          (clk),
-        .enable       (load),
+        .enable       (enable && load),
         .reset_active (~rst_n),
         .scan_en      (scan_en),
         .gclk         (slot_clk)
@@ -100,7 +110,7 @@ module bvh_crossbar_queue
     assign head_valid[b] = fill != 2'd0;
 
     // pointers
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_n || clear) begin
         write_slot <= SLOTS'(1);
         read_slot <= SLOTS'(1);
@@ -119,7 +129,7 @@ module bvh_crossbar_queue
   assign head1 = heads[2*CHANNEL_WIDTH-1:CHANNEL_WIDTH];
 
   // lane valids, for the responses in pack
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n)
       received_valid <= '0;
     else
@@ -160,7 +170,7 @@ module bvh_crossbar_queue
   assign credit = {first_taken & next_taken, first_taken ^ next_taken};
   assign bank_read = read_bank ? {first_taken, next_taken} : {next_taken, first_taken};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n || clear) begin
       write_bank <= 1'b0;
       read_bank <= 1'b0;

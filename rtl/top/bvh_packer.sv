@@ -9,6 +9,7 @@ module bvh_packer
   parameter bit CONTINUE_CHILD = 1'b1
 ) (
   input  logic         clk,
+  input  logic         enable,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         start,
@@ -68,13 +69,18 @@ module bvh_packer
         bit_length = 4'(b + 1);
   endfunction
 
-  // coarse gate
+  // The pack flag and the packer's own activity form one coarse enable, which
+  // every gate of the packer ANDs into its own, so no register sits behind
+  // two gates. pack_clk clocks the control, the pack accounting and the stack.
   logic running;
+  logic pack_enable;
   logic pack_clk;
+
+  assign pack_enable = enable && (running || start || done);
 
   bvh_clock_gate u_pack_gate (
     .clk          (clk),
-    .enable       (running || start || done),
+    .enable       (pack_enable),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
     .gclk         (pack_clk)
@@ -146,7 +152,8 @@ module bvh_packer
       bvh_packer_context #(
         .ID (4'(c))
       ) u_context (
-        .clk                  (pack_clk),
+        .clk                  (clk),
+        .enable               (pack_enable),
         .rst_n                (rst_n),
         .scan_en              (scan_en),
         .clear                (clear),
@@ -259,7 +266,8 @@ module bvh_packer
     bvh_packer_collect #(
       .GROUP (2'(g))
     ) u_collect (
-      .clk              (pack_clk),
+      .clk              (clk),
+      .enable           (pack_enable),
       .rst_n            (rst_n),
       .scan_en          (scan_en),
       .clear            (clear),
@@ -421,10 +429,20 @@ module bvh_packer
   logic [19:0]  list_count_flat;
 
   for (genvar l = 0; l < 4; l++) begin : g_list
+    logic list_clk;
+
+    bvh_clock_gate u_list_gate (
+      .clk          (clk),
+      .enable       (pack_enable),
+      .reset_active (!rst_n),
+      .scan_en      (scan_en),
+      .gclk         (list_clk)
+    );
+
     bvh_packer_list #(
       .DEPTH (LIST_DEPTH)
     ) u_list (
-      .clk          (pack_clk),
+      .clk          (list_clk),
       .rst_n        (rst_n),
       .clear        (clear),
       .pop          (list_pop[l]),
@@ -530,7 +548,8 @@ module bvh_packer
   bvh_packer_assembler #(
     .LIST_DEPTH (LIST_DEPTH)
   ) u_assembler (
-    .clk              (pack_clk),
+    .clk              (clk),
+    .enable           (pack_enable),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .clear            (clear),
@@ -579,8 +598,8 @@ module bvh_packer
   logic writeback_clk;
 
   bvh_clock_gate u_writeback_gate (
-    .clk          (pack_clk),
-    .enable       (fire),
+    .clk          (clk),
+    .enable       (pack_enable && fire),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
     .gclk         (writeback_clk)
@@ -611,7 +630,8 @@ module bvh_packer
   end
 
   bvh_packer_output u_output (
-    .clk          (pack_clk),
+    .clk          (clk),
+    .enable       (pack_enable),
     .rst_n        (rst_n),
     .clear        (clear),
     .scan_en      (scan_en),

@@ -2,6 +2,7 @@ module bvh_packer_assembler #(
   parameter int LIST_DEPTH = 16
 ) (
   input  logic          clk,
+  input  logic          enable,
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic          clear,
@@ -46,6 +47,16 @@ module bvh_packer_assembler #(
   output logic          out_write,
   output logic [10:0]   out_value
 );
+
+  logic unit_clk;
+
+  bvh_clock_gate u_unit_gate (
+    .clk          (clk),
+    .enable       (enable),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gclk         (unit_clk)
+  );
 
   // stage a: one held group record a cycle
   logic        held;
@@ -94,7 +105,7 @@ module bvh_packer_assembler #(
 
   bvh_clock_gate u_stage_gate (
     .clk          (clk),
-    .enable       (advance),
+    .enable       (enable && advance),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
     .gclk         (stage_clk)
@@ -129,7 +140,7 @@ module bvh_packer_assembler #(
       end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n || clear) begin
       held <= 1'b0;
       pointer <= 2'd0;

@@ -2,6 +2,7 @@ module bvh_packer_collect #(
   parameter logic [1:0] GROUP = 2'd0
 ) (
   input  logic          clk,
+  input  logic          enable,
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic          clear,
@@ -45,6 +46,16 @@ module bvh_packer_collect #(
   output logic [2:0]    growing_count
 );
 
+  logic unit_clk;
+
+  bvh_clock_gate u_unit_gate (
+    .clk          (clk),
+    .enable       (enable),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gclk         (unit_clk)
+  );
+
   // one finished context of the group, taken only into an empty register
   logic [1:0] pointer;
   logic [1:0] chosen;
@@ -70,7 +81,7 @@ module bvh_packer_collect #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n || clear) begin
       valid <= 1'b0;
       pointer <= 2'd0;
@@ -89,7 +100,7 @@ module bvh_packer_collect #(
 
   bvh_clock_gate u_gate (
     .clk          (clk),
-    .enable       (|take),
+    .enable       (enable && |take),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
     .gclk         (hold_clk)

@@ -2,6 +2,7 @@ module bvh_packer_context #(
   parameter logic [3:0] ID = 4'd0
 ) (
   input  logic         clk,
+  input  logic         enable,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         clear,
@@ -64,6 +65,16 @@ module bvh_packer_context #(
 
   localparam logic [2:0] PARENT_SLOT = 3'd4;
 
+  logic unit_clk;
+
+  bvh_clock_gate u_unit_gate (
+    .clk          (clk),
+    .enable       (enable),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gclk         (unit_clk)
+  );
+
   logic [10:0] node;
   logic        pbox_valid;
   logic        parent_need;
@@ -100,7 +111,7 @@ module bvh_packer_context #(
 
     bvh_clock_gate u_gate (
       .clk          (clk),
-      .enable       (data_write[s]),
+      .enable       (enable && data_write[s]),
       .reset_active (!rst_n),
       .scan_en      (scan_en),
       .gclk         (slot_clk)
@@ -155,7 +166,7 @@ module bvh_packer_context #(
 
   bvh_clock_gate u_parent_gate (
     .clk          (clk),
-    .enable       (origin_write),
+    .enable       (enable && origin_write),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
     .gclk         (parent_clk)
@@ -240,7 +251,7 @@ module bvh_packer_context #(
   // The child to continue with is the last small one, else the smallest
   // growing one. It is chosen from the state after this cycle's responses and
   // registered, so the choice is ready in the first cycle of done.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     logic [3:0] size_at [4];
     logic [3:0] minor;
     logic [3:0] growing;
@@ -312,7 +323,7 @@ module bvh_packer_context #(
   assign request_tag = {ID, 1'b0, parent_need ? PARENT_SLOT : {1'b0, request_slot}};
 
   // control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n || clear) begin
       busy <= 1'b0;
       done <= 1'b0;
@@ -434,7 +445,7 @@ module bvh_packer_context #(
   logic        bundle_pair [4];
   logic [10:0] bundle_out;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n || clear) begin
       bundle_count <= 3'd0;
       bundle_reserved <= 1'b0;

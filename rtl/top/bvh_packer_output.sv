@@ -1,5 +1,6 @@
 module bvh_packer_output (
   input  logic         clk,
+  input  logic         enable,
   input  logic         rst_n,
   input  logic         clear,
   input  logic         scan_en,
@@ -38,6 +39,16 @@ module bvh_packer_output (
 
   assign register_free = !write_valid || write_ready;
 
+  logic unit_clk;
+
+  bvh_clock_gate u_unit_gate (
+    .clk          (clk),
+    .enable       (enable),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gclk         (unit_clk)
+  );
+
   // Lines from the assembler land in an input register first, so the
   // assembler's fire drives only this register's gate and the choice between
   // the write register and the buffers starts from registered state.
@@ -56,7 +67,7 @@ module bvh_packer_output (
 
   bvh_clock_gate u_input_gate (
     .clk          (clk),
-    .enable       (input_load),
+    .enable       (enable && input_load),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
     .gclk         (input_clk)
@@ -90,7 +101,7 @@ module bvh_packer_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n || clear) begin
       write_valid <= 1'b0;
       stored <= 8'd0;

@@ -142,19 +142,10 @@ module flaxen_bvh
 
   // phase flags: registers in the control, each equal to a decode of phase
 
-  // unit clock gates
-  logic distributor_clk;
+  // The distributor, crossbar and packer take the root clock and their phase
+  // flag, which every gate inside them ANDs into its enable, so no register
+  // sits behind two gates in series.
   logic prefix_clk;
-  logic crossbar_clk;
-  logic packer_clk;
-
-  bvh_clock_gate u_distributor_gate (
-    .clk          (clk),
-    .enable       (load_phase),
-    .reset_active (~spine_rst_n),
-    .scan_en      (scan_en),
-    .gclk         (distributor_clk)
-  );
 
   bvh_clock_gate u_prefix_gate (
     .clk          (clk),
@@ -162,22 +153,6 @@ module flaxen_bvh
     .reset_active (~spine_rst_n),
     .scan_en      (scan_en),
     .gclk         (prefix_clk)
-  );
-
-  bvh_clock_gate u_crossbar_gate (
-    .clk          (clk),
-    .enable       (queue_phase | pack_phase),
-    .reset_active (~spine_rst_n),
-    .scan_en      (scan_en),
-    .gclk         (crossbar_clk)
-  );
-
-  bvh_clock_gate u_packer_gate (
-    .clk          (clk),
-    .enable       (pack_phase),
-    .reset_active (~spine_rst_n),
-    .scan_en      (scan_en),
-    .gclk         (packer_clk)
   );
 
   // fabric interface
@@ -235,7 +210,8 @@ module flaxen_bvh
   logic [255:0]           buffer_rdata;
 
   bvh_box_distributor u_distributor (
-    .clk        (distributor_clk),
+    .clk        (clk),
+    .enable     (load_phase),
     .rst_n      (spine_rst_n),
     .scan_en    (scan_en),
     .start      (start & load_phase),
@@ -265,7 +241,8 @@ module flaxen_bvh
   logic [255:0]                buffer_wdata;
 
   bvh_packer u_packer (
-    .clk            (packer_clk),
+    .clk            (clk),
+    .enable         (pack_phase),
     .rst_n          (spine_rst_n),
     .scan_en        (scan_en),
     .start          (start & pack_phase),
@@ -349,7 +326,8 @@ module flaxen_bvh
   logic [LANES*BOUNDARY_WIDTH-1:0] boundary;
 
   bvh_crossbar u_crossbar (
-    .clk            (crossbar_clk),
+    .clk            (clk),
+    .enable         (queue_phase | pack_phase),
     .rst_n          (spine_rst_n),
     .scan_en        (scan_en),
     .clear          (start),
