@@ -849,7 +849,7 @@ Changes after the freeze:
        synchroniser's output can be high before the reset has reached it,
        and ``nothing_growing_is_sum`` failed in the first cycle from all
        ones and from two of the three random starts
-   * - ``pending``
+   * - ``eb15ecb``
      - the top's clock gates: every gate takes the root clock, so no register
        is behind two gates in series. The distributor, crossbar and packer
        take the root clock and their phase flag, and each of their gates ANDs
