@@ -211,3 +211,81 @@ include tests/checks.mk
 
 clean-flow:
 	rm -rf $(LANE) $(TOP)
+
+# parity ECO on the frozen lane, built in a folder of its own: the patch is
+# applied to a copy of rtl/, which itself stays as frozen
+ECO := $(BUILD)/eco
+ECO_LANE := $(ECO)/bvh_lane
+
+.PHONY: eco-rtl eco-synth
+
+eco-rtl: $(ECO)/rtl.patched
+eco-synth: $(ECO_LANE)/1_synth.v
+
+$(ECO)/rtl.stamp: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*/*)) eco/parity.patch,)
+
+$(ECO)/rtl.patched: $(ECO)/rtl.stamp
+	@echo "eco: patched RTL"
+	@rm -rf $(ECO)/rtl && cp -r rtl $(ECO)/rtl
+	@patch -p1 -d $(ECO) -F 0 -N -r - --no-backup-if-mismatch -s < eco/parity.patch \
+	  || { echo "eco: eco/parity.patch does not apply to rtl/"; exit 1; }
+	@touch $@
+
+# the frozen lane's ORFS settings; the patched RTL is known by its stamp
+$(ECO_LANE)/1_synth.stamp: $(ECO)/rtl.patched FORCE
+	$(call stamp,$(ECO)/rtl.stamp eco/bvh_lane.config.mk flow/bvh_lane/config.mk,$(DONT_USE))
+
+$(ECO_LANE)/1_synth.v: $(ECO_LANE)/1_synth.stamp
+	@echo "bvh_lane eco: synthesis"
+	@rm -rf $(ECO_LANE)/orfs && mkdir -p $(ECO_LANE)/logs
+	@start=$$(date +%s); \
+	$(ORFS) DESIGN_CONFIG=eco/bvh_lane.config.mk WORK_HOME=$(ECO_LANE)/orfs ECO_RTL=$(ECO)/rtl \
+	  $(ECO_LANE)/orfs/results/asap7/bvh_lane/base/1_2_yosys.v > $(ECO_LANE)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(ECO_LANE)/logs/1_synth.log; exit 1; }; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" >> $(ECO_LANE)/runtimes
+	@cp $(ECO_LANE)/orfs/reports/asap7/bvh_lane/base/synth_stat.txt $(ECO_LANE)/1_synth.stat
+	@cp $(ECO_LANE)/orfs/results/asap7/bvh_lane/base/1_2_yosys.v $@
+
+# The ECO's stages start from a copy of the frozen routed lane and end in the
+# frozen flow's final stage, in the ECO's folder.
+ECO_INPUTS := $(SCRIPTS) flow/bvh_lane/settings.tcl constraints/bvh_lane.func.sdc
+
+.PHONY: eco
+
+eco: $(ECO_LANE)/1_synth.v $(ECO_LANE)/6_final.gds
+
+$(ECO_LANE)/frozen_final.odb: $(LANE)/6_final.odb
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# $(1) stage, $(2) script, $(3) inputs
+define eco_stage
+$(ECO_LANE)/$(1).stamp: $(3) FORCE
+	$$(call stamp,$(3) $(2) $$(ECO_INPUTS),$$(THREADS))
+
+$(ECO_LANE)/$(1).odb: $(ECO_LANE)/$(1).stamp
+	@echo "bvh_lane eco: $(1)"
+	@mkdir -p $(ECO_LANE)/logs
+	@start=$$$$(date +%s); \
+	LEVEL=bvh_lane BUILD_DIR=$(ECO_LANE) SDC=constraints/bvh_lane.func.sdc THREADS=$$(THREADS) \
+	  openroad -exit -no_init -threads $$(THREADS) $(2) > $(ECO_LANE)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(ECO_LANE)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(ECO_LANE)/runtimes
+endef
+
+$(eval $(call eco_stage,5_3_eco,eco/parity_eco.tcl,$(ECO_LANE)/frozen_final.odb))
+$(eval $(call eco_stage,6_final,flow/scripts/final.tcl,$(ECO_LANE)/5_3_eco.odb flow/scripts/extract.tcl))
+
+# The level's GDS rule takes the top cell's name from the folder, which here
+# is not the design's, so the ECO has a rule of its own.
+$(ECO_LANE)/6_final.gds: $(ECO_LANE)/6_final.odb
+	@echo "bvh_lane eco: GDS"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(CELL_LEF) --reference-dir $(@D) > $(@D)/logs/gds.log 2>&1
+	@sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $(@D)/klayout.lyt
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bvh_lane -rd in_def=$(@D)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(@D)/6_final.part.gds -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/logs/gds.log 2>&1 \
+	  || { tail -30 $(@D)/logs/gds.log; exit 1; }
+	@mv $(@D)/6_final.part.gds $@
