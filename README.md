@@ -20,12 +20,14 @@ the current flow (run 50) places at -57.7 ps, against 50 ps allowed at that
 stage, and misses by 382.1 ps after its tree and global routing. The cause is
 the clock structure: two gates stand in series in front of the packer's
 registers, so the top's tree is 917 ps deep and every gate takes its clock
-well ahead of its enable's register. A working copy of the RTL with no
-register behind two gates (scratch run 51) cut the tree's registers from 987
-to 697 ps and the unrepaired miss from 622.5 to 252.6 ps; it is not yet
-committed. The parity ECO has its specification, model, RTL patch and tests
-(36 of 36 pass on the patched RTL and on its netlist); its physical script
-has not yet been applied to the routed lane. Open items stand in
+well ahead of its enable's register. The RTL now has no register behind
+two gates (commit `eb15ecb`); measured on a working copy of it (scratch run
+51), this cut the tree's registers from 987 to 697 ps and the unrepaired miss
+from 622.5 to 252.6 ps. No top has been routed with it, so `make top` builds
+a different top from runs 42 and 50. The parity ECO has its specification, model, RTL patch, sign-off
+configuration and tests (36 of 36 pass on the patched RTL and on its
+netlist); its physical script has not yet been run to its end on the routed
+lane. Open items stand in
 `signoff/pending`. The RTL was frozen at commit `4a105a4`; the top's packer
 and control have changed since for timing, each change listed with its
 reason in the specification's RTL freeze section.
@@ -84,9 +86,10 @@ top's size passes on the corrected planned size; the top's pins pass the top
 check on run 50's global route; the floorplan check also runs on the final
 lane (`FLOORPLAN_STAGE=6_final`).
 
-Open: the top's clock structure (the RTL with no register behind two gates
-is measured in run 51 but not committed; the contexts' parent gates and the
-fabric's request gates still need enables from registers beside them;
+Open: the top's clock structure (the RTL with no register behind two gates,
+commit `eb15ecb`, is measured only in scratch run 51; the contexts' parent
+gates and the fabric's request gates still need enables from registers
+beside them;
 `runs/top-clock.rst`), and with it the top's setup and hold misses in
 sign-off and flat timing; the top's placed timing (the lane lists' top
 entries through the pop decision, and read responses into the packer
