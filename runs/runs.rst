@@ -562,7 +562,7 @@ parasitics. A dash marks a figure that the stage does not give.
    * - 50
      - ``1473a94``
      - ``flaxen_bvh``
-     - ``make top`` on commit ``30c5c7a``: placement, clock tree, global routing (detailed routing followed)
+     - ``make top`` on commit ``30c5c7a``: placement, clock tree, global routing; detailed routing killed out of memory
      - -57.7 placed; -381.8 after the tree; -382.1 after global routing
      - -49,853 placed; -722,934 after global routing
      - -126.9 after global routing

@@ -617,3 +617,16 @@ cycle's response decode (-252.6 ps), and the fabric's request gates
 (-209.4 ps), whose enable is ``l2_req_ready`` by the plan's stated exception.
 These need enables from registers beside the gates, or the response decode a
 cycle earlier, which is the next change.
+
+Detailed routing of run 50 was killed by the kernel's out-of-memory handler
+after its 17th guide-tile iteration, 75 minutes in, with 27.7 GB resident,
+while a 12 GB lane ECO run and the CI's sign-off runs shared the machine's
+47 GB::
+
+  [INFO DRT-0195] Start 18th guides tiles iteration.
+  Killed
+
+It was not restarted: the RTL with no register behind two gates
+(``eb15ecb``) had landed by then, so the next routed top comes from that
+RTL. A top's detailed routing needs about 28 GB and must not share the
+machine with another large run.
