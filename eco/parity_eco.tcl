@@ -31,20 +31,25 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# where a net starts: its driver, or a point 3 um out from a macro pin
+# a point 3 um out from a macro pin
+proc pin_position {term} {
+  lassign [centre [$term getBBox]] x y
+  lassign [centre [[$term getInst] getBBox]] macro_x
+  set offset [expr {$x < $macro_x ? -[dbu 3.0] : [dbu 3.0]}]
+  return [list [expr {$x + $offset}] $y]
+}
+
+# where a net starts: its driver, or the macro pin that drives it
 proc net_position {net} {
   foreach term [$net getITerms] {
     if {![$term isOutputSignal]} {
       continue
     }
     set inst [$term getInst]
-    if {![[$inst getMaster] isBlock]} {
-      return [centre [$inst getBBox]]
+    if {[[$inst getMaster] isBlock]} {
+      return [pin_position $term]
     }
-    lassign [centre [$term getBBox]] x y
-    lassign [centre [$inst getBBox]] macro_x
-    set offset [expr {$x < $macro_x ? -[dbu 3.0] : [dbu 3.0]}]
-    return [list [expr {$x + $offset}] $y]
+    return [centre [$inst getBBox]]
   }
   error "net [$net getName] has no driver"
 }
@@ -82,12 +87,14 @@ proc gate {master name inputs} {
 }
 
 # exclusive OR of a list of nets, the last gate given
-proc parity_tree {name nets last} {
+proc parity_tree {name nets last {master XOR2x2_ASAP7_75t_R}} {
   set level 0
   while {[llength $nets] > 1} {
     set next {}
     for {set index 0} {$index + 1 < [llength $nets]} {incr index 2} {
-      set master [expr {[llength $nets] == 2 ? $last : "XOR2x2_ASAP7_75t_R"}]
+      if {[llength $nets] == 2} {
+        set master $last
+      }
       lappend next [gate $master ${name}_${level}_[expr {$index / 2}] [lrange $nets $index [expr {$index + 1}]]]
     }
     if {[llength $nets] % 2} {
@@ -104,38 +111,52 @@ proc pin_net {inst pin} {
 }
 
 # Write parity goes in bits 103 to 100 in place of their tie cells. The
-# write data leave their multiplexer late, so each field's parity is formed
-# on both of its inputs, the first arrival's body and the write queue's head,
-# and selected as the data are. A tree of inverted bits gives the odd parity
-# of 25 bits with exclusive ORs alone.
+# write data reach the multiplexer's outputs late (its select fans out to 100
+# bits), so the trees start there, ahead of any buffer towards the pins, and
+# use SLVT cells.
+proc source_net {net} {
+  while 1 {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[lindex [input_terms $driver] 0] getNet]
+  }
+}
+
 foreach slot {0 1} {
   set ram [$block findInst u_refit.u_node$slot.u_ram]
-  set prefix u_refit.g_slot\[$slot\].u_slot
-  set valid_first [list [inverted $prefix.r_valid] [inverted $prefix.r_first]]
-  set write_first [gate NOR2x1_ASAP7_75t_R u_refit.write_first_$slot $valid_first]
-  set write_queue [gate OR2x2_ASAP7_75t_R u_refit.write_queue_$slot $valid_first]
   for {set field 0} {$field < 4} {incr field} {
-    set body_bits {}
-    set head_bits {}
+    set write_bits {}
     for {set bit [expr {25 * $field}]} {$bit < 25 * $field + 25} {incr bit} {
-      lappend body_bits [inverted $prefix.r_body\[$bit\]]
-      lappend head_bits [inverted $prefix.u_write_queue.head_data\[$bit\]]
+      lappend write_bits [source_net [pin_net $ram "wd_in\[$bit\]"]]
     }
-    set body_parity [parity_tree u_refit.body_parity_${slot}_$field $body_bits XOR2x2_ASAP7_75t_R]
-    set head_parity [parity_tree u_refit.head_parity_${slot}_$field $head_bits XOR2x2_ASAP7_75t_R]
-
     set write_pin [$ram findITerm "wd_in\[[expr {100 + $field}]\]"]
     set tie_net [$write_pin getNet]
     $write_pin disconnect
     foreach term [$tie_net getITerms] {
       if {![string match TIELO* [[[$term getInst] getMaster] getName]]} {
-        error "[$write_pin getMTerm] of [$ram getName] shares its tie net"
+        error "[[$write_pin getMTerm] getName] of [$ram getName] shares its tie net"
       }
       odb::dbInst_destroy [$term getInst]
     }
     odb::dbNet_destroy $tie_net
-    $write_pin connect [gate AO22x1_ASAP7_75t_R u_refit.write_parity_${slot}_$field \
-      [list $write_first $body_parity $write_queue $head_parity]]
+    set parity [parity_tree u_refit.write_parity_${slot}_$field $write_bits XNOR2x2_ASAP7_75t_SL XOR2x2_ASAP7_75t_SL]
+    $write_pin connect $parity
+
+    # the last gate goes to the pin
+    foreach term [$parity getITerms] {
+      if {[$term isOutputSignal]} {
+        set root [$term getInst]
+      }
+    }
+    $root setLocation {*}[pin_position $write_pin]
+    dict set wanted $root [$root getLocation]
   }
 }
 
