@@ -193,14 +193,16 @@ bench:
 flat-timing: $(LANE)/6_final.odb $(TOP)/6_final.odb
 	@tests/flat_timing/run.sh $(BUILD)/flat_timing $(BUILD)
 
-# the whole sign-off from a clean checkout: both levels to GDS, the command
-# at each level, lane first, and the project's own scripts; every step runs
+# the whole sign-off from a clean checkout: both levels to GDS and the parity
+# ECO, the command at each level and on the ECO, lane first, and the
+# project's own scripts; every step runs
 # and any failure fails the target
-SIGNOFF_STEPS := flat-timing floorplan-check top-check clock-report four-state scan-shift scan-shift-top
+SIGNOFF_STEPS := flat-timing floorplan-check top-check clock-report four-state scan-shift scan-shift-top parity
 
-signoff: flow
+signoff: flow eco
 	@status=0; \
 	signoff run signoff/bvh_lane.toml -j $(THREADS) || status=1; \
+	signoff run signoff/bvh_lane_eco.toml -j $(THREADS) || status=1; \
 	signoff run signoff/flaxen_bvh.toml -j $(THREADS) || status=1; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
@@ -276,6 +278,20 @@ endef
 
 $(eval $(call eco_stage,5_3_eco,eco/parity_eco.tcl,$(ECO_LANE)/frozen_final.odb))
 $(eval $(call eco_stage,6_final,flow/scripts/final.tcl,$(ECO_LANE)/5_3_eco.odb flow/scripts/extract.tcl))
+
+# parity cases on the patched RTL, and on the frozen RTL, which must fail them
+.PHONY: parity parity-rtl
+
+parity-rtl: $(ECO)/rtl.patched
+	@tests/parity/run.sh $(BUILD)/parity/rtl $(ECO)/rtl
+	@echo "expected to fail: the frozen RTL"
+	@! tests/parity/run.sh $(BUILD)/parity/frozen rtl > $(BUILD)/parity/frozen.log 2>&1
+	@grep -q "^FAIL pack_field0: cycle [0-9]*: no error" $(BUILD)/parity/frozen.log
+	@echo "failed as expected"
+
+# the cases again with the routed ECO lane's netlist in all four lanes
+parity: parity-rtl $(ECO_LANE)/6_final.odb
+	@tests/parity/run.sh $(BUILD)/parity/netlist $(ECO)/rtl $(ECO_LANE)/6_final.v
 
 # The level's GDS rule takes the top cell's name from the folder, which here
 # is not the design's, so the ECO has a rule of its own.

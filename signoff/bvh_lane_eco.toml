@@ -34,6 +34,17 @@ top = "bvh_lane_tb"
 files = ["tb/bvh_lane_tb.sv"]
 plusargs = ["+test=build", "+test=reset"]
 
+# the parity cases: one error injected into a stored node word, with the
+# injection hook of the SRAM model compiled in
+[[extra_bench]]
+top = "parity_tb"
+files = ["build/eco/rtl/common/bvh_sram_64x28.sv", "build/eco/rtl/top/*.sv", "tb/bvh_tb_l2.sv", "tb/bvh_tb_ring.sv",
+         "tests/parity/parity_tb.sv"]
+defines = ["PARITY_FLIP"]
+plusargs = ["+case=pack_field0", "+case=pack_field1", "+case=pack_field2", "+case=pack_field3",
+            "+case=refit_field0", "+case=refit_field1", "+case=refit_field2", "+case=refit_field3",
+            "+case=pack_parity", "+case=pack_double", "+case=refit_forwarded", "+case=prior_error"]
+
 [[allow]]
 what = "constant_output"
 names = ["xo_data[225]", "xo_data[226]", "xo_data[227]", "xo_data[228]", "xo_data[229]", "xo_data[230]",

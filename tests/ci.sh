@@ -42,12 +42,13 @@ step early_top make --no-print-directory early-top &
 
 step four_state make --no-print-directory four-state &
 step rtl_proofs make --no-print-directory rtl-proofs &
+step parity_rtl make --no-print-directory parity-rtl &
 
 wait
 
 passed=$(grep -l pass "$log"/*.result | wc -l)
 failed=$(grep -l fail "$log"/*.result | wc -l)
-expected=8
+expected=9
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "$missing steps left no result"
