@@ -630,6 +630,18 @@ enable, so that each copy sits beside the registers it drives. The packer's
 coarse enable (the packer enable below) is ``pack_phase`` and the packer's own
 ``running || start || done``.
 
+A gate takes its clock one subtree ahead of its registers, so its enable must
+settle that much earlier, plus the gate's setup time. Two wide registers have
+enables that are formed too late for that, and they are loaded through a hold
+multiplexer behind a gate with an earlier enable. Each context's parent box
+(``parent_box``) loads under the context's ``u_unit_gate`` when
+``origin_write`` is set, since that enable comes from the same cycle's
+response decode and the packer's resume choice. The request data
+(``l2_req_data``) loads a write candidate behind gates on
+``!l2_req_valid || l2_req_ready`` alone, one for each 64-bit slice, since the
+candidate's valid and write come from its selection logic. Both loads are
+also taken while the reset is asserted, as the gates are open then.
+
 .. list-table::
    :header-rows: 1
 
@@ -672,15 +684,11 @@ coarse enable (the packer enable below) is ``pack_phase`` and the packer's own
    * - ``u_packer.g_context[c].g_present.u_context.u_unit_gate``
      - 16
      - packer enable
-     - 174
+     - 246
    * - ``u_context.g_slot[s].u_gate``
      - 64
      - packer enable and ``data_write[s]``
      - 100
-   * - ``u_context.u_parent_gate``
-     - 16
-     - packer enable and ``origin_write``
-     - 72
    * - ``u_packer.g_collect[g].u_collect.u_unit_gate``
      - 4
      - packer enable
@@ -713,10 +721,14 @@ coarse enable (the packer enable below) is ``pack_phase`` and the packer's own
      - 1
      - a write taken
      - 373
-   * - ``u_fabric.u_request_gate``, ``u_request_data_gate``
-     - 1 each
-     - ``!l2_req_valid || l2_req_ready``, and for the data a write
-     - 47, 373
+   * - ``u_fabric.u_request_gate``
+     - 1
+     - ``!l2_req_valid || l2_req_ready``
+     - 47
+   * - ``u_fabric.g_data_slice[i].u_gate``
+     - 8
+     - ``!l2_req_valid || l2_req_ready``
+     - 64 (53 in slice 0)
    * - ``u_fabric.u_response_data_gate``
      - 1
      - a read outstanding or issued
@@ -739,7 +751,9 @@ coarse enable (the packer enable below) is ``pack_phase`` and the packer's own
      - 40
 
 The counts are flip-flops of the top's synthesised netlist. The other 568
-flip-flops of the ``clk`` domain and 87 of ``ring_clk`` are ungated. The
+flip-flops of the ``clk`` domain and 87 of ``ring_clk`` are ungated. Slices 6
+and 7 of the request data hold bits 511:384, which are zero in every output
+node, so synthesis removes their flip-flops and their two gates. The
 output buffers take the root clock, and the stack SRAM takes the clock of
 ``u_pack_gate``.
 
@@ -875,3 +889,24 @@ Changes after the freeze:
        195 ps, and the coarse gates with large subtrees missed by their
        subtree's depth (``u_stage_gate`` by 303 ps, the collect gates by up
        to 258 ps)
+   * - this change
+     - the two late gate enables of the top taken off their gates. Each
+       context's parent box loads under the context's ``u_unit_gate`` when
+       ``origin_write`` is set, in place of ``u_parent_gate``. The request
+       data loads a write candidate behind eight gates on
+       ``!l2_req_valid || l2_req_ready``, one for each 64-bit slice
+       (``g_data_slice[i].u_gate``), in place of ``u_request_data_gate``.
+       Both loads are also taken in reset, as the gates were, and register
+       names are unchanged. Cycle behaviour unchanged (all twelve bench runs
+       print the same lines); a sequential equivalence proof
+       (``tests/rtl_change/gate_enables``) shows every register and output
+       of the context and the fabric interface, and every gated clock they
+       share, equal to those before, with ``scan_en`` low. The top's synthesis
+       gives 151,585 cells in place of 149,665 and 148 clock gates in place
+       of 159, with the same 23,516 registers by name, 1,525 of them now
+       with a load enable.
+     - clock tree run 51 at the slow corner (a scratch tree on the new
+       gating before it was committed): the contexts' parent gates missed
+       by 156.0 ps on average and 252.6 ps at worst, their enable
+       ``origin_write`` coming from the same cycle's response decode and
+       resume choice, and the fabric's request gates by 209.4 ps

@@ -12,7 +12,7 @@ four-state:
 	@echo "failed as expected"
 
 # proofs of the RTL changes after the freeze, each seen to fail on its break
-RTL_PROOFS := list_top load_room phase_flags clock_gates
+RTL_PROOFS := list_top load_room phase_flags clock_gates gate_enables
 
 rtl-proofs:
 	@for proof in $(RTL_PROOFS); do \

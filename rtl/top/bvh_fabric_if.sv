@@ -132,12 +132,9 @@ module bvh_fabric_if (
   // The raw ready pin drives these gate enables, so the registers hold or
   // advance at exactly the edge at which the fabric samples ready.
   logic request_enable;
-  logic request_data_enable;
   logic request_gclk;
-  logic request_data_gclk;
 
   assign request_enable = !l2_req_valid || l2_req_ready;
-  assign request_data_enable = request_enable && candidate_valid && candidate_write;
 
   bvh_clock_gate u_request_gate (
     .clk          (clk),
@@ -145,14 +142,6 @@ module bvh_fabric_if (
     .reset_active (reset_active),
     .scan_en      (scan_en),
     .gclk         (request_gclk)
-  );
-
-  bvh_clock_gate u_request_data_gate (
-    .clk          (clk),
-    .enable       (request_data_enable),
-    .reset_active (reset_active),
-    .scan_en      (scan_en),
-    .gclk         (request_data_gclk)
   );
 
   always_ff @(posedge request_gclk) begin
@@ -165,8 +154,29 @@ module bvh_fabric_if (
     l2_req_tag <= candidate_tag;
   end
 
-  always_ff @(posedge request_data_gclk) begin
-    l2_req_data <= candidate_data;
+  // request data, one gate a 64-bit slice
+  // The write decode of the candidate is too deep for a gate enable, so it
+  // selects the load behind gates on the ready term alone. The load also
+  // takes the reset, as a gate on the write would.
+  logic request_data_load;
+
+  assign request_data_load = (candidate_valid && candidate_write) || reset_active;
+
+  for (genvar i = 0; i < 8; i++) begin : g_data_slice
+    logic data_gclk;
+
+    bvh_clock_gate u_gate (
+      .clk          (clk),
+      .enable       (request_enable),
+      .reset_active (reset_active),
+      .scan_en      (scan_en),
+      .gclk         (data_gclk)
+    );
+
+    always_ff @(posedge data_gclk) begin
+      if (request_data_load)
+        l2_req_data[64 * i +: 64] <= candidate_data[64 * i +: 64];
+    end
   end
 
   // response pin registers

@@ -155,7 +155,6 @@ module bvh_packer_context #(
     end
   endfunction
 
-  logic        parent_clk;
   logic        origin_write;
   logic [71:0] record_box;
   logic [71:0] parent_box;
@@ -164,17 +163,13 @@ module bvh_packer_context #(
   assign origin_write = parent_write || (leaf_root && leaf_hit) || resume;
   assign record_box = parent_write ? node_record[71:0] : leaf_record[71:0];
 
-  bvh_clock_gate u_parent_gate (
-    .clk          (clk),
-    .enable       (enable && origin_write),
-    .reset_active (!rst_n),
-    .scan_en      (scan_en),
-    .gclk         (parent_clk)
-  );
-
-  // the whole parent box is kept, and the exponents are formed from it
-  always_ff @(posedge parent_clk)
-    parent_box <= resume ? box[follow_slot] : record_box;
+  // The whole parent box is kept, and the exponents are formed from it. It
+  // loads under the unit's gate because origin_write comes from this cycle's
+  // response decode and resume choice, too late for a gate enable. The load
+  // also takes the reset, as a gate of its own would.
+  always_ff @(posedge unit_clk)
+    if (origin_write || !rst_n)
+      parent_box <= resume ? box[follow_slot] : record_box;
 
   assign origin = parent_box[35:0];
   assign exponent = exponents(parent_box);

@@ -5,9 +5,12 @@
 # against the same units of commit 1473a94 behind the top's coarse gate, with
 # their gates in series. The clock gate is modelled as the latch it is
 # (icg_formal.v). Every register and output, and every gated clock that both
-# have, is compared, and Yosys proves that for any inputs they stay equal
-# once they have been equal for one clock phase (equiv_simple, then
-# equiv_induct for the gated clocks). With BAD=1 the contexts' slot gates
+# have, is compared, and Yosys proves that for any inputs with scan_en low
+# they stay equal once they have been equal for one clock phase
+# (equiv_simple, then equiv_induct for the gated clocks). scan_en is held
+# low since the context's parent box and the request data load under a
+# gate that is open in shift, where the RTL would take their D inputs and
+# the netlist takes the scan chain (tests/rtl_change/gate_enables). With BAD=1 the contexts' slot gates
 # first lose the coarse enable. The proof must then fail, and a bounded check
 # from equal all-zero states (SymbiYosys) shows the cycle in which the two
 # differ.
@@ -38,6 +41,8 @@ read_unit() {
   cat <<SCRIPT
 proc
 flatten
+delete -port w:scan_en
+connect -set scan_en 1'b0
 chformal -remove
 opt_clean
 select -set keep t:\$dff %co:+[Q] w:* %i w:*_clk %u
