@@ -889,7 +889,7 @@ Changes after the freeze:
        195 ps, and the coarse gates with large subtrees missed by their
        subtree's depth (``u_stage_gate`` by 303 ps, the collect gates by up
        to 258 ps)
-   * - this change
+   * - ``10b7434``
      - the two late gate enables of the top taken off their gates. Each
        context's parent box loads under the context's ``u_unit_gate`` when
        ``origin_write`` is set, in place of ``u_parent_gate``. The request
