@@ -40,6 +40,44 @@ foreach item $blocks {
 }
 detailed_placement
 
+# An SRAM that is still early after its buffer has taken the latest tree net
+# near it gets delay buffers ahead of that buffer (run 50: u_obuf1 stood
+# 73 ps before its target at the fast corner, with no later net within
+# reach). A buffer that passes the target by more than it helped comes out.
+set ram_delay_master [[ord::get_db] findMaster $delay_buffer]
+foreach item $ram_targets {
+  lassign $item index name root x y pin_target
+  set buffer [$block findInst ram_clock_buffer_$index]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set early [expr {$pin_target - [ram_arrival $name]}]
+  set added 0
+  while {$early >= $balance_step && $added < 8} {
+    set input [[$buffer findITerm A] getNet]
+    set delay [odb::dbInst_create $block $ram_delay_master ram_delay_buffer_${index}_$added]
+    $delay setLocation $buffer_x $buffer_y
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ram_delay_${index}_$added]
+    $net setSigType CLOCK
+    [$buffer findITerm A] disconnect
+    [$delay findITerm A] connect $input
+    [$delay findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    set after [expr {$pin_target - [ram_arrival $name]}]
+    if {-$after > $early} {
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      [$buffer findITerm A] connect $input
+      break
+    }
+    set early $after
+    incr added
+  }
+  if {$added > 0} {
+    puts [format "clock: %s behind %d delay buffers, %.1f ps from its target" $name $added $early]
+  }
+}
+
 proc lane_pin_arrival {} {
   global blocks
   set total 0.0
