@@ -8,7 +8,8 @@ the model. It was written from the specification and the interface description,
 not from the RTL. The sign-off tool runs it once for each run below, from the
 project root, with ``+period_ns`` added last, and a run passes when its last
 line is ``BENCH PASS``. The first mismatch prints ``BENCH FAIL`` with its cause
-and stops the run. A second testbench, ``bvh_lane_tb``, drives one lane
+and stops the run. A directed testbench, ``flaxen_bvh_directed_tb``, adds
+runs of the top that the twelve leave out, and ``bvh_lane_tb`` drives one lane
 through its own ports.
 
 Testbench
@@ -225,6 +226,67 @@ from random and all-ones starts, and by the four-state simulation after reset.
 The testbench judges no output before the power-on reset has acted. DR-10 to
 DR-13 are covered by the physical checks. Scan is not exercised here.
 
+Directed testbench
+------------------
+
+``flaxen_bvh_directed_tb`` is a second testbench of ``flaxen_bvh`` for
+stimuli that the twelve runs above have no room for. It uses the same L2 model
+and ring host, and the same port monitor, tree check and register checks
+(``NODE_COUNT``, ``BUILD_CYCLES``, ``BUILD_COUNT`` and an idle ``STATUS``
+after every build), with the ideal L2 of the ``workload`` run unless stated.
+The sign-off tool runs it as an extra testbench of the top, so it counts for
+coverage and mutants but not at a release. A pack figure is the number of
+cycles from the cycle in which the fabric takes the build's first line write to
+the cycle of ``cmd_done``, as in the table of the Packer chapter, section
+Cycle count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - run
+     - stimulus
+     - checks
+   * - ``pack_random``
+     - ``random_2048_a`` and ``random_2048_b`` back to back after the
+       power-on reset, as in the ``workload`` run
+     - pack figures 1,570 and 1,537
+   * - ``pack_planar``
+     - ``planar_2048``, ``chain_31`` and ``skewed_2048``, as in the
+       ``planar`` run
+     - pack figures 1,627 and 1,531
+   * - ``list_reset``
+     - ``pairs_16``, then ``rst_n`` asserted alone 40 cycles after its
+       ``cmd_done``, with every packer clock gate closed. Then
+       ``random_2048_b`` with a write latency of 200 cycles and ``rst_n``
+       asserted alone 30 cycles after its last line write, in the pack phase
+       with the packer stopped and write acknowledgements outstanding. Each
+       reset lasts 12 cycles and is followed by ``equal_2048`` presented in
+       the first cycle after it.
+     - Each ``equal_2048`` takes the reference 6,441 cycles. ``cmd_done`` is
+       low from the eighth cycle of a reset, with the reset rules of the
+       top-level testbench.
+   * - ``straddle``
+     - ``straddle_1700``, whose tree is shaped so that lane 2 sends two
+       refit arrivals into its crossbar queue in one cycle (node 1024 to
+       lane 1 and node 1535 to lane 3), after a single one (leaf 1024)
+     - the tree, which a record lost in the queue would stop
+   * - ``far_leaf``
+     - ``far_leaf_1601``, whose root lies in lane 2 and holds leaf 0, so a
+       context of lane group 2 reads a leaf from lane 0 and lane 0's leaf
+       channel then rests with that response
+     - the tree
+
+The pack figures were measured by the top-level testbench when the packer's
+register stages were added, and the build is cycle-exact, so they hold as the
+reference figures do. The two cases come from ``model/make_cases.py`` like
+the others. The coincidence in ``straddle_1700`` rests on the refit timing of
+the lanes, and it was found with a probe of lane 2's ``xo_valid`` in a
+scratch simulation that is not part of the repository. The testbench does not
+see the lane ports, so a change of refit timing can lose the coincidence
+without a failure. In the top's coverage this run is the only one that
+reaches the refit's credit count for two arrivals sent in one cycle.
+
 Lane testbench
 --------------
 
@@ -313,14 +375,16 @@ excluded from coverage.
      - 26 of 30, 24 by the top-level testbench alone
      - 16 of 20, 14 by the top-level testbench alone
    * - ``flaxen_bvh``
-     - 99.5% (1,977 of 1,986)
-     - 97.8% (787 of 805)
-     - 26 of 30
-     - 18 of 20
+     - 99.6% (2,010 of 2,018)
+     - 97.9% (800 of 817)
+     - 25 of 30, 24 by the top-level testbench alone
+     - 19 of 20, 17 by the top-level testbench alone
 
-The ``flaxen_bvh`` row is from the local run of ``.ci/run`` on a clean clone
-of commit ``885a6da`` (run 27); the mutant draw follows the design, so it
-changed with the packer's accounting module. The lane row is from run 13.
+The ``flaxen_bvh`` row is from ``signoff run`` on the working tree of commit
+``69ee831`` with the directed testbench added. By the top-level testbench
+alone, which is what binds at a release, lines are at 99.6% and branches at
+97.8%. The mutant draw follows the text of the RTL, so it changed with the
+clock gate RTL of commit ``eb15ecb``. The lane row is from run 13.
 
 The lane testbench adds no line or branch. The lane line that no run reaches
 is the case in which two arrivals leave the lane in the same cycle, which a
@@ -641,60 +705,87 @@ Limits
 Known weaknesses
 ----------------
 
-* The top's mutant score is under the bar since commit ``9e7300e``: 25 of
-  30 against 26, listed in the pending rows. On the earlier draws, runs 27
-  and 31 set aside mutant 27 (``pack_phase`` stuck at 1 where it qualifies
-  the packer's write valid into the fabric interface) by the rule for
-  mutants that show only in scan mode, and run 30 kept it. Since the phase
-  flags became registers, the analysis stops at its fixed CPU limits (20 s
-  for the proof, 101 s for the scan-mode rule; both logs empty) in every
-  run, with the machine quiet too (run 38), and a larger ``patience`` (8 and
-  16, run 39) does not raise those limits. By reading the RTL the packer's
-  write valid is low whenever its clock is gated off outside the pack phase,
-  so no functional test can catch this mutant; this was reasoned, not
-  proved. By reading the RTL too, mutant 29 (bit 4 of the prefix scan's
-  digit count forced after a clear) makes ``done`` come after 32 digits in place of 64, which the
-  phase end masks since it also waits for the lanes to settle. The other
-  survivors are 0, 14 and 19 (below) and control 91 and 102; 102, a second
-  arrival in one cycle at a crossbar queue, is a stimulus the twelve runs do
-  not make.
+* The top's mutant score is under the bar: 25 of 30 over all modules
+  against 26, and 19 of 20 in control logic, on the draw that the clock gate
+  RTL of commit ``eb15ecb`` gave (the CI run on ``dbf7f52``, 24 of 30 and 17
+  of 20 with the top-level testbench alone). The figures are from ``signoff
+  run --only mutants -j 3`` on the working tree of commit ``69ee831`` with
+  the directed testbench added, and the row stays in the pending list. The
+  directed runs catch mutant 10 (``bundle_reserved`` of context 6 stuck at
+  0, which lets that context take a growing node while its bundle is still
+  reserved and moves the pack figure of ``planar_2048`` from 1,627 to 1,621),
+  91 (lane 0's leaf valid stuck at 1 in the leaf decode of lane group 2,
+  ``far_leaf``) and 102 (a second arrival in one cycle written to neither
+  bank of lane 2's crossbar queue, ``straddle``). The survivors are 0, 14,
+  18, 27 and 29 over all modules and 109 in control logic. None of them
+  changes anything that the specification fixes at the ports in a case with
+  a reference figure, for the reasons below, which were reasoned from the
+  RTL and not proved. The tool's proof did not finish for any of them.
 
-* Mutants 14 and 0 of that draw change no output. Mutant 14 lets the ring
-  port load its command and address register from a byte that arrives in a
-  ring reset. The reset still holds the frame state, and the first command
-  byte after the reset loads the register again in the cycle that starts the
-  frame, before the request rises, so the core never samples the stray value.
-  The ``ring_reset`` run sends such bytes. Mutant 0 inverts the top bit of a
-  snapping offset on its hold path, which is clocked only while the lane is in
-  reset, and every build loads the offset from its header before the first
-  box.
+* Mutant 27 holds ``pack_phase`` at 1 where it qualifies the packer's write
+  valid into the fabric interface. On earlier draws, runs 27 and 31 set it
+  aside by the rule for mutants that show only in scan mode, and run 30 kept
+  it. Since the phase flags became registers, the analysis stops at its fixed
+  CPU limits (20 s for the proof, 101 s for the scan-mode rule, both logs
+  empty) in every run, also with the machine quiet (run 38) and with a
+  larger ``patience`` (8 and 16, run 39). The packer's write valid is low
+  whenever its clock is gated off outside the pack phase, and a core reset
+  clears it on the edge that clears ``pack_phase``, so no functional test
+  can catch this mutant.
 
-* Mutant 19 of the top's draw on commit ``885a6da`` survives: it inverts one
-  room flag in ``bvh_packer_load`` after a growing continuation of one
-  context. The same inversion applied to every context changed the
-  workload's build cycles to 6,944 and the equal-keys build to 6,394 in a
-  trial, which the exact cycle checks now catch; for the one context of the
-  draw the twelve runs print the reference figures. The proof
-  ``tests/rtl_change/load_room`` covers the room flags of every context (its
-  break is of this kind and fails).
+* Mutant 29 sets bit 4 of the prefix scan's digit count at a clear, so
+  ``done`` comes after 48 digits in place of 64. The end of the histogram
+  phase also waits for the lanes to settle, which they do only after the
+  last digit, so no phase starts earlier.
 
-  The survivor is not caused by a bench that stays below the stack limit.
-  A probe of the packer's accounting in a scratch simulation (not part of
-  the repository) saw ``D + R`` reach 61 or 62 in every 2,048-box case, with
-  138 to 437 cycles a build in which a room flag was low. The stack SRAM
-  held at most 14 words with an ideal L2 (``equal_2048``) and 17 with
-  single-cycle ready drops, and the sequential fallback was never taken.
-  Growing pops stop in the cycle after a continuation, since the group that
-  continued still counts as waiting in that cycle, so the inverted flag can
-  only change a second continuation, of a child of size class 5 or more, in
-  the very next cycle. The probe counted 3 to 7 such cycles in each
-  2,048-box build of the bench, almost all after a continuation by the
-  first context of a group. ``reserve_2048`` keeps the packer at the limit for 422 cycles
-  with 312 growing continuations (73 for ``equal_2048``) and continuations
-  refused by the limit in 13 of the 16 contexts, but mutant 19 still
-  survives it: ``signoff run --only mutants -j 3`` on the working tree of
-  commit ``e0f6dd4`` with ``reserve_2048`` gave 25 of 30 (survivors 0, 14,
-  19, 27 and 29) and 18 of 20 in control logic (survivors 91 and 102).
+* Mutants 14 and 0 change no output. Mutant 14 lets the ring port load its
+  command and address register from a byte that arrives in a ring reset.
+  The reset still holds the frame state, and the first command byte after
+  the reset loads the register again in the cycle that starts the frame,
+  before the request rises, so the core never samples the stray value. The
+  ``ring_reset`` run sends such bytes. Mutant 0 inverts the top bit of a
+  snapping offset on its hold path, which is clocked only while the lane is
+  in reset, and every build loads the offset from its header before the
+  first box.
+
+* Mutant 18 inverts room flag 3 (reservation 4, size class 5 and above) in
+  the cycle after a growing continuation by context 14 (lane group 3).
+  Growing pops stop in that cycle, since the group that continued still
+  counts as waiting, so the flag is read only by a continuation candidate of
+  another group whose child has size class 5 or more. A probe in a scratch
+  simulation (not part of the repository) saw context 14 continue with a
+  growing child 33 times in the seven builds that have reference or pack
+  figures and never with such a candidate in the next cycle, and the mutant
+  leaves every build cycle count of both testbenches unchanged. Where the
+  flag is read, the tree stays the same: a refused continuation pushes the
+  child on its lane list instead, and an allowed one lets ``D + R`` pass the
+  limit of 61 by a few entries for one node, against a stack SRAM that held
+  at most 17 words in any case. Only an exact cycle figure could show the
+  change, and no case with such a figure reaches the condition. A new case
+  made to reach it would have no figure from the specification or the
+  model. The proof ``tests/rtl_change/load_room`` covers the room flags of
+  every context.
+
+  The packer does reach the stack limit in the testbench. An earlier probe
+  of the accounting (scratch simulation, not part of the repository) saw
+  ``D + R`` reach 61 or 62 in every 2,048-box case, with 138 to 437 cycles a
+  build in which a room flag was low. The stack SRAM held at most 14 words
+  with an ideal L2 (``equal_2048``) and 17 with single-cycle ready drops,
+  and the sequential fallback was never taken. ``reserve_2048`` keeps the
+  packer at the limit for 422 cycles with 312 growing continuations (73 for
+  ``equal_2048``), and the limit refuses continuations in 13 of the 16
+  contexts.
+
+* Mutant 109 holds the reset away from the clock gate of lane list 0
+  (``reset_active`` stuck at 0), so the list takes a core reset only when
+  the packer enable is high in the cycle in which the reset arrives. A reset
+  in mid-pack finds it high, because ``pack_phase`` and ``running`` fall on
+  the same edge that resets the list. A reset while the gate is closed, and
+  a power-on reset that finds it closed, leave the list as it was, which after a build is empty
+  but for its top pointer. The start of the next pack phase opens the gate
+  and clears the same registers before any of them is read. The
+  ``list_reset`` run makes both kinds of core reset and passes with the
+  mutant.
 
 * The twelve runs do not reach the packer lane list's refill of the top
   entry: a variant of ``bvh_packer_list`` with the refill dropped from

@@ -207,6 +207,26 @@ def case_reserve():
     return [f32(0.0)] * 3, [f32(1.0)] * 3, boxes
 
 
+def case_straddle():
+    # Timed so that lane 2 sends two refit arrivals in one cycle. Node 1024,
+    # whose left child (positions 1019 to 1024) is formed in lane 1, climbs to
+    # node 1018 in lane 1, and node 1535, whose right child (1536 to 1600) is
+    # formed in lane 3, climbs to node 1600. Leaf 1024, the right child of
+    # node 1023, leaves lane 2 alone before them.
+    shape = ((1019, ((5, 1), 494)), ((17, 65), 99))
+    boxes = [key_box(key) for key in shape_keys(shape)]
+    random.Random(19).shuffle(boxes)
+    return [f32(0.0)] * 3, [f32(1.0)] * 3, boxes
+
+
+def case_far_leaf():
+    # The root splits at position 1200 in lane 2 and its output node holds
+    # leaf 0, so a context of lane group 2 reads a leaf from lane 0.
+    boxes = [key_box(key) for key in shape_keys(((1, 1200), 400))]
+    random.Random(20).shuffle(boxes)
+    return [f32(0.0)] * 3, [f32(1.0)] * 3, boxes
+
+
 CASES = [
     ("random_2048_a", case_random(1)),
     ("random_2048_b", case_random(2)),
@@ -226,6 +246,8 @@ CASES = [
     ("grid_limit_16", case_grid_limit),
     ("skewed_2048", case_skewed),
     ("reserve_2048", case_reserve),
+    ("straddle_1700", case_straddle),
+    ("far_leaf_1601", case_far_leaf),
 ]
 
 # a deeper chain for the packer's cycle model only
