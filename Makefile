@@ -97,20 +97,21 @@ $(eval $(call stages,flaxen_bvh,$(LANE_VIEWS) flow/flaxen_bvh/block_clock.tcl))
 # lane views for the top from the routed lane: LEF, and a timing model per
 # corner, each corner in a session of its own since a session with several
 # corners gives every view the slow clock-to-output
+# $(1) corner, $(2) the lane's build folder
 define view
-$(LANE)/bvh_lane_$(1).stamp: $(LANE)/6_final.odb FORCE
-	$$(call stamp,$(LANE)/6_final.odb flow/scripts/abstract.tcl $$(SCRIPTS) constraints/bvh_lane.func.sdc,$(1))
+$(2)/bvh_lane_$(1).stamp: $(2)/6_final.odb FORCE
+	$$(call stamp,$(2)/6_final.odb flow/scripts/abstract.tcl $$(SCRIPTS) constraints/bvh_lane.func.sdc,$(1))
 
-$(LANE)/bvh_lane_$(1).lib: $(LANE)/bvh_lane_$(1).stamp
-	@echo "bvh_lane: $(1) view"
-	@LEVEL=bvh_lane BUILD_DIR=$(LANE) SDC=constraints/bvh_lane.func.sdc THREADS=$$(THREADS) CORNER=$(1) \
-	  openroad -exit -no_init -threads $$(THREADS) flow/scripts/abstract.tcl > $(LANE)/logs/view_$(1).log 2>&1 \
-	  || { tail -30 $(LANE)/logs/view_$(1).log; exit 1; }
+$(2)/bvh_lane_$(1).lib: $(2)/bvh_lane_$(1).stamp
+	@echo "bvh_lane: $(1) view in $(2)"
+	@LEVEL=bvh_lane BUILD_DIR=$(2) SDC=constraints/bvh_lane.func.sdc THREADS=$$(THREADS) CORNER=$(1) \
+	  openroad -exit -no_init -threads $$(THREADS) flow/scripts/abstract.tcl > $(2)/logs/view_$(1).log 2>&1 \
+	  || { tail -30 $(2)/logs/view_$(1).log; exit 1; }
 endef
 
-$(eval $(call view,slow))
-$(eval $(call view,typical))
-$(eval $(call view,fast))
+$(eval $(call view,slow,$(LANE)))
+$(eval $(call view,typical,$(LANE)))
+$(eval $(call view,fast,$(LANE)))
 $(LANE)/bvh_lane.lef: $(LANE)/bvh_lane_slow.lib
 lane-views: $(LANE_VIEWS) $(LANE)/bvh_lane_typical.lib
 
@@ -197,13 +198,14 @@ flat-timing: $(LANE)/6_final.odb $(TOP)/6_final.odb
 # ECO, the command at each level and on the ECO, lane first, and the
 # project's own scripts; every step runs
 # and any failure fails the target
-SIGNOFF_STEPS := flat-timing floorplan-check top-check clock-report four-state scan-shift scan-shift-top parity
+SIGNOFF_STEPS := flat-timing flat-timing-eco floorplan-check top-check clock-report four-state scan-shift scan-shift-top parity
 
-signoff: flow eco
+signoff: flow eco eco-views eco-top signoff/flaxen_bvh_eco.toml
 	@status=0; \
 	signoff run signoff/bvh_lane.toml -j $(THREADS) || status=1; \
 	signoff run signoff/bvh_lane_eco.toml -j $(THREADS) || status=1; \
 	signoff run signoff/flaxen_bvh.toml -j $(THREADS) || status=1; \
+	signoff run signoff/flaxen_bvh_eco.toml -j $(THREADS) || status=1; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
 	done; \
@@ -278,6 +280,40 @@ endef
 
 $(eval $(call eco_stage,5_3_eco,eco/parity_eco.tcl,$(ECO_LANE)/frozen_final.odb))
 $(eval $(call eco_stage,6_final,flow/scripts/final.tcl,$(ECO_LANE)/5_3_eco.odb flow/scripts/extract.tcl))
+
+# the ECO lane's views, and the top's GDS and flat timing with that lane in
+# its four places: the top's own database stands, since the ECO keeps the
+# lane's outline, pins and pin order
+ECO_TOP := $(ECO)/flaxen_bvh
+
+$(eval $(call view,slow,$(ECO_LANE)))
+$(eval $(call view,typical,$(ECO_LANE)))
+$(eval $(call view,fast,$(ECO_LANE)))
+$(ECO_LANE)/bvh_lane.lef: $(ECO_LANE)/bvh_lane_slow.lib
+
+.PHONY: eco-views eco-top flat-timing-eco
+
+eco-views: $(ECO_LANE)/bvh_lane.lef $(ECO_LANE)/bvh_lane_slow.lib $(ECO_LANE)/bvh_lane_typical.lib $(ECO_LANE)/bvh_lane_fast.lib
+eco-top: $(ECO_TOP)/6_final.gds
+
+$(ECO_TOP)/6_final.gds: $(TOP)/6_final.odb $(ECO_LANE)/6_final.gds $(ECO_LANE)/bvh_lane.lef
+	@echo "flaxen_bvh on the eco lane: GDS"
+	@mkdir -p $(@D)/logs
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(CELL_LEF) $(ECO_LANE)/bvh_lane.lef --reference-dir $(TOP) > $(@D)/logs/gds.log 2>&1
+	@sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $(@D)/klayout.lyt
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=flaxen_bvh -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(ECO_LANE)/6_final.gds" -rd seal_file="" -rd out_file=$(@D)/6_final.part.gds \
+	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/logs/gds.log 2>&1 \
+	  || { tail -30 $(@D)/logs/gds.log; exit 1; }
+	@mv $(@D)/6_final.part.gds $@
+
+# the top's configuration on the ECO lane, written from the top's own
+signoff/flaxen_bvh_eco.toml: signoff/flaxen_bvh.toml flow/scripts/eco_config.py
+	python3 flow/scripts/eco_config.py signoff/flaxen_bvh.toml $@
+
+flat-timing-eco: $(ECO_LANE)/6_final.odb $(TOP)/6_final.odb
+	@tests/flat_timing/run.sh $(BUILD)/flat_timing_eco $(BUILD) $(ECO_LANE)
 
 # parity cases on the patched RTL, and on the frozen RTL, which must fail them
 .PHONY: parity parity-rtl

@@ -3,6 +3,7 @@
 # corner a session, as sign-off times each level.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
+set lane_dir $::env(LANE_DIR)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set project [file normalize [file dirname [info script]]/../..]
@@ -18,7 +19,7 @@ foreach flavor {LVT RVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram7_64x28.lib
 
-read_verilog $build/bvh_lane/6_final.v
+read_verilog $lane_dir/6_final.v
 read_verilog $build/flaxen_bvh/6_final.v
 link_design flaxen_bvh
 
@@ -31,7 +32,7 @@ if {[llength $lanes] != 4} {
   error "expected four lane instances, found [llength $lanes]"
 }
 foreach lane $lanes {
-  read_spef -path [get_full_name $lane] $build/bvh_lane/6_final.spef
+  read_spef -path [get_full_name $lane] $lane_dir/6_final.spef
 }
 
 # unannotated nets would be timed as ideal wires

@@ -1,14 +1,17 @@
 #!/bin/bash
-# usage: run.sh OUTPUT_DIR [BUILD_DIR]
+# usage: run.sh OUTPUT_DIR [BUILD_DIR] [LANE_DIR]
+# LANE_DIR holds the lane's netlist and parasitics, BUILD_DIR/bvh_lane by
+# default (the parity ECO's lane lies in a folder of its own)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$(mkdir -p "$1" && cd "$1" && pwd)
 build=$(realpath "${2:-$root/build}")
+lane=$(realpath "${3:-$build/bvh_lane}")
 
-for file in bvh_lane/6_final.v bvh_lane/6_final.spef flaxen_bvh/6_final.v flaxen_bvh/6_final.spef; do
-  if [ ! -f "$build/$file" ]; then
-    echo "FLAT FAIL: no $build/$file"
+for file in $lane/6_final.v $lane/6_final.spef $build/flaxen_bvh/6_final.v $build/flaxen_bvh/6_final.spef; do
+  if [ ! -f "$file" ]; then
+    echo "FLAT FAIL: no $file"
     exit 1
   fi
 done
@@ -17,7 +20,7 @@ status=0
 for mode in func shift; do
   for corner in slow fast; do
     mkdir -p "$out/$mode/$corner"
-    if ! BUILD=$build MODE=$mode CORNER=$corner OUT=$out/$mode/$corner timeout 3600 \
+    if ! BUILD=$build LANE_DIR=$lane MODE=$mode CORNER=$corner OUT=$out/$mode/$corner timeout 3600 \
         sta -no_init -exit -threads 4 "$root/tests/flat_timing/flat_timing.tcl" > "$out/$mode/$corner/sta.log" 2>&1; then
       tail -5 "$out/$mode/$corner/sta.log"
       echo "FLAT FAIL: $mode $corner did not finish"

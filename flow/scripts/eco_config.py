@@ -1,0 +1,28 @@
+#!/usr/bin/env python3
+"""Write the top's sign-off configuration on the parity ECO's lane.
+
+usage: eco_config.py TOP_CONFIG OUTPUT
+
+The copy differs from the top's own configuration only in the design file
+(the patched RTL), the top's GDS and the lane's views, which come from the
+ECO's build folder. Sign-off lets no included file be overridden, so the
+configuration is written out in full.
+"""
+import sys
+
+replacements = [
+    ('design = "designs/flaxen_bvh.json"', 'design = "designs/flaxen_bvh_eco.json"'),
+    ('gds = "build/flaxen_bvh/6_final.gds"', 'gds = "build/eco/flaxen_bvh/6_final.gds"'),
+    ('lef = "build/bvh_lane/bvh_lane.lef"', 'lef = "build/eco/bvh_lane/bvh_lane.lef"'),
+    ('gds = "build/bvh_lane/6_final.gds"', 'gds = "build/eco/bvh_lane/6_final.gds"'),
+    ('"build/bvh_lane/bvh_lane_', '"build/eco/bvh_lane/bvh_lane_'),
+]
+
+source, output = sys.argv[1:3]
+text = open(source).read()
+for old, new in replacements:
+    if old not in text:
+        sys.exit(f"eco_config: {source} has no {old}")
+    text = text.replace(old, new)
+header = f"# written by flow/scripts/eco_config.py from {source}; edit that file instead\n"
+open(output, "w").write(header + text)
