@@ -14,14 +14,32 @@ four-state:
 # proofs of the RTL changes after the freeze, each seen to fail on its break
 RTL_PROOFS := list_top load_room phase_flags clock_gates gate_enables
 
+# Every proof and its break run side by side, each on one core; the
+# clock_gates pair alone takes about 16 minutes.
 rtl-proofs:
+	@mkdir -p $(BUILD)/checks
 	@for proof in $(RTL_PROOFS); do \
-	  tests/rtl_change/$$proof/run.sh $(BUILD)/checks/$$proof || exit 1; \
-	  echo "expected to fail: $$proof with BAD=1"; \
-	  ! BAD=1 tests/rtl_change/$$proof/run.sh $(BUILD)/checks/$${proof}_bad > $(BUILD)/checks/$${proof}_bad.log 2>&1 || exit 1; \
-	  grep -q "failed assertion" $(BUILD)/checks/$${proof}_bad.log || exit 1; \
-	  echo "failed as expected"; \
-	done
+	  { tests/rtl_change/$$proof/run.sh $(BUILD)/checks/$$proof > $(BUILD)/checks/$$proof.log 2>&1; \
+	    echo $$? > $(BUILD)/checks/$$proof.status; } & \
+	  { BAD=1 tests/rtl_change/$$proof/run.sh $(BUILD)/checks/$${proof}_bad > $(BUILD)/checks/$${proof}_bad.log 2>&1; \
+	    echo $$? > $(BUILD)/checks/$${proof}_bad.status; } & \
+	done; \
+	wait; \
+	status=0; \
+	for proof in $(RTL_PROOFS); do \
+	  if [ "$$(cat $(BUILD)/checks/$$proof.status)" = 0 ]; then \
+	    echo "$$proof: $$(tail -1 $(BUILD)/checks/$$proof.log)"; \
+	  else \
+	    echo "$$proof failed"; tail -20 $(BUILD)/checks/$$proof.log; status=1; \
+	  fi; \
+	  if [ "$$(cat $(BUILD)/checks/$${proof}_bad.status)" != 0 ] \
+	      && grep -q "failed assertion" $(BUILD)/checks/$${proof}_bad.log; then \
+	    echo "$$proof with BAD=1: failed as expected"; \
+	  else \
+	    echo "$$proof with BAD=1 did not fail as expected"; tail -20 $(BUILD)/checks/$${proof}_bad.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 scan-shift: $(LANE_SCAN_DATABASE)
 	@tests/scan_shift/run.sh $(BUILD)/scan_shift $(LANE_SCAN_DATABASE)
