@@ -341,3 +341,6 @@ $(ECO_LANE)/6_final.gds: $(ECO_LANE)/6_final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/logs/gds.log 2>&1 \
 	  || { tail -30 $(@D)/logs/gds.log; exit 1; }
 	@mv $(@D)/6_final.part.gds $@
+
+# hand-off views of the frozen lane, the ECO lane and the top
+include flow/handoff.mk
