@@ -278,7 +278,8 @@ $(ECO_LANE)/$(1).odb: $(ECO_LANE)/$(1).stamp
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(ECO_LANE)/runtimes
 endef
 
-$(eval $(call eco_stage,5_3_eco,eco/parity_eco.tcl,$(ECO_LANE)/frozen_final.odb))
+$(eval $(call eco_stage,5_2_parity,eco/parity_eco.tcl,$(ECO_LANE)/frozen_final.odb))
+$(eval $(call eco_stage,5_3_eco,eco/parity_timing.tcl,$(ECO_LANE)/5_2_parity.odb flow/scripts/extract.tcl))
 $(eval $(call eco_stage,6_final,flow/scripts/final.tcl,$(ECO_LANE)/5_3_eco.odb flow/scripts/extract.tcl))
 
 # the ECO lane's views, and the top's GDS and flat timing with that lane in

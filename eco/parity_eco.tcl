@@ -328,13 +328,13 @@ foreach net [lsort -unique $touched] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_2_parity.congestion.rpt
 
 # Routing only the changed nets can stop on an untouched pin that has lost
 # every access point (DRT-1231), and routing its nets again only moved the
 # stop to another pin. Every signal wire is then taken up and routed again
 # along the guides, as in the frozen flow's routed repair.
-set route_command [list detailed_route -output_drc $build/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1]
+set route_command [list detailed_route -output_drc $build/5_2_parity.drc.rpt -droute_end_iter 64 -verbose 1]
 if {[catch $route_command message]} {
   puts "eco: detailed route stopped ($message), so every signal wire is routed again"
   foreach net [$block getNets] {
@@ -344,6 +344,6 @@ if {[catch $route_command message]} {
   }
   {*}$route_command
 }
-check_antennas -report_file $build/5_3_eco.antenna.rpt
+check_antennas -report_file $build/5_2_parity.antenna.rpt
 
-save_stage 5_3_eco
+save_stage 5_2_parity
