@@ -8,8 +8,7 @@ the model. It was written from the specification and the interface description,
 not from the RTL. The sign-off tool runs it once for each run below, from the
 project root, with ``+period_ns`` added last, and a run passes when its last
 line is ``BENCH PASS``. The first mismatch prints ``BENCH FAIL`` with its cause
-and stops the run. A directed testbench, ``flaxen_bvh_directed_tb``, adds
-runs of the top that the twelve leave out, and ``bvh_lane_tb`` drives one lane
+and stops the run. A second testbench, ``bvh_lane_tb``, drives one lane
 through its own ports.
 
 Testbench
@@ -133,22 +132,28 @@ Runs
      - covers
    * - ``workload``
      - ``random_2048_a``, ``_b`` and ``_c`` back to back with an ideal L2,
-       and after the last build it prints ``FIGURE build_cycles`` and
+       each held to its pack figure (1,570, 1,537 and 1,543), and after the
+       last build it prints ``FIGURE build_cycles`` and
        ``FIGURE conflict_cycles`` from the registers, then fails unless they
        are the specification's reference figures (6,934 and 465) and their
        difference is at most 6,500
      - sustained throughput and the activity for power, DR-1, DR-2, DR-3
    * - ``equal``
      - ``equal_2048``, printing ``FIGURE equal_build_cycles`` and failing
-       unless it is the reference figure 6,441, then ``reserve_2048``,
+       unless it is the reference figure 6,441 with a pack figure of 1,742,
+       then ``reserve_2048``,
        printing ``FIGURE reserve_build_cycles`` and failing unless it is
        6,825
      - DR-1, DR-2, DR-4 (1,365 nodes, longest prefixes), the stack limit
        (``reserve_2048``)
    * - ``planar``
-     - ``planar_2048``, ``chain_31`` and ``skewed_2048``
+     - ``straddle_1700``, then ``planar_2048``, ``chain_31`` and
+       ``skewed_2048``, the first and last of these held to their pack
+       figures (1,627 and 1,531), then ``far_leaf_1601``
      - DR-4, a root formed in lane 3 (``skewed_2048``, split at sorted
-       position 1,799)
+       position 1,799), two refit arrivals sent into one crossbar queue in
+       one cycle (``straddle_1700``), a leaf read across lane groups
+       (``far_leaf_1601``)
    * - ``small``
      - ``random_2048_a``, then ``small_1`` to ``small_5``, ``pairs_16`` and
        ``top_face_4`` at the same lines and node range
@@ -180,10 +185,17 @@ Runs
        by a full build at the same lines and node range. Last, with latency
        100 to 400 cycles in any order, a core reset with 32 reads
        outstanding, a second one 3 cycles after it, and a third 32 reads into
-       the build that follows.
+       the build that follows. Then, with an ideal L2 again, two resets of 12
+       cycles find the packer stopped: one 40 cycles after the ``cmd_done``
+       of ``pairs_16``, with every packer clock gate closed, and one 30
+       cycles after the last line write of ``random_2048_b``, whose writes
+       take 200 cycles, in the pack phase with write acknowledgements
+       outstanding. Each is followed by ``equal_2048`` presented in the first
+       cycle after it.
      - DR-8, DR-9, R2-3. The next descriptor waits from the reset or from
        the first cycle after it and is taken in the first cycle that
-       ``cmd_ready`` allows, after the stale responses have drained.
+       ``cmd_ready`` allows, after the stale responses have drained. Each
+       ``equal_2048`` after a reset takes the reference 6,441 cycles.
    * - ``ring_reset``
      - During a build, ``ring_rst_n`` is asserted alone two bytes into a
        write frame, in the answer of a read (with a byte sent while the reset
@@ -212,6 +224,29 @@ Runs
        in bursts
      - output buffers under back-pressure (DR-1 fix)
 
+A pack figure is the number of cycles from the cycle in which the fabric takes
+the build's first line write to the cycle of ``cmd_done``, as in the table of
+the Packer chapter, section Cycle count. Those figures were measured by this
+testbench when the packer's register stages were added, and every build in a
+given order of builds is cycle-exact, so they hold as the reference figures
+do. The testbench prints them in its log but not as ``FIGURE`` lines, so the
+sign-off tool's figures are the four reference figures alone.
+
+``straddle_1700`` and ``far_leaf_1601`` come from ``model/make_cases.py``
+like the other cases. In ``straddle_1700`` lane 2 sends a single refit
+arrival into its crossbar queue (leaf 1024) and then two in one cycle (node
+1024 to lane 1 and node 1535 to lane 3). This coincidence rests on the refit
+timing of the lanes, and it was found with a probe of lane 2's ``xo_valid``
+in a scratch simulation that is not part of the repository. It holds for the
+first build after the power-on reset, which is why the case opens the
+``planar`` run. Built after ``skewed_2048``, the case takes 6,071 cycles in
+place of 6,070, because one of the two arrivals leaves a cycle earlier and the
+other a cycle later, and the queue never takes two records in one cycle. The
+testbench does not see the lane ports, so a change of refit timing can lose
+the coincidence without a failure. The root of ``far_leaf_1601`` lies in lane 2 and holds
+leaf 0, so a context of lane group 2 reads a leaf from lane 0, and lane 0's
+leaf channel then rests with that response.
+
 In ``reserve_2048`` every node of 32 boxes or more has four children of a
 quarter each and every 8-box node collapses to one 5-box child and three
 leaves. Every growing node except the 5-box ones therefore pushes as many
@@ -225,67 +260,6 @@ DR-7 is covered by the sign-off tool, which repeats every run on the netlists
 from random and all-ones starts, and by the four-state simulation after reset.
 The testbench judges no output before the power-on reset has acted. DR-10 to
 DR-13 are covered by the physical checks. Scan is not exercised here.
-
-Directed testbench
-------------------
-
-``flaxen_bvh_directed_tb`` is a second testbench of ``flaxen_bvh`` for
-stimuli that the twelve runs above have no room for. It uses the same L2 model
-and ring host, and the same port monitor, tree check and register checks
-(``NODE_COUNT``, ``BUILD_CYCLES``, ``BUILD_COUNT`` and an idle ``STATUS``
-after every build), with the ideal L2 of the ``workload`` run unless stated.
-The sign-off tool runs it as an extra testbench of the top, so it counts for
-coverage and mutants but not at a release. A pack figure is the number of
-cycles from the cycle in which the fabric takes the build's first line write to
-the cycle of ``cmd_done``, as in the table of the Packer chapter, section
-Cycle count.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 46 40
-
-   * - run
-     - stimulus
-     - checks
-   * - ``pack_random``
-     - ``random_2048_a`` and ``random_2048_b`` back to back after the
-       power-on reset, as in the ``workload`` run
-     - pack figures 1,570 and 1,537
-   * - ``pack_planar``
-     - ``planar_2048``, ``chain_31`` and ``skewed_2048``, as in the
-       ``planar`` run
-     - pack figures 1,627 and 1,531
-   * - ``list_reset``
-     - ``pairs_16``, then ``rst_n`` asserted alone 40 cycles after its
-       ``cmd_done``, with every packer clock gate closed. Then
-       ``random_2048_b`` with a write latency of 200 cycles and ``rst_n``
-       asserted alone 30 cycles after its last line write, in the pack phase
-       with the packer stopped and write acknowledgements outstanding. Each
-       reset lasts 12 cycles and is followed by ``equal_2048`` presented in
-       the first cycle after it.
-     - Each ``equal_2048`` takes the reference 6,441 cycles. ``cmd_done`` is
-       low from the eighth cycle of a reset, with the reset rules of the
-       top-level testbench.
-   * - ``straddle``
-     - ``straddle_1700``, whose tree is shaped so that lane 2 sends two
-       refit arrivals into its crossbar queue in one cycle (node 1024 to
-       lane 1 and node 1535 to lane 3), after a single one (leaf 1024)
-     - the tree, which a record lost in the queue would stop
-   * - ``far_leaf``
-     - ``far_leaf_1601``, whose root lies in lane 2 and holds leaf 0, so a
-       context of lane group 2 reads a leaf from lane 0 and lane 0's leaf
-       channel then rests with that response
-     - the tree
-
-The pack figures were measured by the top-level testbench when the packer's
-register stages were added, and the build is cycle-exact, so they hold as the
-reference figures do. The two cases come from ``model/make_cases.py`` like
-the others. The coincidence in ``straddle_1700`` rests on the refit timing of
-the lanes, and it was found with a probe of lane 2's ``xo_valid`` in a
-scratch simulation that is not part of the repository. The testbench does not
-see the lane ports, so a change of refit timing can lose the coincidence
-without a failure. In the top's coverage this run is the only one that
-reaches the refit's credit count for two arrivals sent in one cycle.
 
 Lane testbench
 --------------
@@ -370,25 +344,27 @@ excluded from coverage.
      - mutants, all modules
      - mutants, control logic
    * - ``bvh_lane``
-     - 99.8% (483 of 484)
-     - 99.6% (237 of 238)
+     - 100% (484 of 484)
+     - 100% (238 of 238)
      - 26 of 30, 24 by the top-level testbench alone
      - 16 of 20, 14 by the top-level testbench alone
    * - ``flaxen_bvh``
-     - 99.6% (2,010 of 2,018)
-     - 97.9% (800 of 817)
-     - 25 of 30, 24 by the top-level testbench alone
-     - 19 of 20, 17 by the top-level testbench alone
+     - 99.6% (2,012 of 2,020)
+     - 97.9% (804 of 821)
+     - 25 of 30
+     - 19 of 20
 
-The ``flaxen_bvh`` row is from ``signoff run`` on the working tree of commit
-``69ee831`` with the directed testbench added. By the top-level testbench
-alone, which is what binds at a release, lines are at 99.6% and branches at
-97.8%. The mutant draw follows the text of the RTL, so it changed with the
-clock gate RTL of commit ``eb15ecb``. The lane row is from run 13.
+The top-level testbench is the top's only testbench, so the ``flaxen_bvh``
+row is what counts at a release. It is from ``signoff run`` on the working
+tree of commit ``8cead06`` with the directed checks moved into the twelve
+runs. The mutant draw follows the text of the RTL, so it changed with the
+clock gate RTL of commit ``eb15ecb``. The lane's coverage is from the same
+working tree, and its mutant figures are from run 13, which predates these
+checks.
 
-The lane testbench adds no line or branch. The lane line that no run reaches
-is the case in which two arrivals leave the lane in the same cycle, which a
-legal build can produce but none of the cases does.
+The lane testbench adds no line or branch. The last lane line to be reached,
+two arrivals that leave the lane in the same cycle, has been covered since
+``straddle_1700`` joined the ``planar`` run.
 
 The lane testbench catches four mutants that the top-level testbench misses:
 bit 3 of the node tag, which the packer leaves at 0, the Morton unit's idle
@@ -706,18 +682,19 @@ Known weaknesses
 ----------------
 
 * The top's mutant score is under the bar: 25 of 30 over all modules
-  against 26, and 19 of 20 in control logic, on the draw that the clock gate
-  RTL of commit ``eb15ecb`` gave (the CI run on ``dbf7f52``, 24 of 30 and 17
-  of 20 with the top-level testbench alone). The figures are from ``signoff
-  run --only mutants -j 3`` on the working tree of commit ``69ee831`` with
-  the directed testbench added, and the row stays in the pending list. The
-  directed runs catch mutant 10 (``bundle_reserved`` of context 6 stuck at
-  0, which lets that context take a growing node while its bundle is still
-  reserved and moves the pack figure of ``planar_2048`` from 1,627 to 1,621),
-  91 (lane 0's leaf valid stuck at 1 in the leaf decode of lane group 2,
-  ``far_leaf``) and 102 (a second arrival in one cycle written to neither
-  bank of lane 2's crossbar queue, ``straddle``). The survivors are 0, 14,
-  18, 27 and 29 over all modules and 109 in control logic. None of them
+  against 26, and 19 of 20 in control logic against 14, on the draw that the
+  clock gate RTL of commit ``eb15ecb`` gave. The figures are from ``signoff
+  run --only mutants -j 3`` on the working tree of commit ``8cead06`` with
+  the directed checks in the twelve runs, and the row stays in the pending
+  list. The CI run on ``dbf7f52`` gave 24 of 30 and 17 of 20 before these
+  checks. The ``planar`` run now catches mutant 10 (``bundle_reserved`` of
+  context 6 stuck at 0, which lets that context take a growing node while
+  its bundle is still reserved and moves the pack figure of ``planar_2048``
+  from 1,627 to 1,621), 91 (lane 0's leaf valid stuck at 1 in the leaf
+  decode of lane group 2, so ``far_leaf_1601`` never ends) and 102 (a
+  second arrival in one cycle written to neither bank of lane 2's crossbar
+  queue, so ``straddle_1700`` never ends). The survivors are 0, 14, 18, 27
+  and 29 over all modules and 109 in control logic. None of them
   changes anything that the specification fixes at the ports in a case with
   a reference figure, for the reasons below, which were reasoned from the
   RTL and not proved. The tool's proof did not finish for any of them.
@@ -734,9 +711,12 @@ Known weaknesses
   can catch this mutant.
 
 * Mutant 29 sets bit 4 of the prefix scan's digit count at a clear, so
-  ``done`` comes after 48 digits in place of 64. The end of the histogram
-  phase also waits for the lanes to settle, which they do only after the
-  last digit, so no phase starts earlier.
+  ``done`` comes after 48 digits in place of 64. The histogram phase ends
+  only when ``done`` and every lane's idle flag are set, and a lane's sort
+  bank is not idle while it sends its 64 counts, so the phase cannot end
+  between the 48th and the 64th digit. The offsets come from the running
+  sum, which the mutant leaves alone, and ``done`` stays set while the count
+  wraps. No input of any build can therefore show the change at a port.
 
 * Mutants 14 and 0 change no output. Mutant 14 lets the ring port load its
   command and address register from a byte that arrives in a ring reset.
@@ -756,14 +736,18 @@ Known weaknesses
   simulation (not part of the repository) saw context 14 continue with a
   growing child 33 times in the seven builds that have reference or pack
   figures and never with such a candidate in the next cycle, and the mutant
-  leaves every build cycle count of both testbenches unchanged. Where the
+  passes all twelve runs with every build cycle count and pack figure
+  unchanged. Where the
   flag is read, the tree stays the same: a refused continuation pushes the
   child on its lane list instead, and an allowed one lets ``D + R`` pass the
   limit of 61 by a few entries for one node, against a stack SRAM that held
   at most 17 words in any case. Only an exact cycle figure could show the
   change, and no case with such a figure reaches the condition. A new case
   made to reach it would have no figure from the specification or the
-  model. The proof ``tests/rtl_change/load_room`` covers the room flags of
+  model: the pack phase cycle model works at a coarser grain (1,172 cycles
+  for ``random_2048_a`` with the delays of the register stages, against
+  1,570 in the RTL), and the specification leaves the order of node writes and the
+  output node numbering free. The proof ``tests/rtl_change/load_room`` covers the room flags of
   every context.
 
   The packer does reach the stack limit in the testbench. An earlier probe
@@ -784,7 +768,7 @@ Known weaknesses
   a power-on reset that finds it closed, leave the list as it was, which after a build is empty
   but for its top pointer. The start of the next pack phase opens the gate
   and clears the same registers before any of them is read. The
-  ``list_reset`` run makes both kinds of core reset and passes with the
+  ``core_reset`` run makes both kinds of core reset and passes with the
   mutant.
 
 * The twelve runs do not reach the packer lane list's refill of the top

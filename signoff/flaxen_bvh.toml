@@ -29,13 +29,6 @@ lef = "build/bvh_lane/bvh_lane.lef"
 gds = "build/bvh_lane/6_final.gds"
 lib = { slow = "build/bvh_lane/bvh_lane_slow.lib", typical = "build/bvh_lane/bvh_lane_typical.lib", fast = "build/bvh_lane/bvh_lane_fast.lib" }
 
-# directed runs of the top from the verification plan, past the twelve of the
-# main testbench
-[[extra_bench]]
-top = "flaxen_bvh_directed_tb"
-files = ["tb/bvh_tb_l2.sv", "tb/bvh_tb_ring.sv", "tb/flaxen_bvh_directed_tb.sv"]
-plusargs = ["+test=pack_random", "+test=pack_planar", "+test=list_reset", "+test=straddle", "+test=far_leaf"]
-
 # Ports that the netlist ties or leaves unread, each by the specification
 [[allow]]
 what = "constant_output"

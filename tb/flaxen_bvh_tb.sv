@@ -19,6 +19,14 @@ module flaxen_bvh_tb;
   // Flaxen-BVH verification, section Runs
   localparam int RESERVE_BUILD_CYCLES = 6825;
 
+  // cycles from the first line write to cmd_done, Packer, section Cycle count
+  localparam int RANDOM_A_PACK_CYCLES = 1570;
+  localparam int RANDOM_B_PACK_CYCLES = 1537;
+  localparam int RANDOM_C_PACK_CYCLES = 1543;
+  localparam int EQUAL_PACK_CYCLES = 1742;
+  localparam int PLANAR_PACK_CYCLES = 1627;
+  localparam int SKEWED_PACK_CYCLES = 1531;
+
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_STATUS = 7'h01;
   localparam logic [6:0] REG_CONTROL = 7'h02;
@@ -710,18 +718,32 @@ module flaxen_bvh_tb;
       fail($sformatf("STATUS 0x%08h in %s", value, phase_name));
   endtask
 
+  // pack phase, from the first line write to cmd_done
+  task automatic check_pack(input string name, input int cycles);
+    longint pack;
+    pack = finished_cycles - finished_first_write;
+    $display("%t: %s pack cycles %0d", $time, name, pack);
+    if (finished_name != name)
+      fail($sformatf("pack cycles of %s taken from %s", name, finished_name));
+    if (pack != cycles)
+      fail($sformatf("%s: %0d pack cycles, expected %0d", name, pack, cycles));
+  endtask
+
   task automatic test_workload();
     logic [31:0] build_cycles;
     logic [31:0] conflict_cycles;
     present("random_2048_a", box_place(0), node_place(0));
     wait_accept(1);
     wait_done(1);
+    check_pack("random_2048_a", RANDOM_A_PACK_CYCLES);
     present("random_2048_b", box_place(1), node_place(1));
     check_registers(1'b0);
     wait_done(2);
+    check_pack("random_2048_b", RANDOM_B_PACK_CYCLES);
     present("random_2048_c", box_place(2), node_place(2));
     check_registers(1'b0);
     wait_done(3);
+    check_pack("random_2048_c", RANDOM_C_PACK_CYCLES);
     check_registers(1'b1);
     read_register(REG_BUILD_CYCLES, build_cycles);
     read_register(REG_CONFLICT_CYCLES, conflict_cycles);
@@ -746,6 +768,7 @@ module flaxen_bvh_tb;
     if (finished_cycles != EQUAL_BUILD_CYCLES)
       fail($sformatf("equal_2048 took %0d cycles, expected %0d", finished_cycles,
                      EQUAL_BUILD_CYCLES));
+    check_pack("equal_2048", EQUAL_PACK_CYCLES);
 
     // finished nodes of this tree hand back almost no reservation
     build("reserve_2048", box_place(1), node_place(1));
@@ -756,9 +779,22 @@ module flaxen_bvh_tb;
   endtask
 
   task automatic test_planar();
+    // Lane 2 sends two refit arrivals into its crossbar queue in one cycle,
+    // after one arrival alone. The case goes first because that timing holds
+    // for the first build after the power-on reset: after the builds below it
+    // takes one cycle more and the arrivals come apart.
+    build("straddle_1700", box_place(0), node_place(0));
+
     build("planar_2048", box_place(0), node_place(0));
+    check_pack("planar_2048", PLANAR_PACK_CYCLES);
     build("chain_31", box_place(0), node_place(0));
     build("skewed_2048", box_place(1), node_place(1));
+    check_pack("skewed_2048", SKEWED_PACK_CYCLES);
+
+    // The root lies in lane 2 and holds leaf 0, so a context of lane group 2
+    // reads a leaf from lane 0, whose leaf channel then rests with that
+    // response.
+    build("far_leaf_1601", box_place(0), node_place(0));
   endtask
 
   // Small clusters go to the same lines as the large one, so a node or line
@@ -877,6 +913,24 @@ module flaxen_bvh_tb;
     check_registers(1'b1);
   endtask
 
+  // the first build after a core reset, with its reference figure
+  task automatic equal_after_reset(input string moment);
+    logic [31:0] value;
+    int target;
+    target = dones + 1;
+    wait_accept(accepts + 1);
+    wait_done(target);
+    check_registers(1'b1);
+    $display("%t: equal_2048 after a core reset %s: %0d cycles", $time, moment,
+             finished_cycles);
+    if (finished_cycles != EQUAL_BUILD_CYCLES)
+      fail($sformatf("equal_2048 after a core reset %s took %0d cycles, expected %0d", moment,
+                     finished_cycles, EQUAL_BUILD_CYCLES));
+    read_register(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID 0x%08h", value));
+  endtask
+
   task automatic test_core_reset();
     string first_names [3] = '{"random_2048_b", "random_2048_a", "random_2048_c"};
     string second_names [3] = '{"random_2048_c", "random_2048_b", "random_2048_a"};
@@ -890,6 +944,7 @@ module flaxen_bvh_tb;
     int stale;
     int target;
     longint release_cycle;
+    longint wait_start;
 
     build("random_2048_a", box_place(0), node_place(0));
     load_end = finished_load_end;
@@ -942,6 +997,39 @@ module flaxen_bvh_tb;
     check_registers(1'b1);
     if (aborts != 5)
       fail($sformatf("%0d builds aborted, expected 5", aborts));
+
+    // Core resets while the packer is stopped, first idle with its clock
+    // gates closed, then in the pack phase after the last line write with
+    // the write acknowledgements still on their way.
+    u_l2.latency_min = 64;
+    u_l2.latency_max = 64;
+    u_l2.reorder = 1'b0;
+    build("pairs_16", box_place(0), node_place(0));
+    wait_cycles(40);
+    core_reset(RESET_LENGTH, 0, "equal_2048", box_place(1), node_place(1));
+    equal_after_reset("while idle");
+
+    u_l2.latency_min = 200;
+    u_l2.latency_max = 200;
+    present("random_2048_b", box_place(0), node_place(0));
+    wait_accept(accepts + 1);
+    wait_start = cycle;
+    while (u_l2.writes_seen != current_nodes) begin
+      @(posedge clk);
+      if (cycle - wait_start > BUILD_TIMEOUT)
+        fail("last line of random_2048_b not written");
+    end
+    wait_cycles(30);
+    if (!build_running || u_l2.writes_outstanding == 0)
+      fail("no write acknowledgement outstanding for the reset after the last line");
+    $display("%t: core reset 30 cycles after the last line write, %0d writes outstanding",
+             $time, u_l2.writes_outstanding);
+    u_l2.latency_min = 64;
+    u_l2.latency_max = 64;
+    core_reset(RESET_LENGTH, 0, "equal_2048", box_place(1), node_place(1));
+    equal_after_reset("after the last line write");
+    if (aborts != 6)
+      fail($sformatf("%0d builds aborted, expected 6", aborts));
   endtask
 
   // SCRATCH must show the write of value either never or once.
