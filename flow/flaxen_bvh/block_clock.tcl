@@ -44,37 +44,39 @@ detailed_placement
 # near it gets delay buffers ahead of that buffer (run 50: u_obuf1 stood
 # 73 ps before its target at the fast corner, with no later net within
 # reach). A buffer that passes the target by more than it helped comes out.
+# The loop keeps to names of its own, since the script goes on to use root,
+# index and net.
 set ram_delay_master [[ord::get_db] findMaster $delay_buffer]
 foreach item $ram_targets {
-  lassign $item index name root x y pin_target
-  set buffer [$block findInst ram_clock_buffer_$index]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set early [expr {$pin_target - [ram_arrival $name]}]
+  lassign $item ram_index ram_name ram_net ram_x ram_y ram_target
+  set ram_buffer [$block findInst ram_clock_buffer_$ram_index]
+  lassign [$ram_buffer getLocation] buffer_x buffer_y
+  set early [expr {$ram_target - [ram_arrival $ram_name]}]
   set added 0
   while {$early >= $balance_step && $added < 8} {
-    set input [[$buffer findITerm A] getNet]
-    set delay [odb::dbInst_create $block $ram_delay_master ram_delay_buffer_${index}_$added]
-    $delay setLocation $buffer_x $buffer_y
-    $delay setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ram_delay_${index}_$added]
-    $net setSigType CLOCK
-    [$buffer findITerm A] disconnect
-    [$delay findITerm A] connect $input
-    [$delay findITerm Y] connect $net
-    [$buffer findITerm A] connect $net
-    set after [expr {$pin_target - [ram_arrival $name]}]
+    set ram_input [[$ram_buffer findITerm A] getNet]
+    set ram_delay [odb::dbInst_create $block $ram_delay_master ram_delay_buffer_${ram_index}_$added]
+    $ram_delay setLocation $buffer_x $buffer_y
+    $ram_delay setPlacementStatus PLACED
+    set ram_delay_net [odb::dbNet_create $block ram_delay_${ram_index}_$added]
+    $ram_delay_net setSigType CLOCK
+    [$ram_buffer findITerm A] disconnect
+    [$ram_delay findITerm A] connect $ram_input
+    [$ram_delay findITerm Y] connect $ram_delay_net
+    [$ram_buffer findITerm A] connect $ram_delay_net
+    set after [expr {$ram_target - [ram_arrival $ram_name]}]
     if {-$after > $early} {
-      [$buffer findITerm A] disconnect
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $net
-      [$buffer findITerm A] connect $input
+      [$ram_buffer findITerm A] disconnect
+      odb::dbInst_destroy $ram_delay
+      odb::dbNet_destroy $ram_delay_net
+      [$ram_buffer findITerm A] connect $ram_input
       break
     }
     set early $after
     incr added
   }
   if {$added > 0} {
-    puts [format "clock: %s behind %d delay buffers, %.1f ps from its target" $name $added $early]
+    puts [format "clock: %s behind %d delay buffers, %.1f ps from its target" $ram_name $added $early]
   }
 }
 
