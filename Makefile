@@ -198,7 +198,7 @@ flat-timing: $(LANE)/6_final.odb $(TOP)/6_final.odb
 # ECO, the command at each level and on the ECO, lane first, and the
 # project's own scripts; every step runs
 # and any failure fails the target
-SIGNOFF_STEPS := flat-timing flat-timing-eco floorplan-check top-check clock-report four-state scan-shift scan-shift-top parity
+SIGNOFF_STEPS := flat-timing flat-timing-eco floorplan-check top-check clock-report four-state scan-shift scan-shift-top scan-shift-eco parity
 
 signoff: flow eco eco-views eco-top signoff/flaxen_bvh_eco.toml
 	@status=0; \
@@ -308,6 +308,12 @@ $(ECO_TOP)/6_final.gds: $(TOP)/6_final.odb $(ECO_LANE)/6_final.gds $(ECO_LANE)/b
 	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/logs/gds.log 2>&1 \
 	  || { tail -30 $(@D)/logs/gds.log; exit 1; }
 	@mv $(@D)/6_final.part.gds $@
+
+# scan shift through every chain of the ECO lane, whose parity flop joins a
+# chain of the frozen lane
+.PHONY: scan-shift-eco
+scan-shift-eco: $(ECO_LANE)/6_final.odb
+	@tests/scan_shift/run.sh $(BUILD)/scan_shift_eco $(ECO_LANE)/6_final.odb
 
 # the top's configuration on the ECO lane, written from the top's own
 signoff/flaxen_bvh_eco.toml: signoff/flaxen_bvh.toml flow/scripts/eco_config.py

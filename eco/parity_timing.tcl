@@ -15,14 +15,13 @@ foreach corner {slow fast} {
 report_stage 5_2_parity spef
 
 # The nets rerouted round the node SRAMs' pins slow paths that the ECO does
-# not change (the rebuilt lane's enable of u_node0 by 35.5 ps at SS). Only
-# threshold swaps mend them: a cell keeps its footprint and pins, so no cell
-# moves and no wire changes. The margin covers the difference between this
-# extraction and sign-off's (2.2 ps on the frozen lane).
+# not change (the rebuilt lane's enable of u_node0 by 35.5 ps at SS), and
+# the router's repairs move clock wires near them (sign-off read a scan
+# input at -2.7 ps of hold at FF). Setup is mended by threshold swaps, which
+# keep each cell's footprint, and hold by delay buffers. The margin covers
+# the difference between this extraction and sign-off's (2.2 ps on the
+# frozen lane).
 set eco_setup_margin 10
-# A swap marks the cell's nets for the global router, which must be in its
-# incremental mode for that (signal 11 in swapMaster otherwise). No net is
-# routed again, since the footprints and pins stay as they are.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -33,12 +32,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
 repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 
-set swapped 0
+set added {}
+set swapped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
-    error "eco: the timing repair added $name"
+    lappend added $inst
+    continue
   }
   set old [dict get $masters $name]
   set new [$inst getMaster]
@@ -46,13 +48,98 @@ foreach inst [$block getInsts] {
     if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
       error "eco: $name changed its footprint ([$old getName] to [$new getName])"
     }
-    incr swapped
+    lappend swapped $inst
   }
 }
-if {[llength [$block getInsts]] != [dict size $masters]} {
+if {[llength [$block getInsts]] - [llength $added] != [dict size $masters]} {
   error "eco: the timing repair removed cells"
 }
-puts "eco: $swapped cells swapped to a faster threshold"
+puts "eco: [llength $swapped] cells swapped to a faster threshold, [llength $added] hold buffers added"
 
-report_stage 5_3_eco spef
+# only the new buffers are legalised
+set status {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend status $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $status {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The pins of a swapped cell need not lie where its old master's did (the
+# routed wires of 9 swapped cells left 26 nets open in sign-off), so the
+# nets of swapped and new cells are routed again.
+set touched {}
+foreach inst [concat $added $swapped] {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $touched] nets to route"
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco.congestion.rpt
+# A new buffer can take the last access point of a neighbour's pin, and the
+# router then stops (DRT-1231 on a scan input next to a hold buffer). The
+# nets of every cell near a new or swapped cell are then routed again, and
+# should it stop once more, every signal net, as the frozen flow does.
+set route_command [list detailed_route -output_drc $build/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1]
+if {[catch $route_command message]} {
+  set reach [ord::microns_to_dbu 3.0]
+  set windows {}
+  foreach inst [concat $added $swapped] {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set near {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach term [$inst getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+            lappend near $net
+          }
+        }
+        break
+      }
+    }
+  }
+  set near [lsort -unique $near]
+  foreach net $near {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: detailed route stopped ($message), so [llength $near] nets near the new and swapped cells are routed again"
+  if {[catch $route_command message]} {
+    puts "eco: detailed route stopped again ($message), so every signal net is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    {*}$route_command
+  }
+}
+check_antennas -report_file $build/5_3_eco.antenna.rpt
+
+report_stage 5_3_eco
 save_stage 5_3_eco
