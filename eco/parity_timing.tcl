@@ -90,54 +90,22 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets to route"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco.congestion.rpt
+
 # A new buffer can take the last access point of a neighbour's pin, and the
-# router then stops (DRT-1231 on a scan input next to a hold buffer). The
-# nets of every cell near a new or swapped cell are then routed again, and
-# should it stop once more, every signal net, as the frozen flow does.
+# router then stops (DRT-1231 on a scan input next to a hold buffer, on a
+# scratch copy). Routing the nets of every cell within 3 um of the new and
+# swapped cells again only moved the stop to another pin there, so every
+# signal wire is then taken up and routed again along the guides, as the
+# frozen flow's timing ECO does.
 set route_command [list detailed_route -output_drc $build/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1]
 if {[catch $route_command message]} {
-  set reach [ord::microns_to_dbu 3.0]
-  set windows {}
-  foreach inst [concat $added $swapped] {
-    set box [$inst getBBox]
-    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  set near {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        foreach term [$inst getITerms] {
-          set net [$term getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-            lappend near $net
-          }
-        }
-        break
-      }
-    }
-  }
-  set near [lsort -unique $near]
-  foreach net $near {
-    if {[$net getWire] ne "NULL"} {
+  puts "eco: detailed route stopped ($message), so every signal net is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: detailed route stopped ($message), so [llength $near] nets near the new and swapped cells are routed again"
-  if {[catch $route_command message]} {
-    puts "eco: detailed route stopped again ($message), so every signal net is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    {*}$route_command
-  }
+  {*}$route_command
 }
 check_antennas -report_file $build/5_3_eco.antenna.rpt
 
