@@ -152,6 +152,16 @@ $(BUILD)/%/6_final.png: $(BUILD)/%/6_final.odb flow/scripts/picture.py
 	@klayout -zz -r flow/scripts/picture.py -rd design=$(@D)/6_final.def -rd picture=$@ -rd width=1200 -rd height=1200 \
 	  -rd extra="$(if $(filter flaxen_bvh,$*),$(LANE)/bvh_lane.lef)" > $(@D)/logs/picture_final.log 2>&1
 
+# small floorplan pictures for the README: the placement coloured by unit,
+# with macros outlined and pins marked
+$(BUILD)/%/3_place_units.png: $(BUILD)/%/3_place.odb flow/scripts/unit_picture.tcl flow/scripts/unit_picture.py
+	@echo "$*: unit picture"
+	@mkdir -p $(@D)/logs
+	@DATABASE=$< OUT=$(@D)/3_place_units.txt openroad -exit -no_init -threads 1 flow/scripts/unit_picture.tcl \
+	  > $(@D)/logs/unit_picture.log 2>&1 || { tail -20 $(@D)/logs/unit_picture.log; exit 1; }
+	@klayout -zz -r flow/scripts/unit_picture.py -rd boxes=$(@D)/3_place_units.txt -rd picture=$@ \
+	  -rd width=800 -rd height=800 >> $(@D)/logs/unit_picture.log 2>&1 || { tail -20 $(@D)/logs/unit_picture.log; exit 1; }
+
 # checks
 
 # the lane through global placement, as CI runs it
