@@ -56,7 +56,13 @@ if {[llength [$block getInsts]] - [llength $added] != [dict size $masters]} {
 }
 puts "eco: [llength $swapped] cells swapped to a faster threshold, [llength $added] hold buffers added"
 
-# only the new buffers are legalised
+# Only the new buffers are legalised, a site apart from their neighbours: a
+# hold buffer that abutted a flip-flop took the last access point of its scan
+# input on a scratch copy (DRT-1231), and a full reroute then left 7
+# violations.
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
+}
 set status {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {

@@ -630,3 +630,66 @@ It was not restarted: the RTL with no register behind two gates
 (``eb15ecb``) had landed by then, so the next routed top comes from that
 RTL. A top's detailed routing needs about 28 GB and must not share the
 machine with another large run.
+
+Run 53: the gate enable RTL through placement, and its tree (scratch)
+----------------------------------------------------------------------
+
+``make top`` with 8 threads on commit ``711d318`` (RTL of ``10b7434``: the
+contexts' parent boxes load under their unit gate, the request data behind
+eight gates on the ready term) synthesised 151,585 cells and placed them in
+61 minutes with three repair rounds::
+
+  round 1  final | ... |  -111.857 | ... | u_packer.g_context\[10\].g_present.u_context.index\[1\]\[3\]$_DFFE_PP_/D
+  round 2  final | ... |   -86.706 | ... | u_packer.g_list\[2\].u_list.entry\[8\]\[1\]$_DFFE_PP_/D
+  round 3  final | ... |   -71.954 | ... | u_packer.g_context\[8\].g_present.u_context.index\[1\]\[10\]$_DFFE_PP_/D
+
+The placed summary reads -67.8 ps (TNS -118.6 ns, 160,585 cells, 12.6%
+SLVT), against -57.7 ps for run 50 on the RTL before the change. The clock
+stage then stopped at once on a fault in the new SRAM delay step, which
+reused the variable ``root`` that the lane branch step goes on to use
+(commit ``584b8d5`` mends it). Since every top stage hashes the clock
+script, ``make top`` would place the top again; the fixed clock stage was
+instead run by hand with the same command and 8 threads on a copy of this
+placement, in a scratch folder, with nothing else changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - run 50
+     - run 53 (scratch)
+   * - setup WNS at SS (ps)
+     - -381.8
+     - -323.5
+   * - hold WNS at FF (ps)
+     - -126.9 (after global routing)
+     - -64.4
+   * - registers' mean arrival at SS (ps)
+     - 916.7
+     - 688.2
+   * - hold buffers
+     - 3,300 (stopped, RSZ-0064)
+     - 18,499 (stopped, RSZ-0064)
+
+The SRAM clock buffers found nets near their targets this time (``u_obuf1``
+at 324.9 ps against 325.5 at FF), so the new delay step added nothing; the
+stack SRAM stands 57 ps late. The balance chain holds 3 buffers, 10.5 ps
+from the lanes. The worst endpoints::
+
+  u_packer.u_assembler.u_stage_gate.u_icg/ENA        -323.50
+  u_packer.g_collect[2].u_collect.u_gate.u_icg/ENA   -189.13
+  u_packer.bundle_write[12]$_SDFF_PP0_/D             -179.90
+  u_fabric.g_data_slice[5].u_gate.u_icg/ENA          -177.39
+  u_packer.u_load.growing_flight[4]$_SDFFE_PP0P_/D   -174.49
+
+The parent gates are gone from the list, but the tree builder balances the
+registers behind each gate to the ungated registers, so every gate still
+takes its clock well ahead of its registers: the request data gates at
+about 467 ps for registers at about 690 ps, a lead of some 220 ps for 64
+registers, where the gate's own subtree needs one or two buffers. A gate's
+enable therefore still loses the whole depth of the tree below the gate's
+tap, not its own subtree. The next step is a tree that takes each gate as a
+sink at the registers' arrival less its own subtree, so that the gated
+registers come out late by no more than that subtree, and hold repair that
+is not swamped (17,208 endpoints before repair). No global or detailed
+routing was run on this tree.
