@@ -15,12 +15,13 @@ foreach corner {slow fast} {
 report_stage 5_2_parity spef
 
 # The nets rerouted round the node SRAMs' pins slow paths that the ECO does
-# not change (the rebuilt lane's enable of u_node0 by 35.5 ps at SS), and
-# the router's repairs move clock wires near them (sign-off read a scan
-# input at -2.7 ps of hold at FF). Setup is mended by threshold swaps, which
-# keep each cell's footprint, and hold by delay buffers. The margin covers
-# the difference between this extraction and sign-off's (2.2 ps on the
-# frozen lane).
+# not change (the rebuilt lane's enable of u_node0 by 35.5 ps at SS). They
+# are mended by threshold swaps, which keep each cell's footprint. Hold is
+# not repaired here: the hold buffers of runs 55 and 56 put scan input
+# nets up for routing, one of whose pins then had no access point (DRT-1231),
+# and the full reroute that followed left 7 and 11 violations. The margin
+# covers the difference between this extraction and sign-off's (2.2 ps on
+# the frozen lane).
 set eco_setup_margin 10
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $routing_adjustments {
@@ -32,7 +33,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
 repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
 
 set added {}
 set swapped {}
