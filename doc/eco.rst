@@ -266,21 +266,54 @@ in one of the lane's four chains.
 Timing and size
 ---------------
 
-The generator puts a 25-input tree between the write-data multiplexer and each
-of the four new write-data pins of each SRAM. The existing write-data bits see
-only one more gate input. The checker hangs 26-input trees on the read data
-and ends at ``parity_error``, a new endpoint. Its path is the SRAM's access
-time (218 ps in the abstract SRAM model, so this is an estimate), about eight
-gate levels and the route to the flip-flop, well inside the 1.0 ns period. No
-existing endpoint gets logic in its path. The read data bits carry one more
-gate input each, which the ECO's timing rerun must confirm on the refit's
-merge-stage paths.
+The generator puts a 25-input tree of SLVT gates on each of the four new
+write-data pins of each SRAM. The trees take the write data at the outputs of
+the write-data multiplexer, ahead of the buffers that carry each bit to its
+pin, because the multiplexer's select fans out to 100 bits and its outputs
+arrive late. A trial with the trees behind those buffers missed by 142.6 ps.
+The last gate of each tree stands at its pin. The existing write-data bits
+see one more gate input. The checker hangs 26-input trees on the read data
+and ends at ``parity_error``, a new endpoint, after the SRAM's access time
+(218 ps in the abstract SRAM model, so an estimate) and about eight gate
+levels. No existing endpoint gets logic in its path.
 
-The ECO adds about 400 cells (eight trees of 25 and eight of 26 inputs, the
-qualifying gates and one flip-flop) and removes the eight tie cells of bits
-103:100. Against the 71,968 cells of the routed lane (runs record of the
-lane's routing, run 20) this is about 0.6%, under the limit of 3% of the
-lane's instances.
+The ECO runs in three stages on a copy of the frozen lane's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - ``5_2_parity``
+     - ``eco/parity_eco.tcl``
+     - the new cells at the mean of their inputs, legalised with every other
+       cell locked; the nets whose pins changed are routed again from the
+       frozen routes
+   * - ``5_3_eco``
+     - ``eco/parity_timing.tcl``
+     - threshold swaps on the extracted wires, with each cell's footprint
+       and pins kept, so no cell moves and no wire changes
+   * - ``6_final``
+     - the frozen flow's final stage
+     - fill, DEF, netlist, parasitics and GDS
+
+The rerouted nets around the node SRAMs' pins slow paths that the ECO does
+not change. After ``5_2_parity`` the enable of ``u_node0`` missed by 35.5 ps
+at the slow corner, and the router's repairs moved clock wires so that one
+scan input missed hold by 2.7 ps at the fast corner in sign-off.
+``5_3_eco`` swaps 9 cells to a faster threshold and adds 32 hold buffers,
+after which the flow reads no setup or hold miss at either corner. The nets
+of those cells must be routed again, since an SLVT cell's pins do not lie
+exactly where its twin's do. Routing them stops on a scan input that has
+lost its last access point (DRT-1231), and the routing of every signal net
+that follows ends with 11 router violations (runs record of the parity ECO,
+run 56). That routing is the open item of the ECO.
+
+The ECO adds 412 cells (eight trees of 25 and eight of 26 inputs, the
+qualifying gates and one flip-flop) and 32 hold buffers, removes the eight
+tie cells of bits 103:100 and swaps 9, which is 0.6% of the frozen lane's
+71,968 cells, under the limit of 3% of the lane's instances.
 
 Reference model
 ---------------

@@ -98,3 +98,25 @@ and M3 after its last iteration, and the final stage read -9.5 ps at SS
 repair. It was not signed off. The timing stage now legalises its new
 buffers a site apart from their neighbours, so that no new buffer abuts a
 flip-flop's scan input.
+
+Run 56: new buffers a site apart
+--------------------------------
+
+``make eco eco-views`` with 8 threads on commit ``127170b``. The hold
+buffers stood a site apart from their neighbours, and the router still
+stopped on the same pin::
+
+  [ERROR DRT-1231] Pin u_refit.u_leaf_queue.g_entry\[3\].value\[96\]$_DFF_P_/SI does not have access point
+
+The pin is a scan input whose net gets a hold buffer, so its own wire is
+taken up while the wires round it stay. The routing of every signal net that
+followed ended with 11 violations, and the final stage read no setup or hold
+miss at either corner on its own extraction. Its sign-off was stopped after
+its first checks, since the router violations alone fail it.
+
+A scratch trial of a timing stage without hold buffers (threshold swaps
+only, with the launching flip-flop of a hold endpoint under 5 ps to take a
+slower threshold) found no such endpoint on the flow's extraction and
+routed the 26 nets of the 9 swapped cells again without a stop and with no
+violation and no antenna fault. Commit ``7d53b07`` makes that the timing
+stage (run 57).

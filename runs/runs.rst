@@ -581,3 +581,58 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 155,676 cells placed, 158,968 after the tree; 80 of 160 gates miss, registers at 696.6 ps
      - ``top-clock.rst``
+   * - 52
+     - ``1473a94`` (lane RTL unchanged since)
+     - ``bvh_lane``
+     - ``make lane`` from an empty build folder on commit ``69ee831``
+     - 0.0 (flow); +2.2 by sign-off
+     - 0
+     - +10.0 by sign-off
+     - 0
+     - 0
+     - 71,968 cells, the same summary as run 49; ``signoff run --release`` fails only on the record (the figure ``bench_reserve_build_cycles`` is newer than run 49's record)
+     - ``eco-parity.rst``
+   * - 53
+     - ``10b7434``: gate enables taken off their gates
+     - ``flaxen_bvh``
+     - ``make top`` on ``711d318`` to placement; the tree by hand on ``584b8d5`` in a scratch folder
+     - -67.8 placed; -323.5 after the tree
+     - -118,638 placed; -636,656 after the tree
+     - -64.4 after the tree
+     - -
+     - -
+     - 160,585 cells placed, 182,655 after the tree with 18,499 hold buffers (RSZ-0064); registers at 688.2 ps
+     - ``top-clock.rst``
+   * - 54
+     - ``eco/parity.patch``
+     - ``bvh_lane`` ECO
+     - ``make eco`` on ``09746ce``, then sign-off of a first timing stage (9 threshold swaps)
+     - -35.5 (flow) before the swaps; +11.0 (flow) after
+     - -81 before the swaps
+     - -2.7 by sign-off
+     - 0
+     - 26 open nets at the swapped cells
+     - 412 cells added, 8 removed; goals pass (0.6% changed, none moved)
+     - ``eco-parity.rst``
+   * - 55
+     - ``eco/parity.patch``
+     - ``bvh_lane`` ECO
+     - ``make eco`` on ``bbdd595``: swaps, 32 hold buffers, a full reroute after DRT-1231
+     - -9.5 (flow)
+     - -24.3
+     - 0.0 (flow)
+     - -
+     - 7 router violations
+     - not signed off
+     - ``eco-parity.rst``
+   * - 56
+     - ``eco/parity.patch``
+     - ``bvh_lane`` ECO
+     - ``make eco`` on ``127170b``: swaps, 32 hold buffers a site apart, a full reroute after DRT-1231
+     - 0.0 (flow)
+     - 0
+     - 0.0 (flow)
+     - -
+     - 11 router violations
+     - not signed off
+     - ``eco-parity.rst``

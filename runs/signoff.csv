@@ -2,6 +2,7 @@ name,figure,value
 bvh_lane,bench_build_cycles,6934
 bvh_lane,bench_conflict_cycles,465
 bvh_lane,bench_equal_build_cycles,6441
+bvh_lane,bench_reserve_build_cycles,6825
 bvh_lane,cell_area_um2,9809.98
 bvh_lane,core_area_um2,31319.2
 bvh_lane,die_area_um2,31921.4

@@ -7,30 +7,28 @@ radix tree bottom-up and writes it back as 64-byte 4-wide nodes. The design is
 one top level, `flaxen_bvh`, around four instances of one hardened lane
 partition, `bvh_lane`, in ASAP7 at 1.0 GHz.
 
-![routed top (run 42): four lane abstracts around the spine, output buffers on the south edge](doc/images/flaxen_bvh_routed.png)
+![placed top (run 53): cells coloured by unit, the four lane blocks and the spine's SRAMs outlined, pins in red](doc/images/flaxen_bvh_units.png)
 
-The design is not signed off. The lane is routed to GDS with its timing ECO
-and hand-off views, and signs off (SIGNOFF PASS, 28 checks passed, run 49, on
-the locked limits with the outline goal). The top is routed to GDS with no
-routing violation (run 42, on the clock tree of run 33), and has had its
-first full sign-off, which fails on timing: setup misses by 343.9 ps at the
-slow corner and hold by up to 105.8 ps. Flat timing across both levels gives
-the same misses. Run 42 predates the current flow and RTL. The top built by
-the current flow (run 50) places at -57.7 ps, against 50 ps allowed at that
-stage, and misses by 382.1 ps after its tree and global routing. The cause is
-the clock structure: two gates stand in series in front of the packer's
-registers, so the top's tree is 917 ps deep and every gate takes its clock
-well ahead of its enable's register. The RTL now has no register behind
-two gates (commit `eb15ecb`); measured on a working copy of it (scratch run
-51), this cut the tree's registers from 987 to 697 ps and the unrepaired miss
-from 622.5 to 252.6 ps. No top has been routed with it, so `make top` builds
-a different top from runs 42 and 50. The parity ECO has its specification, model, RTL patch, sign-off
-configuration and tests (36 of 36 pass on the patched RTL and on its
-netlist); its physical script has not yet been run to its end on the routed
-lane. Open items stand in
-`signoff/pending`. The RTL was frozen at commit `4a105a4`; the top's packer
-and control have changed since for timing, each change listed with its
-reason in the specification's RTL freeze section.
+The picture is drawn by `make build/flaxen_bvh/3_place_units.png`; the unit
+of logic whose name synthesis dropped is inferred from its connections. The
+lane is pictured the same way in `doc/images/bvh_lane_units.png`.
+
+The design is not signed off, and release 1.0 has not been made. The lane is
+routed to GDS with its hand-off views and signs off (SIGNOFF PASS, run 49;
+rebuilt byte for byte in run 52). The parity ECO on the routed lane
+keeps the lane's outline, pins and pin order and changes 0.6% of its cells;
+its earlier runs failed sign-off on routing (runs 54 to 56), and its run
+with threshold swaps alone (run 57) is recorded in `runs/eco-parity.rst`.
+The top is not routed on the current flow and RTL: it places
+at -67.8 ps against -50 ps allowed (run 53), and its clock tree on that
+placement misses by 323.5 ps with hold at -64.4 ps after 18,499 hold
+buffers (scratch run 53), because each clock gate still takes its clock the
+whole tree depth below its tap ahead of its registers. The last routed top (run 42, on an earlier flow and
+RTL) missed setup by 343.9 ps and hold by 105.8 ps in sign-off. Open items
+stand in `signoff/pending`. The RTL was frozen at commit `4a105a4`; the top's
+packer, control, clock gates and fabric interface have changed since for
+timing, each change listed with its reason and proof in the specification's
+RTL freeze section.
 
 ## Targets and results
 
@@ -42,65 +40,48 @@ parasitics.
 | target | requirement | measured | run |
 |---|---|---|---|
 | build cycles without conflicts | at most 6,500 | 6,469 (6,934 less 465 conflict cycles) | 14 |
-| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off | 21, 49 |
-| top setup, placed | WNS no worse than -50 ps | -57.7 ps, TNS -49.9 ns after three repair rounds (the lane lists' top entries through the pop decision, read responses into the packer's contexts) | 50 |
-| SLVT share of cells | at most 28% | 15.7% in the routed lane, 11.3% in the placed top | 24, 50 |
+| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off | 49, 52 |
+| parity ECO on the routed lane | at most 3% of the lane's instances changed, outline and pins kept, signed off | 412 cells added, 8 tie cells removed, 9 swapped, none moved (0.6%); frozen, goals, equivalence, gate-level runs, DRC, IR drop and mutants pass in sign-off (run 54); routing not yet clean | 54, 55 |
+| top setup, placed | WNS no worse than -50 ps | -67.8 ps, TNS -118.6 ns after three repair rounds (the packer's contexts and lane lists); -57.7 ps on the RTL before the gate enable change (run 50) | 53 |
+| SLVT share of cells | at most 28% | 15.7% in the routed lane, 12.6% in the placed top | 52, 53 |
 | lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
 | lane starting utilisation | 53% | 53.0% | 3 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
 | channel between lanes | at most 10 um | 9.96 um | 16 |
 | top routing congestion | no overflow | 0 after global routing, 45.3% of the resource | 50 |
-| cells | about 124,000 | about 397,000 after synthesis (62,250 a lane, 148,409 top) | 24, 46 |
-| mutants caught | 85% of all, 70% of control | lane 26 of 30 (with the lane's own bench), top 25 of 30 since the phase flags (pending row; mutant 27 no longer set aside); control 16 and 18 of 20 | 13, 38 |
-| coverage | 90% of lines and branches | lane 99.8% and 99.6%, top 99.5% and 97.8% | 13, 27 |
+| cells | about 124,000 | 62,250 a lane and 151,585 at the top after synthesis | 52, 53 |
+| mutants caught | 85% of all, 70% of control | lane 26 of 30; top 25 of 30 and control 19 of 20 by the main testbench (CI) | 13, CI |
+| coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 97.9% | CI |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs by sign-off, 1.71% and 1.59% by a scratch estimate with the grid of commit `30c5c7a`, the lanes' own power left out in both (estimates) | 21, 42 |
-| routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at both levels | 21, 42 |
-| top clock tree | built and repaired | run 50: -381.8 ps after the tree, registers at 916.7 ps mean at SS, balance chain of 6 buffers 8.7 ps from the lanes, hold repair stopped at 3,300 buffers; run 51 (RTL not committed, no repair): -252.6 ps, registers at 696.6 ps | 50, 51 |
-| top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off | 42 |
-| flat timing | met | func setup -343.9 ps at SS, hold -96.6 ps at FF; shift hold -98.8 ps at FF | 42 |
+| routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at both levels | 49, 42 |
+| top clock tree | built and repaired | -323.5 ps at SS after the tree, registers at 688.2 ps mean, balance chain of 3 buffers 10.5 ps from the lanes, 18,499 hold buffers and hold -64.4 ps at FF (scratch on the committed placement) | 53 |
+| top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off, on an earlier flow and RTL | 42 |
+| flat timing | met | func setup -343.9 ps at SS, hold -96.6 ps at FF; shift hold -98.8 ps at FF, on the same top | 42 |
+| CI | about 20 minutes | 32 min 40 s for the nine steps, from a clean clone with an empty HOME | CI |
 
-The figures come from commits `f24d3ed` to `30c5c7a`; each run record says
-which. The routed lane is pictured in `doc/images/bvh_lane_routed.png`, the
-placed top in `doc/images/flaxen_bvh_placed.png`.
+The figures of runs 52 to 55 come from commits `69ee831` to `1577c1a`; each
+run record says which, and the older rows name theirs. The routed lane is
+pictured in `doc/images/bvh_lane_routed.png`.
 
-## Closed and open
+## Release
 
-Closed: the specification and review table, the reference model and cases,
-the RTL at full size and its freeze, the testbench (all twelve runs pass at
-both levels) and the lane's own testbench, mutant scores and coverage at both
-levels in CI, both levels' constraints, the lane's clock tree, routing, timing
-ECO, GDS and hand-off views, the top's routable floorplan, and the project's
-own checks (four-state reset, scan shift through every chain of both levels,
-the lane and top floorplan checks, the clock report and the flat timing
-script).
+Release 1.0 has not been made. A release is `make signoff` from a clean
+checkout of one commit, with `signoff run --release` passing on every
+configuration, and the top has not been routed on the current flow and RTL.
+What stands today:
 
-Closed since: the lane's IR drop, slew and setup misses (the lane rebuilt
-with measured SRAM clock buffer places and slew margins, run 20, signs off in
-run 21), and the first full pass of the top: routing and GDS, the full
-sign-off, flat timing and the scan shift through its final netlists (run 42).
-
-Closed this round: the clock stages name their buffers apart from their nets,
-so the lane's ECO stage reads every pin of its parasitics and agrees with
-sign-off (run 49); the balance step no longer overshoots (runs 48 and 50); the
-top's size passes on the corrected planned size; the top's pins pass the top
-check on run 50's global route; the floorplan check also runs on the final
-lane (`FLOORPLAN_STAGE=6_final`).
-
-Open: the top's clock structure (the RTL with no register behind two gates,
-commit `eb15ecb`, is measured only in scratch run 51; the contexts' parent
-gates and the fabric's request gates still need enables from registers
-beside them;
-`runs/top-clock.rst`), and with it the top's setup and hold misses in
-sign-off and flat timing; the top's placed timing (the lane lists' top
-entries through the pop decision, and read responses into the packer
-contexts, run 50); the top's static drop, with the new grid estimated but
-not yet signed off, and the lanes' own power not counted in the top's drop;
-the slew on the scan-enable net (repaired at global route since run 50, not
-yet seen by sign-off); the output buffer SRAM `u_obuf1`, whose clock buffer
-finds no tree net near its target; the top's mutant score (mutant 19 needs an
-exact cycle figure that the bench does not give); the parity ECO's physical
-script, its sign-off and the release; and the lane's SRAM clock lead (about
-7 ps ahead of their drivers for the sort SRAMs, against the planned 40).
+- Signed off: the lane (`signoff/bvh_lane.toml`, SIGNOFF PASS in run 49,
+  and again with `--record` on the rebuilt lane of run 52).
+- The parity ECO: its tests pass (36 of 36 directed cases on the patched RTL
+  and on its netlist), and its sign-off is open (`runs/eco-parity.rst`).
+- Open, each with its best figure in `signoff/pending`: the top's placed
+  timing (-57.7 ps, run 50), its clock tree and routed timing (run 42 and
+  run 53), its static drop (2.335%, run 42), slew on the scan-enable net,
+  clock slew behind the context gates, its mutant score (25 of 30), its
+  record, flat timing, and the top check of a final database.
+- Hand-off views: `make views-lane` and `make views-eco` build GDS, LEF,
+  Liberty per corner, netlist, SPEF and SDC by mode with a manifest into
+  `build/views/`; `make views-top` needs a routed top.
 
 ## Layout of the repository
 
@@ -111,7 +92,8 @@ script, its sign-off and the release; and the lane's SRAM clock lead (about
 | `model/` | the bit-accurate Python reference model, the case generator and the pack cycle model |
 | `tests/` | generated cases and the project's own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | ORFS synthesis settings and the flow's own Tcl stages |
+| `flow/` | ORFS synthesis settings, the flow's own Tcl stages and the hand-off rules |
+| `eco/` | the parity ECO: RTL patch, synthesis settings and its physical stages |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | specification, interface, floorplan, verification, review |
@@ -129,17 +111,21 @@ machine image; `.ci/run` installs the distribution packages it needs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, testbench, coverage and mutants at both levels, the lane flow through global placement with its checks, the early constraint checks, the floorplan check, the four-state reset simulation and the RTL change proofs |
+| `make ci` | the test command: sign-off of lock, design, testbench, coverage and mutants at both levels, the lane flow through global placement with its checks, the early constraint checks, the floorplan check, the four-state reset simulation, the RTL change proofs and the parity cases on RTL |
 | `make lane` | the lane from synthesis to GDS, with its views for the top (LEF, Liberty for each corner) |
 | `make flow` | the lane, then the top to GDS on the routed lane's views |
-| `make signoff` | both levels to GDS, `signoff run` at each level, flat timing and the project's own checks |
+| `make signoff` | both levels and the parity ECO to GDS, `signoff run` on the lane, the ECO lane, the top and the top on the ECO lane, flat timing and the project's own checks |
 | `make bench` | the testbench runs through sign-off at both levels |
 | `make four-state` | the four-state reset simulation |
-| `make rtl-proofs` | the k-induction proofs of the packer's changes after the RTL freeze, each also run on its break, where it must fail |
+| `make rtl-proofs` | the proofs of the RTL changes after the freeze, each also run on its break, where it must fail, all side by side |
 | `make scan-shift`, `make scan-shift-top` | the scan shift simulation through every chain of the lane, and of the top with the lanes' netlists |
 | `make top-check`, `make floorplan-check` | the floorplan targets of the top and of the lane |
 | `make clock-report` | clock skew and insertion at both levels |
 | `make flat-timing` | flat timing across both levels in both modes at SS and FF |
+| `make eco` | the parity ECO: the patched RTL and its synthesis, then the ECO's stages on a copy of the routed lane, to GDS in `build/eco/bvh_lane` |
+| `make parity-rtl`, `make parity` | the parity cases on the patched RTL and on the frozen RTL, where they must fail, and with the ECO lane's netlist |
+| `make eco-views`, `make eco-top`, `make flat-timing-eco`, `make scan-shift-eco` | the ECO lane's views for the top, the top's GDS with the ECO lane, flat timing and scan shift on it |
+| `make views` | the hand-off views of the frozen lane, the ECO lane and the top (`views-lane`, `views-eco`, `views-top`) |
 
 `build/` holds every result and may be a link to a folder outside the
 checkout.
