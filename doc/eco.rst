@@ -300,20 +300,18 @@ The ECO runs in three stages on a copy of the frozen lane's final database:
 
 The rerouted nets around the node SRAMs' pins slow paths that the ECO does
 not change. After ``5_2_parity`` the enable of ``u_node0`` missed by 35.5 ps
-at the slow corner, and the router's repairs moved clock wires so that one
-scan input missed hold by 2.7 ps at the fast corner in sign-off.
-``5_3_eco`` swaps 9 cells to a faster threshold and adds 32 hold buffers,
-after which the flow reads no setup or hold miss at either corner. The nets
-of those cells must be routed again, since an SLVT cell's pins do not lie
-exactly where its twin's do. Routing them stops on a scan input that has
-lost its last access point (DRT-1231), and the routing of every signal net
-that follows ends with 11 router violations (runs record of the parity ECO,
-run 56). That routing is the open item of the ECO.
+at the slow corner. ``5_3_eco`` swaps 9 cells to a faster threshold and
+routes their 26 nets again, since an SLVT cell's pins do not lie exactly
+where its twin's do. Sign-off then reads +10.9 ps of setup at SS and
++10.3 ps of hold at FF (runs record of the parity ECO, run 57). Hold buffers
+are not added: in runs 55 and 56 they put scan input nets up for routing,
+one of whose pins then had no access point, and the full reroute that
+followed left router violations.
 
 The ECO adds 412 cells (eight trees of 25 and eight of 26 inputs, the
-qualifying gates and one flip-flop) and 32 hold buffers, removes the eight
-tie cells of bits 103:100 and swaps 9, which is 0.6% of the frozen lane's
-71,968 cells, under the limit of 3% of the lane's instances.
+qualifying gates and one flip-flop), removes the eight
+tie cells of bits 103:100 and swaps 9, which sign-off counts as 0.596% of
+the frozen lane's cells, under the limit of 3% of the lane's instances.
 
 Reference model
 ---------------

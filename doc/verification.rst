@@ -708,7 +708,10 @@ Known weaknesses
   larger ``patience`` (8 and 16, run 39). The packer's write valid is low
   whenever its clock is gated off outside the pack phase, and a core reset
   clears it on the edge that clears ``pack_phase``, so no functional test
-  can catch this mutant.
+  can catch this mutant. The analysis is still not repeatable: the CI run
+  on a clean clone of commit ``92fab42`` kept it (25 of 30), and the one on
+  commit ``a771da6``, with the same RTL and benches, set it aside (26 of
+  30). The top's score therefore reaches the bar in some runs only.
 
 * Mutant 29 sets bit 4 of the prefix scan's digit count at a clear, so
   ``done`` comes after 48 digits in place of 64. The histogram phase ends

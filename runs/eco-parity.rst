@@ -120,3 +120,46 @@ slower threshold) found no such endpoint on the flow's extraction and
 routed the 26 nets of the 9 swapped cells again without a stop and with no
 violation and no antenna fault. Commit ``7d53b07`` makes that the timing
 stage (run 57).
+
+Run 57: threshold swaps alone
+-----------------------------
+
+``make eco eco-views`` with 8 threads on commit ``7d53b07``::
+
+  eco: 9 cells swapped to a faster threshold, 0 hold buffers added
+  eco: 26 nets to route
+  [INFO DRT-0199]   Number of violations = 0.
+
+The 26 nets of the swapped cells routed again without a stop, and the
+final stage read +10.9 ps at SS. ``signoff run signoff/bvh_lane_eco.toml
+-j 5`` (24 minutes) passed 29 checks and failed only on the record, which a
+run of its own with ``--record`` writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen lane (run 49)
+     - ECO lane (run 57)
+   * - setup slack at SS
+     - +2.2 ps
+     - +10.9 ps
+   * - hold slack at FF
+     - +10.0 ps
+     - +10.3 ps
+   * - power
+     - 54.87 mW
+     - 54.91 mW
+   * - wire length
+     - 446,541 um
+     - 452,020 um
+   * - changed cells
+     - -
+     - 0.596% (412 added, 8 removed, 9 swapped, none moved)
+
+The goals, frozen (ports, pins, pin order, outline), routing, LVS, DRC,
+equivalence, gate-level runs, IR drop and mutants all pass. Hold, which
+missed by 2.7 ps at one scan input in run 54's sign-off, reads +10.3 ps
+here; run 54's database had 26 nets without wires, and which difference
+moved that path was not traced. A later ECO that needs hold buffers meets
+the access-point stop of runs 55 and 56 again.

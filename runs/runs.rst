@@ -590,7 +590,7 @@ parasitics. A dash marks a figure that the stage does not give.
      - +10.0 by sign-off
      - 0
      - 0
-     - 71,968 cells, the same summary as run 49; ``signoff run --release`` fails only on the record (the figure ``bench_reserve_build_cycles`` is newer than run 49's record)
+     - 71,968 cells, the same summary as run 49; ``signoff run --record`` then ``--release``: SIGNOFF PASS, 29 passed
      - ``eco-parity.rst``
    * - 53
      - ``10b7434``: gate enables taken off their gates
@@ -635,4 +635,15 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 11 router violations
      - not signed off
+     - ``eco-parity.rst``
+   * - 57
+     - ``eco/parity.patch``
+     - ``bvh_lane`` ECO
+     - ``make eco`` on ``7d53b07``: 9 threshold swaps, 26 nets routed again; ``signoff run -j 5``
+     - +10.9 by sign-off
+     - 0
+     - +10.3 by sign-off
+     - 0
+     - 0
+     - 29 passed, failed only on the record (written by a run of its own); 0.596% of cells changed, none moved
      - ``eco-parity.rst``

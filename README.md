@@ -16,9 +16,9 @@ lane is pictured the same way in `doc/images/bvh_lane_units.png`.
 The design is not signed off, and release 1.0 has not been made. The lane is
 routed to GDS with its hand-off views and signs off (SIGNOFF PASS, run 49;
 rebuilt byte for byte in run 52). The parity ECO on the routed lane
-keeps the lane's outline, pins and pin order and changes 0.6% of its cells;
-its earlier runs failed sign-off on routing (runs 54 to 56), and its run
-with threshold swaps alone (run 57) is recorded in `runs/eco-parity.rst`.
+keeps the lane's outline, pins and pin order and changes 0.596% of its
+cells; its sign-off passes 29 checks and failed only on the record, which a
+run of its own writes (run 57).
 The top is not routed on the current flow and RTL: it places
 at -67.8 ps against -50 ps allowed (run 53), and its clock tree on that
 placement misses by 323.5 ps with hold at -64.4 ps after 18,499 hold
@@ -41,7 +41,7 @@ parasitics.
 |---|---|---|---|
 | build cycles without conflicts | at most 6,500 | 6,469 (6,934 less 465 conflict cycles) | 14 |
 | lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off | 49, 52 |
-| parity ECO on the routed lane | at most 3% of the lane's instances changed, outline and pins kept, signed off | 412 cells added, 8 tie cells removed, 9 swapped, none moved (0.6%); frozen, goals, equivalence, gate-level runs, DRC, IR drop and mutants pass in sign-off (run 54); routing not yet clean | 54, 55 |
+| parity ECO on the routed lane | at most 3% of the lane's instances changed, outline and pins kept, signed off | 412 cells added, 8 tie cells removed, 9 swapped, none moved (0.596%); sign-off: setup +10.9 ps at SS, hold +10.3 ps at FF, 29 checks passed, only the record missing | 57 |
 | top setup, placed | WNS no worse than -50 ps | -67.8 ps, TNS -118.6 ns after three repair rounds (the packer's contexts and lane lists); -57.7 ps on the RTL before the gate enable change (run 50) | 53 |
 | SLVT share of cells | at most 28% | 15.7% in the routed lane, 12.6% in the placed top | 52, 53 |
 | lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
@@ -57,9 +57,9 @@ parasitics.
 | top clock tree | built and repaired | -323.5 ps at SS after the tree, registers at 688.2 ps mean, balance chain of 3 buffers 10.5 ps from the lanes, 18,499 hold buffers and hold -64.4 ps at FF (scratch on the committed placement) | 53 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off, on an earlier flow and RTL | 42 |
 | flat timing | met | func setup -343.9 ps at SS, hold -96.6 ps at FF; shift hold -98.8 ps at FF, on the same top | 42 |
-| CI | about 20 minutes | 32 min 40 s for the nine steps, from a clean clone with an empty HOME | CI |
+| CI | about 20 minutes | 32 min 40 s for the nine steps, from a clean clone of `92fab42` with an empty HOME (9 passed); 30 min 51 s on `a771da6`, where the top's mutant step failed because the tool set mutant 27 aside and its pending row then held nothing | CI |
 
-The figures of runs 52 to 55 come from commits `69ee831` to `1577c1a`; each
+The figures of runs 52 to 57 come from commits `69ee831` to `7d53b07`; each
 run record says which, and the older rows name theirs. The routed lane is
 pictured in `doc/images/bvh_lane_routed.png`.
 
@@ -71,9 +71,12 @@ configuration, and the top has not been routed on the current flow and RTL.
 What stands today:
 
 - Signed off: the lane (`signoff/bvh_lane.toml`, SIGNOFF PASS in run 49,
-  and again with `--record` on the rebuilt lane of run 52).
-- The parity ECO: its tests pass (36 of 36 directed cases on the patched RTL
-  and on its netlist), and its sign-off is open (`runs/eco-parity.rst`).
+  again with `--record` on the rebuilt lane of run 52, and with
+  `--release`: SIGNOFF PASS, 29 passed).
+- The parity ECO (`signoff/bvh_lane_eco.toml`): 29 checks pass in run 57,
+  with the record written by a run of its own; its directed cases pass
+  (36 of 36 on the patched RTL, and on run 54's netlist). The top has not
+  been signed off on the ECO lane's views, since no top is routed.
 - Open, each with its best figure in `signoff/pending`: the top's placed
   timing (-57.7 ps, run 50), its clock tree and routed timing (run 42 and
   run 53), its static drop (2.335%, run 42), slew on the scan-enable net,
