@@ -132,8 +132,10 @@ Run 57: threshold swaps alone
 
 The 26 nets of the swapped cells routed again without a stop, and the
 final stage read +10.9 ps at SS. ``signoff run signoff/bvh_lane_eco.toml
--j 5`` (24 minutes) passed 29 checks and failed only on the record, which a
-run of its own with ``--record`` writes:
+-j 5`` (24 minutes) passed 29 checks and failed only on the record. A
+second run with ``--record -j 6`` (34 minutes) gave **SIGNOFF PASS
+bvh_lane_eco, 29 passed**, with the same figures, and wrote them to
+``runs/signoff.csv``:
 
 .. list-table::
    :header-rows: 1
