@@ -165,3 +165,7 @@ missed by 2.7 ps at one scan input in run 54's sign-off, reads +10.3 ps
 here; run 54's database had 26 nets without wires, and which difference
 moved that path was not traced. A later ECO that needs hold buffers meets
 the access-point stop of runs 55 and 56 again.
+
+``make parity`` on this database passed the directed cases on the patched
+RTL (36 of 36, 117 s), saw the frozen RTL fail them, and passed all 36 with
+the ECO lane's netlist in all four lanes (2,343 s).

@@ -74,7 +74,7 @@ What stands today:
   `--release`: SIGNOFF PASS, 29 passed).
 - The parity ECO (`signoff/bvh_lane_eco.toml`): SIGNOFF PASS, 29 passed,
   with `--record` (run 57); its directed cases pass (36 of 36 on the
-  patched RTL, and on the netlist of run 54). The top has not
+  patched RTL and on the netlist of run 57). The top has not
   been signed off on the ECO lane's views, since no top is routed.
 - Open, each with its best figure in `signoff/pending`: the top's placed
   timing (-57.7 ps, run 50), its clock tree and routed timing (run 42 and
