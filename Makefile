@@ -60,39 +60,44 @@ $(eval $(call synthesis,flaxen_bvh,$(TOP_RTL)))
 SCRIPTS := flow/scripts/open.tcl flow/scripts/report.tcl
 LANE_VIEWS := $(LANE)/bvh_lane.lef $(LANE)/bvh_lane_slow.lib $(LANE)/bvh_lane_fast.lib
 
+# $(6) constraints in place of the functional ones
 define stage
 $(BUILD)/$(1)/$(2).stamp: $(4) $(5) FORCE
-	$$(call stamp,$(4) $(5) $(3) $$(SCRIPTS) flow/$(1)/settings.tcl constraints/$(1).func.sdc,$$(THREADS))
+	$$(call stamp,$(4) $(5) $(3) $$(SCRIPTS) flow/$(1)/settings.tcl constraints/$(1).func.sdc $(6),$$(THREADS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "$(1): $(2)"
 	@mkdir -p $(BUILD)/$(1)/logs
 	@start=$$$$(date +%s); \
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc THREADS=$$(THREADS) \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(or $(6),constraints/$(1).func.sdc) THREADS=$$(THREADS) \
 	  openroad -exit -no_init -threads $$(THREADS) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/runtimes
 endef
 
-# $(1) level, $(2) level's own inputs
+# $(1) level, $(2) level's own inputs, $(3) its own inputs from the clock
+# tree on, $(4) constraints of its placement stages
 define stages
 $(eval $(call stage,$(1),2_1_floorplan,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/1_synth.v,$(2)))
 $(eval $(call stage,$(1),2_2_pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/2_1_floorplan.odb,$(2)))
 $(eval $(call stage,$(1),2_3_scan,flow/scripts/scan_swap.tcl,$(BUILD)/$(1)/2_2_pdn.odb,$(2)))
 $(eval $(call stage,$(1),3_1_pins,flow/scripts/pins.tcl,$(BUILD)/$(1)/2_3_scan.odb,flow/$(1)/pins.tcl $(2)))
-$(eval $(call stage,$(1),3_2_global,flow/scripts/global_place.tcl,$(BUILD)/$(1)/3_1_pins.odb,$(2)))
+$(eval $(call stage,$(1),3_2_global,flow/scripts/global_place.tcl,$(BUILD)/$(1)/3_1_pins.odb,$(2),$(4)))
 $(eval $(call stage,$(1),3_3_stitch,flow/scripts/scan_stitch.tcl,$(BUILD)/$(1)/3_2_global.odb,flow/$(1)/scan.tcl $(2)))
-$(eval $(call stage,$(1),3_place,flow/scripts/detail_place.tcl,$(BUILD)/$(1)/3_3_stitch.odb,$(2)))
-$(eval $(call stage,$(1),4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/$(1)/3_place.odb,$(2)))
-$(eval $(call stage,$(1),5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/$(1)/4_cts.odb,$(2)))
-$(eval $(call stage,$(1),5_2_route,flow/scripts/detail_route.tcl,$(BUILD)/$(1)/5_1_grt.odb,$(2)))
-$(eval $(call stage,$(1),5_3_eco,flow/scripts/timing_eco.tcl,$(BUILD)/$(1)/5_2_route.odb,flow/scripts/extract.tcl $(2)))
-$(eval $(call stage,$(1),6_final,flow/scripts/final.tcl,$(BUILD)/$(1)/5_3_eco.odb,flow/scripts/extract.tcl $(2)))
+$(eval $(call stage,$(1),3_place,flow/scripts/detail_place.tcl,$(BUILD)/$(1)/3_3_stitch.odb,$(2),$(4)))
+$(eval $(call stage,$(1),4_cts,flow/scripts/clock_tree.tcl,$(BUILD)/$(1)/3_place.odb,$(2) $(3)))
+$(eval $(call stage,$(1),5_1_grt,flow/scripts/global_route.tcl,$(BUILD)/$(1)/4_cts.odb,$(2) $(3)))
+$(eval $(call stage,$(1),5_2_route,flow/scripts/detail_route.tcl,$(BUILD)/$(1)/5_1_grt.odb,$(2) $(3)))
+$(eval $(call stage,$(1),5_3_eco,flow/scripts/timing_eco.tcl,$(BUILD)/$(1)/5_2_route.odb,flow/scripts/extract.tcl $(2) $(3)))
+$(eval $(call stage,$(1),6_final,flow/scripts/final.tcl,$(BUILD)/$(1)/5_3_eco.odb,flow/scripts/extract.tcl $(2) $(3)))
 endef
 
-$(eval $(call stages,bvh_lane,))
-# the top's own clock stage script is an input of its stages too
-$(eval $(call stages,flaxen_bvh,$(LANE_VIEWS) flow/flaxen_bvh/block_clock.tcl))
+$(eval $(call stages,bvh_lane,,,))
+# The top's own clock stage scripts are inputs from the clock tree on, so
+# that a change to them does not place the top again; its placement stages
+# read the functional constraints with the clock gates' lead.
+TOP_CLOCK_SCRIPTS := flow/flaxen_bvh/block_clock.tcl flow/flaxen_bvh/scan_order.tcl flow/flaxen_bvh/scan.tcl
+$(eval $(call stages,flaxen_bvh,$(LANE_VIEWS),$(TOP_CLOCK_SCRIPTS),flow/flaxen_bvh/place.sdc))
 
 # lane views for the top from the routed lane: LEF, and a timing model per
 # corner, each corner in a session of its own since a session with several

@@ -1,3 +1,5 @@
+source $project/flow/$level/scan_order.tcl
+
 # Lane clock pins get four equal branches from one buffer at the die centre,
 # fed from the clock port. The lane's registers sit its insertion delay
 # behind its clock pin, so a delay chain goes in front of whichever side is
