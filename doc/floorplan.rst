@@ -241,6 +241,16 @@ Both levels build their register trees with BUFx12_ASAP7_75t_L buffers and
 clock wires on M5, whose resistance is about a third of the platform's
 estimate. Clock gates sit inside the trees as the RTL places them.
 
+Each gate takes its clock its own subtree ahead of its registers, and its
+enable loses that time. At the top, the placement stages read
+``flow/flaxen_bvh/place.sdc``: the functional constraints, with each gate's
+clock pin clocked early by a lead for its number of registers (80 ps up to
+32 registers, 95 ps up to 64, 135 ps up to 128 and 190 ps above, from the
+tree of run 53) and its registers at the edge again. Placement and its repair
+then work on the enables with the time that they will have. The clock tree
+stage and everything after it read the functional constraints alone, with
+propagated clocks.
+
 The tree builder would put the SRAMs on a macro tree of their own, clocked
 well apart from the registers. Their clock pins are therefore taken off the
 clock net before the tree is built. Afterwards each SRAM gets a BUFx12 beside
@@ -321,6 +331,20 @@ far half, in rows of 3 um. A chain never ends on the first stage of a
 synchroniser. Every scan port gets a buffer next to its pin, and the RTL's
 tie cells on ``scan_out`` are removed.
 
+At the top, the chains of the top's own flops (16 to 20) are stitched again
+once the clock tree stands (``flow/flaxen_bvh/scan_order.tcl``), in the same
+flops and lengths: the flops of one clock leaf follow one another, leaves
+that hang on one tree net follow one another, and both keep the order that
+their flops had in the chain. A scan input then sees the skew between two
+leaves only where the chain passes from one leaf to the next: 3,203 times in
+23,516 flops on run 53's tree, against 18,287 in the chains stitched by
+location alone, which put 14,393 of that tree's 18,499 hold buffers on scan
+inputs. The repair buffers of the old
+scan paths are removed. A link that runs further than 10 um from the flop
+that drives it gets a BUFx2 beside that flop, so that the flop's functional
+loads do not take the long scan wire too. The clock stage then repairs the
+new scan paths.
+
 .. list-table::
    :header-rows: 1
 
@@ -381,8 +405,8 @@ database and writes its own into ``build/LEVEL/``.
        placement
    * - ``4_cts.odb``
      - ``flow/scripts/clock_tree.tcl``
-     - clock tree, SRAM clock buffers, lane branches at the top, setup and
-       hold repair
+     - clock tree, SRAM clock buffers; at the top the scan chains again by
+       clock leaf and the lane branches; setup and hold repair
    * - ``5_1_grt.odb``
      - ``flow/scripts/global_route.tcl``
      - global routing, repair on its parasitics, antenna check
@@ -401,7 +425,10 @@ a LEF (``bvh_lane.lef``) and a timing model for each corner
 (``bvh_lane_slow.lib``, ``bvh_lane_typical.lib``, ``bvh_lane_fast.lib``),
 each corner in a session of its own, from the routed database with its SPEF
 and from the constraints without ``set_driving_cell``. Settings of each
-level are in ``flow/LEVEL/settings.tcl``. A stage is redone when the content of
+level are in ``flow/LEVEL/settings.tcl``. The top's global and detailed
+placement read ``flow/flaxen_bvh/place.sdc`` in place of the functional
+constraints, and its clock scripts (``block_clock.tcl``, ``scan_order.tcl``)
+are inputs of its stages from the clock tree on. A stage is redone when the content of
 one of its inputs changes, since ``make`` compares hashes of the inputs and not
 dates. ``make flow`` builds both levels.
 

@@ -693,3 +693,107 @@ sink at the registers' arrival less its own subtree, so that the gated
 registers come out late by no more than that subtree, and hold repair that
 is not swamped (17,208 endpoints before repair). No global or detailed
 routing was run on this tree.
+
+Run 53's tree, read again
+-------------------------
+
+A script of its own (not committed; it reads the database and prints) read
+run 53's scratch tree at the slow corner with placement parasitics: for each
+of its 149 clock gates the registers behind it, the gate's clock arrival, the
+registers' mean arrival and the enable's slack; and the clock arrival of
+every one of the 23,516 flops. A second read counted the loads of the
+18,499 hold buffers by cell pin.
+
+* The registers are balanced: 22,741 of 23,516 flops take the clock between
+  725 and 850 ps, the ring's 127 at about 360 ps, and none later than 925.
+* Every gate leads its registers by its own subtree, since the registers of
+  one gate are spread over 70 to 110 um by 100 to 240 um. By register count
+  (the ring's answer gate, on ``ring_clk``, left out):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - registers behind the gate
+       - gates
+       - lead: least, median, most (ps)
+     * - up to 32
+       - 11
+       - 75, 82, 106
+     * - 33 to 64
+       - 9
+       - 92, 95, 107
+     * - 65 to 128
+       - 91
+       - 92, 134, 154
+     * - 129 to 300
+       - 23
+       - 137, 210, 246
+     * - more
+       - 14
+       - 136, 170, 220
+
+* The worst enables lose that lead on paths that placement left slow,
+  because with ideal clocks they seemed to have the whole cycle: the
+  assembler's stage gate (441 registers, lead 202 ps) takes its enable
+  through three placement buffers of 230 ps on a long wire and ends in a
+  176 ps slew at the gate, which also raises the gate's setup time to 91 ps;
+  a collect gate's enable from ``u_control.pack_phase`` passes a ``BUFx2``
+  with a 197 ps slew.
+* Of the 18,499 hold buffers, 14,393 drive scan inputs, 1,183 data inputs of
+  flops and the rest logic inputs. The chains are stitched by location
+  alone, so neighbours hang on different clock leaves, and a scan input's
+  path of one wire sees the skew between two leaves.
+
+Two changes follow (commit ``5f65cf2``), and the top's clock scripts are
+now inputs of its stages from the clock tree on only:
+
+* ``flow/flaxen_bvh/place.sdc``: the top's placement stages clock each gate
+  early by the lead for its register count (80, 95, 135 and 190 ps, from the
+  medians above), with its registers at the edge.
+* ``flow/flaxen_bvh/scan_order.tcl``: once the tree stands, the top's own
+  chains are stitched again, the flops of each clock leaf together and the
+  leaves of one tree net together, in the same flops and lengths. Read on
+  run 53's tree: 5,848, 5,847, 5,847, 5,847 and 127 flops on 717, 718, 880,
+  881 and 12 leaves, so 3,203 links between two leaves where the chains as
+  stitched had 18,287; 13,500 buffers of the old scan paths come out.
+
+Run 58: the chains by clock leaf, on run 53's placement (scratch)
+------------------------------------------------------------------
+
+The clock stage of commit ``5f65cf2`` (``flow/scripts/clock_tree.tcl`` with
+the new ``scan_order.tcl``, 6 threads) ran by hand on a copy of run 53's
+placement in a scratch folder, in 33 minutes. The tree is the same as run
+53's; the chains were stitched again as above, and 47 buffers of the old scan
+paths came out (the placement's scan nets carry few; the 13,500 of the trial
+read were run 53's hold buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - run 53 (scratch)
+     - run 58 (scratch)
+   * - hold endpoints before repair
+     - 17,208
+     - 3,332 (worst -91.7 ps, ``u_fabric.line_data[339]``)
+   * - hold buffers
+     - 18,499 (RSZ-0064)
+     - 7,019 (RSZ-0064: within the 15 ps margin not everywhere, +2.1 ps
+       at the worst endpoint)
+   * - hold WNS at SS and FF (ps)
+     - -78.8 and -64.4
+     - 0.0 and 0.0
+   * - cells, utilisation
+     - 182,655, 86.1%
+     - 172,608, 85.7%
+   * - setup WNS at SS (ps), TNS (ns)
+     - -323.5, -636.7
+     - -322.2, -884.2
+
+Hold is met at both corners with 11,480 fewer buffers. Setup is worse
+inside the packer's contexts: ``follow_class[0]`` of context 6 reads
+-244.7 ps (run 53's worst data input: -179.9), on a path that starts at a
+crossbar queue flop whose output now also drives a long scan wire (19.9 fF,
+256 ps slew, 166 ps for the flop). Commit ``HEAD`` gives every link longer
+than 10 um a BUFx2 beside its driving flop, so that functional loads keep
+their own net; a read of run 53's tree puts 3,962 such buffers in.

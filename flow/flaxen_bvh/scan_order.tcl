@@ -104,6 +104,52 @@ proc mean_sorted {groups} {
   return [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
 }
 
+# links in a chain between flops of two clock leaves
+proc leaf_changes {flops} {
+  set changes 0
+  set previous ""
+  foreach flop $flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}
+
+# A link of the chain that runs further than this from the flop that drives
+# it gets a buffer beside that flop, so that the flop's functional loads do
+# not take the long scan wire too: run 53's placement with its chains
+# stitched again and no such buffer read -244.7 ps at SS on a context
+# register, whose path starts at a flop with 19.9 fF and a 256 ps slew on
+# its output (scratch clock run on commit 5f65cf2).
+set scan_link_um 10.0
+set scan_link_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set scan_links 0
+
+# the net that a scan input or the scan-out port buffer is to take, from the
+# output net of the flop before it in the chain
+proc scan_link {driver net load} {
+  global block scan_link_um scan_link_master scan_links
+  if {$driver eq ""} {
+    return $net
+  }
+  lassign [$driver getLocation] x y
+  lassign [$load getLocation] load_x load_y
+  if {[microns [expr {abs($x - $load_x) + abs($y - $load_y)}]] <= $scan_link_um} {
+    return $net
+  }
+  set buffer [odb::dbInst_create $block $scan_link_master scan_link_buffer_$scan_links]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set link [odb::dbNet_create $block scan_link_$scan_links]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $link
+  incr scan_links
+  return $link
+}
+
 set removed_buffers 0
 foreach chain [concat {*}[dict values $chain_plan]] {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -185,22 +231,15 @@ foreach chain [concat {*}[dict values $chain_plan]] {
   [$tail_buffer findITerm A] disconnect
   incr removed_buffers [remove_unloaded $old]
   set net $head
-  foreach flop $new_order {
-    [$flop findITerm SI] connect $net
-    set net [[$flop findITerm QN] getNet]
-  }
-  [$tail_buffer findITerm A] connect $net
-
-  set crossings 0
   set previous ""
   foreach flop $new_order {
-    set leaf [[[$flop findITerm CLK] getNet] getName]
-    if {$leaf ne $previous} {
-      incr crossings
-    }
-    set previous $leaf
+    [$flop findITerm SI] connect [scan_link $previous $net $flop]
+    set net [[$flop findITerm QN] getNet]
+    set previous $flop
   }
-  puts [format "scan order: chain %d, %d flops on %d clock leaves, %d leaf changes" \
-    $chain [llength $new_order] [dict size $leaves] [expr {$crossings - 1}]]
+  [$tail_buffer findITerm A] connect [scan_link $previous $net $tail_buffer]
+
+  puts [format "scan order: chain %d, %d flops on %d clock leaves, %d leaf changes, %d before" \
+    $chain [llength $new_order] [dict size $leaves] [leaf_changes $new_order] [leaf_changes $order]]
 }
-puts "scan order: $removed_buffers repair buffers on the old scan paths removed"
+puts "scan order: $removed_buffers repair buffers on the old scan paths removed, $scan_links link buffers added"
