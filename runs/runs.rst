@@ -647,3 +647,36 @@ parasitics. A dash marks a figure that the stage does not give.
      - 0
      - SIGNOFF PASS, 29 passed, in a second run with ``--record``; 0.596% of cells changed, none moved
      - ``eco-parity.rst``
+   * - 58
+     - ``10b7434``
+     - ``flaxen_bvh``
+     - the clock stage of ``5f65cf2`` (chains stitched again by clock leaf) by hand on run 53's placement, scratch, 6 threads
+     - -322.2 after the tree
+     - -884,224 after the tree
+     - 0.0 at SS and FF
+     - -
+     - -
+     - 172,608 cells with 7,019 hold buffers (RSZ-0064, +2.1 ps at the worst endpoint)
+     - ``top-clock.rst``
+   * - 59
+     - ``10b7434``
+     - ``flaxen_bvh``
+     - the clock stage of ``5e005fc`` (chain links over 10 um buffered) by hand on run 53's placement, scratch, 6 threads
+     - -322.2 after the tree
+     - -646,610 after the tree
+     - 0.0 at SS and FF
+     - -
+     - -
+     - 175,728 cells with 7,142 hold buffers (RSZ-0064)
+     - ``top-clock.rst``
+   * - 60
+     - ``10b7434``
+     - ``flaxen_bvh``
+     - ``make`` of the top's clock stage on ``5f65cf2``: placement with the clock gates' lead; stopped in the third repair round to land
+     - -79.0 after two of three rounds, with the gates' lead
+     - -32,605 after two rounds
+     - -
+     - -
+     - -
+     - -
+     - ``top-clock.rst``

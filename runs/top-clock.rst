@@ -794,6 +794,93 @@ Hold is met at both corners with 11,480 fewer buffers. Setup is worse
 inside the packer's contexts: ``follow_class[0]`` of context 6 reads
 -244.7 ps (run 53's worst data input: -179.9), on a path that starts at a
 crossbar queue flop whose output now also drives a long scan wire (19.9 fF,
-256 ps slew, 166 ps for the flop). Commit ``HEAD`` gives every link longer
+256 ps slew, 166 ps for the flop). Commit ``5e005fc`` gives every link longer
 than 10 um a BUFx2 beside its driving flop, so that functional loads keep
 their own net; a read of run 53's tree puts 3,962 such buffers in.
+
+Run 59: link buffers on the chains (scratch)
+---------------------------------------------
+
+The clock stage of commit ``5e005fc`` ran the same way on the same copy of
+run 53's placement (6 threads, 34 minutes): 3,962 link buffers, 47 old scan
+buffers removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - run 53 (scratch)
+     - run 58 (scratch)
+     - run 59 (scratch)
+   * - hold endpoints before repair
+     - 17,208
+     - 3,332
+     - 3,396
+   * - hold buffers
+     - 18,499
+     - 7,019
+     - 7,142
+   * - hold WNS at SS and FF (ps)
+     - -78.8 and -64.4
+     - 0.0 and 0.0
+     - 0.0 and 0.0
+   * - cells, utilisation
+     - 182,655, 86.1%
+     - 172,608, 85.7%
+     - 175,728, 85.8%
+   * - setup WNS at SS (ps), TNS (ns)
+     - -323.5, -636.7
+     - -322.2, -884.2
+     - -322.2, -646.6
+   * - worst context data input (ps)
+     - -172.7 (``out_index[7]`` of context 5)
+     - -244.7 (``follow_class[0]`` of context 6)
+     - -176.1 (``follow_class[0]`` of context 6)
+
+With the link buffers the setup figures are run 53's again, and hold is met
+at both corners with 11,357 fewer hold buffers and 6,927 fewer cells. The
+setup misses that remain are those of run 53's placement (the assembler's
+stage gate at -322.2 ps, a collect gate at -191.4, the fabric's data gates at
+-177.4, context and load registers at -174 to -179), which the placement with
+the gates' lead is to mend. No global or detailed routing was run on this
+tree.
+
+Run 60: the top placed with the clock gates' lead
+-------------------------------------------------
+
+``make`` of ``build/flaxen_bvh/4_cts.odb`` with 8 threads on commit
+``5f65cf2`` placed the top again with ``flow/flaxen_bvh/place.sdc`` (global
+placement 15 minutes). Its repair rounds, read from the stage's log, with
+each gate's lead in the timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - WNS at start (ps)
+     - WNS at end (ps)
+     - violating endpoints at end
+     - worst endpoint at end
+   * - 1
+     - -454.4
+     - -125.2
+     - 7,239
+     - ``u_packer.g_context[8]...index[2][0]``
+   * - 2
+     - -133.0
+     - -79.0
+     - 6,001
+     - ``u_fabric.g_data_slice[3].u_gate.u_icg/ENA``
+   * - 3
+     - -79.0
+     - not reached
+     -
+     -
+
+Against run 53 (-111.9 and -86.7 after rounds 1 and 2, with ideal clocks
+and no lead), the gate enables now carry their lead and the placement still
+comes out near: after two rounds the worst path is a fabric data gate's
+enable from ``l2_req_ready``, with its 95 ps lead, and no longer the
+packer's gates. The third round had printed no line after 36 minutes when
+the run was stopped to land the session's work, so the stage wrote no
+database and no summary, and the clock stage was not reached.
