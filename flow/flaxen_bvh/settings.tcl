@@ -15,8 +15,10 @@ set pin_spacing_tracks 2
 set place_density 0.55
 set repair_tns_percent 100
 # One repair stops short on the packer's deep paths. A second one on the
-# legal positions moved placement run 32 from -72.0 to -50.8 ps.
-set placed_repair_rounds 3
+# legal positions moved placement run 32 from -72.0 to -50.8 ps, and run 60
+# (with the gates' lead) from -133.0 to -79.0 ps. A third round in run 60
+# printed no iteration in 41 minutes and was stopped, so there are two.
+set placed_repair_rounds 2
 
 # clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
@@ -25,11 +27,13 @@ set hold_margin 15
 # options of clock_tree_synthesis beyond the flow's own
 set tree_options {}
 
-# No setup repair after the clock tree: at the top it made no progress in 18
-# and 22 minutes (clock tree runs 28 and 29) against misses that lie in the
-# packer's logic and in the clock gates' enables, which the RTL is to mend.
-# Hold is still repaired.
-set routed_setup_repair {}
+# Setup repair after the clock tree, at global route and in the routed ECO
+# (sizes and thresholds only there), bounded in iterations: unbounded, it
+# made no progress in 18 and 22 minutes at the top (clock tree runs 28 and
+# 29), whose trees then put every gate 400 to 600 ps early. With the gates'
+# lead modelled in placement (run 60) the tree should leave misses of the
+# placed size, which sizing reaches.
+set routed_setup_repair {-repair_tns 100 -max_iterations 1000}
 # Hold is repaired at the clock tree only. At global route, hold repair on
 # the tree of clock run 33 ran 47 minutes without finishing (run 34), against
 # misses that come from the tree's structure: the balance chain ahead of the

@@ -4,8 +4,8 @@
 usage: eco_config.py TOP_CONFIG OUTPUT
 
 The copy differs from the top's own configuration only in the design file
-(the patched RTL), the top's GDS and the lane's views, which come from the
-ECO's build folder. Sign-off lets no included file be overridden, so the
+(the patched RTL), the top's GDS, the lane's views, which come from the
+ECO's build folder, and the lane's power at the ECO's sign-off. Sign-off lets no included file be overridden, so the
 configuration is written out in full.
 """
 import sys
@@ -16,6 +16,7 @@ replacements = [
     ('lef = "build/bvh_lane/bvh_lane.lef"', 'lef = "build/eco/bvh_lane/bvh_lane.lef"'),
     ('gds = "build/bvh_lane/6_final.gds"', 'gds = "build/eco/bvh_lane/6_final.gds"'),
     ('"build/bvh_lane/bvh_lane_', '"build/eco/bvh_lane/bvh_lane_'),
+    ('macro_mw.bvh_lane = 54.8674', 'macro_mw.bvh_lane = 54.9075'),
 ]
 
 source, output = sys.argv[1:3]
