@@ -698,6 +698,18 @@ Known weaknesses
   changes anything that the specification fixes at the ports in a case with
   a reference figure, for the reasons below, which were reasoned from the
   RTL and not proved. The tool's proof did not finish for any of them.
+  ``signoff run --only mutants -j 3`` on the working tree of commit
+  ``d7af036``, with the testbench unchanged, gave the same draw and figures
+  (25 of 30 with mutant 27 kept, 19 of 20 in control logic). The one
+  mutant set aside in that run was 13, a scan enable of a refit write
+  queue's clock gate.
+
+* Checks on internal signals cannot answer these survivors. The sign-off
+  tool's testbench rules keep the testbench to the ports of ``dut``, and the
+  tool repeats every run on the synthesized and final netlists, which are
+  flat, so a hierarchical reference to a unit's register would not elaborate
+  there. The twelve runs are also the most that the tool takes, so a new
+  directed case has to join one of them.
 
 * Mutant 27 holds ``pack_phase`` at 1 where it qualifies the packer's write
   valid into the fabric interface. On earlier draws, runs 27 and 31 set it
