@@ -27,13 +27,11 @@ set hold_margin 15
 # options of clock_tree_synthesis beyond the flow's own
 set tree_options {}
 
-# Setup repair after the clock tree, at global route and in the routed ECO
-# (sizes and thresholds only there), bounded in iterations: unbounded, it
-# made no progress in 18 and 22 minutes at the top (clock tree runs 28 and
-# 29), whose trees then put every gate 400 to 600 ps early. With the gates'
-# lead modelled in placement (run 60) the tree should leave misses of the
-# placed size, which sizing reaches.
-set routed_setup_repair {-repair_tns 100 -max_iterations 1000}
+# No setup repair after the clock tree: at the top it made no progress in 18
+# and 22 minutes (clock tree runs 28 and 29), and bounded to 1,000
+# iterations it printed no row in 35 minutes from -212.0 ps (run 61).
+# Hold is still repaired.
+set routed_setup_repair {}
 # Hold is repaired at the clock tree only. At global route, hold repair on
 # the tree of clock run 33 ran 47 minutes without finishing (run 34), against
 # misses that come from the tree's structure: the balance chain ahead of the
