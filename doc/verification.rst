@@ -143,9 +143,10 @@ Runs
        unless it is the reference figure 6,441 with a pack figure of 1,742,
        then ``reserve_2048``,
        printing ``FIGURE reserve_build_cycles`` and failing unless it is
-       6,825
+       6,825, then ``comb_2048``, failing unless it takes 6,624 cycles
      - DR-1, DR-2, DR-4 (1,365 nodes, longest prefixes), the stack limit
-       (``reserve_2048``)
+       (``reserve_2048``), the room flag after a growing continuation
+       (``comb_2048``)
    * - ``planar``
      - ``straddle_1700``, then ``planar_2048``, ``chain_31`` and
        ``skewed_2048``, the first and last of these held to their pack
@@ -255,6 +256,24 @@ hands back nothing and ``D + R`` stays at the stack limit longest. The
 figure 6,825 is the build's cycle count on the RTL of commit ``e0f6dd4``
 and holds as a reference figure in the same way as 6,441, since the build is
 cycle-exact.
+
+``comb_2048`` holds sixteen combs of 128 boxes, four in each lane. A comb
+splits off one leaf at each of its 26 levels above a run of 102 equal keys,
+so every collapsed comb node has three leaves and one growing child of size
+class 5 or more that lies in its own lane, and its context continues with
+that child. Contexts of all four lane groups then ask for growing
+continuations at the same time, and context 14 of lane group 3 runs one of
+the combs. In the cycle after a growing continuation by context 14, a
+context of another group has a continuation candidate of size class 5 or
+more 8 times in the build, so room flag 3 of that cycle decides whether the
+candidate continues. The first time, ``D + R`` is 60 and the flag refuses
+the continuation. This was found with a probe of the packer's continuation
+signals in a scratch simulation that is not part of the repository. With
+that flag inverted after a continuation by context 14 (mutant 18, applied by
+hand to a scratch copy of the RTL), the tree is unchanged and the build takes 6,666 cycles with a pack figure of 1,633 in place of
+1,591. The figure 6,624 is the build's cycle count after ``equal_2048`` and
+``reserve_2048`` in the ``equal`` run, measured on the RTL of commit
+``09b3418``, and it holds as a reference figure in the same way as 6,825.
 
 DR-7 is covered by the sign-off tool, which repeats every run on the netlists
 from random and all-ones starts, and by the four-state simulation after reset.
@@ -681,28 +700,36 @@ Limits
 Known weaknesses
 ----------------
 
-* The top's mutant score is under the bar: 25 of 30 over all modules
-  against 26, and 19 of 20 in control logic against 14, on the draw that the
-  clock gate RTL of commit ``eb15ecb`` gave. The figures are from ``signoff
-  run --only mutants -j 3`` on the working tree of commit ``8cead06`` with
-  the directed checks in the twelve runs, and the row stays in the pending
-  list. The CI run on ``dbf7f52`` gave 24 of 30 and 17 of 20 before these
-  checks. The ``planar`` run now catches mutant 10 (``bundle_reserved`` of
-  context 6 stuck at 0, which lets that context take a growing node while
-  its bundle is still reserved and moves the pack figure of ``planar_2048``
-  from 1,627 to 1,621), 91 (lane 0's leaf valid stuck at 1 in the leaf
-  decode of lane group 2, so ``far_leaf_1601`` never ends) and 102 (a
-  second arrival in one cycle written to neither bank of lane 2's crossbar
-  queue, so ``straddle_1700`` never ends). The survivors are 0, 14, 18, 27
-  and 29 over all modules and 109 in control logic. None of them
-  changes anything that the specification fixes at the ports in a case with
-  a reference figure, for the reasons below, which were reasoned from the
-  RTL and not proved. The tool's proof did not finish for any of them.
-  ``signoff run --only mutants -j 3`` on the working tree of commit
-  ``d7af036``, with the testbench unchanged, gave the same draw and figures
-  (25 of 30 with mutant 27 kept, 19 of 20 in control logic). The one
-  mutant set aside in that run was 13, a scan enable of a refit write
-  queue's clock gate.
+* Before ``comb_2048``, the top's mutant score was under the bar: 25 of 30
+  over all modules against 26, and 19 of 20 in control logic against 14, on
+  the draw that the clock gate RTL of commit ``eb15ecb`` gave. The figures
+  are from ``signoff run --only mutants -j 3`` on the working tree of commit
+  ``8cead06`` with the directed checks in the twelve runs. The CI run on
+  ``dbf7f52`` gave 24 of 30 and 17 of 20 before these checks. The
+  ``planar`` run now catches mutant 10 (``bundle_reserved`` of context 6
+  stuck at 0, which lets that context take a growing node while its bundle
+  is still reserved and moves the pack figure of ``planar_2048`` from 1,627
+  to 1,621), 91 (lane 0's leaf valid stuck at 1 in the leaf decode of lane
+  group 2, so ``far_leaf_1601`` never ends) and 102 (a second arrival in one
+  cycle written to neither bank of lane 2's crossbar queue, so
+  ``straddle_1700`` never ends). The survivors were 0, 14, 18, 27 and 29
+  over all modules and 109 in control logic. None of them changed anything
+  that the specification fixes at the ports in the cases of that run, for
+  the reasons below, which were reasoned from the RTL and not proved. The
+  tool's proof did not finish for any of them. ``signoff run --only mutants
+  -j 3`` on the working tree of commit ``d7af036``, with the testbench
+  unchanged, gave the same draw and figures (25 of 30 with mutant 27 kept,
+  19 of 20 in control logic). The one mutant set aside in that run was 13,
+  a scan enable of a refit write queue's clock gate.
+
+  With ``comb_2048`` added, the ``equal`` run catches mutant 18. The same
+  command on the working tree of commit ``09b3418`` with this case gave 27
+  of 30 and 19 of 20. That run set aside 13, 27 and 31 (the stack SRAM's
+  chip enable held at 1), and the survivors were 0, 14 and 29 over all
+  modules and 109 in control logic. A run that keeps mutant 27 would count it
+  in place of mutant 32, which is caught, and give 26 of 30, so the score
+  meets the bar in either case (counted from this run's verdicts, not run). The tool reports that nothing fails under
+  the pending row of the top's mutant score any more.
 
 * Checks on internal signals cannot answer these survivors. The sign-off
   tool's testbench rules keep the testbench to the ports of ``dut``, and the
@@ -747,22 +774,19 @@ Known weaknesses
   the cycle after a growing continuation by context 14 (lane group 3).
   Growing pops stop in that cycle, since the group that continued still
   counts as waiting, so the flag is read only by a continuation candidate of
-  another group whose child has size class 5 or more. A probe in a scratch
-  simulation (not part of the repository) saw context 14 continue with a
-  growing child 33 times in the seven builds that have reference or pack
-  figures and never with such a candidate in the next cycle, and the mutant
-  passes all twelve runs with every build cycle count and pack figure
-  unchanged. Where the
-  flag is read, the tree stays the same: a refused continuation pushes the
-  child on its lane list instead, and an allowed one lets ``D + R`` pass the
-  limit of 61 by a few entries for one node, against a stack SRAM that held
-  at most 17 words in any case. Only an exact cycle figure could show the
-  change, and no case with such a figure reaches the condition. A new case
-  made to reach it would have no figure from the specification or the
-  model: the pack phase cycle model works at a coarser grain (1,172 cycles
-  for ``random_2048_a`` with the delays of the register stages, against
-  1,570 in the RTL), and the specification leaves the order of node writes and the
-  output node numbering free. The proof ``tests/rtl_change/load_room`` covers the room flags of
+  another group whose child has size class 5 or more. Where the flag is
+  read, the tree stays the same: a refused continuation pushes the child on
+  its lane list instead, and an allowed one lets ``D + R`` pass the limit of
+  61 by a few entries for one node. Only the build's exact cycle count can
+  therefore show the change. A probe in a scratch simulation (not part of
+  the repository) saw context 14 continue with a growing child 33 times in
+  the seven builds that have reference or pack figures and never with such
+  a candidate in the next cycle, so those builds pass with the mutant.
+  ``comb_2048`` (section Runs) was shaped to reach the condition 8 times, and
+  the ``equal`` run fails on it with the mutant (``BENCH FAIL: cycle 21236:
+  comb_2048 took 6666 cycles, expected 6624``), both with the mutant applied
+  by hand to a scratch copy of the RTL and in the sign-off tool's mutant
+  run. The proof ``tests/rtl_change/load_room`` covers the room flags of
   every context.
 
   The packer does reach the stack limit in the testbench. An earlier probe

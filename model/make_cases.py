@@ -207,6 +207,26 @@ def case_reserve():
     return [f32(0.0)] * 3, [f32(1.0)] * 3, boxes
 
 
+def comb(levels, bottom):
+    shape = bottom
+    for _ in range(levels):
+        shape = (1, shape)
+    return shape
+
+
+def case_comb():
+    # Sixteen combs of 128 boxes, four to a lane, each splitting off one leaf
+    # a level above 102 equal keys. Every collapsed comb node has three
+    # leaves and one growing child of size class 5 or more in its own lane,
+    # so the contexts of all four lane groups continue with such children at
+    # the same time.
+    quarter = comb(26, 102)
+    lane = ((quarter, quarter), (quarter, quarter))
+    boxes = [key_box(key) for key in shape_keys(((lane, lane), (lane, lane)))]
+    random.Random(21).shuffle(boxes)
+    return [f32(0.0)] * 3, [f32(1.0)] * 3, boxes
+
+
 def case_straddle():
     # Timed so that lane 2 sends two refit arrivals in one cycle. Node 1024,
     # whose left child (positions 1019 to 1024) is formed in lane 1, climbs to
@@ -246,6 +266,7 @@ CASES = [
     ("grid_limit_16", case_grid_limit),
     ("skewed_2048", case_skewed),
     ("reserve_2048", case_reserve),
+    ("comb_2048", case_comb),
     ("straddle_1700", case_straddle),
     ("far_leaf_1601", case_far_leaf),
 ]

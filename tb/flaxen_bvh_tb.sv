@@ -18,6 +18,7 @@ module flaxen_bvh_tb;
 
   // Flaxen-BVH verification, section Runs
   localparam int RESERVE_BUILD_CYCLES = 6825;
+  localparam int COMB_BUILD_CYCLES = 6624;
 
   // cycles from the first line write to cmd_done, Packer, section Cycle count
   localparam int RANDOM_A_PACK_CYCLES = 1570;
@@ -776,6 +777,13 @@ module flaxen_bvh_tb;
     if (finished_cycles != RESERVE_BUILD_CYCLES)
       fail($sformatf("reserve_2048 took %0d cycles, expected %0d", finished_cycles,
                      RESERVE_BUILD_CYCLES));
+
+    // Growing continuations of all four lane groups meet, so the room flag
+    // that one continuation leaves decides the next group's continuation.
+    build("comb_2048", box_place(0), node_place(0));
+    if (finished_cycles != COMB_BUILD_CYCLES)
+      fail($sformatf("comb_2048 took %0d cycles, expected %0d", finished_cycles,
+                     COMB_BUILD_CYCLES));
   endtask
 
   task automatic test_planar();

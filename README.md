@@ -53,7 +53,7 @@ parasitics.
 | channel between lanes | at most 10 um | 9.96 um | 16 |
 | top routing congestion | no overflow | 0 after global routing, 45.3% of the resource | 50 |
 | cells | about 124,000 | 62,250 a lane and 151,585 at the top after synthesis | 52, 53 |
-| mutants caught | 85% of all, 70% of control | lane 26 of 30; top 25 of 30 and control 19 of 20 by the main testbench (CI) | 13, CI |
+| mutants caught | 85% of all, 70% of control | lane 26 of 30; top 27 of 30 and control 19 of 20 by the main testbench (26 of 30 where the tool keeps mutant 27) | 13, signoff run --only mutants on 09b3418 with comb_2048 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 97.9% | CI |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs by sign-off, 1.71% and 1.59% by a scratch estimate with the grid of commit `30c5c7a`, the lanes' own power left out in both (estimates) | 21, 42 |
 | routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at both levels | 49, 42 |
