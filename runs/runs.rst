@@ -680,3 +680,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - -
      - ``top-clock.rst``
+   * - 61
+     - ``10b7434``
+     - ``flaxen_bvh``
+     - ``make`` on ``0957e9c`` (placement, two repair rounds) and ``00fdb97`` (clock stage without setup repair, with ``make -o 3_place.odb``) to global route
+     - -78.9 placed, -212.1 after the tree, -257.9 at global route
+     - -191,684 placed, -761,988 after the tree, -967,285 at global route
+     - 0.0 at SS and FF after the tree; -62.0 at SS and -36.4 at FF at global route
+     - 0
+     - -
+     - 175,695 cells with 7,290 hold buffers
+     - ``top-clock.rst``

@@ -884,3 +884,95 @@ enable from ``l2_req_ready``, with its 95 ps lead, and no longer the
 packer's gates. The third round had printed no line after 36 minutes when
 the run was stopped to land the session's work, so the stage wrote no
 database and no summary, and the clock stage was not reached.
+
+Run 61: the placement with the gates' lead through the tree
+-----------------------------------------------------------
+
+``make`` with 8 threads on commit ``0957e9c`` placed the top again with two
+repair rounds. The placement repeated run 60's first two rounds to the
+picosecond (-125.2 and then -79.0 ps, 6,001 endpoints), and the stage took
+45 minutes:
+
+.. code-block:: text
+
+   cells 160310   flops 23664   buffers 22979   slvt_pct 11.2
+   slow_setup_wns_ps -78.9   slow_setup_tns_ps -191684.4   fast_hold_wns_ps -34.7
+
+The clock stage of that commit ran setup repair after the tree, bounded to
+1,000 iterations. It started from -212.0 ps with 10,174 violating endpoints
+and printed no iteration row in 35 minutes, so the run was stopped and the
+setting removed again (commit ``00fdb97``). Since ``settings.tcl`` is an
+input of every stage, the clock stage was then built with ``make -o
+3_place.odb -o 3_place.stamp``, which kept this placement. The placement
+stages do not read the setting that changed, but a clean build will place the
+top again. The stage took 27.5 minutes:
+
+.. code-block:: text
+
+   scan order: chain 16, 5848 flops on 724 clock leaves, 723 leaf changes, 4805 before
+   scan order: 22 repair buffers on the old scan paths removed, 3943 link buffers added
+   clock balance: 3 delay buffers in front of the registers, 12.9 ps left
+   [INFO RSZ-0046] Found 3124 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7290 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - setup TNS (ns)
+     - hold WNS SS / FF (ps)
+     - cells
+   * - placement (lead modelled, ideal clocks)
+     - -78.9
+     - -191.7
+     - 0.0 / -34.7
+     - 160,310
+   * - clock tree, hold repaired
+     - -212.1
+     - -762.0
+     - 0.0 / 0.0
+     - 175,591
+   * - global route (no repair)
+     - -257.9
+     - -967.3
+     - -62.0 / -36.4
+     - 175,695
+
+Global routing has no overflow (51.5% of the resource, 2,492,668 um). The
+tree misses its target of 30 ps from the placed figure by 103 ps, so the top
+was not routed in detail.
+
+A read of the built tree (scratch scripts on ``4_cts.odb``, not committed)
+shows where the time goes:
+
+* The worst path after the tree (the stage's own report) runs from a
+  crossbar queue slot register clocked at 777.0 ps to a context register
+  clocked at 602.3 ps, so that 174.7 ps of clock skew, less 33.1 ps of
+  common path credit, comes on top of its data path.
+* In the scratch read, whose arrivals also count the clock port's source
+  latency, the register arrivals spread over 189 ps (700 to 889 ps), and
+  22,744 of the 23,516 flops lie within 100 ps of each other.
+* The tree builder's latency balancing put five delay buffers
+  (``delaybuf_82_clk`` to ``delaybuf_86_clk``, 211 ps) in front of the
+  branch that carries crossbar source 2's slot gates, whose subtrees are three
+  levels deep, while the contexts' unit gates, four levels deep, have none.
+  Source 2's slot registers then sit 25 to 60 ps after the other sources'.
+* Within one delay-buffer branch the registers still spread by up to 160 ps
+  (``delaybuf_86_clk``: 6,532 sinks over 157 ps), so the gated subtrees are
+  not balanced against each other, only on average.
+* Clock gate enables now miss by less than the data paths: the assembler's
+  stage gate by 189.4 ps and a collect gate by 176.6 ps (run 59: 322.2 and
+  191.4). The fabric's data gates lead their registers by 95 ps, as
+  placement modelled them.
+* At global route the worst path writes ``u_obuf1``, whose clock is set early
+  for its read path (616 ps against 766 ps at the launching register), and
+  whose data fans out through a buffer with 94 loads.
+* Hold at global route misses by 62.0 ps at SS, since hold is repaired only
+  at the tree on placement estimates.
+
+The next steps for the tree are a balance of the gated subtrees against each
+other after the tree is built (delay ahead of an early gate's clock pin,
+which also gives its enable time), a check of the tree builder's delay
+buffers against the registers that they serve, and hold repair on routed
+estimates.

@@ -25,8 +25,11 @@ leaf it meets hold at both corners with 7,142 hold buffers, where run 53
 took 18,499 and still missed by 64.4 ps (scratch run 59). Each clock gate
 leads its registers by its own subtree (75 to 246 ps in run 53's tree),
 which placement with ideal clocks did not see; the top's placement now
-models that lead, and after two of its three repair rounds read -79.0 ps
-with the lead counted (run 60, stopped in the third round). The last routed top (run 42, on an earlier flow and
+models that lead and reads -78.9 ps after two repair rounds (run 61). Its
+clock stage meets hold at both corners with 7,290 hold buffers but misses
+setup by 212.1 ps, because the gated subtrees are balanced against each
+other only on average, and global routing has no overflow; the top was not
+routed in detail on it (run 61). The last routed top (run 42, on an earlier flow and
 RTL) missed setup by 343.9 ps and hold by 105.8 ps in sign-off. Open items
 stand in `signoff/pending`. The RTL was frozen at commit `4a105a4`; the top's
 packer, control, clock gates and fabric interface have changed since for
@@ -45,7 +48,7 @@ parasitics.
 | build cycles without conflicts | at most 6,500 | 6,469 (6,934 less 465 conflict cycles) | 14 |
 | lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off | 49, 52 |
 | parity ECO on the routed lane | at most 3% of the lane's instances changed, outline and pins kept, signed off | 412 cells added, 8 tie cells removed, 9 swapped, none moved (0.596%); sign-off: setup +10.9 ps at SS, hold +10.3 ps at FF, SIGNOFF PASS, 29 passed | 57 |
-| top setup, placed | WNS no worse than -50 ps | -67.8 ps, TNS -118.6 ns after three repair rounds (the packer's contexts and lane lists); -57.7 ps on the RTL before the gate enable change (run 50); -79.0 ps after two of three rounds with each gate's lead counted, third round unfinished (run 60) | 53, 60 |
+| top setup, placed | WNS no worse than -50 ps | -67.8 ps, TNS -118.6 ns after three repair rounds (the packer's contexts and lane lists); -57.7 ps on the RTL before the gate enable change (run 50); -78.9 ps after two rounds with each gate's lead counted (run 61) | 53, 61 |
 | SLVT share of cells | at most 28% | 15.7% in the routed lane, 12.6% in the placed top | 52, 53 |
 | lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
 | lane starting utilisation | 53% | 53.0% | 3 |
@@ -55,14 +58,14 @@ parasitics.
 | cells | about 124,000 | 62,250 a lane and 151,585 at the top after synthesis | 52, 53 |
 | mutants caught | 85% of all, 70% of control | lane 26 of 30; top 27 of 30 and control 19 of 20 by the main testbench (26 of 30 where the tool keeps mutant 27) | 13, signoff run --only mutants on 09b3418 with comb_2048 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 97.9% | CI |
-| static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs by sign-off, 1.71% and 1.59% by a scratch estimate with the grid of commit `30c5c7a`, the lanes' own power left out in both (estimates) | 21, 42 |
+| static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs by sign-off, 1.71% and 1.59% by a scratch estimate with the grid of commit `30c5c7a`, the lanes' own power left out in both (estimates); the configuration now adds each lane's 54.87 mW, not yet run | 21, 42 |
 | routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at both levels | 49, 42 |
-| top clock tree | built and repaired | on run 53's placement: -322.2 ps at SS after the tree, hold met at SS and FF with 7,142 hold buffers, registers at 688.2 ps mean, balance chain of 3 buffers 10.5 ps from the lanes (scratch) | 59 |
+| top clock tree | built and repaired | on the placement with the gates' lead: -212.1 ps at SS after the tree, hold met at SS and FF with 7,290 hold buffers, registers at 689.3 ps mean, balance chain of 3 buffers 12.9 ps from the lanes; -257.9 ps and hold -62.0 ps at global route, no overflow | 61 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off, on an earlier flow and RTL | 42 |
 | flat timing | met | func setup -343.9 ps at SS, hold -96.6 ps at FF; shift hold -98.8 ps at FF, on the same top | 42 |
 | CI | about 20 minutes | 32 min 40 s for the nine steps, from a clean clone of `92fab42` with an empty HOME (9 passed); 30 min 51 s on `a771da6`, where the top's mutant step failed because the tool set mutant 27 aside and its pending row then held nothing | CI |
 
-The figures of runs 52 to 60 come from commits `69ee831` to `5e005fc`; each
+The figures of runs 52 to 61 come from commits `69ee831` to `00fdb97`; each
 run record says which, and the older rows name theirs. The routed lane is
 pictured in `doc/images/bvh_lane_routed.png`.
 
@@ -81,10 +84,9 @@ What stands today:
   patched RTL and on the netlist of run 57). The top has not
   been signed off on the ECO lane's views, since no top is routed.
 - Open, each with its best figure in `signoff/pending`: the top's placed
-  timing (-57.7 ps, run 50; -79.0 ps after two rounds with the gates' lead
-  counted, run 60), its clock tree and routed timing (run 42 and
-  run 53), its static drop (2.335%, run 42), slew on the scan-enable net,
-  clock slew behind the context gates, its mutant score (25 of 30), its
+  timing (-57.7 ps, run 50; -78.9 ps with the gates' lead counted, run 61),
+  its clock tree (-212.1 ps, run 61) and routed timing (run 42), its static drop (2.335%, run 42), slew on the scan-enable net,
+  clock slew behind the context gates, its
   record, flat timing, and the top check of a final database.
 - Hand-off views: `make views-lane` and `make views-eco` build GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC by mode with a manifest into
