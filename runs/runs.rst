@@ -691,3 +691,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 175,695 cells with 7,290 hold buffers
      - ``top-clock.rst``
+   * - 62
+     - ``10b7434``
+     - ``flaxen_bvh``
+     - scratch script on run 61's clock stage database: delay buffers ahead of the clock pins of 22 early gates, 4 threads
+     - -212.5 before and -204.8 after, in the script's own timing
+     - -929,839 before and -876,156 after
+     - -
+     - -
+     - -
+     - -
+     - ``top-clock.rst``

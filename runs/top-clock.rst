@@ -976,3 +976,31 @@ other after the tree is built (delay ahead of an early gate's clock pin,
 which also gives its enable time), a check of the tree builder's delay
 buffers against the registers that they serve, and hold repair on routed
 estimates.
+
+Run 62: delay ahead of early gates (scratch)
+--------------------------------------------
+
+A scratch script on run 61's ``4_cts.odb`` (4 threads, not committed) tried
+the first of those steps. It measured the mean arrival of the flops behind
+each clock gate at SS, and put BUFx4 delay buffers (24 ps each, as the
+balance chain measured them) ahead of the clock pin of every gate whose
+flops were 10 ps or more before the mean of all registers (798.2 ps in that
+session, which counts the port's source latency):
+
+.. code-block:: text
+
+   before: setup WNS -212.5 TNS -929839.1 hold WNS -72.7
+   gate balance: 22 delay buffers
+   register mean after 802.0 ps
+   after: setup WNS -204.8 TNS -876155.5 hold WNS -71.1
+
+Twenty-two gates took one or two buffers each, and the worst path gained
+7.7 ps. The early gates lay only 25 to 50 ps before the mean, and the worst
+path now runs from ``u_packer.u_load.single_growing`` clocked at 861.4 ps
+into a collect register clocked at 675.3 ps: the late end of the spread
+costs as much as the early end, and only delay can be added. Balancing the
+late end needs the tree builder's delay buffers to come out where they
+overshoot, or a tree built to a common target, so this script was not taken
+into the flow. The figures here are the script's own (its hold figure
+covers paths that the stage's report leaves out) and compare only with each
+other.
