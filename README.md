@@ -63,7 +63,7 @@ parasitics.
 | top clock tree | built and repaired | on the placement with the gates' lead: -212.1 ps at SS after the tree, hold met at SS and FF with 7,290 hold buffers, registers at 689.3 ps mean, balance chain of 3 buffers 12.9 ps from the lanes; -257.9 ps and hold -62.0 ps at global route, no overflow | 61 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off, on an earlier flow and RTL | 42 |
 | flat timing | met | func setup -343.9 ps at SS, hold -96.6 ps at FF; shift hold -98.8 ps at FF, on the same top | 42 |
-| CI | about 20 minutes | 32 min 40 s for the nine steps, from a clean clone of `92fab42` with an empty HOME (9 passed); 30 min 51 s on `a771da6`, where the top's mutant step failed because the tool set mutant 27 aside and its pending row then held nothing | CI |
+| CI | about 20 minutes | 34 min for the nine steps, from a clean clone of `dd5a2ab` with an empty HOME (9 passed), beside a 4-thread scratch job; before `comb_2048` the top's mutant step turned on the tool's set-aside of mutant 27 (it failed on `a771da6` and `09b3418`, where 27 was set aside and the pending row then held nothing) | CI |
 
 The figures of runs 52 to 61 come from commits `69ee831` to `00fdb97`; each
 run record says which, and the older rows name theirs. The routed lane is
