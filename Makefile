@@ -96,7 +96,8 @@ $(eval $(call stages,bvh_lane,,,))
 # The top's own clock stage scripts are inputs from the clock tree on, so
 # that a change to them does not place the top again; its placement stages
 # read the functional constraints with the clock gates' lead.
-TOP_CLOCK_SCRIPTS := flow/flaxen_bvh/block_clock.tcl flow/flaxen_bvh/scan_order.tcl flow/flaxen_bvh/scan.tcl
+TOP_CLOCK_SCRIPTS := flow/flaxen_bvh/block_clock.tcl flow/flaxen_bvh/scan_order.tcl flow/flaxen_bvh/scan.tcl \
+  flow/flaxen_bvh/gate_push.tcl flow/flaxen_bvh/tree_balance.tcl
 $(eval $(call stages,flaxen_bvh,$(LANE_VIEWS),$(TOP_CLOCK_SCRIPTS),flow/flaxen_bvh/place.sdc))
 
 # lane views for the top from the routed lane: LEF, and a timing model per

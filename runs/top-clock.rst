@@ -1004,3 +1004,158 @@ overshoot, or a tree built to a common target, so this script was not taken
 into the flow. The figures here are the script's own (its hold figure
 covers paths that the stage's report leaves out) and compare only with each
 other.
+
+Run 63: gates pushed into their subtrees and a zero-skew pass (scratch)
+------------------------------------------------------------------------
+
+A read of run 61's tree (a scratch script on ``4_cts.odb``, 4 threads) found
+why the registers behind one gate spread by up to 111 ps. The tree builder
+splits a gated subtree's cluster buffers over at most two levels of branch
+buffers, and the last branch buffer feeds its 12 to 17 cluster buffers over
+one long net. Behind context 7's unit gate, ``clkbuf_1_1_0`` fed 16 cluster
+buffers spread over 70 um and reached their inputs between 746 and 815 ps;
+behind collect 3's gate, one branch buffer at y = 342 um fed two cluster
+buffers 90 and 150 um south of it, which came 45 to 55 ps after the rest.
+
+Scratch trials then ran on run 61's placement (commit ``0957e9c``), each
+building the tree again with the flow's options and leaving the SRAM and lane
+clock pins off it, without hold repair; four of them at a time with 3 or 4
+threads. The tree itself takes 77 s; the rest of each trial is reading and
+timing. Figures are at the slow corner with placement parasitics and the
+clock wires on M5 as in the clock stage, in the trials' own timing (no SRAM
+or lane paths), and compare only with each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - register arrivals, min / p1 / p99 / max (ps)
+   * - the flow's tree (no options)
+     - -254.0
+     - -705.9
+     - -136.8
+     - 502.5 / 530.8 / 635.9 / 685.3
+   * - ``-sink_clustering_levels 2``; ``-balance_levels``
+     - -254.0 (figures and 3,398 clock buffers as above)
+     - -705.9
+     - -136.8
+     - the same
+   * - ``-sink_clustering_size 10 -sink_clustering_max_diameter 25``
+     - -243.0
+     - -823.3
+     - -133.4
+     - 497.4 / 529.8 / 627.7 / 680.1
+   * - zero-skew pass (1,021 delay buffers)
+     - -241.1
+     - -673.1
+     - -94.4
+     - 545.7 / 643.0 / 667.8 / 675.8
+   * - gates copied at every leaf (82 gates, 1,027 copies), the pass, and
+       the flow's ``repair_design``
+     - -313.7
+     - -771.8
+     - -95.3
+     - 546.8 / 643.6 / 668.8 / 676.7
+   * - gates copied at a level of at most 2 nets (84 gates, 111 copies), the
+       pass, ``repair_design``
+     - -208.0
+     - -722.5
+     - -94.9
+     - 566.1 / 643.5 / 668.7 / 676.8
+   * - the same with at most 4 (288 copies) and 8 (606 copies)
+     - -209.4 and -224.8
+     - -735.1 and -762.0
+     - -95.3
+     - as above
+   * - at most 2, and a delay buffer for every register that the pass left
+       a whole buffer short (6,587 delay buffers)
+     - -192.6
+     - -675.4
+     - -74.6
+     - 654.2 / 657.4 / 688.0 / 693.5
+   * - at most 2, and delay buffers for registers only on nets that also
+       feed the tree (843 delay buffers): the flow's choice
+     - -166.2
+     - -697.2
+     - -94.9
+     - 627.7 / 640.3 / 667.0 / 673.0
+
+The zero-skew pass alone narrowed the spread from 183 to 130 ps but gained
+only 13 ps, since the worst path then was the assembler's stage gate: its
+clock pin at 416 ps against 688 ps at the register that launches its enable.
+Copies of a gate at every leaf put its clock pin one leaf buffer before its
+registers, but the enable of a context's unit gate then reached 30 copies
+over the packer, and the repair's buffers on it (127 and 133 ps a stage)
+cost more than the copies gained. Copies at the level of two nets take the
+clock pin two buffers later at little cost to the enable. The registers
+that the pass left early were mostly those hung on a net that also feeds
+branch buffers, such as collect 3's ``slot_box[39]`` at 531 ps; giving only
+those their own delay buffers gave the best setup of the trials. The clock
+options of the tree builder that were tried do not touch the long last-level
+nets.
+
+The flow's clock stage now runs both steps after the scan reorder, in
+``flow/flaxen_bvh/block_clock.tcl``: ``gate_push.tcl`` copies every gate of
+``clk`` whose enable misses at the slow corner into the deepest level of its
+subtree with at most two nets, and ``tree_balance.tcl`` then brings every
+register to the latest one in up to four rounds, measuring the delay
+buffer's delay after the first. The SRAMs' targets are then taken again from
+the registers that drive them, before the SRAM delay and lane balance steps.
+``make -o 3_place.odb -o 3_place.stamp`` with 8 threads built the clock
+stage and global route of this commit on run 61's placement (the two stages
+took 31 and 10.5 minutes):
+
+.. code-block:: text
+
+   gate push: 88 gates, 116 copies; u_packer.u_pack_gate.u_icg left (registers above every level of two nets)
+   tree balance: round 1, registers up to 684.8 ps, 30.0 ps a buffer, 493 delay buffers on 454 edges
+   tree balance: round 2, registers up to 673.0 ps, 32.5 ps a buffer, 271 delay buffers on 271 edges
+   tree balance: round 3, registers up to 673.0 ps, 32.6 ps a buffer, 60 delay buffers on 60 edges
+   tree balance: round 4, registers up to 673.0 ps, 32.6 ps a buffer, 16 delay buffers on 16 edges
+   clock balance: 1 delay buffers in front of the registers, -2.0 ps left
+   [INFO RSZ-0046] Found 3072 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5719 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - setup TNS (ns)
+     - hold WNS SS / FF (ps)
+     - cells
+   * - clock tree, run 61
+     - -212.1
+     - -762.0
+     - 0.0 / 0.0 (7,290 hold buffers)
+     - 175,591
+   * - clock tree, run 63
+     - -187.6
+     - -731.2
+     - 0.0 / 0.0 (5,719 hold buffers)
+     - 174,973
+   * - global route, run 61
+     - -257.9
+     - -967.3
+     - -62.0 / -36.4
+     - 175,695
+   * - global route, run 63 (0 overflow, 51.3%, 2,478,508 um)
+     - -260.3
+     - -1,017.6
+     - -0.8 / -26.6
+     - 175,086
+
+After the tree the worst paths are the fabric data gates' enables from
+``l2_req_ready`` (-187.6 ps; the input's 650 ps budget is the plan's
+exception for that port) and the write data of ``u_obuf1`` (-183.9 ps). At
+global route ``u_obuf1``'s write data is worst, at -260.3 ps: its clock at
+567.5 ps against 740.0 ps at the launching register, since the SRAM's
+target is set at the fast corner with a 40 ps lead for its hold time, and
+that lead grows at the slow corner (a scratch read of this database: the
+SRAM's clock 54.7 ps before its drivers' mean at the fast corner and
+100.4 ps before it at the slow one), and a data path of 952 ps through a
+buffer with 120 loads. Hold at global route is much nearer than in run 61.
+The tree is 109 ps outside its target of 30 ps from the placed figure.

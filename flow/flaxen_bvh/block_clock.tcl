@@ -1,4 +1,42 @@
 source $project/flow/$level/scan_order.tcl
+source $project/flow/$level/tree_balance.tcl
+source $project/flow/$level/gate_push.tcl
+
+# Gates whose enables miss move below the first levels of their subtrees
+# (gate_push.tcl): copies at a level of at most two nets took clock run 63
+# from -254.0 to -208.0 ps with the registers balanced, where copies at
+# every leaf (1,027 of them) spread the enables too far and ended at
+# -313.7 ps. Then every register of clk is brought to the latest
+# (tree_balance.tcl), starting from 30 ps a delay buffer.
+gate_push 0 2
+tree_balance [[$block findBTerm clk] getNet] 30.0
+estimate_parasitics -placement
+
+# The registers have moved, so each SRAM's target is taken again from the
+# registers that drive it, with the same lead as the tree stage's.
+set retargeted {}
+foreach item $ram_targets {
+  lassign $item ram_index ram_name ram_net ram_x ram_y ram_target
+  set total 0.0
+  set count 0
+  foreach start [get_fanin -to [get_pins $ram_name/*_in*] -startpoints_only -flat] {
+    # a start without an arrival of clk at the fast corner is left out (the
+    # first run of this loop stopped on one)
+    if {![get_property $start is_register_clock]} {
+      continue
+    }
+    set times [::clock_arrival::at_vertex [lindex [$start vertices] 0] rise]
+    if {[dict exists $times clk fast]} {
+      set total [expr {$total + [sta::time_sta_ui [dict get $times clk fast]]}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    set ram_target [expr {$total / $count - $ram_clock_lead}]
+  }
+  lappend retargeted [list $ram_index $ram_name $ram_net $ram_x $ram_y $ram_target]
+}
+set ram_targets $retargeted
 
 # Lane clock pins get four equal branches from one buffer at the die centre,
 # fed from the clock port. The lane's registers sit its insertion delay
