@@ -26,10 +26,12 @@ took 18,499 and still missed by 64.4 ps (scratch run 59). Each clock gate
 leads its registers by its own subtree (75 to 246 ps in run 53's tree),
 which placement with ideal clocks did not see; the top's placement now
 models that lead and reads -78.9 ps after two repair rounds (run 61). Its
-clock stage meets hold at both corners with 7,290 hold buffers but misses
-setup by 212.1 ps, because the gated subtrees are balanced against each
-other only on average, and global routing has no overflow; the top was not
-routed in detail on it (run 61). The last routed top (run 42, on an earlier flow and
+clock stage now copies each gate whose enable misses into the first levels
+of its subtree and brings every register of `clk` to the latest one; on run
+61's placement it misses setup by 187.6 ps (run 61: 212.1 ps) and meets hold
+at both corners with 5,719 hold buffers (7,290), and global routing has no
+overflow, with setup at -260.3 ps, worst at `u_obuf1`'s write data, and hold
+at -0.8 ps at SS (run 63). The last routed top (run 42, on an earlier flow and
 RTL) missed setup by 343.9 ps and hold by 105.8 ps in sign-off. Open items
 stand in `signoff/pending`. The RTL was frozen at commit `4a105a4`; the top's
 packer, control, clock gates and fabric interface have changed since for
@@ -60,12 +62,12 @@ parasitics.
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 97.9% | CI |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs by sign-off, 1.71% and 1.59% by a scratch estimate with the grid of commit `30c5c7a`, the lanes' own power left out in both (estimates); the configuration now adds each lane's 54.87 mW, not yet run | 21, 42 |
 | routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at both levels | 49, 42 |
-| top clock tree | built and repaired | on the placement with the gates' lead: -212.1 ps at SS after the tree, hold met at SS and FF with 7,290 hold buffers, registers at 689.3 ps mean, balance chain of 3 buffers 12.9 ps from the lanes; -257.9 ps and hold -62.0 ps at global route, no overflow | 61 |
+| top clock tree | built and repaired | on the placement with the gates' lead: -187.6 ps at SS after the tree, hold met at SS and FF with 5,719 hold buffers, registers at 701.5 ps mean, balance chain of 1 buffer 2.0 ps from the lanes; -260.3 ps and hold -0.8 ps at SS, -26.6 ps at FF at global route, no overflow | 63 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off, on an earlier flow and RTL | 42 |
 | flat timing | met | func setup -343.9 ps at SS, hold -96.6 ps at FF; shift hold -98.8 ps at FF, on the same top | 42 |
 | CI | about 20 minutes | 34 min for the nine steps, from a clean clone of `dd5a2ab` with an empty HOME (9 passed), beside a 4-thread scratch job; before `comb_2048` the top's mutant step turned on the tool's set-aside of mutant 27 (it failed on `a771da6` and `09b3418`, where 27 was set aside and the pending row then held nothing) | CI |
 
-The figures of runs 52 to 61 come from commits `69ee831` to `00fdb97`; each
+The figures of runs 52 to 63 come from commits `69ee831` to `11a83f8`; each
 run record says which, and the older rows name theirs. The routed lane is
 pictured in `doc/images/bvh_lane_routed.png`.
 
@@ -85,7 +87,7 @@ What stands today:
   been signed off on the ECO lane's views, since no top is routed.
 - Open, each with its best figure in `signoff/pending`: the top's placed
   timing (-57.7 ps, run 50; -78.9 ps with the gates' lead counted, run 61),
-  its clock tree (-212.1 ps, run 61) and routed timing (run 42), its static drop (2.335%, run 42), slew on the scan-enable net,
+  its clock tree (-187.6 ps, run 63) and routed timing (run 42), its static drop (2.335%, run 42), slew on the scan-enable net,
   clock slew behind the context gates, its
   record, flat timing, and the top check of a final database.
 - Hand-off views: `make views-lane` and `make views-eco` build GDS, LEF,
