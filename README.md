@@ -65,7 +65,7 @@ parasitics.
 | top clock tree | built and repaired | on the placement with the gates' lead: -187.6 ps at SS after the tree, hold met at SS and FF with 5,719 hold buffers, registers at 701.5 ps mean, balance chain of 1 buffer 2.0 ps from the lanes; -260.3 ps and hold -0.8 ps at SS, -26.6 ps at FF at global route, no overflow | 63 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off, on an earlier flow and RTL | 42 |
 | flat timing | met | func setup -343.9 ps at SS, hold -96.6 ps at FF; shift hold -98.8 ps at FF, on the same top | 42 |
-| CI | about 20 minutes | 34 min for the nine steps, from a clean clone of `dd5a2ab` with an empty HOME (9 passed), beside a 4-thread scratch job; before `comb_2048` the top's mutant step turned on the tool's set-aside of mutant 27 (it failed on `a771da6` and `09b3418`, where 27 was set aside and the pending row then held nothing) | CI |
+| CI | about 20 minutes | 31 min for the nine steps, from a clean clone of `11a83f8` with an empty HOME (9 passed), beside the top's 8-thread detailed route | CI |
 
 The figures of runs 52 to 63 come from commits `69ee831` to `11a83f8`; each
 run record says which, and the older rows name theirs. The routed lane is
