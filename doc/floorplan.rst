@@ -406,7 +406,9 @@ database and writes its own into ``build/LEVEL/``.
    * - ``4_cts.odb``
      - ``flow/scripts/clock_tree.tcl``
      - clock tree, SRAM clock buffers; at the top the scan chains again by
-       clock leaf and the lane branches; setup and hold repair
+       clock leaf, copies of the clock gates whose enables miss in the first
+       levels of their subtrees, delay buffers that bring every register to
+       the latest arrival, and the lane branches; hold repair
    * - ``5_1_grt.odb``
      - ``flow/scripts/global_route.tcl``
      - global routing, repair on its parasitics, antenna check
@@ -427,8 +429,8 @@ each corner in a session of its own, from the routed database with its SPEF
 and from the constraints without ``set_driving_cell``. Settings of each
 level are in ``flow/LEVEL/settings.tcl``. The top's global and detailed
 placement read ``flow/flaxen_bvh/place.sdc`` in place of the functional
-constraints, and its clock scripts (``block_clock.tcl``, ``scan_order.tcl``)
-are inputs of its stages from the clock tree on. A stage is redone when the content of
+constraints, and its clock scripts (``block_clock.tcl``, ``scan_order.tcl``,
+``gate_push.tcl``, ``tree_balance.tcl``) are inputs of its stages from the clock tree on. A stage is redone when the content of
 one of its inputs changes, since ``make`` compares hashes of the inputs and not
 dates. ``make flow`` builds both levels.
 

@@ -705,11 +705,11 @@ parasitics. A dash marks a figure that the stage does not give.
    * - 63
      - ``10b7434``
      - ``flaxen_bvh``
-     - scratch trials on run 61's placement (tree options, gate copies, zero-skew pass; 3 or 4 threads), then ``make -o 3_place.odb`` on ``11a83f8`` with 8 threads: clock stage, global route, detailed route, ECO and final stages
-     - -166.2 in the chosen scratch trial; -187.6 after the tree, -260.3 at global route
-     - -697,200 in the trial; -731,183 after the tree, -1,017,555 at global route
-     - 0.0 at SS and FF after the tree; -0.8 at SS and -26.6 at FF at global route
+     - scratch trials on run 61's placement (tree options, gate copies, zero-skew pass; 3 or 4 threads), then ``make -o 3_place.odb`` on ``11a83f8`` with 8 threads: clock stage, global route and detailed route (2 h 26 min)
+     - -166.2 in the chosen scratch trial; -187.6 after the tree, -260.3 at global route, -259.9 routed (final stage's report)
+     - -697,200 in the trial; -731,183 after the tree, -1,017,555 at global route, -1,353,604 routed
+     - 0.0 at SS and FF after the tree; -0.8 at SS and -26.6 at FF at global route; -4.6 at SS and -22.2 at FF routed
      - 0
-     - -
-     - 174,973 cells with 5,719 hold buffers after the tree
+     - 5 shorts of port pins with supply nets on M6 at the west edge
+     - 174,973 cells with 5,719 hold buffers after the tree, 175,086 routed
      - ``top-clock.rst``

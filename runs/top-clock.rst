@@ -1159,3 +1159,43 @@ SRAM's clock 54.7 ps before its drivers' mean at the fast corner and
 100.4 ps before it at the slow one), and a data path of 952 ps through a
 buffer with 120 loads. Hold at global route is much nearer than in run 61.
 The tree is 109 ps outside its target of 30 ps from the placed figure.
+
+Although the tree is not within its target, the top was then routed in
+detail from this global route (``make -o 3_place.odb``, 8 threads), to have
+a routed top from the current flow for the sign-off groups, flat timing and
+the ECO top; the tree's three different attempts (runs 59 and 61, run 62,
+run 63) leave its miss in ``signoff/pending``. Detailed routing reached 44
+violations after its fifth pass and 5 after its sixth (65,046 after the
+first), held 5 through its last pass, with single passes taking up to 11.5
+minutes on one thread (pass 58), and took 2 h 26 min with a peak of 28.7 GB
+(2,216,602 vias; no antenna violation). The five are shorts on M6 at the
+die's west edge, x = 0, between y = 206.40 and 206.94 um, each between a
+signal pin and a supply net:
+
+.. code-block:: text
+
+   Short  net:ring_rst_n       net:VSS  (0.0000, 206.6560) - (0.0830, 206.6670) M6
+   Short  net:ring_out_data[7] net:VSS  (0.0000, 206.4000) - (0.1070, 206.4320) M6
+   Short  net:VSS net:ring_out_valid    (0.0000, 206.5280) - (0.0830, 206.5600) M6
+   Short  net:rst_n            net:VDD  (0.0000, 206.7840) - (0.1310, 206.8160) M6
+   Short  net:VDD net:cmd_desc[69]      (0.0000, 206.9120) - (0.0830, 206.9440) M6
+
+Five port pins on M6 at the west edge sit where the supply nets also reach
+the edge on M6 at mid-height, so the router cannot clear them; the pin
+placement has to keep off the supply shapes, which is a change to the
+top's pin or grid script and so places the top again.
+
+The ECO stage made no repair (the top repairs nothing after routing), and the
+final stage's report on its own SPEF reads:
+
+.. code-block:: text
+
+   cells 175086   flops 23694   buffers 37725   utilisation_pct 85.8
+   slow_setup_wns_ps -259.9   slow_setup_tns_ps -1353603.6   slow_hold_wns_ps -4.6
+   fast_setup_wns_ps 0.0      fast_hold_wns_ps -22.2
+   slow_clock_mean_ps 689.2   fast_clock_mean_ps 413.2
+
+Against the routed top of run 42 (an earlier flow and RTL, on run 33's tree:
+-343.9 ps, hold -105.8 ps at SS and -101.4 ps at FF in the same report),
+setup is 84 ps nearer and hold 80 to 100 ps nearer. This is the stage's own
+report, not sign-off.

@@ -18,7 +18,7 @@ routed to GDS with its hand-off views and signs off (SIGNOFF PASS, run 49;
 rebuilt byte for byte in run 52). The parity ECO on the routed lane
 keeps the lane's outline, pins and pin order and changes 0.596% of its
 cells, and signs off (SIGNOFF PASS, 29 passed, run 57).
-The top is not routed on the current flow and RTL. It placed at -67.8 ps
+The top placed at -67.8 ps
 against -50 ps allowed (run 53). On that placement the clock stage misses
 setup by 322.2 ps; with the top's own scan chains stitched again by clock
 leaf it meets hold at both corners with 7,142 hold buffers, where run 53
@@ -31,7 +31,11 @@ of its subtree and brings every register of `clk` to the latest one; on run
 61's placement it misses setup by 187.6 ps (run 61: 212.1 ps) and meets hold
 at both corners with 5,719 hold buffers (7,290), and global routing has no
 overflow, with setup at -260.3 ps, worst at `u_obuf1`'s write data, and hold
-at -0.8 ps at SS (run 63). The last routed top (run 42, on an earlier flow and
+at -0.8 ps at SS (run 63). Detailed routing of that global route ends
+with 5 shorts, where five port pins on M6 at the die's west edge meet the
+supply nets, and the final stage's own report on its SPEF reads setup
+-259.9 ps at SS and hold -4.6 ps at SS and -22.2 ps at FF (run 63; not yet
+judged by sign-off). The last routed top (run 42, on an earlier flow and
 RTL) missed setup by 343.9 ps and hold by 105.8 ps in sign-off. Open items
 stand in `signoff/pending`. The RTL was frozen at commit `4a105a4`; the top's
 packer, control, clock gates and fabric interface have changed since for
@@ -61,9 +65,9 @@ parasitics.
 | mutants caught | 85% of all, 70% of control | lane 26 of 30; top 27 of 30 and control 19 of 20 by the main testbench (26 of 30 where the tool keeps mutant 27) | 13, signoff run --only mutants on 09b3418 with comb_2048 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 97.9% | CI |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs by sign-off, 1.71% and 1.59% by a scratch estimate with the grid of commit `30c5c7a`, the lanes' own power left out in both (estimates); the configuration now adds each lane's 54.87 mW, not yet run | 21, 42 |
-| routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at both levels | 49, 42 |
+| routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at both levels; the top of the current flow ends detailed routing with 5 shorts of port pins with supply nets on M6 at its west edge | 49, 42, 63 |
 | top clock tree | built and repaired | on the placement with the gates' lead: -187.6 ps at SS after the tree, hold met at SS and FF with 5,719 hold buffers, registers at 701.5 ps mean, balance chain of 1 buffer 2.0 ps from the lanes; -260.3 ps and hold -0.8 ps at SS, -26.6 ps at FF at global route, no overflow | 63 |
-| top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off, on an earlier flow and RTL | 42 |
+| top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off, on an earlier flow and RTL; the top of the current flow reads -259.9 ps at SS and hold -4.6 ps at SS, -22.2 ps at FF in the final stage's own report, not yet by sign-off | 42, 63 |
 | flat timing | met | func setup -343.9 ps at SS, hold -96.6 ps at FF; shift hold -98.8 ps at FF, on the same top | 42 |
 | CI | about 20 minutes | 31 min for the nine steps, from a clean clone of `11a83f8` with an empty HOME (9 passed), beside the top's 8-thread detailed route | CI |
 
@@ -75,7 +79,8 @@ pictured in `doc/images/bvh_lane_routed.png`.
 
 Release 1.0 has not been made. A release is `make signoff` from a clean
 checkout of one commit, with `signoff run --release` passing on every
-configuration, and the top has not been routed on the current flow and RTL.
+configuration, and the top routed on the current flow (run 63) misses its
+timing and has 5 routing shorts.
 What stands today:
 
 - Signed off: the lane (`signoff/bvh_lane.toml`, SIGNOFF PASS in run 49,
@@ -84,15 +89,18 @@ What stands today:
 - The parity ECO (`signoff/bvh_lane_eco.toml`): SIGNOFF PASS, 29 passed,
   with `--record` (run 57); its directed cases pass (36 of 36 on the
   patched RTL and on the netlist of run 57). The top has not
-  been signed off on the ECO lane's views, since no top is routed.
+  been signed off on the ECO lane's views.
 - Open, each with its best figure in `signoff/pending`: the top's placed
   timing (-57.7 ps, run 50; -78.9 ps with the gates' lead counted, run 61),
-  its clock tree (-187.6 ps, run 63) and routed timing (run 42), its static drop (2.335%, run 42), slew on the scan-enable net,
+  its clock tree (-187.6 ps, run 63) and routed timing (run 42 by sign-off;
+  -259.9 ps in run 63's own report), its static drop (2.335%, run 42), slew on the scan-enable net,
   clock slew behind the context gates, its
-  record, flat timing, and the top check of a final database.
+  record and flat timing, and the 5 routing shorts at the top's west edge
+  (run 63). `make top-check TOP_STAGE=6_final` passes on run 63's final
+  database (40 checks, and the bad case fails as expected).
 - Hand-off views: `make views-lane` and `make views-eco` build GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC by mode with a manifest into
-  `build/views/`; `make views-top` needs a routed top.
+  `build/views/`; `make views-top` has not been run on run 63's top.
 
 ## Layout of the repository
 
