@@ -1199,3 +1199,17 @@ Against the routed top of run 42 (an earlier flow and RTL, on run 33's tree:
 -343.9 ps, hold -105.8 ps at SS and -101.4 ps at FF in the same report),
 setup is 84 ps nearer and hold 80 to 100 ps nearer. This is the stage's own
 report, not sign-off.
+
+On this final database (4 threads each, beside each other):
+
+* ``make flat-timing`` (both levels flat, SPEF of each): func setup
+  -259.9 ps at SS (TNS -1,352.0 ns) and hold -24.3 ps at FF; shift setup
+  +684.2 ps at SS and hold -10.3 ps at FF. It fails, as the misses say.
+* ``signoff run signoff/flaxen_bvh.toml --only logic -j 3``: ``size``,
+  ``equiv`` (the gate copies are proved with the rest), ``rtl`` and
+  ``crossings`` pass; ``structure`` fails on one item: ``scan_in[16]`` to
+  ``scan_in[20]`` are unread inputs. Those are the five chains of the top's
+  own registers, which the clock stage stitches again by clock leaf
+  (``scan_order.tcl``); that restitch is the likely cause, since run 42,
+  before that script, passed this check. The script was not read for it in
+  this session, and ``make scan-shift-top`` was not run on this database.

@@ -68,7 +68,7 @@ parasitics.
 | routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at both levels; the top of the current flow ends detailed routing with 5 shorts of port pins with supply nets on M6 at its west edge | 49, 42, 63 |
 | top clock tree | built and repaired | on the placement with the gates' lead: -187.6 ps at SS after the tree, hold met at SS and FF with 5,719 hold buffers, registers at 701.5 ps mean, balance chain of 1 buffer 2.0 ps from the lanes; -260.3 ps and hold -0.8 ps at SS, -26.6 ps at FF at global route, no overflow | 63 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off, on an earlier flow and RTL; the top of the current flow reads -259.9 ps at SS and hold -4.6 ps at SS, -22.2 ps at FF in the final stage's own report, not yet by sign-off | 42, 63 |
-| flat timing | met | func setup -343.9 ps at SS, hold -96.6 ps at FF; shift hold -98.8 ps at FF, on the same top | 42 |
+| flat timing | met | func setup -259.9 ps at SS, hold -24.3 ps at FF; shift hold -10.3 ps at FF, on run 63's top (run 42: -343.9, -96.6, -98.8) | 63 |
 | CI | about 20 minutes | 31 min for the nine steps, from a clean clone of `11a83f8` with an empty HOME (9 passed), beside the top's 8-thread detailed route | CI |
 
 The figures of runs 52 to 63 come from commits `69ee831` to `11a83f8`; each
@@ -95,8 +95,10 @@ What stands today:
   its clock tree (-187.6 ps, run 63) and routed timing (run 42 by sign-off;
   -259.9 ps in run 63's own report), its static drop (2.335%, run 42), slew on the scan-enable net,
   clock slew behind the context gates, its
-  record and flat timing, and the 5 routing shorts at the top's west edge
-  (run 63). `make top-check TOP_STAGE=6_final` passes on run 63's final
+  record and flat timing, the 5 routing shorts at the top's west edge, and
+  the top's scan inputs 16 to 20, which read nothing in run 63's final
+  netlist (sign-off's structure check; the logic group's other checks, equiv
+  and rtl among them, pass on it). `make top-check TOP_STAGE=6_final` passes on run 63's final
   database (40 checks, and the bad case fails as expected).
 - Hand-off views: `make views-lane` and `make views-eco` build GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC by mode with a manifest into
