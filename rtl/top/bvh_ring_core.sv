@@ -129,13 +129,15 @@ module bvh_ring_core
     reg_wdata <= request_data;
   end
 
-  // read data, held until the request falls
+  // read data, held until the request falls and through a core reset, so
+  // that an acknowledge the ring side took before the reset answers with
+  // the value read before it; the register has no reset
   logic response_clk;
 
   bvh_clock_gate u_response_gate (
     .clk          (clk),
-    .enable       (state == CAPTURE),
-    .reset_active (core_reset),
+    .enable       ((state == CAPTURE) & ~core_reset),
+    .reset_active (1'b0),
     .scan_en      (scan_en),
     .gclk         (response_clk)
   );

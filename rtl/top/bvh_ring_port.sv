@@ -27,7 +27,8 @@ module bvh_ring_port
     FRAME_DATA,
     ACCESS_START,
     ACCESS_WAIT,
-    ANSWER
+    ANSWER,
+    DRAIN
   } state_t;
 
   // reset and handshake synchronisers
@@ -140,6 +141,18 @@ module bvh_ring_port
           end
         end
         ANSWER: begin
+          answer_count <= answer_count - 1'b1;
+          if (answer_count == 3'd1) begin
+            answer_count <= 3'd3;
+            state <= DRAIN;
+          end
+        end
+        // An access lasts through the ring cycle of its last answer byte.
+        // Bytes reach the state machine two edges after the pin and the
+        // answer leaves one edge after it, so bytes sampled up to that
+        // cycle arrive in the three cycles after the last answer byte is
+        // launched, and are dropped here.
+        DRAIN: begin
           answer_count <= answer_count - 1'b1;
           if (answer_count == 3'd1)
             state <= FRAME_COMMAND;
