@@ -22,7 +22,8 @@ Clocks
    * - ``ring_clk``
      - 4.0 ns
      - the register ring clock
-     - asynchronous to ``clk``; every crossing is synchronised inside
+     - asynchronous to ``clk``; every crossing is synchronised inside; may
+       stop between frames, and builds go on
 
 In scan shift every clock runs at 100 MHz with ``scan_en`` high.
 
@@ -42,7 +43,8 @@ least 8 cycles of its own clock.
      - the integration must
      - effect
    * - power-on
-     - ``rst_n`` and ``ring_rst_n`` asserted together
+     - ``rst_n`` and ``ring_rst_n`` asserted at once for at least 4 cycles of
+       ``clk``
      - assert both only while the L2 fabric holds no request or response of
        the builder
      - clears the builder's count of outstanding L2 reads and writes
@@ -55,6 +57,11 @@ least 8 cycles of its own clock.
      - ``ring_rst_n`` alone
      - start again any frame whose answer has not arrived
      - leaves a build untouched
+
+Resets act alone when their pins do not overlap and, where ``rst_n`` is
+released first, ``ring_rst_n`` is asserted at least 2 cycles of ``clk`` after
+it. Any other overlap may be taken either way, so the power-on rule on the L2
+fabric applies to it.
 
 A core reset alone withdraws a request that the fabric has not yet taken. The
 ports then go idle and come back on the edges below, which are rising edges of
@@ -85,8 +92,9 @@ stages edges 3 and 4, and the port registers take the reset at edge 5.
 After a core reset the builder keeps ``l2_rsp_ready`` high and discards every
 response of the aborted build until no read or write is outstanding, and
 ``cmd_ready`` stays low until then. A register access over the ring is refused
-until the ring node has seen the core leave reset, about three ring cycles. The
-ring port takes no byte while ``ring_rst_n`` is asserted, and a frame or
+until the ring node has seen the core leave reset. A frame whose command byte is
+sampled three ring cycles or more after ``rst_n`` is released is not refused.
+The ring port takes no byte while ``ring_rst_n`` is asserted, and a frame or
 answer in progress on the ring when it is asserted is lost. The
 specification fixes no order in which the two pins are released after a
 power-on reset. The figures of this section are the specification's (Clocks,

@@ -138,22 +138,30 @@ Command port
 
 A descriptor is taken in a cycle with ``cmd_valid`` and ``cmd_ready`` high.
 ``cmd_ready`` is low while a build runs, while outstanding L2 traffic of an
-aborted build drains, and while the core is in reset. A command presented while
-the builder is busy waits on the port.
+aborted build drains, and while the core is in reset. While the builder is idle
+and no L2 traffic is outstanding, ``cmd_ready`` is high in every second cycle.
+A command presented while the builder is busy waits on the port. ``cmd_valid``
+and ``cmd_desc`` may change or fall while a descriptor waits. The descriptor of
+the cycle that takes it is built.
 
 Register ring
 -------------
 
-The ring port carries bytes, one a ``ring_clk`` cycle with valid high. A frame
-starts with a command byte: bit 7 is 1 for a write, bits 6:0 the register
-address. A write frame has four data bytes after it, least significant first.
-The node answers each frame with a status byte, 0x00 for done and 0x01 for
-refused, and a read that is done adds four data bytes, least significant
-first. The host sends the next frame only after the last byte of the answer.
-Bytes that arrive while an access is in progress are dropped.
+The ring port carries bytes, one a ``ring_clk`` cycle with valid high. The
+bytes of a frame may have idle ring cycles between them, and the node has no
+time-out. A frame starts with a command byte: bit 7 is 1 for a write, bits 6:0
+the register address. A write frame has four data bytes after it, least
+significant first. The node answers each frame with a status byte, 0x00 for
+done and 0x01 for refused, and a read that is done adds four data bytes, least
+significant first. The host sends the next frame only after the last byte of
+the answer. Bytes that arrive while an access is in progress are dropped. An
+access is in progress from its command byte through the ring cycle of its last
+answer byte.
 
-An access is refused while the core is in reset, and an access in progress when
-a core reset starts is refused. Every register is 32 bits.
+An access is refused while the core is in reset. An access that the core has
+not completed when a core reset starts is refused. One that it has completed
+may be answered done, a read with the value it read before the reset. Every
+register is 32 bits.
 
 .. list-table::
    :header-rows: 1
@@ -169,13 +177,17 @@ a core reset starts is refused. Every register is 32 bits.
    * - 0x01
      - ``STATUS``
      - read
-     - bit 0 busy, bit 1 ``box_error`` (sticky: a non-finite or overflowing
-       box or header), bit 2 ``desc_error`` (sticky), bit 3 draining, bits
-       6:4 phase
+     - bit 0 busy (from the cycle after a descriptor is taken to its
+       ``cmd_done``), bit 1 ``box_error`` (sticky: a non-finite or
+       overflowing box or header), bit 2 ``desc_error`` (sticky), bit 3
+       draining (traffic of an aborted build is outstanding, with busy 0),
+       bits 6:4 phase
    * - 0x02
      - ``CONTROL``
      - write
-     - writing 1 to bit 0 clears both sticky errors; reads as 0
+     - writing 1 to bit 0 clears both sticky errors; reads as 0. Write
+       ``CONTROL`` only while no build runs or waits, because a clear during
+       a build hides that build's errors.
    * - 0x03
      - ``BUILD_CYCLES``
      - read
@@ -197,8 +209,11 @@ a core reset starts is refused. Every register is 32 bits.
      - read and write
      - no effect on the builder
 
-Other addresses read as zero and ignore writes. ``BUILD_CYCLES``,
-``CONFLICT_CYCLES`` and ``NODE_COUNT`` change in the cycle of ``cmd_done``.
+Other addresses read as zero and ignore writes. A write to a read-only
+register is answered done and changes nothing. ``BUILD_CYCLES``,
+``CONFLICT_CYCLES`` and ``NODE_COUNT`` change in the cycle of a build's
+``cmd_done``. A core reset sets every register but ``ID`` to 0, ``SCRATCH``
+and the sticky errors included. A ring reset changes none.
 
 With the parity ECO, a lane that reads a node record failing its parity check
 raises its sticky error, so ``STATUS.box_error`` is also set by a parity error.

@@ -24,7 +24,7 @@ Data formats
 
 Byte order is little-endian throughout. Byte ``b`` of a 512-bit L2 line is
 bits ``8b+7`` to ``8b`` of the line. L2 addresses are 34-bit line addresses
-(64-byte lines).
+(64-byte lines). Line addresses wrap modulo 2^34.
 
 Build descriptor
 ~~~~~~~~~~~~~~~~
@@ -46,7 +46,8 @@ Build descriptor
 
 A descriptor whose count is 0 or above 2,048 is not built. The builder sets
 ``STATUS.desc_error``, writes nothing and pulses ``cmd_done`` four cycles after
-accepting the descriptor.
+accepting the descriptor. Such a descriptor changes none of ``BUILD_CYCLES``,
+``CONFLICT_CYCLES``, ``NODE_COUNT`` and ``BUILD_COUNT``.
 
 Cluster header and boxes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -56,7 +57,8 @@ grid scale ``sx, sy, sz`` in cells per unit (bytes 12 to 23), each an IEEE
 FP32 value. The rest of the line is ignored. Box ``i`` occupies the 24 bytes at
 byte offset ``24 i`` from the start of line ``box_line + 1``: minimum x, y, z,
 then maximum x, y, z, each FP32. Eight boxes fill three lines, so boxes
-``8m+2`` and ``8m+5`` straddle a line boundary.
+``8m+2`` and ``8m+5`` straddle a line boundary. A box must have its minimum at
+or below its maximum on every axis. Any other box gives an undefined result.
 
 Grid snapping
 ~~~~~~~~~~~~~
@@ -242,7 +244,8 @@ starts only when the crossbar and every lane pipeline are empty
      - work
    * - idle
      - 0
-     - ``cmd_ready`` high once outstanding L2 traffic has drained
+     - ``cmd_ready`` high in every second cycle once outstanding L2 traffic
+       has drained
    * - load
      - 1
      - read the header, then the box lines; snap, key and store every box;
@@ -564,11 +567,14 @@ register stages, one of them inside the lane, so every partition enters and
 leaves reset on the same edge. All resets are synchronous. A reset pin must be
 held asserted for at least 8 cycles of its clock.
 
-Both resets asserted together are taken as a power-on reset, which clears the
-outstanding L2 counts. The integration must assert both together only while the
-L2 fabric holds no request or response of the builder, because a response that
-is still in flight after the counts are cleared would be taken into the next
-build.
+Both pins asserted at once for at least 4 cycles of ``clk`` are a power-on
+reset, which clears the outstanding L2 counts. The integration must assert both
+together only while the L2 fabric holds no request or response of the builder,
+because a response that is still in flight after the counts are cleared would
+be taken into the next build. Resets act alone when their pins do not overlap
+and, where ``rst_n`` is released first, ``ring_rst_n`` is asserted at least 2
+cycles of ``clk`` after it. Any other overlap may be taken either way, so the
+rule on the L2 fabric applies to it.
 
 A core reset alone aborts a build. ``cmd_ready``, ``l2_req_valid`` and
 ``l2_rsp_ready`` are low while the core is in reset. Edges below are rising
@@ -599,12 +605,15 @@ The synchroniser takes edges 1 and 2, the spine's two reset stages edges 3 and
 4, and the port registers take the reset at edge 5. The testbench holds these
 ports to low from the eighth cycle of a reset and ``l2_rsp_ready`` to high from
 the eighth cycle after release. After a core reset, a register access over the
-ring is refused until the ring node has seen the core leave reset, about three
-ring cycles. A ring reset alone leaves
+ring is refused until the ring node has seen the core leave reset. A frame whose
+command byte is sampled three ring cycles or more after ``rst_n`` is released
+is not refused. A ring reset alone leaves
 a running build untouched; the ring port takes no byte while ``ring_rst_n`` is
-asserted. The ring node sees a core reset through its own synchroniser, ends an
-access in progress with an error response and answers every access with an error
-until the core has left reset. After either reset, the core takes a new request
+asserted. The ring node sees a core reset through its own synchroniser and
+answers every access with an error until the core has left reset. An access
+that the core has not completed when a core reset starts is refused. One that
+it has completed may be answered done, a read with the value it read before the
+reset. After either reset, the core takes a new request
 only after it has seen the request low.
 
 All flip-flops are scan flip-flops without asynchronous reset. Each lane has

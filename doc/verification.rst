@@ -425,15 +425,11 @@ Outcomes left open
 Where the specification allows more than one outcome, the testbench accepts
 each of them and checks that they agree.
 
-* A ring write met by a core reset may be refused or done. When it is
-  refused, ``SCRATCH`` must not show the written value afterwards, and when
-  it is done, it must. ``SCRATCH`` must not change in the 300 cycles that
-  follow.
+* A ring write met by a core reset may be refused or done. Either way
+  ``SCRATCH`` and the sticky errors read 0 after the reset, and ``SCRATCH``
+  must not change in the 300 cycles that follow.
 * After a ring reset one cycle after a whole write frame, ``SCRATCH`` holds
   either the old or the new value.
-* The reset value of ``SCRATCH`` and of the sticky errors is not assumed.
-  Their state is read after every core reset before it is checked.
-* ``BUILD_COUNT`` may or may not count refused descriptors.
 
 Proofs of the RTL changes
 -------------------------
