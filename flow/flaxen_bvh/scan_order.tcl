@@ -65,10 +65,12 @@ foreach inst [$block getInsts] {
 }
 
 # A buffer left without loads once its scan inputs are taken away goes, and
-# so do the buffers before it that fed only it.
-proc remove_unloaded {net} {
+# so do the buffers before it that fed only it. The chain's head, the net
+# behind its scan-in port buffer, stays: without it the port would read
+# nothing once the chain is stitched again.
+proc remove_unloaded {net head} {
   set removed 0
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+  while {$net ne "NULL" && $net ne $head && [llength [$net getBTerms]] == 0} {
     set driver [scan_driver $net]
     if {$driver eq "" || [llength [$net getITerms]] > 1} {
       break
@@ -225,11 +227,11 @@ foreach chain [concat {*}[dict values $chain_plan]] {
   foreach flop $new_order {
     set old [[$flop findITerm SI] getNet]
     [$flop findITerm SI] disconnect
-    incr removed_buffers [remove_unloaded $old]
+    incr removed_buffers [remove_unloaded $old $head]
   }
   set old [[$tail_buffer findITerm A] getNet]
   [$tail_buffer findITerm A] disconnect
-  incr removed_buffers [remove_unloaded $old]
+  incr removed_buffers [remove_unloaded $old $head]
   set net $head
   set previous ""
   foreach flop $new_order {
