@@ -67,7 +67,8 @@ top-level testbench (``+test=NAME``); run records are in ``runs/``.
        synchronous reset.
      - high
      - Every gate is held open while its domain's synchronised reset is
-       asserted; minimum reset length 8 cycles.
+       asserted; minimum reset length 8 cycles. The ring node's read data,
+       which has no reset, is the exception.
      - gate-level simulation from random and all-ones starts; four-state
        simulation after reset
    * - DR-8
@@ -153,8 +154,11 @@ top-level testbench (``+test=NAME``); run records are in ``runs/``.
      - medium
      - The ring node sees the core reset through its own synchroniser and
        answers the access as refused; the core side takes a new request only
-       after it has seen the request low.
-     - ``ring_reset`` (core reset during a ring write)
+       after it has seen the request low. A read whose acknowledge the ring
+       side took before the reset is answered with the value read before it,
+       since the read data is held through a core reset.
+     - ``ring_reset`` (core reset during a ring write), ``core_reset`` (reads
+       met by a core reset)
    * - R3-1
      - A refit slot's single-port node SRAM needs a read and a write for a
        second arrival that misses the forwarding table, so back-to-back inbound

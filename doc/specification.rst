@@ -625,7 +625,9 @@ runs at 100 MHz and ``scan_en`` is 1; in ``func`` ``scan_en`` is 0.
 Clock gates are instances of one wrapper around the kit's ICG cell, with its
 test enable driven by ``scan_en``. Every unit has a coarse gate that is off
 outside its phases, and wide enable-loaded registers have their own gates.
-Every gate is held open while the synchronised reset of its domain is asserted.
+Every gate but the ring node's read-data gate is held open while the
+synchronised reset of its domain is asserted. The read data has no reset and
+keeps its value through a core reset.
 SRAMs, clock gates and synchronisers each sit behind one wrapper module.
 
 Every gate takes the root clock of its domain, so no register or SRAM is
@@ -919,3 +921,27 @@ Changes after the freeze:
        by 156.0 ps on average and 252.6 ps at worst, their enable
        ``origin_write`` coming from the same cycle's response decode and
        resume choice, and the fabric's request gates by 209.4 ps
+   * - ``e7be137``
+     - ring port: after the last answer byte is launched the frame state
+       machine waits three ring cycles in a state of its own (``DRAIN``)
+       before it takes a command byte again, so that bytes sampled up to the
+       ring cycle of the last answer byte are dropped. Input bytes reach the
+       state machine two edges after the pin and the answer leaves one edge
+       after it. The first frame after the answer is still taken.
+     - a byte sent in the last two cycles of an answer or in the cycle of
+       its last byte was taken as a command byte, and the node stayed out of
+       step with the host until a ring reset. ``ring_reset`` now sends such
+       bytes and fails on the RTL before this change (no answer to the read
+       that follows)
+   * - ``e7be137``
+     - ring node core: the read data (``response_data``) loads only in
+       ``CAPTURE`` outside a core reset, in place of a gate held open by the
+       reset, so it holds the value read through a core reset. The top's
+       synthesis gives 152,263 cells and 23,517 registers, against 151,585
+       and 23,516 before.
+     - a read whose acknowledge the ring side had taken before a core reset
+       was answered done with 0, because the reset reloaded the read data
+       with the register file's cleared output. ``core_reset`` now meets
+       reads of ``ID`` and ``STATUS`` with a core reset 0 to 40 ``clk``
+       cycles after the command byte and fails on the RTL before this
+       change (done with 0x00000000 for ``ID``)

@@ -180,7 +180,10 @@ Runs
        reads in load and in sort
      - the command port while busy, register accesses during a build
    * - ``core_reset``
-     - A reference build gives the cycles of the last read, the first write
+     - First a read of ``ID``, and then of ``STATUS`` with ``desc_error``
+       set, is met by an 8-cycle ``rst_n`` 0 to 40 ``clk`` cycles after the
+       ring edge that takes its command byte, one read each. A reference
+       build gives the cycles of the last read, the first write
        and ``cmd_done``. Then ``rst_n`` is asserted alone in mid-load,
        mid-sort (for 8 cycles, the minimum) and mid-pack, each time followed
        by a full build at the same lines and node range. Last, with latency
@@ -193,12 +196,16 @@ Runs
        take 200 cycles, in the pack phase with write acknowledgements
        outstanding. Each is followed by ``equal_2048`` presented in the first
        cycle after it.
-     - DR-8, DR-9, R2-3. The next descriptor waits from the reset or from
+     - Each read is refused or done with the value held before the reset.
+       DR-8, DR-9, R2-3. The next descriptor waits from the reset or from
        the first cycle after it and is taken in the first cycle that
        ``cmd_ready`` allows, after the stale responses have drained. Each
        ``equal_2048`` after a reset takes the reference 6,441 cycles.
    * - ``ring_reset``
-     - During a build, ``ring_rst_n`` is asserted alone two bytes into a
+     - First, with the core idle, a write command byte is sent as a stray in
+       each of the last three ring cycles of a write's answer and of a read's
+       answer, each followed by a read of ``ID``, and frames are sent in the
+       first ring cycle after an answer. During a build, ``ring_rst_n`` is asserted alone two bytes into a
        write frame, in the answer of a read (with a byte sent while the reset
        is asserted) and one cycle after a whole write frame, each time
        followed by an access in the first ring cycle after the reset. Then
@@ -210,7 +217,9 @@ Runs
        write and an ``ID`` read in the second, with the last byte on the
        final edge of ``ring_rst_n`` low and a ``SCRATCH`` read in the first
        ring cycle after it.
-     - A ring reset leaves the build untouched. R2-4 (a refused write is
+     - Stray bytes are dropped, ``SCRATCH`` keeps its value and a frame in
+       the first cycle after an answer is taken. A ring reset leaves the
+       build untouched. R2-4 (a refused write is
        never done after the reset). ``BUILD_COUNT`` is cleared by the core
        reset. Bytes sampled with ``ring_rst_n`` low are dropped.
    * - ``registers``

@@ -21,6 +21,24 @@ module bvh_tb_ring (
   int          accesses = 0;
   int          answer_bytes = 0;
   longint      ring_cycle = 0;
+
+  // Cycles count the ring_clk cycle in which a byte is on the pins. Bytes
+  // in follow_bytes go out from the cycle after the last byte of the next
+  // answer.
+  logic [7:0]  follow_bytes [$];
+  int          frame_left = 0;
+  bit          frame_write = 1'b0;
+  int          commands_sent = 0;
+  longint      command_cycle = -1;
+  int          answer_position = 0;
+  int          answer_length = 1;
+  longint      status_cycle = -1;
+  longint      last_answer_cycle = -1;
+  longint      follow_answer_end = -1;
+  longint      stray_cycle = -1;
+  longint      stray_sent_cycle = -1;
+  int          stray_command_offset = 0;
+  int          stray_answer_position = 0;
   logic [31:0] random_state = 32'h2545_f491;
 
   initial begin
@@ -47,16 +65,48 @@ module bvh_tb_ring (
     $finish;
   endtask
 
-  // Pins change only here. Queued bytes wait while the reset is held and
-  // the first one goes out on the edge that releases it.
+  // Pins change only here. Answer bytes are taken first, so that a byte
+  // that depends on them goes out on the same edge. Queued bytes wait while
+  // the reset is held and the first one goes out on the edge that releases
+  // it.
   always @(posedge ring_clk) begin
     bit held;
+    logic [7:0] value;
     ring_cycle <= ring_cycle + 1;
+
+    // answer bytes
+    if (!ring_rst_n) begin
+      answer.delete();
+      answer_position = 0;
+    end else if (checking && ring_out_valid) begin
+      if (!expecting)
+        fail($sformatf("byte 0x%02h sent with no access in progress", ring_out_data));
+      answer.push_back(ring_out_data);
+      answer_bytes++;
+      answer_position++;
+      if (answer_position == 1) begin
+        status_cycle = ring_cycle - 1;
+        answer_length = ring_out_data == 8'h00 && !frame_write ? 5 : 1;
+        if (stray_answer_position > 1)
+          stray_cycle = status_cycle + stray_answer_position - 1;
+        stray_answer_position = 0;
+      end
+      if (answer_position == answer_length) begin
+        last_answer_cycle = ring_cycle - 1;
+        answer_position = 0;
+        if (follow_bytes.size() != 0)
+          follow_answer_end = last_answer_cycle;
+        while (follow_bytes.size() != 0)
+          outgoing.push_back(follow_bytes.pop_front());
+      end
+    end
+
     held = reset_hold > 0;
     if (held) begin
       if (ring_rst_n) begin
         resets++;
         outgoing.delete();
+        frame_left = 0;
       end
       reset_hold--;
       ring_rst_n <= 1'b0;
@@ -64,29 +114,33 @@ module bvh_tb_ring (
       ring_rst_n <= 1'b1;
     end
 
-    if (stray_pending) begin
+    if (stray_pending || ring_cycle == stray_cycle) begin
       stray_pending = 1'b0;
+      stray_cycle = -1;
+      stray_sent_cycle = ring_cycle;
       ring_in_valid <= 1'b1;
       ring_in_data <= stray_byte;
     end else if (held && reset_hold < held_bytes.size()) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= held_bytes.pop_front();
     end else if (!held && outgoing.size() != 0) begin
+      value = outgoing.pop_front();
       ring_in_valid <= 1'b1;
-      ring_in_data <= outgoing.pop_front();
+      ring_in_data <= value;
+      if (frame_left == 0) begin
+        commands_sent++;
+        command_cycle = ring_cycle;
+        frame_write = value[7];
+        frame_left = value[7] ? 4 : 0;
+        if (stray_command_offset > 0)
+          stray_cycle = ring_cycle + stray_command_offset;
+        stray_command_offset = 0;
+      end else begin
+        frame_left--;
+      end
     end else begin
       ring_in_valid <= 1'b0;
       ring_in_data <= next_random();
-    end
-
-    // answer bytes
-    if (!ring_rst_n) begin
-      answer.delete();
-    end else if (checking && ring_out_valid) begin
-      if (!expecting)
-        fail($sformatf("byte 0x%02h sent with no access in progress", ring_out_data));
-      answer.push_back(ring_out_data);
-      answer_bytes++;
     end
   end
 
@@ -111,15 +165,35 @@ module bvh_tb_ring (
     stray_pending = 1'b1;
   endtask
 
-  // Accesses are served one at a time by the process below.
+  // A stray byte a number of cycles after the command byte of the next
+  // frame, or in the cycle of one of its answer bytes (position 2 to 5).
+  task automatic stray_after_command(input logic [7:0] value, input int cycles);
+    stray_byte = value;
+    stray_command_offset = cycles;
+  endtask
+
+  task automatic stray_in_answer(input logic [7:0] value, input int position);
+    stray_byte = value;
+    stray_answer_position = position;
+  endtask
+
+  // Accesses are served one at a time by the process below. An access
+  // may carry a second frame, sent in the first cycle after the last byte
+  // of the first frame's answer.
   bit          request_write = 1'b0;
   logic [6:0]  request_address = '0;
   logic [31:0] request_data = '0;
+  bit          request_paired = 1'b0;
+  bit          second_write = 1'b0;
+  logic [6:0]  second_address = '0;
+  logic [31:0] second_data = '0;
   int          requests_issued = 0;
   int          requests_served = 0;
   logic [7:0]  result_status = '0;
   logic [31:0] result_data = '0;
   bit          result_aborted = 1'b0;
+  logic [7:0]  second_status = '0;
+  logic [31:0] second_result = '0;
 
   task automatic access(input logic write, input logic [6:0] address, input logic [31:0] data,
                         output logic [7:0] status, output logic [31:0] read_data,
@@ -127,6 +201,7 @@ module bvh_tb_ring (
     request_write = write;
     request_address = address;
     request_data = data;
+    request_paired = 1'b0;
     requests_issued++;
     while (requests_served != requests_issued)
       @(posedge ring_clk);
@@ -135,57 +210,99 @@ module bvh_tb_ring (
     aborted = result_aborted;
   endtask
 
-  // One frame and its answer. The access is aborted when a ring reset
-  // starts before the answer is complete.
-  initial begin
-    int start_resets;
+  // Two accesses, the second frame right after the first answer. A ring
+  // reset is not expected.
+  task automatic access_pair(input logic first_write, input logic [6:0] first_address,
+                             input logic [31:0] first_data, input logic write,
+                             input logic [6:0] address, input logic [31:0] data,
+                             output logic [7:0] first_status, output logic [31:0] first_read,
+                             output logic [7:0] status, output logic [31:0] read_data);
+    request_write = first_write;
+    request_address = first_address;
+    request_data = first_data;
+    request_paired = 1'b1;
+    second_write = write;
+    second_address = address;
+    second_data = data;
+    requests_issued++;
+    while (requests_served != requests_issued)
+      @(posedge ring_clk);
+    if (result_aborted)
+      fail("frame pair cut by a ring reset");
+    first_status = result_status;
+    first_read = result_data;
+    status = second_status;
+    read_data = second_result;
+  endtask
+
+  function automatic void queue_frame(ref logic [7:0] bytes [$], input logic write,
+                                      input logic [6:0] address, input logic [31:0] data);
+    bytes.push_back({write, address});
+    for (int i = 0; i < 4 && write; i++)
+      bytes.push_back(data[8*i +: 8]);
+  endfunction
+
+  // One answer. It is aborted when a ring reset starts before it is
+  // complete.
+  task automatic collect(input logic write, input logic [6:0] address, input int start_resets,
+                         output logic [7:0] status, output logic [31:0] read_data,
+                         output bit aborted);
+    logic [7:0] bytes [$];
     int waited;
     int wanted;
-    logic [7:0] bytes [$];
+    status = 8'hff;
+    read_data = '0;
+    aborted = 1'b0;
+    waited = 0;
+    wanted = 1;
+    while (bytes.size() < wanted && !aborted) begin
+      @(posedge ring_clk);
+      if (resets != start_resets)
+        aborted = 1'b1;
+      while (answer.size() != 0 && bytes.size() < wanted) begin
+        bytes.push_back(answer.pop_front());
+        if (bytes.size() == 1) begin
+          status = bytes[0];
+          if (status != 8'h00 && status != 8'h01)
+            fail($sformatf("status byte 0x%02h", status));
+          if (status == 8'h00 && !write)
+            wanted = 5;
+        end
+      end
+      waited++;
+      if (waited > ANSWER_TIMEOUT && write)
+        fail($sformatf("no answer to the write of 0x%02h", address));
+      if (waited > ANSWER_TIMEOUT)
+        fail($sformatf("no answer to the read of 0x%02h", address));
+    end
+    for (int i = 0; i < 4 && wanted == 5 && !aborted; i++)
+      read_data[8*i +: 8] = bytes[i+1];
+  endtask
+
+  initial begin
+    int start_resets;
     forever begin
       while (requests_served == requests_issued)
         @(posedge ring_clk);
-      result_status = 8'hff;
-      result_data = '0;
-      result_aborted = 1'b0;
-      bytes.delete();
       if (answer.size() != 0)
         fail("answer bytes left over before an access");
       start_resets = resets;
       expecting = 1'b1;
       accesses++;
 
-      outgoing.push_back({request_write, request_address});
-      for (int i = 0; i < 4 && request_write; i++)
-        outgoing.push_back(request_data[8*i +: 8]);
-
-      waited = 0;
-      wanted = 1;
-      while (bytes.size() < wanted && !result_aborted) begin
-        @(posedge ring_clk);
-        if (resets != start_resets) begin
-          result_aborted = 1'b1;
-        end
-        while (answer.size() != 0 && bytes.size() < wanted) begin
-          bytes.push_back(answer.pop_front());
-          if (bytes.size() == 1) begin
-            result_status = bytes[0];
-            if (result_status != 8'h00 && result_status != 8'h01)
-              fail($sformatf("status byte 0x%02h", result_status));
-            if (result_status == 8'h00 && !request_write)
-              wanted = 5;
-          end
-        end
-        waited++;
-        if (waited > ANSWER_TIMEOUT)
-          fail($sformatf("no answer to the access of 0x%02h (%s)", request_address,
-                         request_write ? "write" : "read"));
+      queue_frame(outgoing, request_write, request_address, request_data);
+      if (request_paired) begin
+        accesses++;
+        queue_frame(follow_bytes, second_write, second_address, second_data);
       end
+      collect(request_write, request_address, start_resets, result_status, result_data,
+              result_aborted);
+      if (request_paired && !result_aborted)
+        collect(second_write, second_address, start_resets, second_status, second_result,
+                result_aborted);
+      follow_bytes.delete();
 
       if (!result_aborted) begin
-        for (int i = 0; i < 4 && wanted == 5; i++)
-          result_data[8*i +: 8] = bytes[i+1];
-
         // a few idle cycles catch surplus answer bytes
         repeat (4) @(posedge ring_clk);
         if (answer.size() != 0)

@@ -939,6 +939,73 @@ module flaxen_bvh_tb;
       fail($sformatf("ID 0x%08h", value));
   endtask
 
+  // A read met by a core reset a number of clk cycles after the ring edge
+  // that takes its command byte. The reset lasts 8 cycles and falls at the
+  // first clk edge after that ring edge for a delay of 0. A refusal is
+  // allowed, and so is done with the value held before the reset.
+  task automatic core_reset_in_read(input logic [6:0] address, input logic [31:0] held,
+                                    input int delay);
+    logic [7:0] status;
+    logic [31:0] value;
+    bit aborted;
+    int sent;
+    sent = u_ring.commands_sent;
+    fork
+      u_ring.access(1'b0, address, '0, status, value, aborted);
+      begin
+        while (u_ring.commands_sent == sent || u_ring.ring_cycle <= u_ring.command_cycle)
+          @(posedge ring_clk);
+        if (delay > 0) begin
+          repeat (delay) @(posedge clk);
+          @(negedge clk);
+        end
+        reset_hold = 8;
+      end
+    join
+    if (aborted || !(status == 8'h01 || (status == 8'h00 && value == held)))
+      fail($sformatf("read of 0x%02h met by a core reset %0d clk cycles after its command byte answered 0x%02h with 0x%08h, held 0x%08h",
+                     address, delay, status, value, held));
+    while (reset_hold > 0 || !rst_n)
+      @(posedge clk);
+  endtask
+
+  task automatic read_after_core_reset(input logic [6:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    bit aborted;
+    int tries;
+    tries = 0;
+    status = 8'h01;
+    while (status == 8'h01) begin
+      u_ring.access(1'b0, address, '0, status, value, aborted);
+      tries++;
+      if (tries > 20)
+        fail("accesses still refused long after the core reset");
+    end
+  endtask
+
+  task automatic core_reset_in_reads();
+    logic [31:0] value;
+    for (int delay = 0; delay <= 40; delay++) begin
+      core_reset_in_read(REG_ID, ID_VALUE, delay);
+      read_after_core_reset(REG_ID, value);
+      if (value != ID_VALUE)
+        fail($sformatf("ID 0x%08h after a core reset in a read", value));
+    end
+
+    // desc_error set, so that a STATUS cleared by the reset shows
+    for (int delay = 0; delay <= 40; delay++) begin
+      bad_build(0);
+      read_after_core_reset(REG_STATUS, value);
+      if (!value[2])
+        fail($sformatf("STATUS 0x%08h after a refused descriptor", value));
+      core_reset_in_read(REG_STATUS, value, delay);
+    end
+    read_after_core_reset(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID 0x%08h after a core reset in a read of STATUS", value));
+    $display("%t: core resets in reads of ID and STATUS", $time);
+  endtask
+
   task automatic test_core_reset();
     string first_names [3] = '{"random_2048_b", "random_2048_a", "random_2048_c"};
     string second_names [3] = '{"random_2048_c", "random_2048_b", "random_2048_a"};
@@ -954,6 +1021,7 @@ module flaxen_bvh_tb;
     longint release_cycle;
     longint wait_start;
 
+    core_reset_in_reads();
     build("random_2048_a", box_place(0), node_place(0));
     load_end = finished_load_end;
     first_write = finished_first_write;
@@ -1092,6 +1160,102 @@ module flaxen_bvh_tb;
              $time, delay, answer, tries - 1, after);
   endtask
 
+  // The status byte of a write comes a fixed number of ring cycles after
+  // its command byte, one fewer when the request is launched just ahead of
+  // a clk edge. The ring clock drifts 4 ps a cycle against clk, so an
+  // access that starts with ring edges at least 0.3 clk periods ahead of
+  // clk edges keeps the usual count for the next 75 ring cycles.
+  task automatic ring_edges_clear();
+    realtime edge_time;
+    forever begin
+      @(posedge ring_clk);
+      edge_time = $realtime;
+      @(posedge clk);
+      if ($realtime - edge_time >= 0.3 * period_ns)
+        break;
+    end
+  endtask
+
+  task automatic expect_id(input string moment);
+    logic [7:0] status;
+    logic [31:0] value;
+    bit aborted;
+    u_ring.access(1'b0, REG_ID, '0, status, value, aborted);
+    if (status != 8'h00 || value != ID_VALUE)
+      fail($sformatf("read of ID %s answered 0x%02h with 0x%08h", moment, status, value));
+  endtask
+
+  // Stray write command bytes sent in the last three cycles of an answer
+  // must be dropped, and a frame sent in the cycle after it must be taken.
+  task automatic stray_bytes();
+    localparam logic [7:0] STRAY = {1'b1, REG_SCRATCH};
+    logic [31:0] value;
+    logic [31:0] second;
+    logic [7:0] status;
+    logic [7:0] first_status;
+    int latency;
+    int lead;
+
+    // after the status byte of a write
+    ring_edges_clear();
+    write_register(REG_SCRATCH, 32'h3c5a_0f96);
+    latency = int'(u_ring.status_cycle - u_ring.command_cycle);
+    for (int ahead = 2; ahead >= 0; ahead--) begin
+      ring_edges_clear();
+      u_ring.stray_after_command(STRAY, latency - ahead);
+      write_register(REG_SCRATCH, 32'h6d2f_0a41 + ahead);
+      lead = int'(u_ring.status_cycle - u_ring.stray_sent_cycle);
+      if (lead != ahead)
+        fail($sformatf("stray byte %0d cycles ahead of the status byte of a write, meant %0d",
+                       lead, ahead));
+      expect_id($sformatf("after a stray byte %0d cycles ahead of a write's status byte", ahead));
+      $display("%t: stray byte in ring cycle %0d, %0d ahead of a write's status byte, dropped",
+               $time, u_ring.stray_sent_cycle, ahead);
+    end
+    read_register(REG_SCRATCH, value);
+    if (value != 32'h6d2f_0a41)
+      fail($sformatf("SCRATCH 0x%08h after stray bytes in write answers", value));
+
+    // in the last three answer bytes of a read
+    for (int position = 3; position <= 5; position++) begin
+      u_ring.stray_in_answer(STRAY, position);
+      expect_id($sformatf("with a stray byte in answer byte %0d", position));
+      if (u_ring.stray_sent_cycle != u_ring.status_cycle + position - 1)
+        fail($sformatf("stray byte in cycle %0d, answer byte %0d in cycle %0d",
+                       u_ring.stray_sent_cycle, position, u_ring.status_cycle + position - 1));
+      expect_id($sformatf("after a stray byte in answer byte %0d", position));
+      $display("%t: stray byte in ring cycle %0d, answer byte %0d of a read, dropped", $time,
+               u_ring.stray_sent_cycle, position);
+    end
+    read_register(REG_SCRATCH, value);
+    if (value != 32'h6d2f_0a41)
+      fail($sformatf("SCRATCH 0x%08h after stray bytes in read answers", value));
+
+    // frames sent in the first cycle after an answer
+    u_ring.access_pair(1'b1, REG_SCRATCH, 32'h4b1e_7d28, 1'b0, REG_SCRATCH, '0, first_status,
+                       value, status, second);
+    if (u_ring.command_cycle != u_ring.follow_answer_end + 1)
+      fail("read of SCRATCH not sent in the cycle after a write's status byte");
+    if (first_status != 8'h00)
+      fail($sformatf("write of SCRATCH answered 0x%02h", first_status));
+    if (status != 8'h00 || second != 32'h4b1e_7d28)
+      fail($sformatf("read of SCRATCH sent after a write's status byte answered 0x%02h with 0x%08h",
+                     status, second));
+    u_ring.stray_in_answer(STRAY, 5);
+    u_ring.access_pair(1'b0, REG_ID, '0, 1'b0, REG_SCRATCH, '0, first_status, value, status,
+                       second);
+    if (u_ring.command_cycle != u_ring.stray_sent_cycle + 1
+        || u_ring.stray_sent_cycle != u_ring.follow_answer_end)
+      fail("stray byte and read of SCRATCH not sent in and after the last answer byte of ID");
+    if (first_status != 8'h00 || value != ID_VALUE)
+      fail($sformatf("read of ID with a stray byte in its last answer byte answered 0x%02h with 0x%08h",
+                     first_status, value));
+    if (status != 8'h00 || second != 32'h4b1e_7d28)
+      fail($sformatf("read of SCRATCH sent after the stray byte answered 0x%02h with 0x%08h",
+                     status, second));
+    $display("%t: frames taken in the first cycle after an answer", $time);
+  endtask
+
   task automatic test_ring_reset();
     logic [31:0] value;
     logic [7:0] status;
@@ -1099,6 +1263,7 @@ module flaxen_bvh_tb;
     bit cleared;
     int received;
 
+    stray_bytes();
     write_register(REG_SCRATCH, 32'h1111_2222);
     present("random_2048_a", box_place(0), node_place(0));
     wait_accept(1);
