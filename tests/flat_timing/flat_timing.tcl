@@ -6,7 +6,9 @@ set build $::env(BUILD)
 set lane_dir $::env(LANE_DIR)
 set mode $::env(MODE)
 set corner $::env(CORNER)
+set out $::env(OUT)
 set project [file normalize [file dirname [info script]]/../..]
+set session "FLAT $mode $corner"
 
 set tag [dict get {slow SS fast FF} $corner]
 foreach flavor {LVT RVT SLVT} {
@@ -23,6 +25,24 @@ read_verilog $lane_dir/6_final.v
 read_verilog $build/flaxen_bvh/6_final.v
 link_design flaxen_bvh
 
+# clock gates in shift
+# The gates' SE pins are held at 0 in shift, ahead of the SDC so that its port
+# budgets count the gated registers too. With SE at 1 the gate's arc under
+# "ENA + !ENA * SE" holds, and OpenSTA then drops the unconditional CLK to
+# GCLK arc, the only rising one, so no register behind a gate would be timed.
+# With SE at 0 and ENA free the gate passes the clock, as SE at 1 does in
+# silicon, and the scan flops keep scan_en at 1 and are timed through SI. The
+# warning that these pins differ from scan_en (1521) is suppressed.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {$mode eq "shift"} {
+  set enables {}
+  foreach gate $gates {
+    lappend enables [$gate find_pin SE]
+  }
+  suppress_msg 1521
+  set_case_analysis 0 $enables
+}
+
 set ::clock_tree_built 1
 read_sdc $project/constraints/flaxen_bvh.$mode.sdc
 set_propagated_clock [all_clocks]
@@ -35,13 +55,105 @@ foreach lane $lanes {
   read_spef -path [get_full_name $lane] $lane_dir/6_final.spef
 }
 
-# unannotated nets would be timed as ideal wires
-report_parasitic_annotation > $::env(OUT)/annotation.rpt
-check_setup -verbose > $::env(OUT)/check_setup.rpt
+# setup and hold
+foreach {side check} {max setup min hold} {
+  report_checks -path_delay $side -group_path_count 20 -format end > $out/$check.rpt
+  report_checks -path_delay $side -group_path_count 5 -fields {slew capacitance fanout} >> $out/$check.rpt
+  set worst [sta::worst_slack_cmd $side]
+  if {$worst > 1} {
+    error "no $check path was timed"
+  }
+  set total [sta::total_negative_slack_cmd $side]
+  puts [format "%s %s worst %.1f ps total %.1f ps" $session $check [expr {1e12 * $worst}] [expr {1e12 * $total}]]
+}
 
-set side [expr {$corner eq "slow" ? "max" : "min"}]
-report_checks -path_delay $side -group_path_count 20 -format end > $::env(OUT)/paths.rpt
-report_checks -path_delay $side -group_path_count 5 -fields {slew capacitance fanout} >> $::env(OUT)/paths.rpt
-set worst [expr {1e12 * [sta::worst_slack_cmd $side]}]
-set total [expr {1e12 * [sta::total_negative_slack_cmd $side]}]
-puts [format "FLAT %s %s %s worst %.1f ps total %.1f ps" $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst $total]
+# nets without parasitics would be timed as ideal wires
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set file [open $out/annotation.rpt w]
+puts -nonewline $file $annotation
+close $file
+if {![regexp {Found (\d+) unannotated drivers?} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers?} $annotation -> partial]} {
+  error "report_parasitic_annotation gave no counts"
+}
+puts "$session parasitics unannotated $unannotated partial $partial"
+
+# unconstrained endpoints and the rest of check_setup
+sta::redirect_string_begin
+set clean [check_setup -verbose]
+set messages [sta::redirect_string_end]
+set file [open $out/check_setup.rpt w]
+puts -nonewline $file $messages
+close $file
+set unconstrained 0
+set other 0
+foreach line [split $messages \n] {
+  if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?\.} $line -> count]} {
+    incr unconstrained $count
+  } elseif {[regexp {There (?:is|are) (\d+) } $line -> count]} {
+    incr other $count
+  }
+}
+if {!$clean && $unconstrained + $other == 0} {
+  error "check_setup failed without a count:\n$messages"
+}
+puts "$session constraints unconstrained $unconstrained other $other"
+
+# registers on their active clock edge
+# A clock edge that a gate does not pass leaves a register without a check,
+# yet check_setup lists only the endpoints downstream of it.
+set gated {}
+if {[llength $gates]} {
+  set outputs {}
+  foreach gate $gates {
+    lappend outputs [$gate find_pin GCLK]
+  }
+  foreach pin [sta::find_fanout_pins $outputs 1 0 0 0 0 0] {
+    dict set gated [get_full_name $pin] 1
+  }
+}
+set active {}
+set registers 0
+set clocked 0
+set gated_registers 0
+set gated_clocked 0
+set file [open $out/registers.rpt w]
+foreach pin [all_registers -clock_pins] {
+  set port [$pin liberty_port]
+  set cell [[[$pin instance] liberty_cell] name]
+  set key "$cell/[$port name]"
+  if {![dict exists $active $key]} {
+    set edges {}
+    foreach arcs [[[$pin instance] liberty_cell] timing_arc_sets] {
+      if {[$arcs role] in {"Reg Clk to Q" "Latch En to Q"} && [[$arcs from] name] eq [$port name]} {
+        foreach arc [$arcs timing_arcs] {
+          lappend edges [$arc from_edge_name]
+        }
+      }
+    }
+    dict set active $key [lsort -unique $edges]
+  }
+  set name [get_full_name $pin]
+  set on_edge [expr {[llength [dict get $active $key]] > 0}]
+  foreach edge [dict get $active $key] {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival] || $arrival < -1e20} {
+      set on_edge 0
+    }
+  }
+  set behind_gate [dict exists $gated $name]
+  incr registers
+  incr gated_registers $behind_gate
+  if {$on_edge} {
+    incr clocked
+    incr gated_clocked $behind_gate
+  } else {
+    puts $file "no [join [dict get $active $key] /] clock edge: $name ($cell)"
+  }
+}
+close $file
+puts "$session registers $registers clocked $clocked"
+puts "$session gated registers $gated_registers clocked $gated_clocked gates [llength $gates]"
+puts "$session done"
