@@ -45,7 +45,35 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name rams -macro -cells {fakeram_256x128 fakeram7_64x28} -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_connect -grid rams -layers {M4 M5}
 
+# The command pins stand on M4 and M6 at the west edge of the lane channel,
+# where the pin placer does not see the straps: run 63 put five pins on an M6
+# strap pair there, which routing left as shorts. Blockages on M5 and M6 keep
+# the grid 6 um back from that edge in the channel, and go once it is built.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set channel_bottom [$die yMin]
+set channel_top [$die yMax]
+foreach lane [find_instances bvh_lane] {
+  set box [$lane getBBox]
+  if {[$box xMax] < $middle_x && [$box yMin] > $middle_y} {
+    set channel_top [$box yMin]
+  } elseif {[$box xMax] < $middle_x} {
+    set channel_bottom [$box yMax]
+  }
+}
+set pin_keepouts {}
+foreach layer {M5 M6} {
+  lappend pin_keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [$die xMin] $channel_bottom [expr {[$die xMin] + [dbu 6.0]}] $channel_top]
+}
+
 pdngen
+
+foreach keepout $pin_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # pdngen also makes pin shapes where the M6 and M8 straps meet the die edge,
 # all in one pin with the M9 shapes; the bumps feed M9 only, so the pin is
