@@ -713,3 +713,25 @@ parasitics. A dash marks a figure that the stage does not give.
      - 5 shorts of port pins with supply nets on M6 at the west edge
      - 174,973 cells with 5,719 hold buffers after the tree, 175,086 routed
      - ``top-clock.rst``
+   * - 64
+     - ``e7be137`` (lane RTL unchanged)
+     - ``bvh_lane``
+     - ``make lane`` from an empty build folder on commit ``5ad3d36``, 8 threads (65 minutes of stages)
+     - 0.0 (flow); sign-off passes
+     - 0
+     - 0.0 (flow)
+     - 0
+     - 0
+     - 71,968 cells, the same summary as runs 49 and 52; ``signoff run`` without ``--record``: SIGNOFF PASS, 29 passed
+     - ``ring-mend.rst``
+   * - 64
+     - ``e7be137``
+     - ``flaxen_bvh``
+     - ``make top`` on commit ``5ad3d36``, 8 threads: synthesis (152,263 cells), placement with two repair rounds, clock stage, global route; detailed routing started
+     - -85.3 placed, -228.8 after the tree, -273.5 at global route
+     - -37,940 placed, -463,574 after the tree, -799,694 at global route
+     - 0.0 at SS and FF after the tree; -38.7 at SS and -68.9 at FF at global route
+     - 0
+     - -
+     - 175,450 cells with 7,876 hold buffers after the tree
+     - ``ring-mend.rst``

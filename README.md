@@ -14,33 +14,24 @@ of logic whose name synthesis dropped is inferred from its connections. The
 lane is pictured the same way in `doc/images/bvh_lane_units.png`.
 
 The design is not signed off, and release 1.0 has not been made. The lane is
-routed to GDS with its hand-off views and signs off (SIGNOFF PASS, run 49;
-rebuilt byte for byte in run 52). The parity ECO on the routed lane
-keeps the lane's outline, pins and pin order and changes 0.596% of its
-cells, and signs off (SIGNOFF PASS, 29 passed, run 57).
-The top placed at -67.8 ps
-against -50 ps allowed (run 53). On that placement the clock stage misses
-setup by 322.2 ps; with the top's own scan chains stitched again by clock
-leaf it meets hold at both corners with 7,142 hold buffers, where run 53
-took 18,499 and still missed by 64.4 ps (scratch run 59). Each clock gate
-leads its registers by its own subtree (75 to 246 ps in run 53's tree),
-which placement with ideal clocks did not see; the top's placement now
-models that lead and reads -78.9 ps after two repair rounds (run 61). Its
-clock stage now copies each gate whose enable misses into the first levels
-of its subtree and brings every register of `clk` to the latest one; on run
-61's placement it misses setup by 187.6 ps (run 61: 212.1 ps) and meets hold
-at both corners with 5,719 hold buffers (7,290), and global routing has no
-overflow, with setup at -260.3 ps, worst at `u_obuf1`'s write data, and hold
-at -0.8 ps at SS (run 63). Detailed routing of that global route ends
-with 5 shorts, where five port pins on M6 at the die's west edge meet the
-supply nets, and the final stage's own report on its SPEF reads setup
--259.9 ps at SS and hold -4.6 ps at SS and -22.2 ps at FF (run 63; not yet
-judged by sign-off). The last routed top (run 42, on an earlier flow and
-RTL) missed setup by 343.9 ps and hold by 105.8 ps in sign-off. Open items
-stand in `signoff/pending`. The RTL was frozen at commit `4a105a4`; the top's
-packer, control, clock gates and fabric interface have changed since for
-timing, each change listed with its reason and proof in the specification's
-RTL freeze section.
+routed to GDS with its hand-off views and signs off (SIGNOFF PASS, 29
+passed, run 64 from an empty build folder; first in run 49). The parity ECO
+on the routed lane keeps the lane's outline, pins and pin order, changes
+0.596% of its cells and signs off (SIGNOFF PASS, 29 passed, run 57).
+
+The top on the current flow and RTL (run 64) places at -85.3 ps against
+-50 ps allowed, misses setup by 228.8 ps after its clock tree with hold met
+at SS and FF, and routes globally without overflow at -273.5 ps, with hold
+at -38.7 ps at SS and -68.9 ps at FF. Its worst path ends at an output
+buffer SRAM whose clock arrives 228.7 ps ahead of the fabric flop that
+drives it. Its detailed routing, final stage, sign-off and flat timing have
+not yet been run to the end. The last top judged by sign-off (run 42, on an
+earlier flow and RTL) missed setup by 343.9 ps and hold by 105.8 ps. The
+top has no layout ECO or metal patch of its own: its databases come from the
+flow's stages alone. Open items stand in `signoff/pending`. The RTL was
+frozen at commit `4a105a4`; the top's packer, control, clock gates, fabric
+interface and ring node have changed since, each change listed with its
+reason and proof in the specification's RTL freeze section.
 
 ## Targets and results
 
@@ -52,26 +43,26 @@ parasitics.
 | target | requirement | measured | run |
 |---|---|---|---|
 | build cycles without conflicts | at most 6,500 | 6,469 (6,934 less 465 conflict cycles) | 14 |
-| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off | 49, 52 |
+| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off; SIGNOFF PASS again on the rebuilt lane | 49, 52, 64 |
 | parity ECO on the routed lane | at most 3% of the lane's instances changed, outline and pins kept, signed off | 412 cells added, 8 tie cells removed, 9 swapped, none moved (0.596%); sign-off: setup +10.9 ps at SS, hold +10.3 ps at FF, SIGNOFF PASS, 29 passed | 57 |
-| top setup, placed | WNS no worse than -50 ps | -67.8 ps, TNS -118.6 ns after three repair rounds (the packer's contexts and lane lists); -57.7 ps on the RTL before the gate enable change (run 50); -78.9 ps after two rounds with each gate's lead counted (run 61) | 53, 61 |
-| SLVT share of cells | at most 28% | 15.7% in the routed lane, 12.6% in the placed top | 52, 53 |
+| top setup, placed | WNS no worse than -50 ps | -85.3 ps, TNS -37.9 ns after two repair rounds with each gate's lead counted, worst at the packer's load stage; -57.7 ps with ideal gate timing on an earlier RTL (run 50) | 64, 50 |
+| SLVT share of cells | at most 28% | 15.7% in the routed lane, 10.6% in the placed top, 9.6% after its clock tree | 64 |
 | lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
 | lane starting utilisation | 53% | 53.0% | 3 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
 | channel between lanes | at most 10 um | 9.96 um | 16 |
-| top routing congestion | no overflow | 0 after global routing, 45.3% of the resource | 50 |
-| cells | about 124,000 | 62,250 a lane and 151,585 at the top after synthesis | 52, 53 |
-| mutants caught | 85% of all, 70% of control | lane 26 of 30; top 27 of 30 and control 19 of 20 by the main testbench (26 of 30 where the tool keeps mutant 27) | 13, signoff run --only mutants on 09b3418 with comb_2048 |
+| top routing congestion | no overflow | 0 after global routing, 48.9% of the resource | 64 |
+| cells | about 124,000 | 62,250 a lane and 152,263 at the top after synthesis | 52, 64 |
+| mutants caught | 85% of all, 70% of control | lane 26 of 30; top 27 of 30 and control 19 of 20 by the main testbench (26 of 30 where the tool keeps mutant 27); the top's survivors are 0, 27, 29 and 109 | 13, 64 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 97.9% | CI |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs by sign-off, 1.71% and 1.59% by a scratch estimate with the grid of commit `30c5c7a`, the lanes' own power left out in both (estimates); the configuration now adds each lane's 54.87 mW, not yet run | 21, 42 |
-| routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at both levels; the top of the current flow ends detailed routing with 5 shorts of port pins with supply nets on M6 at its west edge | 49, 42, 63 |
-| top clock tree | built and repaired | on the placement with the gates' lead: -187.6 ps at SS after the tree, hold met at SS and FF with 5,719 hold buffers, registers at 701.5 ps mean, balance chain of 1 buffer 2.0 ps from the lanes; -260.3 ps and hold -0.8 ps at SS, -26.6 ps at FF at global route, no overflow | 63 |
-| top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off, on an earlier flow and RTL; the top of the current flow reads -259.9 ps at SS and hold -4.6 ps at SS, -22.2 ps at FF in the final stage's own report, not yet by sign-off | 42, 63 |
-| flat timing | met | func setup -259.9 ps at SS, hold -24.3 ps at FF; shift hold -10.3 ps at FF, on run 63's top (run 42: -343.9, -96.6, -98.8) | 63 |
-| CI | about 20 minutes | 31 min for the nine steps, from a clean clone of `11a83f8` with an empty HOME (9 passed), beside the top's 8-thread detailed route | CI |
+| routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at the lane, and at the top on an earlier flow; run 63's top ended detailed routing with 5 shorts of west-edge port pins with supply straps, and on run 64's pin placement no signal pin lies within 40 nm of a supply shape (own query); run 64's detailed routing not finished | 64, 42, 63 |
+| top clock tree | built and repaired | -228.8 ps at SS after the tree, hold met at SS and FF with 7,876 hold buffers, registers at 700.8 ps against the lanes' 698.8 ps after 2 delay buffers; -273.5 ps and hold -38.7 ps at SS, -68.9 ps at FF at global route | 64 |
+| top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off, on an earlier flow and RTL; the previous flow and RTL read -259.9 ps at SS and hold -4.6 ps at SS, -22.2 ps at FF in the final stage's own report; the current top is not yet routed | 42, 63 |
+| flat timing | met | not yet run with the current check, which judges setup and hold at both corners in both modes; the earlier check, which judged setup at SS and hold at FF only, read func setup -259.9 ps, hold -24.3 ps, shift hold -10.3 ps on run 63's top | 63 |
+| CI | about 20 minutes | 35 min (2,092 s) for the nine steps, from a clean clone of `5ad3d36` with an empty HOME (9 passed), beside the top's 8-thread placement | CI |
 
-The figures of runs 52 to 63 come from commits `69ee831` to `11a83f8`; each
+The figures of runs 52 to 64 come from commits `69ee831` to `5ad3d36`; each
 run record says which, and the older rows name theirs. The routed lane is
 pictured in `doc/images/bvh_lane_routed.png`.
 
@@ -79,30 +70,33 @@ pictured in `doc/images/bvh_lane_routed.png`.
 
 Release 1.0 has not been made. A release is `make signoff` from a clean
 checkout of one commit, with `signoff run --release` passing on every
-configuration, and the top routed on the current flow (run 63) misses its
-timing and has 5 routing shorts.
+configuration; the top on the current flow (run 64) is not yet routed, and
+the last routed tops miss their timing (runs 42 and 63).
 What stands today:
 
 - Signed off: the lane (`signoff/bvh_lane.toml`, SIGNOFF PASS in run 49,
-  again with `--record` on the rebuilt lane of run 52, and with
-  `--release`: SIGNOFF PASS, 29 passed).
+  with `--record` on the rebuilt lane of run 52, with `--release`, and
+  again on the lane of run 64: SIGNOFF PASS, 29 passed).
 - The parity ECO (`signoff/bvh_lane_eco.toml`): SIGNOFF PASS, 29 passed,
   with `--record` (run 57); its directed cases pass (36 of 36 on the
   patched RTL and on the netlist of run 57). The top has not
   been signed off on the ECO lane's views.
 - Open, each with its best figure in `signoff/pending`: the top's placed
-  timing (-57.7 ps, run 50; -78.9 ps with the gates' lead counted, run 61),
-  its clock tree (-187.6 ps, run 63) and routed timing (run 42 by sign-off;
-  -259.9 ps in run 63's own report), its static drop (2.335%, run 42), slew on the scan-enable net,
-  clock slew behind the context gates, its
-  record and flat timing, the 5 routing shorts at the top's west edge, and
-  the top's scan inputs 16 to 20, which read nothing in run 63's final
-  netlist (sign-off's structure check; the logic group's other checks, equiv
-  and rtl among them, pass on it). `make top-check TOP_STAGE=6_final` passes on run 63's final
-  database (40 checks, and the bad case fails as expected).
+  timing (-85.3 ps, run 64), its clock tree (-228.8 ps, run 64) and routed
+  timing (run 42 by sign-off; -259.9 ps in run 63's own report), its static
+  drop (2.335%, run 42), slew on the scan-enable net, clock slew behind the
+  context gates, its record and flat timing, and two faults of run 63's
+  routed top that the flow now mends but no routed top has yet shown
+  mended: the 5 routing shorts at the top's west edge, and the top's scan
+  inputs 16 to 20, which read nothing in run 63's final netlist
+  (sign-off's structure check). On run 64's clock stage database each of
+  them reaches its chain (own query). `make top-check TOP_STAGE=6_final`
+  passed on run 63's final database (40 checks, and the bad case fails as
+  expected).
 - Hand-off views: `make views-lane` and `make views-eco` build GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC by mode with a manifest into
-  `build/views/`; `make views-top` has not been run on run 63's top.
+  `build/views/`; `make views-top` has not been run on a routed top of the
+  current flow.
 
 ## Layout of the repository
 
@@ -142,7 +136,7 @@ machine image; `.ci/run` installs the distribution packages it needs.
 | `make scan-shift`, `make scan-shift-top` | the scan shift simulation through every chain of the lane, and of the top with the lanes' netlists |
 | `make top-check`, `make floorplan-check` | the floorplan targets of the top and of the lane |
 | `make clock-report` | clock skew and insertion at both levels |
-| `make flat-timing` | flat timing across both levels in both modes at SS and FF |
+| `make flat-timing` | flat timing across both levels in both modes at SS and FF, setup and hold in each, failing on unannotated nets, unconstrained endpoints and unclocked registers (the project's own check; tried so far on a generated four-lane design, not on a routed top) |
 | `make eco` | the parity ECO: the patched RTL and its synthesis, then the ECO's stages on a copy of the routed lane, to GDS in `build/eco/bvh_lane` |
 | `make parity-rtl`, `make parity` | the parity cases on the patched RTL and on the frozen RTL, where they must fail, and with the ECO lane's netlist |
 | `make eco-views`, `make eco-top`, `make flat-timing-eco`, `make scan-shift-eco` | the ECO lane's views for the top, the top's GDS with the ECO lane, flat timing and scan shift on it |
