@@ -822,3 +822,12 @@ Known weaknesses
   not kept). The k-induction proof in ``tests/rtl_change/list_top`` covers
   those cases; the bench needs a stimulus that empties a lane list down to
   one entry while another is pushed.
+
+* The ``core_reset`` run's checks of a ring write met by a core reset are
+  looser than the outcome stated above (section Outcomes left open): where
+  the write is answered done they expect ``SCRATCH`` to hold the written
+  value, and in the four later writes they accept the written or the
+  earlier value unless the first write was refused and cleared ``SCRATCH``.
+  A design that left a non-zero ``SCRATCH`` after such a reset would pass
+  them. This was found by reading the testbench against the plan, not by a
+  run.
