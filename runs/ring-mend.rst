@@ -169,7 +169,12 @@ The worst setup path at both stages ends at ``u_obuf0.u_ram/ce_in`` from
 the flop at 789.0 ps at global route, 228.7 ps apart, and the data path
 through 21 cells takes 991.1 ps, against a miss of 273.5 ps.
 Run 63 had the same kind of path at ``u_obuf1``'s write data, with about
-100 ps. Hold got worse from the tree to global route (0.0 to -38.7 ps at SS
+100 ps. The clock stage sets each SRAM's clock
+40 ps ahead of the mean arrival of its drivers at the fast corner (its log:
+``u_obuf0.u_ram`` at 318.8 ps against 315.4); at the slow corner the same
+tree puts the SRAM 227.6 ps ahead of this driver already after the tree
+(525.2 against 752.8 ps), so a lead set at FF does not hold at SS. Hold got
+worse from the tree to global route (0.0 to -38.7 ps at SS
 and to -68.9 ps at FF; run 63: -0.8 and -26.6), as the clock arrivals rose
 by about 58 ps at SS with routed wires. Neither is mended in this run.
 
