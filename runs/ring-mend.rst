@@ -180,3 +180,66 @@ by about 58 ps at SS with routed wires. Neither is mended in this run.
 
 Detailed routing started at 16:04 UTC with 8 threads; run 63's took
 2 h 26 min.
+
+The flat timing check on the real top (scratch)
+-----------------------------------------------
+
+Detailed routing leaves no final database before this session's landing, so
+the flat timing check was tried on run 64's global route instead: the top's
+netlist and a SPEF estimated from global routing
+(``estimate_parasitics -global_routing -spef_file``, written from
+``5_1_grt.odb`` into a scratch folder), with the lane's routed netlist and
+extracted SPEF of run 64. These are not sign-off figures.
+
+With the check of ``d0bdef5`` every session listed 512 unannotated drivers
+and 472 partially annotated ones. The 512 are 464 SRAM read bits that the
+lanes leave open (the refit node SRAMs and the sort SRAMs, in each lane)
+and 48 descriptor bits (``cmd_desc``) that no logic reads: drivers without
+any other pin on their net, so without wires, for which extraction writes
+nothing. The check would therefore fail every routed top on drivers that
+time nothing. It now counts a driver whose net reaches no other pin apart,
+as unloaded, and fails on any other unannotated driver; a listed name that
+is neither a port nor one pin stops the session. The 472 partial drivers
+are nets to which global routing gave no route to some pin (the estimate's
+EST-0026 warnings), and still fail the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup worst (ps)
+     - hold worst (ps)
+     - unannotated, partial, unloaded
+     - unconstrained, other warnings
+     - registers clocked
+   * - func SS
+     - -252.5
+     - -32.8
+     - 0, 472, 512
+     - 0, 0
+     - 60,568 of 60,568
+   * - func FF
+     - +43.6
+     - -55.9
+     - 0, 472, 512
+     - 0, 0
+     - 60,568 of 60,568
+   * - shift SS
+     - +777.8
+     - -32.8
+     - 0, 472, 512
+     - 0, 0
+     - 60,568 of 60,568
+   * - shift FF
+     - +866.3
+     - -55.9
+     - 0, 472, 512
+     - 0, 0
+     - 60,568 of 60,568
+
+In every session 59,682 registers behind 430 clock gates take their clock
+edge, in shift as in func. The run took 1,233 s with 4 threads.
+
+The same run with one loaded net taken out of the lane's SPEF (the first
+``*D_NET``, a flop output with two loads) lists 4 unannotated drivers, one
+in each lane instance, and fails.

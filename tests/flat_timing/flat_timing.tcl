@@ -74,11 +74,59 @@ set annotation [sta::redirect_string_end]
 set file [open $out/annotation.rpt w]
 puts -nonewline $file $annotation
 close $file
-if {![regexp {Found (\d+) unannotated drivers?} $annotation -> unannotated]
+if {![regexp {Found (\d+) unannotated drivers?} $annotation -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers?} $annotation -> partial]} {
   error "report_parasitic_annotation gave no counts"
 }
-puts "$session parasitics unannotated $unannotated partial $partial"
+
+# A driver whose net has no other pin, such as an SRAM read bit that the lane
+# leaves open or a descriptor bit that no logic reads, has no wire, so
+# extraction writes no parasitics for it; it drives nothing that is timed.
+# Such drivers are counted apart. A driver whose net reaches any other pin,
+# a hierarchical one included, stays unannotated and fails the run, and a
+# listed name that is not found stops the session.
+set unannotated 0
+set unloaded 0
+set names {}
+set in_list 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated driver} $line]} {
+    set in_list 1
+  } elseif {[regexp {^Found \d+ partially} $line]} {
+    set in_list 0
+  } elseif {$in_list && [string trim $line] ne ""} {
+    lappend names [string trim $line]
+  }
+}
+if {[llength $names] != $listed} {
+  error "report_parasitic_annotation listed [llength $names] unannotated drivers for a count of $listed"
+}
+foreach name $names {
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      error "unannotated port $name has no net of its name"
+    }
+    set self 0
+  } else {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "unannotated driver $name is neither a port nor one pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set self 1
+  }
+  set others 0
+  if {[llength $net] == 1} {
+    set others [expr {[llength [get_pins -quiet -of_objects $net]] - $self}]
+  }
+  if {$others > 0} {
+    incr unannotated
+  } else {
+    incr unloaded
+  }
+}
+puts "$session parasitics unannotated $unannotated partial $partial unloaded $unloaded"
 
 # unconstrained endpoints and the rest of check_setup
 sta::redirect_string_begin

@@ -50,7 +50,7 @@ for mode in func shift; do
         if awk -v w="${BASH_REMATCH[2]}" 'BEGIN { exit !(w < 0) }'; then
           fault="$section missed by ${BASH_REMATCH[2]#-} ps"
         fi
-      elif [[ $line =~ ^FLAT\ $session\ parasitics\ unannotated\ ($count)\ partial\ ($count)$ ]]; then
+      elif [[ $line =~ ^FLAT\ $session\ parasitics\ unannotated\ ($count)\ partial\ ($count)\ unloaded\ ($count)$ ]]; then
         section=parasitics
         if [ "${BASH_REMATCH[1]}" -ne 0 ] || [ "${BASH_REMATCH[2]}" -ne 0 ]; then
           fault="nets without parasitics (annotation.rpt)"

@@ -59,7 +59,7 @@ parasitics.
 | routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at the lane, and at the top on an earlier flow; run 63's top ended detailed routing with 5 shorts of west-edge port pins with supply straps, and on run 64's pin placement no signal pin lies within 40 nm of a supply shape (own query); run 64's detailed routing not finished | 64, 42, 63 |
 | top clock tree | built and repaired | -228.8 ps at SS after the tree, hold met at SS and FF with 7,876 hold buffers, registers at 700.8 ps against the lanes' 698.8 ps after 2 delay buffers; -273.5 ps and hold -38.7 ps at SS, -68.9 ps at FF at global route | 64 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off, on an earlier flow and RTL; the previous flow and RTL read -259.9 ps at SS and hold -4.6 ps at SS, -22.2 ps at FF in the final stage's own report; the current top is not yet routed | 42, 63 |
-| flat timing | met | not yet run with the current check, which judges setup and hold at both corners in both modes; the earlier check, which judged setup at SS and hold at FF only, read func setup -259.9 ps, hold -24.3 ps, shift hold -10.3 ps on run 63's top | 63 |
+| flat timing | met | not yet run on a routed top with the current check, which judges setup and hold at both corners in both modes; on run 64's global route with estimated parasitics (scratch): func setup -252.5 ps at SS, hold -32.8 ps at SS and -55.9 ps at FF, shift hold the same, every register clocked, and 472 partially annotated nets from the estimate; the earlier check, which judged setup at SS and hold at FF only, read func setup -259.9 ps, hold -24.3 ps, shift hold -10.3 ps on run 63's top | 64, 63 |
 | CI | about 20 minutes | 35 min (2,092 s) for the nine steps, from a clean clone of `5ad3d36` with an empty HOME (9 passed), beside the top's 8-thread placement | CI |
 
 The figures of runs 52 to 64 come from commits `69ee831` to `5ad3d36`; each
@@ -136,7 +136,7 @@ machine image; `.ci/run` installs the distribution packages it needs.
 | `make scan-shift`, `make scan-shift-top` | the scan shift simulation through every chain of the lane, and of the top with the lanes' netlists |
 | `make top-check`, `make floorplan-check` | the floorplan targets of the top and of the lane |
 | `make clock-report` | clock skew and insertion at both levels |
-| `make flat-timing` | flat timing across both levels in both modes at SS and FF, setup and hold in each, failing on unannotated nets, unconstrained endpoints and unclocked registers (the project's own check; tried so far on a generated four-lane design, not on a routed top) |
+| `make flat-timing` | flat timing across both levels in both modes at SS and FF, setup and hold in each, failing on unannotated nets, unconstrained endpoints and unclocked registers and counting apart drivers whose net reaches no other pin (the project's own check; tried on a generated four-lane design and on run 64's global route, not yet on a routed top) |
 | `make eco` | the parity ECO: the patched RTL and its synthesis, then the ECO's stages on a copy of the routed lane, to GDS in `build/eco/bvh_lane` |
 | `make parity-rtl`, `make parity` | the parity cases on the patched RTL and on the frozen RTL, where they must fail, and with the ECO lane's netlist |
 | `make eco-views`, `make eco-top`, `make flat-timing-eco`, `make scan-shift-eco` | the ECO lane's views for the top, the top's GDS with the ECO lane, flat timing and scan shift on it |
