@@ -178,14 +178,28 @@ worse from the tree to global route (0.0 to -38.7 ps at SS
 and to -68.9 ps at FF; run 63: -0.8 and -26.6), as the clock arrivals rose
 by about 58 ps at SS with routed wires. Neither is mended in this run.
 
-Detailed routing started at 16:04 UTC with 8 threads; run 63's took
-2 h 26 min.
+Detailed routing (6,310 s for the stage, 1 h 34 min of it in the router;
+run 63: 2 h 26 min) ends with no violation after eight passes (63,897,
+11,659, 9,327, 313, 21, 4, 4, 0), 2,161,800 vias and no antenna violation;
+its DRC report is empty. Run 63's five shorts of west-edge pins with the
+supply straps do not appear. The timing ECO stage repairs nothing at the top
+(its settings ask for no routed repair) and reads the routed top on its
+extracted SPEF; the final stage (438 s) gives the same figures::
+
+  cells 175522   flops 23735   buffers 37476   slvt_pct 9.6   utilisation_pct 85.7
+  slow_setup_wns_ps -293.9   slow_setup_tns_ps -1101241.3   slow_hold_wns_ps -62.0   fast_hold_wns_ps -93.1
+  slow_clock_mean_ps 778.9   fast_clock_mean_ps 487.0
+
+against run 63's -259.9 ps and hold -4.6 ps at SS and -22.2 ps at FF. The
+top has no repair of hold on its routed wires, and the clock arrivals rise
+by a further 19.7 ps at SS from global to detailed routing. The routed top
+is pictured in ``doc/images/flaxen_bvh_routed.png`` (drawn by ``make top``).
 
 The flat timing check on the real top (scratch)
 -----------------------------------------------
 
-Detailed routing leaves no final database before this session's landing, so
-the flat timing check was tried on run 64's global route instead: the top's
+While detailed routing ran, the flat timing check was first tried on run
+64's global route: the top's
 netlist and a SPEF estimated from global routing
 (``estimate_parasitics -global_routing -spef_file``, written from
 ``5_1_grt.odb`` into a scratch folder), with the lane's routed netlist and
@@ -243,3 +257,46 @@ edge, in shift as in func. The run took 1,233 s with 4 threads.
 The same run with one loaded net taken out of the lane's SPEF (the first
 ``*D_NET``, a flop output with two loads) lists 4 unannotated drivers, one
 in each lane instance, and fails.
+
+Once detailed routing had ended, the same check ran on the routed top
+(scratch): the netlist written from ``5_2_route.odb`` and the SPEF that the
+timing ECO stage extracted from it, with the lane's of run 64 (1,165 s,
+4 threads). Every session has every driver annotated (0 unannotated, 0
+partial, 512 unloaded), no unconstrained endpoint or other ``check_setup``
+warning and all 60,568 registers clocked; it fails on timing alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup worst (ps)
+     - setup total (ns)
+     - hold worst (ps)
+     - hold total (ns)
+   * - func SS
+     - -293.9
+     - -1,123.4
+     - -79.3
+     - -27.9
+   * - func FF
+     - +21.6
+     - 0
+     - -104.6
+     - -148.4
+   * - shift SS
+     - +764.3
+     - 0
+     - -79.3
+     - -27.9
+   * - shift FF
+     - +846.2
+     - 0
+     - -104.6
+     - -148.4
+
+Hold across the levels is worse than in the top's own report (-62.0 ps at
+SS and -93.1 ps at FF), which times the lanes by their views.
+``make flat-timing`` on the final database of run 64 (commit ``9bb4295``)
+gave the same figures in its func session at SS (-293.9 ps setup, -79.3 ps
+hold, every driver annotated) and fails; its log
+(``build/flat_timing``) holds the other sessions.

@@ -727,11 +727,11 @@ parasitics. A dash marks a figure that the stage does not give.
    * - 64
      - ``e7be137``
      - ``flaxen_bvh``
-     - ``make top`` on commit ``5ad3d36``, 8 threads: synthesis (152,263 cells), placement with two repair rounds, clock stage, global route; detailed routing started
-     - -85.3 placed, -228.8 after the tree, -273.5 at global route
-     - -37,940 placed, -463,574 after the tree, -799,694 at global route
-     - 0.0 at SS and FF after the tree; -38.7 at SS and -68.9 at FF at global route
+     - ``make top`` on commit ``5ad3d36``, 8 threads: synthesis (152,263 cells), placement with two repair rounds, clock stage, global route, detailed route (1 h 45 min), final; then ``make flat-timing`` on commit ``9bb4295``
+     - -85.3 placed, -228.8 after the tree, -273.5 at global route, -293.9 routed (final stage's report)
+     - -37,940 placed, -463,574 after the tree, -799,694 at global route, -1,101,241 routed
+     - 0.0 at SS and FF after the tree; -38.7 at SS and -68.9 at FF at global route; -62.0 at SS and -93.1 at FF routed
      - 0
-     - -
-     - 175,450 cells with 7,876 hold buffers after the tree
+     - 0 after the eighth pass
+     - 175,450 cells with 7,876 hold buffers after the tree, 175,522 routed
      - ``ring-mend.rst``

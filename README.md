@@ -21,11 +21,15 @@ on the routed lane keeps the lane's outline, pins and pin order, changes
 
 The top on the current flow and RTL (run 64) places at -85.3 ps against
 -50 ps allowed, misses setup by 228.8 ps after its clock tree with hold met
-at SS and FF, and routes globally without overflow at -273.5 ps, with hold
-at -38.7 ps at SS and -68.9 ps at FF. Its worst path ends at an output
-buffer SRAM whose clock arrives 228.7 ps ahead of the fabric flop that
-drives it. Its detailed routing, final stage, sign-off and flat timing have
-not yet been run to the end. The last top judged by sign-off (run 42, on an
+at SS and FF, and routes without overflow and without a detailed routing
+violation. Routed, its final stage reads setup -293.9 ps at SS and hold
+-62.0 ps at SS and -93.1 ps at FF; no hold repair runs on its routed wires.
+Its worst path ends at an output buffer SRAM whose clock arrives about
+228 ps ahead of the fabric flop that drives it, because the clock stage
+sets the SRAMs' lead at the fast corner. The routed top is pictured in
+`doc/images/flaxen_bvh_routed.png`. Flat timing across both levels misses
+setup by 293.9 ps and hold by 79.3 ps at SS; sign-off has not been run on it.
+The last top judged by sign-off (run 42, on an
 earlier flow and RTL) missed setup by 343.9 ps and hold by 105.8 ps. The
 top has no layout ECO or metal patch of its own: its databases come from the
 flow's stages alone. Open items stand in `signoff/pending`. The RTL was
@@ -56,10 +60,10 @@ parasitics.
 | mutants caught | 85% of all, 70% of control | lane 26 of 30; top 27 of 30 and control 19 of 20 by the main testbench (26 of 30 where the tool keeps mutant 27); the top's survivors are 0, 27, 29 and 109 | 13, 64 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 97.9% | CI |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs by sign-off, 1.71% and 1.59% by a scratch estimate with the grid of commit `30c5c7a`, the lanes' own power left out in both (estimates); the configuration now adds each lane's 54.87 mW, not yet run | 21, 42 |
-| routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at the lane, and at the top on an earlier flow; run 63's top ended detailed routing with 5 shorts of west-edge port pins with supply straps, and on run 64's pin placement no signal pin lies within 40 nm of a supply shape (own query); run 64's detailed routing not finished | 64, 42, 63 |
+| routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at the lane, and at the top on an earlier flow; run 64's top ends detailed routing with no violation (run 63: 5 shorts of west-edge port pins with supply straps), not yet judged by sign-off | 64, 42 |
 | top clock tree | built and repaired | -228.8 ps at SS after the tree, hold met at SS and FF with 7,876 hold buffers, registers at 700.8 ps against the lanes' 698.8 ps after 2 delay buffers; -273.5 ps and hold -38.7 ps at SS, -68.9 ps at FF at global route | 64 |
-| top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -343.9 ps at SS (fine clock gates' enables), hold -105.8 ps at SS and -93.2 ps at FF, by sign-off, on an earlier flow and RTL; the previous flow and RTL read -259.9 ps at SS and hold -4.6 ps at SS, -22.2 ps at FF in the final stage's own report; the current top is not yet routed | 42, 63 |
-| flat timing | met | not yet run on a routed top with the current check, which judges setup and hold at both corners in both modes; on run 64's global route with estimated parasitics (scratch): func setup -252.5 ps at SS, hold -32.8 ps at SS and -55.9 ps at FF, shift hold the same, every register clocked, and 472 partially annotated nets from the estimate; the earlier check, which judged setup at SS and hold at FF only, read func setup -259.9 ps, hold -24.3 ps, shift hold -10.3 ps on run 63's top | 64, 63 |
+| top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -293.9 ps at SS, hold -62.0 ps at SS and -93.1 ps at FF in the final stage's own report, not yet by sign-off; by sign-off on an earlier flow and RTL: setup -343.9 ps, hold -105.8 ps at SS and -93.2 ps at FF (run 42) | 64, 42 |
+| flat timing | met | func setup -293.9 ps and hold -79.3 ps at SS on run 64's final databases with the current check (every driver annotated, all registers clocked); at FF hold -104.6 ps, and shift the same, on the routed database before the final stage with the same SPEF (scratch) | 64 |
 | CI | about 20 minutes | 35 min (2,092 s) for the nine steps, from a clean clone of `5ad3d36` with an empty HOME (9 passed), beside the top's 8-thread placement | CI |
 
 The figures of runs 52 to 64 come from commits `69ee831` to `5ad3d36`; each
@@ -70,8 +74,8 @@ pictured in `doc/images/bvh_lane_routed.png`.
 
 Release 1.0 has not been made. A release is `make signoff` from a clean
 checkout of one commit, with `signoff run --release` passing on every
-configuration; the top on the current flow (run 64) is not yet routed, and
-the last routed tops miss their timing (runs 42 and 63).
+configuration; the routed top of the current flow (run 64) misses its
+timing and has not been through sign-off.
 What stands today:
 
 - Signed off: the lane (`signoff/bvh_lane.toml`, SIGNOFF PASS in run 49,
@@ -83,20 +87,19 @@ What stands today:
   been signed off on the ECO lane's views.
 - Open, each with its best figure in `signoff/pending`: the top's placed
   timing (-85.3 ps, run 64), its clock tree (-228.8 ps, run 64) and routed
-  timing (run 42 by sign-off; -259.9 ps in run 63's own report), its static
+  timing (run 42 by sign-off; -293.9 ps in run 64's own report), its static
   drop (2.335%, run 42), slew on the scan-enable net, clock slew behind the
   context gates, its record and flat timing, and two faults of run 63's
-  routed top that the flow now mends but no routed top has yet shown
-  mended: the 5 routing shorts at the top's west edge, and the top's scan
-  inputs 16 to 20, which read nothing in run 63's final netlist
-  (sign-off's structure check). On run 64's clock stage database each of
-  them reaches its chain (own query). `make top-check TOP_STAGE=6_final`
+  routed top that sign-off has not yet judged again: the 5 routing shorts
+  at the top's west edge, which run 64's detailed routing no longer has,
+  and the top's scan inputs 16 to 20, which read nothing in run 63's final
+  netlist (sign-off's structure check) and reach their chains on run 64's
+  clock stage database (own query). `make top-check TOP_STAGE=6_final`
   passed on run 63's final database (40 checks, and the bad case fails as
   expected).
 - Hand-off views: `make views-lane` and `make views-eco` build GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC by mode with a manifest into
-  `build/views/`; `make views-top` has not been run on a routed top of the
-  current flow.
+  `build/views/`; `make views-top` has not been run on run 64's routed top.
 
 ## Layout of the repository
 
@@ -136,7 +139,7 @@ machine image; `.ci/run` installs the distribution packages it needs.
 | `make scan-shift`, `make scan-shift-top` | the scan shift simulation through every chain of the lane, and of the top with the lanes' netlists |
 | `make top-check`, `make floorplan-check` | the floorplan targets of the top and of the lane |
 | `make clock-report` | clock skew and insertion at both levels |
-| `make flat-timing` | flat timing across both levels in both modes at SS and FF, setup and hold in each, failing on unannotated nets, unconstrained endpoints and unclocked registers and counting apart drivers whose net reaches no other pin (the project's own check; tried on a generated four-lane design and on run 64's global route, not yet on a routed top) |
+| `make flat-timing` | flat timing across both levels in both modes at SS and FF, setup and hold in each, failing on unannotated nets, unconstrained endpoints and unclocked registers and counting apart drivers whose net reaches no other pin (the project's own check) |
 | `make eco` | the parity ECO: the patched RTL and its synthesis, then the ECO's stages on a copy of the routed lane, to GDS in `build/eco/bvh_lane` |
 | `make parity-rtl`, `make parity` | the parity cases on the patched RTL and on the frozen RTL, where they must fail, and with the ECO lane's netlist |
 | `make eco-views`, `make eco-top`, `make flat-timing-eco`, `make scan-shift-eco` | the ECO lane's views for the top, the top's GDS with the ECO lane, flat timing and scan shift on it |
