@@ -296,7 +296,6 @@ warning and all 60,568 registers clocked; it fails on timing alone:
 
 Hold across the levels is worse than in the top's own report (-62.0 ps at
 SS and -93.1 ps at FF), which times the lanes by their views.
-``make flat-timing`` on the final database of run 64 (commit ``9bb4295``)
-gave the same figures in its func session at SS (-293.9 ps setup, -79.3 ps
-hold, every driver annotated) and fails; its log
-(``build/flat_timing``) holds the other sessions.
+``make flat-timing`` on the final databases of run 64 (commit ``9bb4295``,
+1,044 s) gave the same figures in all four sessions, every driver annotated
+and every register clocked, and fails on timing.
