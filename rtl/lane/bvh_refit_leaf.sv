@@ -236,11 +236,22 @@ module bvh_refit_leaf
   assign arrival_valid = ready_valid;
   assign arrival = {parent, side, far_prefix, far, ready_leaf, ready_box};
   assign idle = ~fetch_valid & ~hold_valid & ~ready_valid;
-
+  `ifndef SYNTHESIS logic reset_seen; initial reset_seen = 1'b0; `endif
   // a leaf root only occurs for one box, which skips refit
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n `ifndef SYNTHESIS && reset_seen `endif)
       leaf_not_root: assert (!(ready_valid & root));
   end
+
+`ifndef SYNTHESIS
+  // The checks above hold from the first reset on, not from power-up: from a
+  // random start the lane's reset input is high for some cycles before the
+  // reset reaches it. The flag is declared on the line above the checks and
+  // left out of synthesis, so that the synthesised netlist does not change.
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+`endif
 
 endmodule

@@ -87,12 +87,23 @@ module bvh_refit_queue #(
 
     assign entries[e] = value;
   end
-
+  `ifndef SYNTHESIS logic reset_seen; initial reset_seen = 1'b0; `endif
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n `ifndef SYNTHESIS && reset_seen `endif) begin
       no_overflow: assert (!(write_ring & ~from_ring & (stored == STORED_WIDTH'(RING))));
       no_underflow: assert (!(pop & ~head_valid));
     end
   end
+
+`ifndef SYNTHESIS
+  // The checks above hold from the first reset on, not from power-up: from a
+  // random start the lane's reset input is high for some cycles before the
+  // reset reaches it. The flag is declared on the line above the checks and
+  // left out of synthesis, so that the synthesised netlist does not change.
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+`endif
 
 endmodule

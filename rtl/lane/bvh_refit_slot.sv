@@ -436,14 +436,25 @@ module bvh_refit_slot #(
     else if (t_valid & flag)
       complete[t_address] <= 1'b1;
   end
-
+  `ifndef SYNTHESIS logic reset_seen; initial reset_seen = 1'b0; `endif
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n `ifndef SYNTHESIS && reset_seen `endif) begin
       hit_on_flag: assert (!(hit & ~flag));
       never_third: assert (!(t_valid & complete[t_address]));
       write_room: assert (!(arrival_valid & (write_budget == 4'd0)));
       climb_room: assert (!(arrival_valid & ~climb_pop & (climb_budget == 4'd0)));
     end
   end
+
+`ifndef SYNTHESIS
+  // The checks above hold from the first reset on, not from power-up: from a
+  // random start the lane's reset input is high for some cycles before the
+  // reset reaches it. The flag is declared on the line above the checks and
+  // left out of synthesis, so that the synthesised netlist does not change.
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+`endif
 
 endmodule
