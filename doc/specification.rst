@@ -947,11 +947,11 @@ Changes after the freeze:
        change (done with 0x00000000 for ``ID``)
    * - ``f1d0e26``
      - the lane's refit checks (refit, leaf, queue and slot) are checked
-       only once the lane's reset has been asserted, through a flag
-       ``reset_seen`` that starts at 0 in simulation, as the top's since
-       ``1473a94``. The flag is left out of synthesis. No logic change; the
-       lane's and the top's synthesised netlists are the same files as
-       before.
+       only once the lane has been in reset for 8 cycles, the shortest
+       reset, through a flag ``reset_seen`` that starts at 0 in simulation
+       (the count of 8 came with the next commit). The flag and its count
+       are left out of synthesis. No logic change; the lane's and the top's
+       synthesised netlists are the same files as before.
      - the top's sign-off on run 64 simulates the lane as RTL under the
        top's synthesised netlist, and from the third random start
        ``never_third`` failed at 2 ns in all twelve tests, with the lane's
