@@ -945,14 +945,3 @@ Changes after the freeze:
        reads of ``ID`` and ``STATUS`` with a core reset 0 to 40 ``clk``
        cycles after the command byte and fails on the RTL before this
        change (done with 0x00000000 for ``ID``)
-   * - ``f1d0e26``, ``42d604e``
-     - the lane's refit checks (refit, leaf, queue and slot) are checked
-       only once the lane has been in reset for 8 cycles, the shortest
-       reset, through a flag ``reset_seen`` that starts at 0 in simulation
-       (the first commit opened them after one cycle). The flag and its count
-       are left out of synthesis. No logic change; the lane's and the top's
-       synthesised netlists are the same files as before.
-     - the top's sign-off on run 64 simulates the lane as RTL under the
-       top's synthesised netlist, and from the third random start
-       ``never_third`` failed at 2 ns in all twelve tests, with the lane's
-       reset input high before the reset had reached it

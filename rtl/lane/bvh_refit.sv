@@ -316,11 +316,11 @@ module bvh_refit
   // status
   assign done = leaf_done & ~refit_start;
   assign idle = leaf_idle & ~|source_valid & &slot_idle & (credits == 3'(QUEUE_DEPTH)) & ~refit_start;
-  `ifndef SYNTHESIS logic reset_seen; initial reset_seen = 1'b0; `endif
+
   // Both children of a parent go to the slot of its parity, which takes one
   // arrival a cycle, so two arrivals never meet at one parent in one cycle.
   always @(posedge clk) begin
-    if (rst_n `ifndef SYNTHESIS && reset_seen `endif) begin
+    if (rst_n) begin
       one_arrival_per_parent: assert (!(slot_valid[0] & slot_valid[1] & (slot_parent[0] == slot_parent[1])));
       own_parent_0: assert (!(slot_valid[0] & ((slot_parent[0][0] != 1'b0) | (slot_parent[0][10:9] != lane))));
       own_parent_1: assert (!(slot_valid[1] & ((slot_parent[1][0] != 1'b1) | (slot_parent[1][10:9] != lane))));
@@ -329,23 +329,5 @@ module bvh_refit
       credits_in_range: assert (credits <= 3'(QUEUE_DEPTH));
     end
   end
-
-`ifndef SYNTHESIS
-  // The checks above hold once the lane has been in reset for 8 cycles, the
-  // specification's shortest reset, and not from power-up. From a random
-  // start the four registers that bring the core reset from its pin to here
-  // hold random values for up to four cycles, so one cycle of reset can be
-  // followed by one out of it before the reset has reached the lane. The flag
-  // is declared on the line above the checks, and both registers are left
-  // out of synthesis, so that the synthesised netlist does not change.
-  int reset_cycles;
-  initial reset_cycles = 0;
-
-  always @(posedge clk) begin
-    reset_cycles <= rst_n ? 0 : (reset_cycles < 8 ? reset_cycles + 1 : reset_cycles);
-    if (!rst_n && reset_cycles >= 7)
-      reset_seen <= 1'b1;
-  end
-`endif
 
 endmodule

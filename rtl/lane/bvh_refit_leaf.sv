@@ -236,29 +236,11 @@ module bvh_refit_leaf
   assign arrival_valid = ready_valid;
   assign arrival = {parent, side, far_prefix, far, ready_leaf, ready_box};
   assign idle = ~fetch_valid & ~hold_valid & ~ready_valid;
-  `ifndef SYNTHESIS logic reset_seen; initial reset_seen = 1'b0; `endif
+
   // a leaf root only occurs for one box, which skips refit
   always @(posedge clk) begin
-    if (rst_n `ifndef SYNTHESIS && reset_seen `endif)
+    if (rst_n)
       leaf_not_root: assert (!(ready_valid & root));
   end
-
-`ifndef SYNTHESIS
-  // The checks above hold once the lane has been in reset for 8 cycles, the
-  // specification's shortest reset, and not from power-up. From a random
-  // start the four registers that bring the core reset from its pin to here
-  // hold random values for up to four cycles, so one cycle of reset can be
-  // followed by one out of it before the reset has reached the lane. The flag
-  // is declared on the line above the checks, and both registers are left
-  // out of synthesis, so that the synthesised netlist does not change.
-  int reset_cycles;
-  initial reset_cycles = 0;
-
-  always @(posedge clk) begin
-    reset_cycles <= rst_n ? 0 : (reset_cycles < 8 ? reset_cycles + 1 : reset_cycles);
-    if (!rst_n && reset_cycles >= 7)
-      reset_seen <= 1'b1;
-  end
-`endif
 
 endmodule

@@ -436,32 +436,14 @@ module bvh_refit_slot #(
     else if (t_valid & flag)
       complete[t_address] <= 1'b1;
   end
-  `ifndef SYNTHESIS logic reset_seen; initial reset_seen = 1'b0; `endif
+
   always @(posedge clk) begin
-    if (rst_n `ifndef SYNTHESIS && reset_seen `endif) begin
+    if (rst_n) begin
       hit_on_flag: assert (!(hit & ~flag));
       never_third: assert (!(t_valid & complete[t_address]));
       write_room: assert (!(arrival_valid & (write_budget == 4'd0)));
       climb_room: assert (!(arrival_valid & ~climb_pop & (climb_budget == 4'd0)));
     end
   end
-
-`ifndef SYNTHESIS
-  // The checks above hold once the lane has been in reset for 8 cycles, the
-  // specification's shortest reset, and not from power-up. From a random
-  // start the four registers that bring the core reset from its pin to here
-  // hold random values for up to four cycles, so one cycle of reset can be
-  // followed by one out of it before the reset has reached the lane. The flag
-  // is declared on the line above the checks, and both registers are left
-  // out of synthesis, so that the synthesised netlist does not change.
-  int reset_cycles;
-  initial reset_cycles = 0;
-
-  always @(posedge clk) begin
-    reset_cycles <= rst_n ? 0 : (reset_cycles < 8 ? reset_cycles + 1 : reset_cycles);
-    if (!rst_n && reset_cycles >= 7)
-      reset_seen <= 1'b1;
-  end
-`endif
 
 endmodule
