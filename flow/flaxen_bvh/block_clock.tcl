@@ -8,33 +8,70 @@ source $project/flow/$level/gate_push.tcl
 # every leaf (1,027 of them) spread the enables too far and ended at
 # -313.7 ps. Then every register of clk is brought to the latest
 # (tree_balance.tcl), starting from 30 ps a delay buffer.
+#
+# The tree is built on M5's resistance (clock_tree.tcl), but the routed top
+# of run 64 took its registers' clock 46 to 161 ps later at SS than that
+# estimate, by register (1st to 99th percentile, standard deviation 26.7 ps),
+# which left 125 ps between the registers that the balance had set within
+# 37 ps. On the same database, the placement estimate with 36 ohm and
+# 0.160 fF a micron for clock wires came within 17.9 ps of the routed
+# arrivals (standard deviation; a scratch comparison of eight settings). The
+# gates' copies, the balance, the SRAMs' and the lanes' branches and this
+# stage's repairs therefore all work on that estimate.
+set_wire_rc -clock -resistance 0.036 -capacitance 0.160
+estimate_parasitics -placement
 gate_push 0 2
 tree_balance [[$block findBTerm clk] getNet] 30.0
 estimate_parasitics -placement
 
 # The registers have moved, so each SRAM's target is taken again from the
-# registers that drive it, with the same lead as the tree stage's.
+# registers that drive it, now at the slow corner. The tree stage sets it at
+# the fast corner, where an SRAM's short branch and the registers' branches
+# with their delay buffers scale differently: in run 64, u_obuf0's SRAM stood
+# 40 ps before its drivers at FF and 227.6 ps before them at SS after the
+# tree. At SS the SRAM is now set the lead before its drivers; at FF it may
+# come at most ram_fast_late after them, and hold repair pays for that.
+set ram_fast_late 50
+proc ram_clock_at {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+# Arrivals are read only once timing has been brought up to date: without
+# it, run 65's first clock stage read no arrival at any start and kept the
+# tree stage's targets. Run 64's stage read them the same way and printed no
+# SRAM delay buffer.
+sta::worst_slack_cmd max
 set retargeted {}
 foreach item $ram_targets {
   lassign $item ram_index ram_name ram_net ram_x ram_y ram_target
-  set total 0.0
+  set slow_total 0.0
+  set fast_total 0.0
   set count 0
   foreach start [get_fanin -to [get_pins $ram_name/*_in*] -startpoints_only -flat] {
-    # a start without an arrival of clk at the fast corner is left out (the
+    # a start without an arrival of clk at both corners is left out (the
     # first run of this loop stopped on one)
     if {![get_property $start is_register_clock]} {
       continue
     }
-    set times [::clock_arrival::at_vertex [lindex [$start vertices] 0] rise]
-    if {[dict exists $times clk fast]} {
-      set total [expr {$total + [sta::time_sta_ui [dict get $times clk fast]]}]
+    set slow [ram_clock_at $start slow]
+    set fast [ram_clock_at $start fast]
+    if {$slow ne "" && $fast ne ""} {
+      set slow_total [expr {$slow_total + $slow}]
+      set fast_total [expr {$fast_total + $fast}]
       incr count
     }
   }
-  if {$count > 0} {
-    set ram_target [expr {$total / $count - $ram_clock_lead}]
+  if {$count == 0} {
+    error "clock: no register that drives $ram_name has an arrival at both corners"
   }
-  lappend retargeted [list $ram_index $ram_name $ram_net $ram_x $ram_y $ram_target]
+  set ram_target [expr {$slow_total / $count - $ram_clock_lead}]
+  set ram_fast_limit [expr {$fast_total / $count + $ram_fast_late}]
+  puts [format "clock: %s drivers at %.1f ps at SS and %.1f ps at FF, target %.1f ps at SS" \
+    $ram_name [expr {$slow_total / $count}] [expr {$fast_total / $count}] $ram_target]
+  lappend retargeted [list $ram_index $ram_name $ram_net $ram_x $ram_y $ram_target $ram_fast_limit]
 }
 set ram_targets $retargeted
 
@@ -80,20 +117,26 @@ foreach item $blocks {
 }
 detailed_placement
 
-# An SRAM that is still early after its buffer has taken the latest tree net
-# near it gets delay buffers ahead of that buffer (run 50: u_obuf1 stood
-# 73 ps before its target at the fast corner, with no later net within
-# reach). A buffer that passes the target by more than it helped comes out.
-# The loop keeps to names of its own, since the script goes on to use root,
-# index and net.
+# An SRAM that is early at SS gets delay buffers ahead of its buffer (run
+# 50: u_obuf1 stood 73 ps before its target, with no later net within
+# reach). A buffer that passes the target by more than it helped, or that
+# takes the SRAM past its limit at FF, comes out. The loop keeps to names of
+# its own, since the script goes on to use root, index and net.
+proc ram_clock_pin {name} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set pin [get_pins $name/clk]
+  return [list [ram_clock_at $pin slow] [ram_clock_at $pin fast]]
+}
 set ram_delay_master [[ord::get_db] findMaster $delay_buffer]
 foreach item $ram_targets {
-  lassign $item ram_index ram_name ram_net ram_x ram_y ram_target
+  lassign $item ram_index ram_name ram_net ram_x ram_y ram_target ram_fast_limit
   set ram_buffer [$block findInst ram_clock_buffer_$ram_index]
   lassign [$ram_buffer getLocation] buffer_x buffer_y
-  set early [expr {$ram_target - [ram_arrival $ram_name]}]
+  lassign [ram_clock_pin $ram_name] slow fast
+  set early [expr {$ram_target - $slow}]
   set added 0
-  while {$early >= $balance_step && $added < 8} {
+  while {$early >= $balance_step && $added < 12} {
     set ram_input [[$ram_buffer findITerm A] getNet]
     set ram_delay [odb::dbInst_create $block $ram_delay_master ram_delay_buffer_${ram_index}_$added]
     $ram_delay setLocation $buffer_x $buffer_y
@@ -104,8 +147,9 @@ foreach item $ram_targets {
     [$ram_delay findITerm A] connect $ram_input
     [$ram_delay findITerm Y] connect $ram_delay_net
     [$ram_buffer findITerm A] connect $ram_delay_net
-    set after [expr {$ram_target - [ram_arrival $ram_name]}]
-    if {-$after > $early} {
+    lassign [ram_clock_pin $ram_name] slow fast
+    set after [expr {$ram_target - $slow}]
+    if {-$after > $early || $fast > $ram_fast_limit} {
       [$ram_buffer findITerm A] disconnect
       odb::dbInst_destroy $ram_delay
       odb::dbNet_destroy $ram_delay_net
@@ -115,9 +159,9 @@ foreach item $ram_targets {
     set early $after
     incr added
   }
-  if {$added > 0} {
-    puts [format "clock: %s behind %d delay buffers, %.1f ps from its target" $ram_name $added $early]
-  }
+  lassign [ram_clock_pin $ram_name] slow fast
+  puts [format "clock: %s behind %d delay buffers, %.1f ps before its target at SS, %.1f ps at FF against at most %.1f" \
+    $ram_name $added $early $fast $ram_fast_limit]
 }
 
 proc lane_pin_arrival {} {
@@ -223,12 +267,22 @@ for {set round 0} {$round < 8 && $remaining >= $balance_step} {incr round} {
   }
   # past the balance: the newest buffers out until the early side is early
   # again, or within the step; the chain then stands within a buffer's
-  # delay of the balance, and no further buffer can bring it nearer
+  # delay of the balance, and no further buffer can bring it nearer. A
+  # buffer whose removal leaves the sides further apart than it did goes
+  # back in (run 65's first clock stage took out its one buffer of 66.4 ps,
+  # 11.0 ps past the balance, and left the lanes 55.4 ps late).
   if {$remaining < -$balance_step} {
     while {$remaining < -$balance_step && [llength $chain] > 0} {
+      set passed $remaining
       remove_delay
       set offset [balance_offset]
       set remaining [expr {$early_side eq "lanes" ? $offset : -$offset}]
+      if {abs($remaining) > abs($passed)} {
+        add_delay
+        set offset [balance_offset]
+        set remaining [expr {$early_side eq "lanes" ? $offset : -$offset}]
+        break
+      }
     }
     break
   }
