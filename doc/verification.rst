@@ -831,3 +831,24 @@ Known weaknesses
   A design that left a non-zero ``SCRATCH`` after such a reset would pass
   them. This was found by reading the testbench against the plan, not by a
   run.
+
+* At the top the sign-off tool simulates each lane as its RTL under the top's
+  synthesised netlist, and the lane's refit checks (``bvh_refit``,
+  ``bvh_refit_leaf``, ``bvh_refit_queue``, ``bvh_refit_slot``) hold whenever
+  the lane's reset input is high. From a random start the four registers
+  that bring the core reset from its pin to the lane hold random values for
+  up to four cycles, so these checks read random state before the reset has
+  reached the lane: in the top's sign-off on run 64, ``never_third`` stops
+  every run of the synthesised netlist from the third random start at 2 ns.
+  In a scratch RTL run of the same bench (test ``registers``) it stopped the
+  run from random start 2 at 1 ns and passed starts 1 and 3 to 8 and all
+  ones. Checks that open after 8 cycles of reset (the shortest reset)
+  passed starts 1 to 16 and all ones in that scratch run, but they need a
+  flag that either changes the lane's synthesised netlist (own synthesis:
+  the cells come out in another order, so the signed-off lane and its
+  parity ECO would be rebuilt) or stands behind a switch that keeps it out
+  of synthesis, which the sign-off tool's design check refuses. They wait
+  for the lane's next rebuild; the failure stands in ``signoff/pending``.
+  The top's own checks open after a single cycle of reset (``reset_seen``,
+  commit ``1473a94``) and can be opened the same way by a random start;
+  they passed in every run of that sign-off.

@@ -299,3 +299,154 @@ SS and -93.1 ps at FF), which times the lanes by their views.
 ``make flat-timing`` on the final databases of run 64 (commit ``9bb4295``,
 1,044 s) gave the same figures in all four sessions, every driver annotated
 and every register clocked, and fails on timing.
+
+Sign-off of run 64's top
+------------------------
+
+``signoff run signoff/flaxen_bvh.toml -j 6`` on run 64's final databases
+(commit ``efcf9e0``; the flow and RTL of the databases are those of
+``5ad3d36``, later commits change documents, records, the flat timing check
+and, reverted, assertion code). The lane had been signed off again just
+before on the same commit (``signoff run signoff/bvh_lane.toml -j 4``:
+SIGNOFF PASS, 29 passed, 33 minutes), since the levels check reads that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, bench (16 of 16), design, coverage, equiv, rtl, grid,
+       power, mutants, placement, crossings (8 of 8), macros, parasitics,
+       corners, lvs, drc
+     - pass; drc ran on 378 of the die's 1,890 windows, and its 238,872
+       markers lie in 17 rules that stock blocks break too
+   * - structure
+     - 7 of 8: the only failure is that nothing fails under the pending row
+       for run 63's unread scan inputs any more, so the row comes out
+   * - gatesim
+     - fail, 12 of 24: every run of the synthesised netlist from the third
+       random start stops at 2 ns on the lane RTL's ``never_third``
+       (``u_u_lane2.u_refit.g_slot[0].u_slot``); the final netlist's runs
+       and the other starts pass (section below)
+   * - ir
+     - open: 2.977% on VDD at ``u_lane3`` (358.2, 103.1 um) and 2.893% on
+       VSS at ``u_lane0`` (79.0, 313.1 um), now with each lane's 54.87 mW
+       drawn through the top's grid
+   * - electrical
+     - open, 7 of 13: 91 pins over the 0.32 ns slew limit at SS (12 at TT,
+       40 at FF) in both modes, worst 0.513 ns at ``clkbuf_0_ring_clk/A``,
+       the first buffer of ``ring_clk`` after its port
+   * - slack
+     - open, 28 of 36: setup -293.9 ps at SS in func (11,013 of 48,698
+       endpoints, 1,107 ns in all, from
+       ``u_packer.g_context[8]...bundle_count[1]`` to
+       ``u_packer.g_list[2].u_list.top_entry[23]``), -5.8 ps at TT
+       (one endpoint), met at FF; hold -60.8 ps at SS, -81.1 ps at TT and
+       -95.9 ps at FF (4,359 endpoints), the same in shift, worst from
+       ``u_lane0/xo_data[96]`` into a crossbar queue slot
+
+The gate-level failure from a random start
+------------------------------------------
+
+At the top the tool simulates each lane as its RTL under the top's
+synthesised netlist. The lane's refit checks hold whenever the lane's reset
+input is high, and from a random start the four registers between the core
+reset pin and the lane (the synchroniser's two stages, the top's stage and
+the lane's) hold random values for up to four cycles. From the third random
+start the lane's reset input is high in such a cycle, with the refit
+slot's state random, and ``never_third`` stops the run. Run 42's sign-off
+passed 24 of 24 on an earlier draw of the same kind. A scratch RTL build of
+the top's bench (the tool's command line, test ``registers``) stopped the
+same way from random start 2 at 1 ns and passed starts 1 and 3 to 8 and
+all ones.
+
+Two mends were tried and taken back (commits ``f1d0e26``, ``42d604e``,
+reverted in ``efcf9e0``). A flag that opens the checks after 8 cycles of
+reset (the shortest reset) passed test ``registers`` from random starts 1
+to 16 and all ones in the scratch build. Written as plain RTL, the flag is
+synthesised and removed again, and the lane's synthesised netlist is no
+longer the same file (own synthesis, ``cmp``: its cells come out in
+another order), so the signed-off lane and its parity ECO would be built
+again. Kept out of synthesis behind ``ifndef SYNTHESIS``, the netlists of
+the lane and the top stayed byte for byte the same, but the tool's design
+check refuses it (``rtl/tool_switches: 12 places where one tool reads
+other code than another``; only assertions may stand behind such a
+switch). Neither Verilator nor the synthesis front end accepts a sequence
+with repetition (``!rst_n [*8] ##1 rst_n [*1:$]``), which would have said
+the same in assertions alone. The failure stays in ``signoff/pending`` until
+the lane is next built.
+
+Run 65: the clock stage on a routed clock wire estimate (scratch build)
+-----------------------------------------------------------------------
+
+Run 64's routed top was read in scratch sessions on its final databases
+(own scripts, not in the repository):
+
+* Register clock arrivals at SS on the extracted SPEF spread from 729.6 to
+  854.8 ps (1st to 99th percentile), where the clock stage's own estimate
+  (M5's resistance) on its database put them within 677.8 to 715.1 ps.
+  Per register, routing added 43.4 to 156.0 ps (standard deviation
+  26.7 ps), most in the packer's assembler (+148 ps on average) and least
+  in the fabric interface (+51 ps).
+* The placement estimate of the final database with eight settings of the
+  clock wires' resistance and capacitance against the routed arrivals: 36
+  ohm and 0.160 fF a micron came within 3.4 ps on average and 17.9 ps
+  standard deviation at SS (M5's 19.3 ohm and 0.172 fF: 82.4 and 26.7 ps;
+  the other six 16.3 to 20.6 ps, with means 32 to 50 ps off).
+* The SRAMs' clocks at SS against the mean of their drivers: ``u_obuf0``
+  610.9 against 760.5 ps, ``u_obuf1`` 635.2 against 759.9 ps, and the
+  stack SRAM 870.2 against 758.7 ps; at FF 387.9 against 471.3 ps for
+  ``u_obuf0``, 83 ps ahead where the stage aims at 40.
+
+The worst setup path of the final stage has 216 ps between its launch
+(912.7 ps) and capture (696.8 ps) clocks. Reading ``block_clock.tcl``
+against its log showed that the step which takes each SRAM's target again
+after the balance read no arrival at any start, since timing had not been
+brought up to date, and so kept the tree stage's fast-corner targets; no
+SRAM got a delay buffer in run 64.
+
+The clock stage of run 65 (``flow/flaxen_bvh/block_clock.tcl``, commit ``c31f6c4``) works on
+the routed estimate for clock wires (36 ohm, 0.160 fF a micron) from the
+gates' copies on, brings timing up to date before the SRAMs' targets are
+taken, sets each SRAM's target 40 ps before its drivers' mean at SS, with
+delay buffers until it is reached while the SRAM stays at most 50 ps after
+its drivers at FF, and keeps the delay buffer in front of the registers
+when taking it out would leave the two sides further apart. It ran in a
+scratch build folder from run 64's placement (``make -o 3_place.odb``,
+8 threads, alongside the sign-off), with the lane of run 64:
+
+* The balance brought the registers to 760.5 ps at SS in four rounds
+  (1,529 delay buffers; run 64: 657.5 ps, 1,039). The SRAMs' drivers stood
+  at 736.1 to 741.6 ps at SS and 493 to 495 ps at FF; ``u_obuf0`` took 4
+  delay buffers (10.2 ps before its target at SS, 467.5 ps at FF against at
+  most 543.0), ``u_obuf1`` 3, and the stack SRAM none, as it already stood
+  93.5 ps after its target. The balance in front of the registers ended
+  1.6 ps from the lanes with one buffer, where the first try of this stage
+  took that buffer out again and left the lanes 55.4 ps late.
+* Hold repair inserted 12,291 buffers (run 64: 7,876) and left -31.2 ps at
+  FF on the fabric's response registers (RSZ-0064). The stage took 3,554 s
+  and reads, on the new estimate::
+
+    cells 180359   buffers 42314   utilisation_pct 85.9
+    slow_setup_wns_ps -211.3   slow_setup_tns_ps -532623.2   slow_hold_wns_ps 0.0   fast_hold_wns_ps -31.2
+    slow_clock_mean_ps 799.2   fast_clock_mean_ps 525.9
+
+* Global routing (620 s) has no overflow::
+
+    cells 180442   buffers 42397
+    slow_setup_wns_ps -224.4   slow_setup_tns_ps -596119.2   slow_hold_wns_ps -18.7   fast_hold_wns_ps -32.1
+    slow_clock_mean_ps 763.3   fast_clock_mean_ps 477.0
+
+  against run 64's -273.5 ps, TNS -799.7 ns and hold -38.7 and -68.9 ps at
+  the same stage. The worst path still ends at ``u_obuf0.u_ram/ce_in`` from
+  ``u_fabric.response_tag_q[3]``, whose clock (831.1 ps) is 68 ps later than
+  the registers' mean: the SRAM now stands 182.7 ps before it, against
+  228.7 ps. A target set on the mean of 511 drivers leaves the late ones
+  short; the next change is to set it on the drivers of the failing paths.
+  The worst hold endpoint is a crossbar queue slot fed by a lane
+  (-32.1 ps at FF).
+
+Detailed routing of run 65 was started beside the sign-off, paused by a
+watch script 13 minutes in (30% of its first pass) when memory ran short, and
+stopped an hour later, since the sign-off left too little memory for both;
+run 65 has no routed database.

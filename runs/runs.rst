@@ -735,3 +735,25 @@ parasitics. A dash marks a figure that the stage does not give.
      - 0 after the eighth pass
      - 175,450 cells with 7,876 hold buffers after the tree, 175,522 routed
      - ``ring-mend.rst``
+   * - 64
+     - ``e7be137``
+     - ``flaxen_bvh``
+     - ``signoff run signoff/flaxen_bvh.toml -j 6`` on run 64's final databases (commit ``efcf9e0``), after the lane's sign-off again on the same commit (SIGNOFF PASS, 29 passed)
+     - -293.9 at SS, -5.8 at TT, met at FF (sign-off)
+     - -1,107,000 at SS
+     - -60.8 at SS, -81.1 at TT, -95.9 at FF in both modes
+     - -
+     - drc passes (378 of 1,890 windows)
+     - gatesim 12 of 24 (lane RTL checks before reset, third random start); ir 2.977% and 2.893%; slew, clock slew and port skew open
+     - ``ring-mend.rst``
+   * - 65
+     - ``e7be137``
+     - ``flaxen_bvh``
+     - clock stage of commit ``c31f6c4`` (routed clock wire estimate, SRAM targets at SS) and global route in a scratch build from run 64's placement, 8 threads; detailed routing stopped for memory
+     - -211.3 after the tree (new estimate), -224.4 at global route
+     - -532,623 after the tree, -596,119 at global route
+     - 0.0 at SS and -31.2 at FF after the tree (RSZ-0064); -18.7 at SS and -32.1 at FF at global route
+     - 0
+     - -
+     - 180,359 cells with 12,291 hold buffers after the tree, 180,442 at global route
+     - ``ring-mend.rst``
