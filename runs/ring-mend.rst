@@ -344,6 +344,33 @@ SIGNOFF PASS, 29 passed, 33 minutes), since the levels check reads that run.
        (one endpoint), met at FF; hold -60.8 ps at SS, -81.1 ps at TT and
        -95.9 ps at FF (4,359 endpoints), the same in shift, worst from
        ``u_lane0/xo_data[96]`` into a crossbar queue slot
+   * - clocks
+     - open, 11 of 16: clock slew at TT 135.3 ps against 60 ps at a packer
+       context slot register behind its gate (888 of 23,517 clock pins over,
+       both modes); port skew 59.1 ps at SS, 60.6 ps at TT and 60.8 ps at
+       FF against 50 ps at ``u_control.desc_q[66]`` (81 of 1,038 port
+       registers over)
+   * - sdc, exceptions, constrained, levels
+     - pass; levels reads the lane's sign-off of the same commit
+   * - routing
+     - 6 of 7: the only failure is that nothing fails under the pending row
+       for run 63's west-edge shorts any more, so the row comes out
+   * - goals
+     - fail, 1 of 2: die area 180,954.8 um2 against at most 180,000 um2
+       (437.184 x 413.910 um). The spine's width follows the synthesised
+       area at 44% utilisation, and run 64's synthesis (152,263 cells) made
+       the die 1.3 um wider than the 435.888 um for which the supply bumps
+       were laid out
+   * - record
+     - open: ``runs/signoff.csv`` has no row for the top
+
+The run ended ``SIGNOFF FAIL flaxen_bvh (not signed off): 21 passed;
+failed: gatesim, structure, routing, goals; open: ir, slack, clocks,
+electrical, record`` about 3 hours after it started (10,878 s for its longest check,
+routing), with ``power_mw=268.01`` and ``wire_length_um=2.0148e+06``.
+Structure and routing fail only on the two pending rows that no longer
+have anything under them; both rows are taken out. Gatesim and the die
+area are new rows in ``signoff/pending``.
 
 The gate-level failure from a random start
 ------------------------------------------

@@ -744,7 +744,7 @@ parasitics. A dash marks a figure that the stage does not give.
      - -60.8 at SS, -81.1 at TT, -95.9 at FF in both modes
      - -
      - drc passes (378 of 1,890 windows)
-     - gatesim 12 of 24 (lane RTL checks before reset, third random start); ir 2.977% and 2.893%; slew, clock slew and port skew open
+     - SIGNOFF FAIL, 21 passed: gatesim 12 of 24 (lane RTL checks before reset, third random start), die area 180,955 um2 over 180,000; ir 2.977% and 2.893%, slew, clock slew and port skew open; routing and structure pass but for their old pending rows
      - ``ring-mend.rst``
    * - 65
      - ``e7be137``

@@ -19,23 +19,29 @@ passed, run 64 from an empty build folder; first in run 49). The parity ECO
 on the routed lane keeps the lane's outline, pins and pin order, changes
 0.596% of its cells and signs off (SIGNOFF PASS, 29 passed, run 57).
 
-The top on the current flow and RTL (run 64) places at -85.3 ps against
--50 ps allowed, misses setup by 228.8 ps after its clock tree with hold met
-at SS and FF, and routes without overflow and without a detailed routing
-violation. Routed, its final stage reads setup -293.9 ps at SS and hold
--62.0 ps at SS and -93.1 ps at FF; no hold repair runs on its routed wires.
-Its worst path ends at an output buffer SRAM whose clock arrives about
-228 ps ahead of the fabric flop that drives it, because the clock stage
-sets the SRAMs' lead at the fast corner. The routed top is pictured in
-`doc/images/flaxen_bvh_routed.png`. Flat timing across both levels misses
-setup by 293.9 ps and hold by 79.3 ps at SS; sign-off has not been run on it.
-The last top judged by sign-off (run 42, on an
-earlier flow and RTL) missed setup by 343.9 ps and hold by 105.8 ps. The
-top has no layout ECO or metal patch of its own: its databases come from the
-flow's stages alone. Open items stand in `signoff/pending`. The RTL was
-frozen at commit `4a105a4`; the top's packer, control, clock gates, fabric
-interface and ring node have changed since, each change listed with its
-reason and proof in the specification's RTL freeze section.
+The top on the RTL of run 64 places at -85.3 ps against -50 ps allowed,
+misses setup by 228.8 ps after its clock tree with hold met at SS and FF,
+and routes without overflow and without a detailed routing violation.
+Sign-off on run 64's routed top (commit `efcf9e0`) passes the source,
+netlist, LVS, DRC (sampled windows), constraint and crossing checks and
+fails or stands open on: setup -293.9 ps at SS, hold -60.8 ps at SS and
+-95.9 ps at FF; static drop 2.977% with the lanes' own power drawn through
+the top's grid; slew, clock slew and port skew; and gate-level simulation
+of the synthesised netlist from one random start, where the lane's RTL
+checks read state before the reset has reached the lane. The worst setup
+paths come from clock skew that routing adds to a tree balanced on an
+estimate of clock wires that was too low (43 to 156 ps by register). The
+clock stage now works on an estimate fitted to run 64's routed wires and
+sets the SRAMs' clocks at the slow corner (commit `c31f6c4`); its run 65
+reads -224.4 ps with hold -18.7 and -32.1 ps at global route, against
+run 64's -273.5, -38.7 and -68.9 ps, and has not been routed. The routed
+top of run 64 is pictured in `doc/images/flaxen_bvh_routed.png`. Flat
+timing across both levels misses setup by 293.9 ps and hold by 79.3 ps at
+SS. The top has no layout ECO or metal patch of its own: its databases
+come from the flow's stages alone. Open items stand in `signoff/pending`.
+The RTL was frozen at commit `4a105a4`; the top's packer, control, clock
+gates, fabric interface and ring node have changed since, each change
+listed with its reason and proof in the specification's RTL freeze section.
 
 ## Targets and results
 
@@ -59,14 +65,14 @@ parasitics.
 | cells | about 124,000 | 62,250 a lane and 152,263 at the top after synthesis | 52, 64 |
 | mutants caught | 85% of all, 70% of control | lane 26 of 30; top 27 of 30 and control 19 of 20 by the main testbench (26 of 30 where the tool keeps mutant 27); the top's survivors are 0, 27, 29 and 109 | 13, 64 |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 97.9% | CI |
-| static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.335% on VDD and 2.188% on VSS at the spine's SRAMs by sign-off, 1.71% and 1.59% by a scratch estimate with the grid of commit `30c5c7a`, the lanes' own power left out in both (estimates); the configuration now adds each lane's 54.87 mW, not yet run | 21, 42 |
-| routing, DRC, LVS | clean | routing, DRC (sampled windows) and LVS pass in sign-off at the lane, and at the top on an earlier flow; run 64's top ends detailed routing with no violation (run 63: 5 shorts of west-edge port pins with supply straps), not yet judged by sign-off | 64, 42 |
-| top clock tree | built and repaired | -228.8 ps at SS after the tree, hold met at SS and FF with 7,876 hold buffers, registers at 700.8 ps against the lanes' 698.8 ps after 2 delay buffers; -273.5 ps and hold -38.7 ps at SS, -68.9 ps at FF at global route | 64 |
-| top setup and hold, routed | met at 1.0 GHz, SS and FF | setup -293.9 ps at SS, hold -62.0 ps at SS and -93.1 ps at FF in the final stage's own report, not yet by sign-off; by sign-off on an earlier flow and RTL: setup -343.9 ps, hold -105.8 ps at SS and -93.2 ps at FF (run 42) | 64, 42 |
+| static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.977% on VDD at `u_lane3` and 2.893% on VSS at `u_lane0` by sign-off, with each lane's 54.87 mW drawn through the top's grid (an estimate: the lanes' and SRAMs' power from the configuration and Liberty only) | 21, 64 |
+| routing, DRC, LVS | clean | pass in sign-off at the lane and on run 64's routed top (DRC on 378 of 1,890 sampled windows); run 63's 5 west-edge shorts are gone | 64 |
+| top clock tree | built and repaired | run 64: -228.8 ps at SS after the tree, hold met at SS and FF with 7,876 hold buffers; -273.5 ps and hold -38.7 ps at SS, -68.9 ps at FF at global route. Run 65 (clock stage of `c31f6c4`): -211.3 ps after the tree on the routed clock wire estimate, hold -31.2 ps at FF left after 12,291 buffers; -224.4 ps, hold -18.7 and -32.1 ps at global route | 64, 65 |
+| top setup and hold, routed | met at 1.0 GHz, SS and FF | by sign-off: setup -293.9 ps at SS (11,013 of 48,698 endpoints), -5.8 ps at TT, met at FF; hold -60.8 ps at SS, -81.1 ps at TT, -95.9 ps at FF | 64 |
 | flat timing | met | func setup -293.9 ps at SS, hold -79.3 ps at SS and -104.6 ps at FF; shift hold the same, setup met; every driver annotated and all 60,568 registers clocked, by the current check on run 64's final databases | 64 |
 | CI | about 20 minutes | 35 min (2,092 s) for the nine steps, from a clean clone of `5ad3d36` with an empty HOME (9 passed), beside the top's 8-thread placement | CI |
 
-The figures of runs 52 to 64 come from commits `69ee831` to `5ad3d36`; each
+The figures of runs 52 to 65 come from commits `69ee831` to `c31f6c4`; each
 run record says which, and the older rows name theirs. The routed lane is
 pictured in `doc/images/bvh_lane_routed.png`.
 
@@ -74,29 +80,32 @@ pictured in `doc/images/bvh_lane_routed.png`.
 
 Release 1.0 has not been made. A release is `make signoff` from a clean
 checkout of one commit, with `signoff run --release` passing on every
-configuration; the routed top of the current flow (run 64) misses its
-timing and has not been through sign-off.
+configuration; the routed top of run 64 fails sign-off (SIGNOFF FAIL,
+21 passed, commit `efcf9e0`), and the top has not been routed on the
+current clock stage (commit `c31f6c4`).
 What stands today:
 
 - Signed off: the lane (`signoff/bvh_lane.toml`, SIGNOFF PASS in run 49,
   with `--record` on the rebuilt lane of run 52, with `--release`, and
-  again on the lane of run 64: SIGNOFF PASS, 29 passed).
+  again on the lane of run 64 at commits `1749629` and `efcf9e0`:
+  SIGNOFF PASS, 29 passed).
 - The parity ECO (`signoff/bvh_lane_eco.toml`): SIGNOFF PASS, 29 passed,
   with `--record` (run 57); its directed cases pass (36 of 36 on the
   patched RTL and on the netlist of run 57). The top has not
   been signed off on the ECO lane's views.
+- Failed at the top's sign-off on run 64, each in `signoff/pending` with
+  its figure: gate-level simulation of the synthesised netlist from the
+  third random start (the lane's RTL checks read state before the reset
+  reaches the lane; the mend waits for the lane's next build) and the die
+  area (180,954.8 um2 against at most 180,000 um2).
 - Open, each with its best figure in `signoff/pending`: the top's placed
-  timing (-85.3 ps, run 64), its clock tree (-228.8 ps, run 64) and routed
-  timing (run 42 by sign-off; -293.9 ps in run 64's own report), its static
-  drop (2.335%, run 42), slew on the scan-enable net, clock slew behind the
-  context gates, its record and flat timing, and two faults of run 63's
-  routed top that sign-off has not yet judged again: the 5 routing shorts
-  at the top's west edge, which run 64's detailed routing no longer has,
-  and the top's scan inputs 16 to 20, which read nothing in run 63's final
-  netlist (sign-off's structure check) and reach their chains on run 64's
-  clock stage database (own query). `make top-check TOP_STAGE=6_final`
-  passed on run 63's final database (40 checks, and the bad case fails as
-  expected).
+  timing (-85.3 ps, run 64), its clock tree (-228.8 ps in run 64, -211.3 ps
+  in run 65) and routed timing (setup -293.9 ps, hold -95.9 ps at FF by
+  sign-off on run 64), its static drop (2.977%), slew at the first
+  `ring_clk` buffer and 90 other pins, clock slew behind the context gates
+  and port skew, its record and flat timing. `make top-check
+  TOP_STAGE=6_final` passed on run 63's final database (40 checks, and the
+  bad case fails as expected).
 - Hand-off views: `make views-lane` and `make views-eco` build GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC by mode with a manifest into
   `build/views/`; `make views-top` has not been run on run 64's routed top.
