@@ -851,4 +851,4 @@ Known weaknesses
   for the lane's next rebuild; the failure stands in ``signoff/pending``.
   The top's own checks open after a single cycle of reset (``reset_seen``,
   commit ``1473a94``) and can be opened the same way by a random start;
-  they passed in every run of that sign-off.
+  none of them failed in that sign-off's runs.
