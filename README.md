@@ -26,7 +26,8 @@ Sign-off on run 64's routed top (commit `efcf9e0`) passes the source,
 netlist, LVS, DRC (sampled windows), constraint and crossing checks and
 fails or stands open on: setup -293.9 ps at SS, hold -60.8 ps at SS and
 -95.9 ps at FF; static drop 2.977% with the lanes' own power drawn through
-the top's grid; slew, clock slew and port skew; and gate-level simulation
+the top's grid; slew, clock slew and port skew; the die area, 180,954.8
+um2 against at most 180,000 um2; and gate-level simulation
 of the synthesised netlist from one random start, where the lane's RTL
 checks read state before the reset has reached the lane. The worst setup
 paths come from clock skew that routing adds to a tree balanced on an
