@@ -71,7 +71,7 @@ parasitics.
 | top clock tree | built and repaired | run 64: -228.8 ps at SS after the tree, hold met at SS and FF with 7,876 hold buffers; -273.5 ps and hold -38.7 ps at SS, -68.9 ps at FF at global route. Run 65 (clock stage of `c31f6c4`): -211.3 ps after the tree on the routed clock wire estimate, hold -31.2 ps at FF left after 12,291 buffers; -224.4 ps, hold -18.7 and -32.1 ps at global route | 64, 65 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | by sign-off: setup -293.9 ps at SS (11,013 of 48,698 endpoints), -5.8 ps at TT, met at FF; hold -60.8 ps at SS, -81.1 ps at TT, -95.9 ps at FF | 64 |
 | flat timing | met | func setup -293.9 ps at SS, hold -79.3 ps at SS and -104.6 ps at FF; shift hold the same, setup met; every driver annotated and all 60,568 registers clocked, by the current check on run 64's final databases | 64 |
-| CI | about 20 minutes | 35 min (2,092 s) for the nine steps, from a clean clone of `5ad3d36` with an empty HOME (9 passed), beside the top's 8-thread placement | CI |
+| CI | about 20 minutes | 30 min for the nine steps, from a clean clone of `4c88129` with an empty HOME (9 passed), with no flow run beside it; 35 min on `5ad3d36` beside the top's 8-thread placement | CI |
 
 The figures of runs 52 to 65 come from commits `69ee831` to `c31f6c4`; each
 run record says which, and the older rows name theirs. The routed lane is
