@@ -93,7 +93,7 @@ After a core reset the builder keeps ``l2_rsp_ready`` high and discards every
 response of the aborted build until no read or write is outstanding, and
 ``cmd_ready`` stays low until then. A register access over the ring is refused
 until the ring node has seen the core leave reset. A frame whose command byte is
-sampled three ring cycles or more after ``rst_n`` is released is not refused.
+sampled eight ring cycles or more after ``rst_n`` is released is not refused.
 The ring port takes no byte while ``ring_rst_n`` is asserted, and a frame or
 answer in progress on the ring when it is asserted is lost. The
 specification fixes no order in which the two pins are released after a

@@ -213,7 +213,8 @@ Other addresses read as zero and ignore writes. A write to a read-only
 register is answered done and changes nothing. ``BUILD_CYCLES``,
 ``CONFLICT_CYCLES`` and ``NODE_COUNT`` change in the cycle of a build's
 ``cmd_done``. A core reset sets every register but ``ID`` to 0, ``SCRATCH``
-and the sticky errors included. A ring reset changes none.
+and the sticky errors included, and ``STATUS.draining`` then shows the aborted
+build's outstanding traffic. A ring reset changes none.
 
 With the parity ECO, a lane that reads a node record failing its parity check
 raises its sticky error, so ``STATUS.box_error`` is also set by a parity error.

@@ -606,7 +606,7 @@ The synchroniser takes edges 1 and 2, the spine's two reset stages edges 3 and
 ports to low from the eighth cycle of a reset and ``l2_rsp_ready`` to high from
 the eighth cycle after release. After a core reset, a register access over the
 ring is refused until the ring node has seen the core leave reset. A frame whose
-command byte is sampled three ring cycles or more after ``rst_n`` is released
+command byte is sampled eight ring cycles or more after ``rst_n`` is released
 is not refused. A ring reset alone leaves
 a running build untouched; the ring port takes no byte while ``ring_rst_n`` is
 asserted. The ring node sees a core reset through its own synchroniser and
