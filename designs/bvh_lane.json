@@ -5,6 +5,7 @@
     "rtl/common/bvh_clock_gate.sv",
     "rtl/common/bvh_sram_256x128.sv",
     "rtl/common/bvh_sync.sv",
+    "rtl/common/bvh_reset_watch.sv",
     "rtl/lane/*.sv"
   ],
   "inc": [],

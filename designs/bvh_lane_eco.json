@@ -5,6 +5,7 @@
     "build/eco/rtl/common/bvh_clock_gate.sv",
     "build/eco/rtl/common/bvh_sram_256x128.sv",
     "build/eco/rtl/common/bvh_sync.sv",
+    "build/eco/rtl/common/bvh_reset_watch.sv",
     "build/eco/rtl/lane/*.sv"
   ],
   "inc": [],

@@ -6,6 +6,7 @@
     "rtl/common/bvh_sram_256x128.sv",
     "rtl/common/bvh_sram_64x28.sv",
     "rtl/common/bvh_sync.sv",
+    "rtl/common/bvh_reset_watch.sv",
     "rtl/lane/*.sv",
     "rtl/top/*.sv"
   ],

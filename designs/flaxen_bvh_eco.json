@@ -6,6 +6,7 @@
     "build/eco/rtl/common/bvh_sram_256x128.sv",
     "build/eco/rtl/common/bvh_sram_64x28.sv",
     "build/eco/rtl/common/bvh_sync.sv",
+    "build/eco/rtl/common/bvh_reset_watch.sv",
     "build/eco/rtl/lane/*.sv",
     "build/eco/rtl/top/*.sv"
   ],

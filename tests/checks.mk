@@ -2,13 +2,24 @@ BUILD ?= build
 LANE_SCAN_DATABASE ?= $(BUILD)/bvh_lane/6_final.odb
 TOP_SCAN_DATABASE ?= $(BUILD)/flaxen_bvh/6_final.odb
 
-.PHONY: four-state rtl-proofs scan-shift scan-shift-top top-check clock-report
+.PHONY: four-state random-start rtl-proofs scan-shift scan-shift-top top-check clock-report
 
 four-state:
 	@tests/four_state/run.sh $(BUILD)/four_state
 	@echo "expected to fail: tests/cases/reset_one_cycle.svh"
 	@! tests/four_state/run.sh $(BUILD)/four_state tests/cases/reset_one_cycle.svh
 	@grep -q "^FOUR-STATE FAIL: [0-9]* unknown samples" $(BUILD)/four_state/reset_one_cycle.log
+	@echo "failed as expected"
+
+# the top's bench on the RTL from random starts with the checks on from the
+# first edge; the bad input opens the checks before the reset has come
+random-start:
+	@tests/random_start/run.sh $(BUILD)/random_start
+	@echo "expected to fail: tests/cases/reset_watch_open.sv"
+	@! tests/random_start/run.sh $(BUILD)/random_start tests/cases/reset_watch_open.sv \
+	  > $(BUILD)/random_start/reset_watch_open.log 2>&1
+	@grep -q "^RANDOM-START FAIL: [1-9][0-9]* of 60 runs" $(BUILD)/random_start/reset_watch_open.log
+	@grep -q "Assertion failed" $(BUILD)/random_start/reset_watch_open.log
 	@echo "failed as expected"
 
 # proofs of the RTL changes after the freeze, each seen to fail on its break

@@ -41,6 +41,7 @@ wait
 step early_top make --no-print-directory early-top &
 
 step four_state make --no-print-directory four-state &
+step random_start make --no-print-directory random-start &
 step rtl_proofs make --no-print-directory rtl-proofs &
 step parity_rtl make --no-print-directory parity-rtl &
 
@@ -48,7 +49,7 @@ wait
 
 passed=$(grep -l pass "$log"/*.result | wc -l)
 failed=$(grep -l fail "$log"/*.result | wc -l)
-expected=9
+expected=10
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "$missing steps left no result"

@@ -317,10 +317,19 @@ module bvh_refit
   assign done = leaf_done & ~refit_start;
   assign idle = leaf_idle & ~|source_valid & &slot_idle & (credits == 3'(QUEUE_DEPTH)) & ~refit_start;
 
+  // the assertions judge this unit's state only once its reset has reached it
+  logic reset_seen;
+
+  bvh_reset_watch u_reset_watch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
+
   // Both children of a parent go to the slot of its parity, which takes one
   // arrival a cycle, so two arrivals never meet at one parent in one cycle.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       one_arrival_per_parent: assert (!(slot_valid[0] & slot_valid[1] & (slot_parent[0] == slot_parent[1])));
       own_parent_0: assert (!(slot_valid[0] & ((slot_parent[0][0] != 1'b0) | (slot_parent[0][10:9] != lane))));
       own_parent_1: assert (!(slot_valid[1] & ((slot_parent[1][0] != 1'b1) | (slot_parent[1][10:9] != lane))));

@@ -237,9 +237,18 @@ module bvh_refit_leaf
   assign arrival = {parent, side, far_prefix, far, ready_leaf, ready_box};
   assign idle = ~fetch_valid & ~hold_valid & ~ready_valid;
 
+  // the assertions judge this unit's state only once its reset has reached it
+  logic reset_seen;
+
+  bvh_reset_watch u_reset_watch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
+
   // a leaf root only occurs for one box, which skips refit
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen)
       leaf_not_root: assert (!(ready_valid & root));
   end
 

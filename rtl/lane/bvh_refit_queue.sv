@@ -88,8 +88,17 @@ module bvh_refit_queue #(
     assign entries[e] = value;
   end
 
+  // the assertions judge this unit's state only once its reset has reached it
+  logic reset_seen;
+
+  bvh_reset_watch u_reset_watch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       no_overflow: assert (!(write_ring & ~from_ring & (stored == STORED_WIDTH'(RING))));
       no_underflow: assert (!(pop & ~head_valid));
     end

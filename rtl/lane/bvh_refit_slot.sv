@@ -437,8 +437,17 @@ module bvh_refit_slot #(
       complete[t_address] <= 1'b1;
   end
 
+  // the assertions judge this unit's state only once its reset has reached it
+  logic reset_seen;
+
+  bvh_reset_watch u_reset_watch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       hit_on_flag: assert (!(hit & ~flag));
       never_third: assert (!(t_valid & complete[t_address]));
       write_room: assert (!(arrival_valid & (write_budget == 4'd0)));

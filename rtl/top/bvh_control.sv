@@ -237,15 +237,14 @@ module bvh_control
   assign queue_phase = queue_q;
   assign pack_phase = pack_q;
 
-  // assertions hold from the first reset on, not from power-up
+  // the assertions judge this unit's state only once its reset has reached it
   logic reset_seen;
 
-  initial reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
+  bvh_reset_watch u_reset_watch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
 
   always @(posedge clk) begin
     if (rst_n && reset_seen)

@@ -311,15 +311,14 @@ module bvh_fabric_if (
 
   assign reads_done = !issuing && (reads_in_flight == 7'd0);
 
-  // assertions hold from the first reset on, not from power-up
+  // the assertions judge this unit's state only once its reset has reached it
   logic reset_seen;
 
-  initial reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
+  bvh_reset_watch u_reset_watch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
 
   // the distributor takes a line in every cycle
   always @(posedge clk) begin

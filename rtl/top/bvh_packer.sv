@@ -690,15 +690,14 @@ module bvh_packer
       growing_total = growing_total + {1'b0, growing_flight[g]};
   end
 
-  // assertions hold from the first reset on, not from power-up
+  // the assertions judge this unit's state only once its reset has reached it
   logic reset_seen;
 
-  initial reset_seen = 1'b0;
-
-  always @(posedge pack_clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
+  bvh_reset_watch u_reset_watch (
+    .clk        (pack_clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
 
   always @(posedge pack_clk) begin
     if (rst_n && reset_seen) begin

@@ -85,15 +85,14 @@ module bvh_packer_list #(
       top_entry <= keep_entry;
   end
 
-  // assertions hold from the first reset on, not from power-up
+  // the assertions judge this unit's state only once its reset has reached it
   logic reset_seen;
 
-  initial reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
+  bvh_reset_watch u_reset_watch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
 
   always @(posedge clk) begin
     if (rst_n && reset_seen && count != 5'd0) begin

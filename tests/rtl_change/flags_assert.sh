@@ -21,7 +21,7 @@ cases=$(pwd)/tests/cases
 cd "$work/src"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module flaxen_bvh_tb \
   -Mdir "$work/obj" -o sim rtl/common/bvh_pkg.sv rtl/common/bvh_clock_gate.sv rtl/common/bvh_sram_256x128.sv \
-  rtl/common/bvh_sram_64x28.sv rtl/common/bvh_sync.sv rtl/lane/*.sv rtl/top/*.sv tb/models/*.v tb/bvh_tb_*.sv \
+  rtl/common/bvh_sram_64x28.sv rtl/common/bvh_sync.sv rtl/common/bvh_reset_watch.sv rtl/lane/*.sv rtl/top/*.sv tb/models/*.v tb/bvh_tb_*.sv \
   tb/flaxen_bvh_tb.sv > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; echo "FLAGS ASSERT FAIL: no build"; exit 1; }
 "$work/obj/sim" +test=workload +cases="$cases" > "$work/workload.log" 2>&1 || true
 if grep -q "BENCH PASS" "$work/workload.log" && ! grep -q "Assertion failed" "$work/workload.log"; then

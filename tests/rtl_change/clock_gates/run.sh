@@ -26,7 +26,8 @@ rm -rf "$work" && mkdir -p "$work/before" "$work/after"
 cd "$root"
 cp -r "$here/before/rtl" "$work/before/"
 cp -r rtl "$work/after/"
-cp "$here/icg_formal.v" "$here/units_before.sv" "$here/units_after.sv" tb/models/fakeram7_64x28.v "$work/"
+cp "$here/icg_formal.v" "$here/units_before.sv" "$here/units_after.sv" tb/models/fakeram7_64x28.v \
+  tests/cases/reset_watch_open.sv "$work/"
 if [ "${BAD:-0}" = 1 ]; then
   sed -i "s/(enable \&\& data_write\[s\])/(data_write[s])/" "$work/after/rtl/top/bvh_packer_context.sv"
   grep -q "(data_write\[s\])" "$work/after/rtl/top/bvh_packer_context.sv" \
@@ -37,7 +38,7 @@ cd "$work"
 # $1 unit, $2 side, $3 module name in the check, $4 "zero" for equal zero states
 read_unit() {
   echo "read_slang --no-implicit-memories $2/rtl/common/bvh_pkg.sv $2/rtl/common/bvh_clock_gate.sv" \
-    "$2/rtl/common/bvh_sram_64x28.sv $2/rtl/top/bvh_*.sv icg_formal.v fakeram7_64x28.v units_$2.sv --top $1"
+    "$2/rtl/common/bvh_sram_64x28.sv $2/rtl/top/bvh_*.sv icg_formal.v fakeram7_64x28.v reset_watch_open.sv units_$2.sv --top $1"
   cat <<SCRIPT
 proc
 flatten

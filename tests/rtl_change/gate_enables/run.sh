@@ -25,7 +25,7 @@ rm -rf "$work" && mkdir -p "$work/before" "$work/after/rtl"
 cd "$root"
 cp -r "$here/before/rtl" "$work/before/"
 cp -r rtl/common rtl/top "$work/after/rtl/"
-cp "$here/../clock_gates/icg_formal.v" "$work/"
+cp "$here/../clock_gates/icg_formal.v" tests/cases/reset_watch_open.sv "$work/"
 
 if [ "${BAD:-0}" = 1 ]; then
   context="$work/after/rtl/top/bvh_packer_context.sv"
@@ -40,7 +40,7 @@ cd "$work"
 # $1 module, $2 side, $3 name in the check, $4 "zero" for equal zero states
 read_module() {
   echo "read_slang --no-implicit-memories $2/rtl/common/bvh_pkg.sv $2/rtl/common/bvh_clock_gate.sv" \
-    "icg_formal.v $2/rtl/top/$1.sv --top $1"
+    "icg_formal.v reset_watch_open.sv $2/rtl/top/$1.sv --top $1"
   cat <<SCRIPT
 proc
 flatten

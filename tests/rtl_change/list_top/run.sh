@@ -10,7 +10,8 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=$(realpath -m "${1:-$root/build/checks/list_top}")
 rm -rf "$work" && mkdir -p "$work"
-cp "$here/list_top.sby" "$here/list_top_formal.sv" "$root/rtl/top/bvh_packer_list.sv" "$work/"
+cp "$here/list_top.sby" "$here/list_top_formal.sv" "$root/rtl/top/bvh_packer_list.sv" \
+  "$root/tests/cases/reset_watch_open.sv" "$work/"
 if [ "${BAD:-0}" = 1 ]; then
   sed -i "s/assign keep_entry = refill \&\& top == bottom - BITS'(1) ? refill_entry : top_entry;/assign keep_entry = top_entry;/" \
     "$work/bvh_packer_list.sv"

@@ -13,7 +13,8 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=$(realpath -m "${1:-$root/build/checks/load_room}")
 rm -rf "$work" && mkdir -p "$work"
-cp "$here/load_room.sby" "$here/load_room_formal.sv" "$root/rtl/top/bvh_packer_load.sv" "$work/"
+cp "$here/load_room.sby" "$here/load_room_formal.sv" "$root/rtl/top/bvh_packer_load.sv" \
+  "$root/tests/cases/reset_watch_open.sv" "$work/"
 if [ "${BAD:-0}" = 1 ]; then
   sed -i "s/room_after\[resume_reserve\[3 \* c +: 3\] + 3'd1\]/room_after[resume_reserve[3 * c +: 3]]/" "$work/bvh_packer_load.sv"
   grep -q "room_after\[resume_reserve\[3 \* c +: 3\]\]" "$work/bvh_packer_load.sv" \

@@ -12,7 +12,8 @@ root=$(cd "$here/../../.." && pwd)
 work=$(realpath -m "${1:-$root/build/checks/phase_flags}")
 rm -rf "$work" && mkdir -p "$work"
 cp "$here/phase_flags.sby" "$here/phase_flags_formal.sv" "$root/rtl/common/bvh_pkg.sv" \
-  "$root/rtl/common/bvh_clock_gate.sv" "$root/rtl/top/bvh_control.sv" "$here/icg_formal.v" "$work/"
+  "$root/rtl/common/bvh_clock_gate.sv" "$root/rtl/top/bvh_control.sv" "$here/icg_formal.v" \
+  "$root/tests/cases/reset_watch_open.sv" "$work/"
 if [ "${BAD:-0}" = 1 ]; then
   sed -i "s/pack_q <= 1'b0;/pack_q <= 1'b1;/" "$work/bvh_control.sv"
   grep -q "pack_q <= 1'b1;" "$work/bvh_control.sv" \
