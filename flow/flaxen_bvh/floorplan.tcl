@@ -39,10 +39,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set spine_width [expr {ceil(($cell_area + $ram_area) / $utilisation / $die_height / 0.054) * 0.054}]
+# The spine takes the width at which the top's own area fills $utilisation
+# of it, and no more than the die area that the specification allows.
+set spine_for_cells [expr {ceil(($cell_area + $ram_area) / $utilisation / $die_height / 0.054) * 0.054}]
+set spine_for_die [expr {floor(($max_die_area / $die_height - 2 * $lane_width) / 0.054) * 0.054}]
+set spine_width [expr {min($spine_for_cells, $spine_for_die)}]
 set die_width [expr {2 * $lane_width + $spine_width}]
-puts [format "top outline: cells %.1f um2, SRAMs %.1f um2, lanes %.3f x %.3f um, spine %.3f um, die %.3f x %.3f um" \
-  $cell_area $ram_area $lane_width $lane_height $spine_width $die_width $die_height]
+puts [format "top outline: cells %.1f um2, SRAMs %.1f um2, lanes %.3f x %.3f um, spine %.3f um (%.3f for %.0f%%, %.3f for %.0f um2), die %.3f x %.3f um, %.1f%% of the spine" \
+  $cell_area $ram_area $lane_width $lane_height $spine_width $spine_for_cells [expr {100 * $utilisation}] \
+  $spine_for_die $max_die_area $die_width $die_height [expr {100 * ($cell_area + $ram_area) / ($spine_width * $die_height)}]]
 
 # Rows stop three rows short of the south and north edges, so the edge rails
 # get their vias to the straps.

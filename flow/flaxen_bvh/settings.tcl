@@ -2,6 +2,8 @@
 # The spine is sized for 44% of the top's synthesised area, since placement
 # buffering adds a fifth to it and at 53% global routing overflowed.
 set utilisation 0.44
+# the specification's largest die area, which caps the spine
+set max_die_area 180000.0
 set channel_height 10.0
 set macro_halo 2.0
 set pin_channel 8.0
