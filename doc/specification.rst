@@ -945,3 +945,17 @@ Changes after the freeze:
        reads of ``ID`` and ``STATUS`` with a core reset 0 to 40 ``clk``
        cycles after the command byte and fails on the RTL before this
        change (done with 0x00000000 for ``ID``)
+   * - ``251e023``
+     - the assertions of the lane's refit units and of the top (control,
+       fabric interface, packer, lane list and pack accounting) open once
+       their unit's reset input has been low for 8 clock edges in a row
+       (``bvh_reset_watch``, which starts at 0 in simulation and has no load
+       in the netlist), in place of whenever the reset input is high (lane)
+       or after a single cycle of reset (top). No logic change. The lane's
+       synthesis gives 63,323 cells against 62,256 and the top's 152,593
+       against 152,263, with the same 9,256 and 23,517 registers.
+     - the top's sign-off on run 64 (gatesim) stopped every run of the
+       synthesised netlist from its third random start on ``never_third``:
+       the four registers that bring the core reset to a lane hold random
+       values for up to four cycles. ``make random-start`` fails 12 of its
+       60 runs on the RTL before this change

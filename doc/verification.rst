@@ -286,7 +286,16 @@ hand to a scratch copy of the RTL), the tree is unchanged and the build takes 6,
 
 DR-7 is covered by the sign-off tool, which repeats every run on the netlists
 from random and all-ones starts, and by the four-state simulation after reset.
-The testbench judges no output before the power-on reset has acted. DR-10 to
+The testbench judges no output before the power-on reset has acted. The
+design's assertions open in each unit once its reset input has been low for 8
+clock edges in a row (``bvh_reset_watch``), since the reset stages ahead of a
+unit hold random values for up to four cycles after a power-up.
+``make random-start`` (``tests/random_start``, in CI) runs all twelve tests on
+the RTL from random starts 1 to 4 and from all ones with the assertions on
+from the first edge, and every run must pass. On commit ``251e023`` all 60 runs
+pass. Built with the watch open from the first edge
+(``tests/cases/reset_watch_open.sv``) all 60 fail, and on the RTL before that
+commit 12 fail (``never_third`` at 1 ns from random start 2). DR-10 to
 DR-13 are covered by the physical checks. Scan is not exercised here.
 
 Lane testbench
@@ -372,33 +381,31 @@ excluded from coverage.
      - mutants, all modules
      - mutants, control logic
    * - ``bvh_lane``
-     - 100% (484 of 484)
-     - 100% (238 of 238)
-     - 26 of 30, 24 by the top-level testbench alone
-     - 16 of 20, 14 by the top-level testbench alone
+     - 100%
+     - 100%
+     - 26 of 30
+     - 15 of 20
    * - ``flaxen_bvh``
-     - 99.6% (2,012 of 2,020)
-     - 97.9% (804 of 821)
-     - 25 of 30
+     - 99.6% (2,007 of 2,015)
+     - 97.9% (802 of 819)
+     - 27 of 30
      - 19 of 20
 
 The top-level testbench is the top's only testbench, so the ``flaxen_bvh``
-row is what counts at a release. It is from ``signoff run`` on the working
-tree of commit ``8cead06`` with the directed checks moved into the twelve
-runs. The mutant draw follows the text of the RTL, so it changed with the
-clock gate RTL of commit ``eb15ecb``. The lane's coverage is from the same
-working tree, and its mutant figures are from run 13, which predates these
-checks.
+row is what counts at a release. Both rows are from ``signoff run`` on
+commit ``251e023``. The mutant draw follows the text of the RTL, so it
+changes when the RTL does. The top's survivors are mutants 0, 27, 29 and
+109, and the lane's 1, 20, 91, 98, 99 and 103.
 
 The lane testbench adds no line or branch. The last lane line to be reached,
 two arrivals that leave the lane in the same cycle, has been covered since
 ``straddle_1700`` joined the ``planar`` run.
 
-The lane testbench catches four mutants that the top-level testbench misses:
-bit 3 of the node tag, which the packer leaves at 0, the Morton unit's idle
-flag, ``ctl_done`` stuck at 1 and one in the sort bank's pass flag. The lane
-mutants that survive both testbenches change nothing that the specification
-fixes at the ports.
+In the draw of run 13 the lane testbench caught four mutants that the
+top-level testbench missed: bit 3 of the node tag, which the packer leaves at
+0, the Morton unit's idle flag, ``ctl_done`` stuck at 1 and one in the sort
+bank's pass flag. The lane mutants that survive both testbenches change
+nothing that the specification fixes at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -408,13 +415,6 @@ fixes at the ports.
    * - write enable of sort SRAM 1 stuck at 1
      - The SRAM overwrites a word in the cycle it reads it, and every word is
        written again before it is read again.
-   * - reset of the refit slot priority inverted
-     - The priority stays fixed, which changes only the order in which the
-       climb queues use a slot, and so the length of refit.
-   * - first-arrival write with ``r_valid`` stuck at 1
-     - The last first-arrival record is written again while the slot is
-       empty, which delays node writes. The last arrival at a slot is always
-       a second one, so the port is free again before pack.
    * - ``pack_valid`` without reset
      - Its input is cleared in the first cycle of reset, and a reset lasts at
        least 8 cycles.
@@ -446,6 +446,9 @@ Proofs of the RTL changes
 The changes after the RTL freeze that keep the cycle behaviour carry
 k-induction proofs (SymbiYosys with Yices), run by ``make rtl-proofs`` and in
 CI. Each is also run on a break of the change (``BAD=1``), where it must fail.
+The proofs start in reset, so they read ``bvh_reset_watch`` as the stand-in
+``tests/cases/reset_watch_open.sv``, which opens the assertions from the first
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -831,24 +834,3 @@ Known weaknesses
   A design that left a non-zero ``SCRATCH`` after such a reset would pass
   them. This was found by reading the testbench against the plan, not by a
   run.
-
-* At the top the sign-off tool simulates each lane as its RTL under the top's
-  synthesised netlist, and the lane's refit checks (``bvh_refit``,
-  ``bvh_refit_leaf``, ``bvh_refit_queue``, ``bvh_refit_slot``) hold whenever
-  the lane's reset input is high. From a random start the four registers
-  that bring the core reset from its pin to the lane hold random values for
-  up to four cycles, so these checks read random state before the reset has
-  reached the lane: in the top's sign-off on run 64, ``never_third`` stops
-  every run of the synthesised netlist from the third random start at 2 ns.
-  In a scratch RTL run of the same bench (test ``registers``) it stopped the
-  run from random start 2 at 1 ns and passed starts 1 and 3 to 8 and all
-  ones. Checks that open after 8 cycles of reset (the shortest reset)
-  passed starts 1 to 16 and all ones in that scratch run, but they need a
-  flag that either changes the lane's synthesised netlist (own synthesis:
-  the cells come out in another order, so the signed-off lane and its
-  parity ECO would be rebuilt) or stands behind a switch that keeps it out
-  of synthesis, which the sign-off tool's design check refuses. They wait
-  for the lane's next rebuild; the failure stands in ``signoff/pending``.
-  The top's own checks open after a single cycle of reset (``reset_seen``,
-  commit ``1473a94``) and can be opened the same way by a random start;
-  none of them failed in that sign-off's runs.
