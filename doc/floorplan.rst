@@ -27,16 +27,16 @@ sites at each side and three rows at the bottom and top surrounds the core.
    * - item
      - value
    * - synthesised cell area
-     - 8,157 um2 (62,250 cells)
+     - 8,219 um2 (63,323 cells, run 66)
    * - macro area
      - 8,427 um2
    * - core
-     - 156.33 x 200.34 um
+     - 156.33 x 201.15 um
    * - die
-     - 158.058 x 201.96 um, aspect ratio 1.28
+     - 158.058 x 202.77 um, aspect ratio 1.28
 
 The plan assumed 27,000 cells and a 142 um height. The lane RTL synthesises to
-about 62,000 cells, which makes the lane 202 um tall. The aspect ratio stays
+about 63,000 cells, which makes the lane 203 um tall. The aspect ratio stays
 below 1.5.
 
 Macros
@@ -102,9 +102,11 @@ Outline
 
 The lanes fill the four corners. The die width is two lane widths and the
 spine. The spine width is set by the top's own synthesised area (cells and its
-three SRAMs) at 44% over the full die height. The lane uses 53%, but the top's
+three SRAMs) at 44% over the full die height, and is capped where the die
+reaches the specification's 180,000 um2. The lane uses 53%, but the top's
 placement buffering adds about a fifth to its area, and at 53% the placed top
 overflowed in global routing (see the runs record of the top's congestion).
+With the cap the spine holds 45.4% in run 66.
 The height is two lane heights and the channel between them, which is at most
 10 um.
 
@@ -114,18 +116,18 @@ The height is two lane heights and the channel between them, which is at most
    * - item
      - value
    * - synthesised cell area
-     - 18,726 um2 after tie cells (148,409 cells from synthesis, run 46)
+     - 19,168 um2 after tie cells (152,593 cells from synthesis, run 66)
    * - SRAM area
      - 2,897 um2
    * - spine
-     - 118.75 um wide
+     - 117.02 um wide (120.69 um at 44%)
    * - channel
      - 9.96 um
    * - die
-     - 434.86 x 413.91 um
+     - 433.13 x 415.53 um, 179,980 um2
 
 The plan assumed 16,000 cells of the top's own and a 100 um spine. The
-pipelined top RTL synthesises to 148,409 cells (commit ``1473a94``).
+pipelined top RTL synthesises to 152,593 cells (commit ``251e023``).
 
 Lanes
 ~~~~~
