@@ -33,13 +33,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set row_width [expr {6 * $ram_width + 3 * $pin_channel + 4 * $macro_halo}]
 set core_width [expr {ceil($row_width / $site_width - 1e-6) * $site_width}]
-set core_height [expr {ceil(($cell_area + $ram_area) / $utilisation / $core_width / $row_height) * $row_height}]
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+
+# The core takes the height at which the cells and macros fill $utilisation
+# of it, and no more than the die area that the specification allows.
+set height_for_cells [expr {ceil(($cell_area + $ram_area) / $utilisation / $core_width / $row_height) * $row_height}]
+set height_for_die [expr {floor(($max_die_area / $die_width - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
+set core_height [expr {min($height_for_cells, $height_for_die)}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "lane outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $ram_area $core_width $core_height $die_width $die_height]
+puts [format "lane outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.3f for %.0f%%, %.3f for %.0f um2), die %.3f x %.3f um, %.1f%% of the core" \
+  $cell_area $ram_area $core_width $core_height $height_for_cells [expr {100 * $utilisation}] $height_for_die $max_die_area \
+  $die_width $die_height [expr {100 * ($cell_area + $ram_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,5 +1,7 @@
 # floorplan
 set utilisation 0.53
+# the specification's largest lane die area, which caps the core height
+set max_die_area 31925.0
 set macro_halo 2.0
 set pin_channel 16.0
 
