@@ -18,7 +18,8 @@ The width is set by the macro row. Six ``fakeram_256x128`` macros (16.72 x 84
 um), three 16 um pin channels and four 2 um halos need 156.32 um, which is
 rounded up to the 0.054 um site (156.33 um). The height comes from a starting
 utilisation of 53%. The synthesised cell area and the macro area are divided
-by 0.53 and by the core width, and rounded up to whole 0.27 um rows. A margin of 16
+by 0.53 and by the core width, and rounded up to whole 0.27 um rows, but the
+core is never taller than the specification's 31,925 um2 of die allow. A margin of 16
 sites at each side and three rows at the bottom and top surrounds the core.
 
 .. list-table::
@@ -31,12 +32,12 @@ sites at each side and three rows at the bottom and top surrounds the core.
    * - macro area
      - 8,427 um2
    * - core
-     - 156.33 x 201.15 um
+     - 156.33 x 200.34 um, 53.1% at the start (201.15 um at 53%)
    * - die
-     - 158.058 x 202.77 um, aspect ratio 1.28
+     - 158.058 x 201.96 um, 31,921 um2, aspect ratio 1.28
 
 The plan assumed 27,000 cells and a 142 um height. The lane RTL synthesises to
-about 63,000 cells, which makes the lane 203 um tall. The aspect ratio stays
+about 63,000 cells, which makes the lane 202 um tall. The aspect ratio stays
 below 1.5.
 
 Macros

@@ -486,6 +486,13 @@ edge.
      - the two sides agree for one clock phase; the start from power-up is
        not covered. The top's own wiring of each unit's enable is copied
        into the harness and run by the bench, not proved
+   * - ``tests/rtl_change/reset_watch`` (``make reset-watch-proof``)
+     - the lane's refit, the control, the fabric interface and the packer of
+       commit ``251e023`` equal the same units before it in every register
+       and output once assertions are removed, as synthesis removes them;
+       the break takes a refit slot's write budget update away and fails
+       the refit proof
+     - the two sides agree for one clock phase, as in the proof above
 
 The second proof's one-step assumption is the packer's assertion
 ``one_step_a_cycle``, which the twelve bench runs check in every cycle. A

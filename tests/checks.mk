@@ -2,7 +2,7 @@ BUILD ?= build
 LANE_SCAN_DATABASE ?= $(BUILD)/bvh_lane/6_final.odb
 TOP_SCAN_DATABASE ?= $(BUILD)/flaxen_bvh/6_final.odb
 
-.PHONY: four-state random-start rtl-proofs scan-shift scan-shift-top top-check clock-report
+.PHONY: four-state random-start reset-watch-proof rtl-proofs scan-shift scan-shift-top top-check clock-report
 
 four-state:
 	@tests/four_state/run.sh $(BUILD)/four_state
@@ -20,6 +20,22 @@ random-start:
 	  > $(BUILD)/random_start/reset_watch_open.log 2>&1
 	@grep -q "^RANDOM-START FAIL: [1-9][0-9]* of 60 runs" $(BUILD)/random_start/reset_watch_open.log
 	@grep -q "Assertion failed" $(BUILD)/random_start/reset_watch_open.log
+	@echo "failed as expected"
+
+# the units of commit 251e023 equal to those before it once assertions are
+# removed; its break must fail, both side by side
+reset-watch-proof:
+	@mkdir -p $(BUILD)/checks
+	@{ tests/rtl_change/reset_watch/run.sh $(BUILD)/checks/reset_watch > $(BUILD)/checks/reset_watch.log 2>&1; \
+	   echo $$? > $(BUILD)/checks/reset_watch.status; } & \
+	{ BAD=1 tests/rtl_change/reset_watch/run.sh $(BUILD)/checks/reset_watch_bad > $(BUILD)/checks/reset_watch_bad.log 2>&1; \
+	   echo $$? > $(BUILD)/checks/reset_watch_bad.status; } & \
+	wait
+	@cat $(BUILD)/checks/reset_watch.log
+	@test "$$(cat $(BUILD)/checks/reset_watch.status)" = 0
+	@echo "expected to fail: BAD=1"
+	@test "$$(cat $(BUILD)/checks/reset_watch_bad.status)" != 0
+	@grep -q "^RESET WATCH FAIL: bvh_refit$$" $(BUILD)/checks/reset_watch_bad.log
 	@echo "failed as expected"
 
 # proofs of the RTL changes after the freeze, each seen to fail on its break

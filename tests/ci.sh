@@ -43,13 +43,14 @@ step early_top make --no-print-directory early-top &
 step four_state make --no-print-directory four-state &
 step random_start make --no-print-directory random-start &
 step rtl_proofs make --no-print-directory rtl-proofs &
+step reset_watch_proof make --no-print-directory reset-watch-proof &
 step parity_rtl make --no-print-directory parity-rtl &
 
 wait
 
 passed=$(grep -l pass "$log"/*.result | wc -l)
 failed=$(grep -l fail "$log"/*.result | wc -l)
-expected=10
+expected=11
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "$missing steps left no result"
