@@ -28,7 +28,7 @@ sites at each side and three rows at the bottom and top surrounds the core.
    * - item
      - value
    * - synthesised cell area
-     - 8,219 um2 (63,323 cells, run 66)
+     - 8,219 um2 (63,323 cells, run 67)
    * - macro area
      - 8,427 um2
    * - core
@@ -107,7 +107,7 @@ three SRAMs) at 44% over the full die height, and is capped where the die
 reaches the specification's 180,000 um2. The lane uses 53%, but the top's
 placement buffering adds about a fifth to its area, and at 53% the placed top
 overflowed in global routing (see the runs record of the top's congestion).
-With the cap the spine holds 45.4% in run 66.
+With the cap the spine holds 44.9% in run 67.
 The height is two lane heights and the channel between them, which is at most
 10 um.
 
@@ -117,15 +117,15 @@ The height is two lane heights and the channel between them, which is at most
    * - item
      - value
    * - synthesised cell area
-     - 19,168 um2 after tie cells (152,593 cells from synthesis, run 66)
+     - 19,168 um2 after tie cells (152,593 cells from synthesis, run 67)
    * - SRAM area
      - 2,897 um2
    * - spine
-     - 117.02 um wide (120.69 um at 44%)
+     - 118.75 um wide (121.18 um at 44%)
    * - channel
      - 9.96 um
    * - die
-     - 433.13 x 415.53 um, 179,980 um2
+     - 434.86 x 413.91 um, 179,993 um2
 
 The plan assumed 16,000 cells of the top's own and a 100 um spine. The
 pipelined top RTL synthesises to 152,593 cells (commit ``251e023``).

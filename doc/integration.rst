@@ -187,7 +187,7 @@ directions. Measured from the die's lower-left corner, ``VSS`` bumps stand at
 (12.5 + 50i, 12.5 + 50j) um and ``VDD`` bumps at (37.5 + 50i, 37.5 + 50j) um,
 with a pad 16 um across. The top's sign-off configuration models each bump as
 three feed points 6 um apart along its strap, 64 ``VDD`` bumps and 72 ``VSS``
-bumps on the die of 433.134 x 415.530 um.
+bumps on the die of 434.862 x 413.910 um.
 
 The static IR-drop limit of 2.5% a rail is shared as 0.5% inside a lane and
 2.0% at the top (the specification, Floorplan and power), counting each

@@ -107,7 +107,7 @@ reason = "each lane drives bits 225 to 236 of xo_data low (listed as constant ou
 
 # Bumps on a 50 um grid for each rail, VDD and VSS 25 um apart, over the M9
 # straps, three feed points under each 16 um pad; the points are printed by
-# flow/scripts/bumps.py for the die of 433.134 x 415.530 um.
+# flow/scripts/bumps.py for the die of 434.862 x 413.910 um.
 [power]
 # each lane's own power at its sign-off (runs/signoff.csv), drawn through the
 # top's grid; sign-off run 42 gave the lanes 0 W without it
