@@ -332,7 +332,7 @@ scan-shift-eco: $(ECO_LANE)/6_final.odb
 	@tests/scan_shift/run.sh $(BUILD)/scan_shift_eco $(ECO_LANE)/6_final.odb
 
 # the top's configuration on the ECO lane, written from the top's own
-signoff/flaxen_bvh_eco.toml: signoff/flaxen_bvh.toml flow/scripts/eco_config.py
+signoff/flaxen_bvh_eco.toml: signoff/flaxen_bvh.toml flow/scripts/eco_config.py runs/signoff.csv
 	python3 flow/scripts/eco_config.py signoff/flaxen_bvh.toml $@
 
 flat-timing-eco: $(ECO_LANE)/6_final.odb $(TOP)/6_final.odb

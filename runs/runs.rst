@@ -757,3 +757,36 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 180,359 cells with 12,291 hold buffers after the tree, 180,442 at global route
      - ``ring-mend.rst``
+   * - 66
+     - ``251e023``
+     - ``bvh_lane``
+     - ``make lane`` on commit ``4ca0ec3``, 8 threads, to its views; ``signoff run signoff/bvh_lane.toml -j 4``: 26 passed, failed die area (32,049 um2 over 31,925), record and rtl; the top started on it and was stopped in placement
+     - 0.0 (flow), +7.1 by sign-off
+     - 0
+     - 0.0 (flow), +11.6 by sign-off
+     - 0
+     - drc passes (68 of 336 windows)
+     - 72,981 cells, lane 158.058 x 202.770 um
+     - ``reset-watch.rst``
+   * - 67
+     - ``251e023``
+     - ``bvh_lane``
+     - ``make lane`` on commit ``da56b11`` (lane height capped at its die area), 8 threads, to its views; ``signoff run signoff/bvh_lane.toml -j 4`` on ``22497dc``: 27 passed, failed rtl (``tool:`` row) and record
+     - 0.0 (flow), +6.0 by sign-off
+     - 0
+     - 0.0 (flow), +12.5 by sign-off
+     - 0
+     - drc passes (68 of 336 windows)
+     - 73,094 cells, lane 158.058 x 201.960 um (31,921 um2)
+     - ``reset-watch.rst``
+   * - 67
+     - ``251e023``
+     - ``flaxen_bvh``
+     - ``make top`` on commit ``da56b11``, 8 threads: synthesis (152,593 cells), placement; clock stage running at the session's end
+     - -60.2 placed
+     - -108,793 placed
+     - -62.4 at FF placed (before the tree)
+     - -
+     - -
+     - 158,440 cells placed, die 434.862 x 413.910 um (179,993 um2)
+     - ``reset-watch.rst``

@@ -3,18 +3,18 @@ bvh_lane,bench_build_cycles,6934
 bvh_lane,bench_conflict_cycles,465
 bvh_lane,bench_equal_build_cycles,6441
 bvh_lane,bench_reserve_build_cycles,6825
-bvh_lane,cell_area_um2,9809.98
+bvh_lane,cell_area_um2,9868.78
 bvh_lane,core_area_um2,31319.2
 bvh_lane,die_area_um2,31921.4
 bvh_lane,excepted_endpoints,0
 bvh_lane,exceptions,2
-bvh_lane,hold_slack_ns,0.009972
+bvh_lane,hold_slack_ns,0.012549
 bvh_lane,period_ns,1
-bvh_lane,power_mw,54.8674
-bvh_lane,setup_slack_ns,0.002159
-bvh_lane,synth_cells,62250
+bvh_lane,power_mw,55.205
+bvh_lane,setup_slack_ns,0.00603
+bvh_lane,synth_cells,63317
 bvh_lane,timed_endpoints,39090
-bvh_lane,wire_length_um,446541
+bvh_lane,wire_length_um,467164
 bvh_lane_eco,bench_build_cycles,6934
 bvh_lane_eco,bench_conflict_cycles,465
 bvh_lane_eco,bench_equal_build_cycles,6441

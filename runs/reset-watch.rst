@@ -1,0 +1,209 @@
+Reset watch and the rebuild of both levels (runs 66 and 67)
+===========================================================
+
+The top's sign-off on run 64 failed its gate-level simulation: every run of
+the synthesised netlist from the third random start stopped at 2 ns on the
+lane's ``never_third``. At the top the lanes are simulated as their RTL, and
+the lane's refit checks held whenever the lane's reset input was high. From
+a random start the four registers from the ``rst_n`` pin to a lane (the
+synchroniser's two stages, the spine's stage and the lane's) hold random
+values for up to four cycles, so the checks read the refit slots' power-up
+state before any reset had reached them. The top's own checks opened after a
+single cycle of reset and could be opened the same way.
+
+The mend
+--------
+
+Commit ``251e023`` adds ``bvh_reset_watch``. It sets ``reset_seen`` once its
+unit's reset input has been low for 8 clock edges in a row, the shortest
+power-on reset, and starts at 0 in simulation. The four refit modules of the
+lane and the five top modules with assertions gate them on it. Only
+assertions read the flag, so synthesis removes the watch.
+
+``make random-start`` (``tests/random_start``, a CI step) runs the top's bench
+on the RTL for each of its twelve tests from random starts 1 to 4 and from all
+ones, with the checks on from the first edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - runs passed
+     - first failure
+   * - before ``251e023`` (``df60844``)
+     - 48 of 60
+     - ``never_third`` at 1 ns in every test from random start 2
+   * - ``251e023`` with the watch open from the first edge
+       (``tests/cases/reset_watch_open.sv``)
+     - 0 of 60
+     - ``nothing_growing_is_sum`` or ``single_growing_is_sum`` at 1 ns,
+       ``never_third`` from start 2
+   * - ``251e023``
+     - 60 of 60
+     - none
+
+The RTL change proofs read the open stand-in, since they start in reset by
+assumption; all five pass and each break fails. ``signoff run --only
+gatesim`` on the top (commit ``9833d35``, the top's new synthesised netlist
+and run 64's final netlist) passed 24 of 24, so the gatesim row left
+``signoff/pending``.
+
+Synthesis is no longer the same file: the lane gives 63,323 cells against
+62,256 (the same 9,256 flip-flops and 53 clock gates, 16,468.4 um2 against
+16,406.7 um2) and the top 152,593 against 152,263 (the same 23,517
+flip-flops). The difference is in the combinational cells that ABC maps.
+
+Run 66: the lane one row pair taller
+------------------------------------
+
+``make lane`` on commit ``4ca0ec3`` at 8 threads. The lane's height follows
+its synthesised area at 53%, and the larger netlist made it 202.770 um tall,
+32,049 um2. ``signoff run signoff/bvh_lane.toml -j 4`` then failed on the die
+area (32,049 um2 against at most 31,925 um2), on the record (wire length
+4.644e5 um against 4.465e5 um) and on ``rtl`` (below); the other 26 checks
+passed. The top had started on that lane and was stopped in placement.
+
+Commit ``da56b11`` caps the lane's core height at the height that keeps the
+die within 31,925 um2, as ``4ca0ec3`` does for the top's spine width within
+180,000 um2. The lane is 158.058 x 201.960 um again, at 53.1% to start.
+
+The rtl check and the reset watch
+---------------------------------
+
+Sign-off's ``rtl`` check fails on the lane from ``251e023`` on::
+
+  fail registers: 53 of 8730 registers' next states differ from the RTL:
+    u_sort_bank.histogram[1][0], u_sort_bank.histogram[1][1], ... and 48 more
+  note: 682 registers of the RTL have no partner: u_sort_bank.position[63][10], ...
+  note: 692 registers of the final netlist have no partner: u_sort_bank.histogram[0][10], ...
+
+Runs of ``signoff run signoff/bvh_lane.toml --only rtl`` in scratch
+checkouts, each with a lane netlist copied in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - final netlist
+     - rtl
+   * - ``efcf9e0`` (before the watch)
+     - run 64
+     - pass, 6 of 6
+   * - ``efcf9e0``
+     - run 66
+     - pass, 6 of 6
+   * - ``efcf9e0``
+     - run 67
+     - fail, the same 53 registers
+   * - ``4ca0ec3`` (the watch)
+     - run 64
+     - fail, the same 53 registers
+   * - ``4ca0ec3``
+     - run 66
+     - fail, the same 53 registers
+   * - ``4ca0ec3`` with the watch's initial values taken out
+     - run 64
+     - fail
+   * - ``4ca0ec3`` with the watch written inline in the refit modules
+     - run 64
+     - fail
+
+The verdict changes with RTL that is equal in logic, and with netlists that
+the equiv check proves equal to their synthesis. The check's read of the lane
+RTL (its own Yosys script, run again by hand on both RTLs) gives the same
+705,215 cells of the same kinds for both, and the only difference is 18 net
+names of the watch's ports. Every failure lies in the sort bank's histogram
+and position arrays, whose flip-flops synthesis names ``histogram[0][k]`` and
+``histogram[1][k]`` (the array flattened in two halves) against the RTL's
+``histogram[i][b]``, so the check has to pair them by function. The check is
+taken to be wrong here, and ``signoff/pending`` holds a ``tool:`` row for
+it. Keeping the flip-flops' names through synthesis would let it pair them
+by name; that changes the lane's synthesis and waits for its next build.
+
+The smallest own check that stands in is ``make reset-watch-proof``
+(``tests/rtl_change/reset_watch``, a CI step). It proves the lane's refit,
+the control, the fabric interface and the packer of ``251e023`` equal to the
+same units of ``efcf9e0`` in every register and output once assertions are
+removed (73,368, 370, 2,404 and 27,897 points, about nine minutes), and its
+break (a refit slot's write budget without its update) fails the refit
+proof. Sign-off's equiv (the final netlist proved equal to the synthesised
+one) and gatesim (24 of 24 runs on both netlists) pass as well. No own proof
+of the RTL against the netlist was written, since that is the check's own
+job.
+
+Run 67: the lane
+----------------
+
+``make lane`` on commit ``da56b11`` at 8 threads, 72 minutes of stages
+(clock tree 646 s, detailed route 1,551 s, timing ECO 1,839 s)::
+
+  cells 73094   flops 9309   buffers 14537   slvt_pct 16.3   utilisation_pct 58.4
+  slow_setup_wns_ps 0.0   fast_hold_wns_ps 0.0   slow_clock_mean_ps 454.3   fast_clock_mean_ps 248.0
+
+``signoff run signoff/bvh_lane.toml -j 4`` on it (commit ``22497dc``,
+beside the top's placement and the ECO): 27 passed, failed ``rtl`` (the
+``tool:`` row above) and ``record``. Goals now pass (31,921 um2); the main
+figures::
+
+  synth_cells=63317 die_area_um2=31921 cell_area_um2=9868.8 wire_length_um=4.6716e+05
+  power_mw=55.205 setup_slack_ns=0.00603 hold_slack_ns=0.012549 timed_endpoints=39090
+
+The wire length is 4.6% over the recorded 4.4654e+05 um, so the lane was
+signed off again with ``--record``:
+
+``signoff run signoff/bvh_lane.toml --record -j 3`` (about 50 minutes
+beside the top, the ECO and CI): **SIGNOFF OPEN, 27 passed, open: rtl**,
+and the 16 figures written to ``runs/signoff.csv``. The lane's power at
+sign-off, 55.205 mW, is now the figure that the top's configuration draws
+through its grid for each lane.
+
+The parity ECO on run 67's lane
+-------------------------------
+
+``make eco eco-views`` on commit ``22497dc`` at 8 threads, beside the top
+and the lane's sign-off. The patched RTL's synthesis took 169 s. The patch
+stage added 412 cells, legalised within 3.78 um of their places, and put 837
+nets up for routing. The incremental detailed route stopped on DRT-1231 (the
+scan input of ``u_sort_bank.histogram[0][269]`` had no access point), and
+the full reroute of every signal wire that the stage then runs ended after
+its passes with 891 violations (2,466 s for the stage). The timing stage
+swapped 2 cells to a faster threshold, stopped on DRT-1231 again (the scan
+enable of a climb queue entry) and routed every signal net again, this time
+to 0 violations (2,688 s). The final stage and the views followed::
+
+  cells 73498   flops 9310   buffers 14537   slvt_pct 16.4   utilisation_pct 58.6
+  slow_setup_wns_ps 0.0   fast_hold_wns_ps 0.0
+
+The ECO lane has 404 cells more than run 67's lane (0.55%). Its sign-off,
+its parity cases on the netlist and the top's views on it had not been run
+when the session ended, so no figure of the ECO on this lane is signed off;
+run 57's sign-off was on the earlier lane.
+
+Run 67: the top
+---------------
+
+``make top`` on commit ``da56b11`` at 8 threads, on run 67's lane views. The
+floorplan prints::
+
+  top outline: cells 19167.9 um2, SRAMs 2896.7 um2, lanes 158.058 x 201.960 um,
+  spine 118.746 um (121.176 for 44%, 118.746 for 180000 um2), die 434.862 x 413.910 um, 44.9% of the spine
+
+Global placement took 1,164 s and the placement stage 1,721 s::
+
+  cells 158440   flops 23665   buffers 20214   slvt_pct 10.7   utilisation_pct 85.1
+  slow_setup_wns_ps -60.2   slow_setup_tns_ps -108792.5   fast_hold_wns_ps -62.4
+
+Run 64 placed at -85.3 ps and -37.9 ns on the wider spine. The clock stage
+was running when the session ended; the top's clock tree, routing, flat
+timing and sign-off are still to come.
+
+Checks on the sources
+---------------------
+
+``signoff run --only lock,design,bench,coverage,mutants -j 4`` on commit
+``251e023``: the lane 5 passed (coverage 100% of lines and branches, mutants
+26 of 30 and 15 of 20), the top 5 passed (99.6% and 97.9%, 27 of 30 and 19
+of 20, survivors 0, 27, 29 and 109). ``make rtl-proofs`` passed all five
+proofs, and each break failed. ``.ci/run`` on a clean clone of ``1115cef``
+with an empty HOME: 11 passed in 44 minutes, beside the top's clock stage,
+the ECO and the lane's sign-off.

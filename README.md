@@ -13,35 +13,35 @@ The picture is drawn by `make build/flaxen_bvh/3_place_units.png`; the unit
 of logic whose name synthesis dropped is inferred from its connections. The
 lane is pictured the same way in `doc/images/bvh_lane_units.png`.
 
-The design is not signed off, and release 1.0 has not been made. The lane is
-routed to GDS with its hand-off views and signs off (SIGNOFF PASS, 29
-passed, run 64 from an empty build folder; first in run 49). The parity ECO
-on the routed lane keeps the lane's outline, pins and pin order, changes
-0.596% of its cells and signs off (SIGNOFF PASS, 29 passed, run 57).
+The design is not signed off, and release 1.0 has not been made. Since
+commit `251e023` the design's assertions open in each unit only once its
+reset has been low for 8 cycles, so both levels were laid out again from
+committed files (run 67). The lane is routed to GDS with its hand-off views
+and passes every sign-off check but `rtl`, whose verdict on this lane
+changes with RTL that is equal in logic; that check stands open as a
+`tool:` row in `signoff/pending`, with sign-off's equiv and gate-level
+checks and the project's `make reset-watch-proof` in its place. The parity
+ECO on the routed lane keeps the lane's outline, pins and pin order. On
+run 67's lane it routes without violation and meets timing in the flow
+(404 cells more, 0.55%), but it has not been signed off on this lane;
+its last sign-off, SIGNOFF PASS in run 57, was on the earlier lane.
 
-The top on the RTL of run 64 places at -85.3 ps against -50 ps allowed,
-misses setup by 228.8 ps after its clock tree with hold met at SS and FF,
-and routes without overflow and without a detailed routing violation.
-Sign-off on run 64's routed top (commit `efcf9e0`) passes the source,
-netlist, LVS, DRC (sampled windows), constraint and crossing checks and
-fails or stands open on: setup -293.9 ps at SS, hold -60.8 ps at SS and
--95.9 ps at FF; static drop 2.977% with the lanes' own power drawn through
-the top's grid; slew, clock slew and port skew; the die area, 180,954.8
-um2 against at most 180,000 um2; and gate-level simulation
-of the synthesised netlist from one random start, where the lane's RTL
-checks read state before the reset has reached the lane. The worst setup
-paths come from clock skew that routing adds to a tree balanced on an
-estimate of clock wires that was too low (43 to 156 ps by register). The
-clock stage now works on an estimate fitted to run 64's routed wires and
-sets the SRAMs' clocks at the slow corner (commit `c31f6c4`); its run 65
-reads -224.4 ps with hold -18.7 and -32.1 ps at global route, against
-run 64's -273.5, -38.7 and -68.9 ps, and has not been routed. The routed
-top of run 64 is pictured in `doc/images/flaxen_bvh_routed.png`. Flat
-timing across both levels misses setup by 293.9 ps and hold by 79.3 ps at
-SS. The top has no layout ECO or metal patch of its own: its databases
-come from the flow's stages alone. Open items stand in `signoff/pending`.
-The RTL was frozen at commit `4a105a4`; the top's packer, control, clock
-gates, fabric interface and ring node have changed since, each change
+The top of run 67 places at -60.2 ps against -50 ps allowed (TNS -108.8 ns)
+on a die of 434.862 x 413.910 um, 179,993 um2. Its clock stage was
+running when this was written, and its routing and sign-off are still to
+run. The top's gate-level
+simulation from random starts, which failed run 64's sign-off, passes 24 of
+24 runs on the new synthesised netlist (`signoff run --only gatesim`).
+The last sign-off of a routed top, on run 64 (commit `efcf9e0`), failed or
+stood open on setup (-293.9 ps at SS), hold (-95.9 ps at FF), static drop
+(2.977%), slew, clock slew, port skew, die area and that gate-level
+simulation; its figures are kept in `runs/ring-mend.rst`. The clock stage
+of commit `c31f6c4`, whose global route read -224.4 ps in run 65 against
+run 64's -273.5 ps, is the one run 67 uses. The top has no layout ECO or
+metal patch of its own: its databases come from the flow's stages alone.
+Open items stand in `signoff/pending`. The RTL was frozen at commit
+`4a105a4`; the top's packer, control, clock gates, fabric interface, ring
+node and the assertions of both levels have changed since, each change
 listed with its reason and proof in the specification's RTL freeze section.
 
 ## Targets and results
@@ -54,62 +54,52 @@ parasitics.
 | target | requirement | measured | run |
 |---|---|---|---|
 | build cycles without conflicts | at most 6,500 | 6,469 (6,934 less 465 conflict cycles) | 14 |
-| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +2.2 ps at SS, hold +10.0 ps at FF, by sign-off; SIGNOFF PASS again on the rebuilt lane | 49, 52, 64 |
-| parity ECO on the routed lane | at most 3% of the lane's instances changed, outline and pins kept, signed off | 412 cells added, 8 tie cells removed, 9 swapped, none moved (0.596%); sign-off: setup +10.9 ps at SS, hold +10.3 ps at FF, SIGNOFF PASS, 29 passed | 57 |
-| top setup, placed | WNS no worse than -50 ps | -85.3 ps, TNS -37.9 ns after two repair rounds with each gate's lead counted, worst at the packer's load stage; -57.7 ps with ideal gate timing on an earlier RTL (run 50) | 64, 50 |
-| SLVT share of cells | at most 28% | 15.7% in the routed lane, 10.6% in the placed top, 9.6% after its clock tree | 64 |
-| lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 3 |
-| lane starting utilisation | 53% | 53.0% | 3 |
+| lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +6.0 ps at SS, hold +12.5 ps at FF, by sign-off | 67 |
+| parity ECO on the routed lane | at most 3% of the lane's instances changed, outline and pins kept, signed off | run 67's lane: 404 cells more (0.55%), setup and hold met in the flow, not signed off; run 57 on the earlier lane: 0.596%, setup +10.9 ps at SS, hold +10.3 ps at FF, SIGNOFF PASS | 67, 57 |
+| top setup, placed | WNS no worse than -50 ps | -60.2 ps, TNS -108.8 ns with each gate's lead counted; run 64: -85.3 ps, TNS -37.9 ns | 67, 64 |
+| SLVT share of cells | at most 28% | 16.3% in the routed lane, 10.7% in the placed top | 67 |
+| lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 67 |
+| lane starting utilisation | 53% | 53.1%, the core height capped at the lane's die area limit (53% would need one more row pair) | 67 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
 | channel between lanes | at most 10 um | 9.96 um | 16 |
 | top routing congestion | no overflow | 0 after global routing, 48.9% of the resource | 64 |
-| cells | about 124,000 | 62,250 a lane and 152,263 at the top after synthesis | 52, 64 |
-| mutants caught | 85% of all, 70% of control | lane 26 of 30; top 27 of 30 and control 19 of 20 by the main testbench (26 of 30 where the tool keeps mutant 27); the top's survivors are 0, 27, 29 and 109 | 13, 64 |
+| cells | about 124,000 | 63,323 a lane and 152,593 at the top after synthesis | 67 |
+| die area | lane at most 31,925 um2, top at most 180,000 um2 | lane 31,921 um2 by sign-off; top 179,993 um2 (434.862 x 413.910 um) | 67 |
+| mutants caught | 85% of all, 70% of control | lane 26 of 30 and control 15 of 20; top 27 of 30 and control 19 of 20 by the main testbench; the top's survivors are 0, 27, 29 and 109 | sign-off on `251e023` |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 97.9% | CI |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.977% on VDD at `u_lane3` and 2.893% on VSS at `u_lane0` by sign-off, with each lane's 54.87 mW drawn through the top's grid (an estimate: the lanes' and SRAMs' power from the configuration and Liberty only) | 21, 64 |
 | routing, DRC, LVS | clean | pass in sign-off at the lane and on run 64's routed top (DRC on 378 of 1,890 sampled windows); run 63's 5 west-edge shorts are gone | 64 |
 | top clock tree | built and repaired | run 64: -228.8 ps at SS after the tree, hold met at SS and FF with 7,876 hold buffers; -273.5 ps and hold -38.7 ps at SS, -68.9 ps at FF at global route. Run 65 (clock stage of `c31f6c4`): -211.3 ps after the tree on the routed clock wire estimate, hold -31.2 ps at FF left after 12,291 buffers; -224.4 ps, hold -18.7 and -32.1 ps at global route | 64, 65 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | by sign-off: setup -293.9 ps at SS (11,013 of 48,698 endpoints), -5.8 ps at TT, met at FF; hold -60.8 ps at SS, -81.1 ps at TT, -95.9 ps at FF | 64 |
 | flat timing | met | func setup -293.9 ps at SS, hold -79.3 ps at SS and -104.6 ps at FF; shift hold the same, setup met; every driver annotated and all 60,568 registers clocked, by the current check on run 64's final databases | 64 |
-| CI | about 20 minutes | 30 min for the nine steps, from a clean clone of `4c88129` with an empty HOME (9 passed), with no flow run beside it; 35 min on `5ad3d36` beside the top's 8-thread placement | CI |
+| CI | about 20 minutes | 44 min for the eleven steps, from a clean clone of `1115cef` with an empty HOME (11 passed), beside the top's clock stage, the ECO and the lane's sign-off; 30 min on `4c88129` with no flow run beside it | CI |
 
-The figures of runs 52 to 65 come from commits `69ee831` to `c31f6c4`; each
-run record says which, and the older rows name theirs. The routed lane is
-pictured in `doc/images/bvh_lane_routed.png`.
+The figures of runs 52 to 67 come from commits `69ee831` to `da56b11`; each
+run record says which, and the older rows name theirs. The routed lane of
+run 67 is pictured in `doc/images/bvh_lane_routed.png` (drawn by the flow's
+final stage as `build/bvh_lane/6_final.png`).
 
 ## Release
 
 Release 1.0 has not been made. A release is `make signoff` from a clean
 checkout of one commit, with `signoff run --release` passing on every
-configuration; the routed top of run 64 fails sign-off (SIGNOFF FAIL,
-21 passed, commit `efcf9e0`), and the top has not been routed on the
-current clock stage (commit `c31f6c4`).
+configuration; the top of run 67 has not been routed or signed off.
 What stands today:
 
-- Signed off: the lane (`signoff/bvh_lane.toml`, SIGNOFF PASS in run 49,
-  with `--record` on the rebuilt lane of run 52, with `--release`, and
-  again on the lane of run 64 at commits `1749629` and `efcf9e0`:
-  SIGNOFF PASS, 29 passed).
-- The parity ECO (`signoff/bvh_lane_eco.toml`): SIGNOFF PASS, 29 passed,
-  with `--record` (run 57); its directed cases pass (36 of 36 on the
-  patched RTL and on the netlist of run 57). The top has not
-  been signed off on the ECO lane's views.
-- Failed at the top's sign-off on run 64, each in `signoff/pending` with
-  its figure: gate-level simulation of the synthesised netlist from the
-  third random start (the lane's RTL checks read state before the reset
-  reaches the lane; the mend waits for the lane's next build) and the die
-  area (180,954.8 um2 against at most 180,000 um2).
-- Open, each with its best figure in `signoff/pending`: the top's placed
-  timing (-85.3 ps, run 64), its clock tree (-228.8 ps in run 64, -211.3 ps
-  in run 65) and routed timing (setup -293.9 ps, hold -95.9 ps at FF by
-  sign-off on run 64), its static drop (2.977%), slew at the first
-  `ring_clk` buffer and 90 other pins, clock slew behind the context gates
-  and port skew, its record and flat timing. `make top-check
-  TOP_STAGE=6_final` passed on run 63's final database (40 checks, and the
-  bad case fails as expected).
+- The lane (`signoff/bvh_lane.toml`) of run 67: SIGNOFF OPEN, 27 passed,
+  open only on the `rtl` check's `tool:` row, with `--record` (commit
+  `22497dc`). Its last SIGNOFF PASS was on run 64's lane.
+- The parity ECO (`signoff/bvh_lane_eco.toml`): built again on run 67's
+  lane (`make eco eco-views`), not yet signed off there; SIGNOFF PASS, 29
+  passed, with `--record` on the earlier lane (run 57).
+- Open, each with its figure in `signoff/pending`: the lane's `rtl` check
+  (`tool:`), the top's placed timing (-60.2 ps, run 67), and from the last
+  sign-off of a routed top (run 64) its clock tree, routed timing, static
+  drop, slew, clock slew and port skew, die area, record and flat timing.
 - Hand-off views: `make views-lane` and `make views-eco` build GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC by mode with a manifest into
-  `build/views/`; `make views-top` has not been run on run 64's routed top.
+  `build/views/`; `make views-top` has not been run on a routed top since
+  run 64.
 
 ## Layout of the repository
 
@@ -134,17 +124,23 @@ Verilator 5, Icarus Verilog, SymbiYosys with Yices, KLayout with its Python
 module, Python 3 and the
 `signoff` command, which is the project's sign-off. All of them come with the
 machine image; `.ci/run` installs the distribution packages it needs.
+Sign-off's `rtl` check cannot judge the lane at present: its verdict
+changes with RTL that is equal in logic (`signoff/pending`, a `tool:`
+row), and `make reset-watch-proof` with sign-off's equiv and gate-level
+checks stands in for it.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, testbench, coverage and mutants at both levels, the lane flow through global placement with its checks, the early constraint checks, the floorplan check, the four-state reset simulation, the RTL change proofs and the parity cases on RTL |
+| `make ci` | the test command: sign-off of lock, design, testbench, coverage and mutants at both levels, the lane flow through global placement with its checks, the early constraint checks, the floorplan check, the four-state reset simulation, the random-start runs, the RTL change proofs and the parity cases on RTL |
 | `make lane` | the lane from synthesis to GDS, with its views for the top (LEF, Liberty for each corner) |
 | `make flow` | the lane, then the top to GDS on the routed lane's views |
 | `make signoff` | both levels and the parity ECO to GDS, `signoff run` on the lane, the ECO lane, the top and the top on the ECO lane, flat timing and the project's own checks |
 | `make bench` | the testbench runs through sign-off at both levels |
 | `make four-state` | the four-state reset simulation |
+| `make random-start` | the top's testbench on the RTL from random and all-ones starts with the assertions on from the first edge, and its bad case, which must fail |
+| `make reset-watch-proof` | the proof that the units of commit `251e023` equal those before it once assertions are removed, and its break, which must fail |
 | `make rtl-proofs` | the proofs of the RTL changes after the freeze, each also run on its break, where it must fail, all side by side |
 | `make scan-shift`, `make scan-shift-top` | the scan shift simulation through every chain of the lane, and of the top with the lanes' netlists |
 | `make top-check`, `make floorplan-check` | the floorplan targets of the top and of the lane |
