@@ -133,7 +133,7 @@ checks stands in for it.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, testbench, coverage and mutants at both levels, the lane flow through global placement with its checks, the early constraint checks, the floorplan check, the four-state reset simulation, the random-start runs, the RTL change proofs and the parity cases on RTL |
+| `make ci` | the test command: sign-off of lock, design, testbench, coverage and mutants at both levels, the lane flow through global placement with its checks, the early constraint checks, the floorplan check, the four-state reset simulation, the random-start runs, the RTL change proofs with the reset watch proof and the parity cases on RTL |
 | `make lane` | the lane from synthesis to GDS, with its views for the top (LEF, Liberty for each corner) |
 | `make flow` | the lane, then the top to GDS on the routed lane's views |
 | `make signoff` | both levels and the parity ECO to GDS, `signoff run` on the lane, the ECO lane, the top and the top on the ECO lane, flat timing and the project's own checks |
