@@ -19,16 +19,16 @@ bvh_lane_eco,bench_build_cycles,6934
 bvh_lane_eco,bench_conflict_cycles,465
 bvh_lane_eco,bench_equal_build_cycles,6441
 bvh_lane_eco,bench_reserve_build_cycles,6825
-bvh_lane_eco,cell_area_um2,9874.57
-bvh_lane_eco,changed_cells_pct,0.596098
+bvh_lane_eco,cell_area_um2,9933.37
+bvh_lane_eco,changed_cells_pct,0.577339
 bvh_lane_eco,core_area_um2,31319.2
 bvh_lane_eco,die_area_um2,31921.4
 bvh_lane_eco,excepted_endpoints,0
 bvh_lane_eco,exceptions,2
-bvh_lane_eco,hold_slack_ns,0.0103
+bvh_lane_eco,hold_slack_ns,0.013664
 bvh_lane_eco,period_ns,1
-bvh_lane_eco,power_mw,54.9075
-bvh_lane_eco,setup_slack_ns,0.010886
-bvh_lane_eco,synth_cells,62564
+bvh_lane_eco,power_mw,55.2454
+bvh_lane_eco,setup_slack_ns,0.006409
+bvh_lane_eco,synth_cells,62541
 bvh_lane_eco,timed_endpoints,39110
-bvh_lane_eco,wire_length_um,452017
+bvh_lane_eco,wire_length_um,472997

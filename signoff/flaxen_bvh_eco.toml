@@ -112,7 +112,7 @@ reason = "each lane drives bits 225 to 236 of xo_data low (listed as constant ou
 [power]
 # each lane's own power at its sign-off (runs/signoff.csv), drawn through the
 # top's grid; sign-off run 42 gave the lanes 0 W without it
-macro_mw.bvh_lane = 54.9075
+macro_mw.bvh_lane = 55.2454
 sources.VDD = [
   ["M9", 37.50, 31.50], ["M9", 37.50, 37.50], ["M9", 37.50, 43.50], ["M9", 37.50, 81.50],
   ["M9", 37.50, 87.50], ["M9", 37.50, 93.50], ["M9", 37.50, 131.50], ["M9", 37.50, 137.50],
