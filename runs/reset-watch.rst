@@ -174,10 +174,23 @@ to 0 violations (2,688 s). The final stage and the views followed::
   cells 73498   flops 9310   buffers 14537   slvt_pct 16.4   utilisation_pct 58.6
   slow_setup_wns_ps 0.0   fast_hold_wns_ps 0.0
 
-The ECO lane has 404 cells more than run 67's lane (0.55%). Its sign-off,
-its parity cases on the netlist and the top's views on it had not been run
-when the session ended, so no figure of the ECO on this lane is signed off;
-run 57's sign-off was on the earlier lane.
+The ECO lane has 404 cells more than run 67's lane (0.55%).
+
+``signoff run signoff/bvh_lane_eco.toml -j 3 --record`` on commit
+``9bb4295`` (about 40 minutes, beside the top's clock stage):
+**SIGNOFF PASS bvh_lane_eco, 29 passed** (not applicable: antenna, rebuilt,
+levels, faults, record), and 17 figures written to ``runs/signoff.csv``
+(commit ``560f5e2``)::
+
+  synth_cells=62541 die_area_um2=31921 cell_area_um2=9933.4 wire_length_um=4.73e+05
+  power_mw=55.245 setup_slack_ns=0.006409 hold_slack_ns=0.013664 timed_endpoints=39110
+  changed_cells_pct=0.57734
+
+Its ``rtl`` check passes (6 of 6) on the ECO lane's own synthesis of the
+patched RTL, where the frozen lane's fails (the ``tool:`` row above).
+``make parity`` on the same commit: the 36 parity cases pass on the patched
+RTL, fail on the frozen RTL as they must (``pack_field0``: no error), and
+pass with the routed ECO lane's netlist in all four lanes (2,498 s).
 
 Run 67: the top
 ---------------
@@ -193,9 +206,113 @@ Global placement took 1,164 s and the placement stage 1,721 s::
   cells 158440   flops 23665   buffers 20214   slvt_pct 10.7   utilisation_pct 85.1
   slow_setup_wns_ps -60.2   slow_setup_tns_ps -108792.5   fast_hold_wns_ps -62.4
 
-Run 64 placed at -85.3 ps and -37.9 ns on the wider spine. The clock stage
-was running when the session ended; the top's clock tree, routing, flat
-timing and sign-off are still to come.
+Run 64 placed at -85.3 ps and -37.9 ns on the wider spine. The session that
+placed the top ended during its clock stage.
+
+The clock tree
+~~~~~~~~~~~~~~
+
+The next session ran ``make top`` again at 8 threads on commit ``9bb4295``,
+whose stage inputs are those of ``da56b11``: the placement stood, and the
+clock stage ran again from it (2,763 s)::
+
+  cells 175647   flops 23676   buffers 37410   slvt_pct 9.7   utilisation_pct 86.2
+  slow_setup_wns_ps -184.6   slow_setup_tns_ps -508546.5   fast_hold_wns_ps -4.7
+  slow_clock_mean_ps 755.1   fast_clock_mean_ps 486.0
+
+Run 64 read -228.8 ps and -463.6 ns here. Hold repair put in 8,131 buffers
+and stopped with RSZ-0064 (-8.4 ps left by its own measure, at
+``u_fabric.response_tag_q[7]``). The worst setup endpoint is the enable of a
+copied fabric clock gate, ``gate_copy_61`` (-184.6 ps), from
+``u_fabric.valid_before``, whose clock arrives 297 ps after the gate's;
+next come ``gate_copy_60`` (-147.9 ps) and the output buffers' addresses
+(``u_obuf1.u_ram/addr_in[6]``, -142.2 ps).
+
+Global route does not end
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route stage's router (``-congestion_iterations 100``) started its
+extra iterations to remove overflow and was in iteration 51 of 100 after
+125 minutes, when the session stopped it. Run 65's route of run 64's
+placement needed 5.
+
+Probes in scratch folders, 4 threads each, read the clock stage's database
+with the stage's own layers and adjustments and routed it with
+``-congestion_iterations 0 -allow_congestion`` to see the overflow before
+any rip-up (23 to 25 s of routing each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - overflow
+     - M3
+     - M5
+     - in gcells of capacity 0
+   * - run 65's clock stage (run 64's placement, spine 121.176 um)
+     - 2,568
+     - 1,939
+     - 501
+     - 280
+   * - run 67's clock stage (spine 118.746 um)
+     - 7,567
+     - 4,868
+     - 1,777
+     - 1,137
+
+Run 67's overflow in 50 um bins (x across, y down, um; the spine is x 158
+to 277)::
+
+  y\x    0   50  100   150   200   250  300 ...
+  300    0    0    0     2     1     0    0
+  250    0    0   45    36   327     0    0
+  200    0    0  211   817  2026     0    0
+  150    0    0  239    28  1361     0    0
+  100    0    0    6    17     0     0    0
+   50    0    0    0   924     0     0    0
+    0    0    0 1156   369     0     0    0
+
+Bins with no overflow are left out above 300 um and right of 300 um. All of
+it lies in the spine. The entries at capacity 0 lie in the gcell columns on
+the lanes' pin edges (x about 158 and 277 um) between y 150 and 300 um, on
+nets to lane pins (``ctl_pass[11]``, ``ctl_count[15]`` and buffered nets).
+Each lane's 572 pins stand in the 110 um of its east edge nearest the
+channel (204 of them within 20 um), so the pins of all four lanes lie
+within about 110 um of the die's centre line. The rest lies at the south
+edge between the output buffers, where the 1,086 fabric pins enter.
+
+Three more probes on the same database:
+
+- M3 at 0.25 and M5 at 0.15 (from 0.35 and 0.2), with the stage's 100
+  iterations: still iterating at iteration 63 after 46 minutes, then
+  stopped.
+- M8 and M9 open to signals: 243 before rip-up. The requirements keep M8
+  and M9 for power, so this is no fix; it shows that the shortfall is a
+  few per cent of the resource.
+- M8 open to clocks only: 9,058.
+
+The global router's resource table gives M7 1,299,789 with M7 as the top
+signal layer, about the spine's share of the die, and 2,589,015 once M9 is
+open. A further probe read the router's gcells after the route: over
+``u_lane0`` at (80, 300) um and over the east lane at (360, 300) um, M7
+reads a usage equal to its capacity (9 of 9), as M2 to M6 do under the
+lanes' obstructions, against 7 of 9 in the spine at (220, 300) um. The
+lanes' abstract has obstructions on M1 to M6 only, and the top's M7 straps
+take about a tenth of the layer, so M7 over the lanes is closed to the
+top's global router for a reason that was not found. Two more probes
+destroyed the lane master's obstruction boxes before the route (on M6
+only, then on M1 to M6), and a third took the floorplan's 11 placement
+blockages out: the overflow (7,567), the resource table and those gcells
+read the same in all three. The lane master is frozen in the database
+(``isFrozen`` is 1), and whether the boxes were in fact removed was not
+checked, so the first two probes decide nothing about the obstructions.
+
+The top's detailed route, final stage, flat timing, GDS on the ECO lane and
+sign-off were not run. Candidates for the next run, none tried: spread each
+lane's pins over its whole east edge (a lane layout change); find why M7
+over the lanes gives no global-route resource; and the spine's width, which
+the die area limit took from 121.176 to 118.746 um while the lanes and the
+channel fix the die's height.
 
 Checks on the sources
 ---------------------

@@ -780,13 +780,24 @@ parasitics. A dash marks a figure that the stage does not give.
      - 73,094 cells, lane 158.058 x 201.960 um (31,921 um2)
      - ``reset-watch.rst``
    * - 67
+     - ``eco/parity.patch`` on ``251e023``
+     - ``bvh_lane`` ECO
+     - ``make eco eco-views`` on ``22497dc``, 8 threads (both stages full-rerouted after DRT-1231); ``signoff run signoff/bvh_lane_eco.toml -j 3 --record`` on ``9bb4295``; ``make parity``: 36 of 36 on the netlist
+     - 0.0 (flow), +6.4 by sign-off
+     - 0
+     - 0.0 (flow), +13.7 by sign-off
+     - 0
+     - 0 (timing stage's full route); drc passes
+     - SIGNOFF PASS, 29 passed; 73,498 cells, 0.577% changed by sign-off
+     - ``reset-watch.rst``
+   * - 67
      - ``251e023``
      - ``flaxen_bvh``
-     - ``make top`` on commit ``da56b11``, 8 threads: synthesis (152,593 cells), placement; clock stage running at the session's end
-     - -60.2 placed
-     - -108,793 placed
-     - -62.4 at FF placed (before the tree)
+     - ``make top`` on commit ``da56b11``, 8 threads: synthesis (152,593 cells), placement; resumed on ``9bb4295``: clock tree; global route stopped in extra iteration 51 of 100 after 125 minutes
+     - -60.2 placed, -184.6 after the tree
+     - -108,793 placed, -508,547 after the tree
+     - -62.4 at FF placed, -4.7 at FF after the tree (8,131 hold buffers)
+     - 7,567 before rip-up, not cleared
      - -
-     - -
-     - 158,440 cells placed, die 434.862 x 413.910 um (179,993 um2)
+     - 158,440 cells placed, 175,647 after the tree; die 434.862 x 413.910 um (179,993 um2)
      - ``reset-watch.rst``

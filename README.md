@@ -22,14 +22,19 @@ changes with RTL that is equal in logic; that check stands open as a
 `tool:` row in `signoff/pending`, with sign-off's equiv and gate-level
 checks and the project's `make reset-watch-proof` in its place. The parity
 ECO on the routed lane keeps the lane's outline, pins and pin order. On
-run 67's lane it routes without violation and meets timing in the flow
-(404 cells more, 0.55%), but it has not been signed off on this lane;
-its last sign-off, SIGNOFF PASS in run 57, was on the earlier lane.
+run 67's lane it is signed off (SIGNOFF PASS, 29 passed, 0.577% of the
+cells changed, setup +6.4 ps at SS, hold +13.7 ps at FF), and the parity
+cases pass on its routed netlist in all four lanes.
 
 The top of run 67 places at -60.2 ps against -50 ps allowed (TNS -108.8 ns)
-on a die of 434.862 x 413.910 um, 179,993 um2. Its clock stage was
-running when this was written, and its routing and sign-off are still to
-run. The top's gate-level
+on a die of 434.862 x 413.910 um, 179,993 um2. After its clock tree it
+reads -184.6 ps at SS (run 64: -228.8 ps) and -4.7 ps of hold at FF. Its
+global route does not end: on the spine that the die area limit narrowed
+from 121.176 to 118.746 um, the overflow before rip-up is 7,567 against
+2,568 on run 64's placement, and the router was still in its extra
+iterations (51 of 100, after 125 minutes) when it was stopped
+(`runs/reset-watch.rst`). The top's detailed route, flat timing and
+sign-off have not been run on the new netlists. The top's gate-level
 simulation from random starts, which failed run 64's sign-off, passes 24 of
 24 runs on the new synthesised netlist (`signoff run --only gatesim`).
 The last sign-off of a routed top, on run 64 (commit `efcf9e0`), failed or
@@ -55,27 +60,29 @@ parasitics.
 |---|---|---|---|
 | build cycles without conflicts | at most 6,500 | 6,469 (6,934 less 465 conflict cycles) | 14 |
 | lane setup and hold, routed | met at 1.0 GHz, SS and FF | setup +6.0 ps at SS, hold +12.5 ps at FF, by sign-off | 67 |
-| parity ECO on the routed lane | at most 3% of the lane's instances changed, outline and pins kept, signed off | run 67's lane: 404 cells more (0.55%), setup and hold met in the flow, not signed off; run 57 on the earlier lane: 0.596%, setup +10.9 ps at SS, hold +10.3 ps at FF, SIGNOFF PASS | 67, 57 |
+| parity ECO on the routed lane | at most 3% of the lane's instances changed, outline and pins kept, signed off | 0.577% changed, setup +6.4 ps at SS, hold +13.7 ps at FF, SIGNOFF PASS (29 passed) on run 67's lane; parity cases 36 of 36 on its netlist | 67 |
 | top setup, placed | WNS no worse than -50 ps | -60.2 ps, TNS -108.8 ns with each gate's lead counted; run 64: -85.3 ps, TNS -37.9 ns | 67, 64 |
 | SLVT share of cells | at most 28% | 16.3% in the routed lane, 10.7% in the placed top | 67 |
 | lane aspect ratio | at most 1.5 | 1.28 (158.06 x 201.96 um) | 67 |
 | lane starting utilisation | 53% | 53.1%, the core height capped at the lane's die area limit (53% would need one more row pair) | 67 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
 | channel between lanes | at most 10 um | 9.96 um | 16 |
-| top routing congestion | no overflow | 0 after global routing, 48.9% of the resource | 64 |
+| top routing congestion | no overflow | run 67: overflow 7,567 before rip-up (2,568 on run 64's placement), global route still in its extra iterations (51 of 100, 125 minutes) when stopped; run 64: 0 after global routing, 48.9% of the resource | 67, 64 |
 | cells | about 124,000 | 63,323 a lane and 152,593 at the top after synthesis | 67 |
 | die area | lane at most 31,925 um2, top at most 180,000 um2 | lane 31,921 um2 by sign-off; top 179,993 um2 (434.862 x 413.910 um) | 67 |
 | mutants caught | 85% of all, 70% of control | lane 26 of 30 and control 15 of 20; top 27 of 30 and control 19 of 20 by the main testbench; the top's survivors are 0, 27, 29 and 109 | sign-off on `251e023` |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 97.9% | CI |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.977% on VDD at `u_lane3` and 2.893% on VSS at `u_lane0` by sign-off, with each lane's 54.87 mW drawn through the top's grid (an estimate: the lanes' and SRAMs' power from the configuration and Liberty only) | 21, 64 |
 | routing, DRC, LVS | clean | pass in sign-off at the lane and on run 64's routed top (DRC on 378 of 1,890 sampled windows); run 63's 5 west-edge shorts are gone | 64 |
-| top clock tree | built and repaired | run 64: -228.8 ps at SS after the tree, hold met at SS and FF with 7,876 hold buffers; -273.5 ps and hold -38.7 ps at SS, -68.9 ps at FF at global route. Run 65 (clock stage of `c31f6c4`): -211.3 ps after the tree on the routed clock wire estimate, hold -31.2 ps at FF left after 12,291 buffers; -224.4 ps, hold -18.7 and -32.1 ps at global route | 64, 65 |
+| top clock tree | built and repaired | run 67: -184.6 ps at SS after the tree (TNS -508.5 ns), hold -4.7 ps at FF after 8,131 hold buffers. Run 64: -228.8 ps at SS after the tree, hold met at SS and FF with 7,876 hold buffers; -273.5 ps and hold -38.7 ps at SS, -68.9 ps at FF at global route. Run 65 (clock stage of `c31f6c4`): -211.3 ps after the tree on the routed clock wire estimate, hold -31.2 ps at FF left after 12,291 buffers; -224.4 ps, hold -18.7 and -32.1 ps at global route | 67, 64, 65 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | by sign-off: setup -293.9 ps at SS (11,013 of 48,698 endpoints), -5.8 ps at TT, met at FF; hold -60.8 ps at SS, -81.1 ps at TT, -95.9 ps at FF | 64 |
 | flat timing | met | func setup -293.9 ps at SS, hold -79.3 ps at SS and -104.6 ps at FF; shift hold the same, setup met; every driver annotated and all 60,568 registers clocked, by the current check on run 64's final databases | 64 |
-| CI | about 20 minutes | 44 min for the eleven steps, from a clean clone of `1115cef` with an empty HOME (11 passed), beside the top's clock stage, the ECO and the lane's sign-off; 30 min on `4c88129` with no flow run beside it | CI |
+| CI | about 20 minutes | 30 min for the eleven steps, from a clean clone of `560f5e2` with an empty HOME (11 passed), beside the top's clock stage and global route; 30 min on `4c88129` with no flow run beside it | CI |
 
-The figures of runs 52 to 67 come from commits `69ee831` to `da56b11`; each
-run record says which, and the older rows name theirs. The routed lane of
+The figures of runs 52 to 67 come from commits `69ee831` to `da56b11`
+(the top's clock tree and global route of run 67 from `9bb4295`, whose stage
+inputs are those of `da56b11`); each run record says which, and the older
+rows name theirs. The routed lane of
 run 67 is pictured in `doc/images/bvh_lane_routed.png` (drawn by the flow's
 final stage as `build/bvh_lane/6_final.png`).
 
@@ -83,19 +90,20 @@ final stage as `build/bvh_lane/6_final.png`).
 
 Release 1.0 has not been made. A release is `make signoff` from a clean
 checkout of one commit, with `signoff run --release` passing on every
-configuration; the top of run 67 has not been routed or signed off.
+configuration; the top of run 67 has not been routed or signed off, since
+its global route does not end.
 What stands today:
 
 - The lane (`signoff/bvh_lane.toml`) of run 67: SIGNOFF OPEN, 27 passed,
   open only on the `rtl` check's `tool:` row, with `--record` (commit
   `22497dc`). Its last SIGNOFF PASS was on run 64's lane.
-- The parity ECO (`signoff/bvh_lane_eco.toml`): built again on run 67's
-  lane (`make eco eco-views`), not yet signed off there; SIGNOFF PASS, 29
-  passed, with `--record` on the earlier lane (run 57).
+- The parity ECO (`signoff/bvh_lane_eco.toml`) on run 67's lane: SIGNOFF
+  PASS, 29 passed, with `--record` (commit `9bb4295`).
 - Open, each with its figure in `signoff/pending`: the lane's `rtl` check
-  (`tool:`), the top's placed timing (-60.2 ps, run 67), and from the last
-  sign-off of a routed top (run 64) its clock tree, routed timing, static
-  drop, slew, clock slew and port skew, die area, record and flat timing.
+  (`tool:`), the top's placed timing (-60.2 ps, run 67) and clock tree
+  (-184.6 ps after the tree, run 67), and from the last sign-off of a
+  routed top (run 64) its routed timing, static drop, slew, clock slew and
+  port skew, die area, record and flat timing.
 - Hand-off views: `make views-lane` and `make views-eco` build GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC by mode with a manifest into
   `build/views/`; `make views-top` has not been run on a routed top since
