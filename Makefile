@@ -229,6 +229,18 @@ signoff: flow eco eco-views eco-top signoff/flaxen_bvh_eco.toml
 
 include tests/checks.mk
 
+# global-route probe on the top's clock stage database, outside the flow
+# and CI (flow/scripts/grt_probe.tcl); PROBE_* settings pass through the
+# environment, and the probe writes only into PROBE_DIR
+PROBE_DIR ?= $(BUILD)/grt_probe
+.PHONY: grt-probe
+grt-probe: $(TOP)/4_cts.odb
+	@mkdir -p $(PROBE_DIR)
+	@LEVEL=flaxen_bvh BUILD_DIR=$(TOP) PROBE_DIR=$(PROBE_DIR) SDC=constraints/flaxen_bvh.func.sdc THREADS=4 \
+	  openroad -exit -no_init -threads 4 flow/scripts/grt_probe.tcl > $(PROBE_DIR)/probe.log 2>&1 \
+	  || { tail -30 $(PROBE_DIR)/probe.log; exit 1; }
+	@grep '^probe:' $(PROBE_DIR)/probe.log
+
 clean-flow:
 	rm -rf $(LANE) $(TOP)
 

@@ -236,10 +236,14 @@ extra iterations to remove overflow and was in iteration 51 of 100 after
 125 minutes, when the session stopped it. Run 65's route of run 64's
 placement needed 5.
 
-Probes in scratch folders, 4 threads each, read the clock stage's database
-with the stage's own layers and adjustments and routed it with
-``-congestion_iterations 0 -allow_congestion`` to see the overflow before
-any rip-up (23 to 25 s of routing each):
+Probes, 4 threads each, read the clock stage's database with the stage's
+own layers and adjustments and routed it with ``-congestion_iterations 0
+-allow_congestion`` to see the overflow before any rip-up (23 to 34 s of
+routing each). The first were scratch scripts; the probe is now committed
+as ``flow/scripts/grt_probe.tcl`` (``make grt-probe``, outside the flow and
+CI, writing only into its own folder), and on commit ``645a1de`` with the
+probe added it gave run 67's row below again (7,567 in the router's total,
+7,565 summed over the report's entries, 1,137 of them at capacity 0):
 
 .. list-table::
    :header-rows: 1
@@ -263,17 +267,18 @@ any rip-up (23 to 25 s of routing each):
 Run 67's overflow in 50 um bins (x across, y down, um; the spine is x 158
 to 277)::
 
-  y\x    0   50  100   150   200   250  300 ...
-  300    0    0    0     2     1     0    0
-  250    0    0   45    36   327     0    0
-  200    0    0  211   817  2026     0    0
-  150    0    0  239    28  1361     0    0
-  100    0    0    6    17     0     0    0
-   50    0    0    0   924     0     0    0
-    0    0    0 1156   369     0     0    0
+  y\x        0    50   100   150   200   250   300   350   400
+  400        0     0     0     0     0     0     0     0     0
+  350        0     0     0     0     0     0     0     0     0
+  300        0     0     0     0     2     1     0     0     0
+  250        0     0     0    45    36   327     0     0     0
+  200        0     0     0   211   817  2026     0     0     0
+  150        0     0     0   239    28  1361     0     0     0
+  100        0     0     0     6    17     0     0     0     0
+  50         0     0     0     0   924     0     0     0     0
+  0          0     0     0  1156   369     0     0     0     0
 
-Bins with no overflow are left out above 300 um and right of 300 um. All of
-it lies in the spine. The entries at capacity 0 lie in the gcell columns on
+All of it lies in the spine. The entries at capacity 0 lie in the gcell columns on
 the lanes' pin edges (x about 158 and 277 um) between y 150 and 300 um, on
 nets to lane pins (``ctl_pass[11]``, ``ctl_count[15]`` and buffered nets).
 Each lane's 572 pins stand in the 110 um of its east edge nearest the
@@ -293,26 +298,54 @@ Three more probes on the same database:
 
 The global router's resource table gives M7 1,299,789 with M7 as the top
 signal layer, about the spine's share of the die, and 2,589,015 once M9 is
-open. A further probe read the router's gcells after the route: over
-``u_lane0`` at (80, 300) um and over the east lane at (360, 300) um, M7
-reads a usage equal to its capacity (9 of 9), as M2 to M6 do under the
-lanes' obstructions, against 7 of 9 in the spine at (220, 300) um. The
-lanes' abstract has obstructions on M1 to M6 only, and the top's M7 straps
-take about a tenth of the layer, so M7 over the lanes is closed to the
-top's global router for a reason that was not found. Two more probes
-destroyed the lane master's obstruction boxes before the route (on M6
-only, then on M1 to M6), and a third took the floorplan's 11 placement
-blockages out: the overflow (7,567), the resource table and those gcells
-read the same in all three. The lane master is frozen in the database
-(``isFrozen`` is 1), and whether the boxes were in fact removed was not
-checked, so the first two probes decide nothing about the obstructions.
+open. Probes that read the router's gcells after the route show why: with
+M7 as the top signal layer, no gcell over the four lanes has free M7 (nor
+M2 to M6, which the lanes' abstract obstructs), while with M9 as the top
+layer M7 over the lanes has 3 of 9 tracks free in most gcells. Free M7
+along a row at y = 300 um, one character every sixth gcell (3.42 um), a
+dot for none::
+
+  M7 top:  7..............................................4263.533434434213122..2113.1232231..............................................
+  M9 top:  7333.33133.331333333333.33.33.33.333333333233.32456.3546341141431253131123132311633.33.33.33.333333333233.33133.333333333333.33
+
+The lanes' abstract obstructs M1 to M6 only. Opening M8 to signals at no
+capacity (adjustment 1.0), so that M7 is no longer the router's top layer
+(``PROBE_TOP=M8 make grt-probe``), gives M7 the 1,964,629 of the M9 case
+with no demand on M8. The overflow before rip-up only falls from 7,567 to
+6,998 (M3 3,745, M5 1,993), but it moves: the entries at capacity 0 fall
+from 1,137 to 109, and the overflow leaves the lanes' pin edges for the
+spine's middle and its south end::
+
+  y\x        0    50   100   150   200   250   300   350   400
+  400        0     0     0     0     0     0     0     0     0
+  350        0     0     0     0     0     0     0     0     0
+  300        0     0     0     0     7     1     0     0     0
+  250        0     0     0    11    48   158     0     0     0
+  200        0     0     0    25  1670   753     0     0     0
+  150        0     0     0    12   473   298     0     0     0
+  100        0     0     0     6   354     0     0     0     0
+  50         0     0     0     0  1364     0     0     0     0
+  0          0     0     0  1351   463     0     0     0     0
+
+With the stage's 100 iterations on that setting the route was still
+iterating at iteration 24 after about 30 minutes of routing, the pace of
+the stage's own run, and was stopped. @R30@
+
+Three other probes destroyed the lane master's obstruction boxes before
+the route (on M6 only, then on M1 to M6) or took the floorplan's 11
+placement blockages out, and read the same overflow. The lane master is
+frozen in the database (``isFrozen`` is 1), and whether its boxes were in
+fact removed was not checked, so the first two decide nothing.
 
 The top's detailed route, final stage, flat timing, GDS on the ECO lane and
-sign-off were not run. Candidates for the next run, none tried: spread each
-lane's pins over its whole east edge (a lane layout change); find why M7
-over the lanes gives no global-route resource; and the spine's width, which
-the die area limit took from 121.176 to 118.746 um while the lanes and the
-channel fix the die's height.
+sign-off were not run. Candidates for the next run, none tried through a
+route: M7 over the lanes opened to the global router as above, together
+with a lower pin density at the lanes' edges (the lane's pins stand in the
+logic band under its SRAM row, so spreading them changes the lane's
+floorplan and layout); and the spine's width, which the die area limit took
+from 121.176 to 118.746 um while the lanes and the channel fix the die's
+height (the channel holds the 153 command pins at 2-track spacing on M4
+and M6, so it cannot shrink at that spacing).
 
 Checks on the sources
 ---------------------
