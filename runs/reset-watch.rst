@@ -234,15 +234,15 @@ Global route does not end
 The global route stage's router (``-congestion_iterations 100``) started its
 extra iterations to remove overflow and was in iteration 51 of 100 after
 125 minutes, when the session stopped it. Run 65's route of run 64's
-placement needed 5.
+placement needed 4.
 
 Probes, 4 threads each, read the clock stage's database with the stage's
 own layers and adjustments and routed it with ``-congestion_iterations 0
 -allow_congestion`` to see the overflow before any rip-up (23 to 34 s of
 routing each). The first were scratch scripts; the probe is now committed
 as ``flow/scripts/grt_probe.tcl`` (``make grt-probe``, outside the flow and
-CI, writing only into its own folder), and on commit ``645a1de`` with the
-probe added it gave run 67's row below again (7,567 in the router's total,
+CI, writing only into its own folder, commit ``f49dc96``); run with the
+files of that commit, it gave run 67's row below again (7,567 in the router's total,
 7,565 summed over the report's entries, 1,137 of them at capacity 0):
 
 .. list-table::
@@ -329,7 +329,23 @@ spine's middle and its south end::
 
 With the stage's 100 iterations on that setting the route was still
 iterating at iteration 24 after about 30 minutes of routing, the pace of
-the stage's own run, and was stopped. @R30@
+the stage's own run, and was stopped.
+
+Where the route gets stuck: the stage's own settings with 30 extra
+iterations and ``-allow_congestion`` (scratch script, 51 minutes of
+routing) leave 672 of overflow (M2 104, M3 146, M4 140, M5 99, M6 106,
+M7 77), none of it at capacity 0 and none at the lanes' edges any more.
+All of it lies in one spot of about 22 x 11 um at the south edge, x 184 to
+205 um and y 0 to 11 um, on the fabric pins' nets (``l2_rsp_data`` in
+1,390 of the entries, ``line_data``, ``l2_req_addr``). The 1,086 fabric
+pins stand on M5 and M7 at 2-track spacing between the output buffers,
+a window of 77.3 um (2.4 um narrower than in run 64) that they fill to
+77% at that spacing by count, and the plan (Flaxen-BVH architecture,
+Floorplan) keeps their registers within 20 um of them.
+
+The same 30 iterations with M7 over the lanes opened (M8 at no capacity,
+58 minutes of routing) leave 732: 722 in the same spot and 10 at the lanes'
+pin edges, in gcells of capacity 0.
 
 Three other probes destroyed the lane master's obstruction boxes before
 the route (on M6 only, then on M1 to M6) or took the floorplan's 11
@@ -339,13 +355,15 @@ fact removed was not checked, so the first two decide nothing.
 
 The top's detailed route, final stage, flat timing, GDS on the ECO lane and
 sign-off were not run. Candidates for the next run, none tried through a
-route: M7 over the lanes opened to the global router as above, together
-with a lower pin density at the lanes' edges (the lane's pins stand in the
-logic band under its SRAM row, so spreading them changes the lane's
-floorplan and layout); and the spine's width, which the die area limit took
-from 121.176 to 118.746 um while the lanes and the channel fix the die's
-height (the channel holds the 153 command pins at 2-track spacing on M4
-and M6, so it cannot shrink at that spacing).
+route: room for the fabric pins' escape at the south edge, where the route
+gets stuck (a wider pin window, such as the output buffers moved off the
+edge so that the pins can run under them, or a partial placement blockage
+over the escape); M7 over the lanes opened to the global router as above,
+for the overflow at the lanes' pin edges that the iterations clear; and
+the spine's width, which the die area limit took from 121.176 to 118.746
+um while the lanes and the channel fix the die's height (the channel holds
+the 153 command pins at 2-track spacing on M4 and M6, so by count it cannot
+shrink at that spacing).
 
 Checks on the sources
 ---------------------

@@ -801,3 +801,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - 158,440 cells placed, 175,647 after the tree; die 434.862 x 413.910 um (179,993 um2)
      - ``reset-watch.rst``
+   * - 67 probes
+     - ``251e023``
+     - ``flaxen_bvh``
+     - global-route probes on run 67's clock stage, 4 threads each (scratch scripts, then ``make grt-probe`` of ``f49dc96``): 0 iterations with the stage's settings, with M8 open at no capacity, with M8 and M9 open; 30 iterations with the stage's settings and with M8 open at no capacity
+     - -
+     - -
+     - -
+     - 7,567 before rip-up (6,998 with M8 at no capacity, 243 with M8 and M9 open); 672 after 30 iterations (732 with M8 at no capacity), in one spot on the fabric pins' escape at the south edge
+     - -
+     - M7 over the lanes has no free track for the global router while M7 is its top signal layer
+     - ``reset-watch.rst``

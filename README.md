@@ -33,7 +33,12 @@ global route does not end: on the spine that the die area limit narrowed
 from 121.176 to 118.746 um, the overflow before rip-up is 7,567 against
 2,568 on run 64's placement, and the router was still in its extra
 iterations (51 of 100, after 125 minutes) when it was stopped
-(`runs/reset-watch.rst`). The top's detailed route, flat timing and
+(`runs/reset-watch.rst`). Probes (`make grt-probe` and scratch scripts)
+place the overflow in the spine, at the lanes' pin edges and where the
+fabric pins enter; after 30 iterations all that is left (672) lies in one
+spot of about 22 x 11 um on the fabric pins' escape at the south edge.
+They also show M7 over the lanes closed to the global router while M7 is
+its top signal layer. No change was tried through a route. The top's detailed route, flat timing and
 sign-off have not been run on the new netlists. The top's gate-level
 simulation from random starts, which failed run 64's sign-off, passes 24 of
 24 runs on the new synthesised netlist (`signoff run --only gatesim`).
@@ -158,6 +163,7 @@ checks stands in for it.
 | `make parity-rtl`, `make parity` | the parity cases on the patched RTL and on the frozen RTL, where they must fail, and with the ECO lane's netlist |
 | `make eco-views`, `make eco-top`, `make flat-timing-eco`, `make scan-shift-eco` | the ECO lane's views for the top, the top's GDS with the ECO lane, flat timing and scan shift on it |
 | `make views` | the hand-off views of the frozen lane, the ECO lane and the top (`views-lane`, `views-eco`, `views-top`) |
+| `make grt-probe` | a global-route probe on the top's clock stage database, outside the flow and CI: overflow by 50 um bin and free top-layer tracks, into `PROBE_DIR` (`PROBE_TOP`, `PROBE_ITERATIONS`, `PROBE_ADJUSTMENTS` in the environment); it judges nothing |
 
 `build/` holds every result and may be a link to a folder outside the
 checkout.
