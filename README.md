@@ -38,8 +38,9 @@ place the overflow in the spine, at the lanes' pin edges and where the
 fabric pins enter; after 30 iterations all that is left (672) lies in one
 spot of about 22 x 11 um on the fabric pins' escape at the south edge.
 They also show M7 over the lanes closed to the global router while M7 is
-its top signal layer. No change was tried through a route. The top's detailed route, flat timing and
-sign-off have not been run on the new netlists. The top's gate-level
+its top signal layer. No change was tried through a route. The top's
+detailed route, flat timing and sign-off have not been run on the new
+netlists. The top's gate-level
 simulation from random starts, which failed run 64's sign-off, passes 24 of
 24 runs on the new synthesised netlist (`signoff run --only gatesim`).
 The last sign-off of a routed top, on run 64 (commit `efcf9e0`), failed or
@@ -72,7 +73,7 @@ parasitics.
 | lane starting utilisation | 53% | 53.1%, the core height capped at the lane's die area limit (53% would need one more row pair) | 67 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
 | channel between lanes | at most 10 um | 9.96 um | 16 |
-| top routing congestion | no overflow | run 67: overflow 7,567 before rip-up (2,568 on run 64's placement), global route still in its extra iterations (51 of 100, 125 minutes) when stopped; run 64: 0 after global routing, 48.9% of the resource | 67, 64 |
+| top routing congestion | no overflow | run 67: overflow 7,567 before rip-up (2,568 on run 64's placement), global route still in its extra iterations (51 of 100, 125 minutes) when stopped; 672 left after 30 iterations in a probe, all on the fabric pins' escape at the south edge; run 64: 0 after global routing, 48.9% of the resource | 67, 64 |
 | cells | about 124,000 | 63,323 a lane and 152,593 at the top after synthesis | 67 |
 | die area | lane at most 31,925 um2, top at most 180,000 um2 | lane 31,921 um2 by sign-off; top 179,993 um2 (434.862 x 413.910 um) | 67 |
 | mutants caught | 85% of all, 70% of control | lane 26 of 30 and control 15 of 20; top 27 of 30 and control 19 of 20 by the main testbench; the top's survivors are 0, 27, 29 and 109 | sign-off on `251e023` |
