@@ -290,3 +290,17 @@ for {set round 0} {$round < 8 && $remaining >= $balance_step} {incr round} {
 detailed_placement
 puts [format "clock balance: %d delay buffers in front of the %s, %.1f ps left" \
   [llength $chain] $early_side $remaining]
+
+# The clock stage's repairs that follow may use the kit's hold cells
+# HB1xp67 to HB4xp67, which the flow's cell list otherwise bars with every
+# other fractional-drive cell. A fabric input's hold counts from the port
+# reference at the early derate to its register at the late one, over a
+# clock path of about 520 ps at FF, and run 67's stage put 5 or 6 BUFx2 on
+# each of 526 of them: 3,124 hold buffers on the fabric inputs, with cells
+# filling 95 to 100% of the rows at the south edge between x 180 and
+# 215 um, where the global route kept its last 672 of overflow. HB4xp67
+# gives 34 ps at FF against BUFx2's 12.8, for 0.102 um2 against 0.073; a
+# hold repair on run 67's clock stage with the cells freed (scratch,
+# 101 buffers at a 40 ps margin) inserted HB4xp67 only. Later stages open
+# their databases with the full list again.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
