@@ -411,7 +411,8 @@ database and writes its own into ``build/LEVEL/``.
      - clock tree, SRAM clock buffers; at the top the scan chains again by
        clock leaf, copies of the clock gates whose enables miss in the first
        levels of their subtrees, delay buffers that bring every register to
-       the latest arrival, and the lane branches; hold repair
+       the latest arrival, and the lane branches; hold repair, which at
+       the top may also use the kit's hold cells ``HB1xp67`` to ``HB4xp67``
    * - ``5_1_grt.odb``
      - ``flow/scripts/global_route.tcl``
      - global routing, repair on its parasitics, antenna check

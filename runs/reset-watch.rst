@@ -117,7 +117,9 @@ and position arrays, whose flip-flops synthesis names ``histogram[0][k]`` and
 ``histogram[1][k]`` (the array flattened in two halves) against the RTL's
 ``histogram[i][b]``, so the check has to pair them by function. The check is
 taken to be wrong here, and ``signoff/pending`` holds a ``tool:`` row for
-it. Keeping the flip-flops' names through synthesis would let it pair them
+it. Tried again with signoff 1.6d (``--only rtl``) on ``9bb4295`` and on
+``bab9bcb``, against run 67's routed lane: the same 53 registers, and the
+same 682 and 692 without a partner. Keeping the flip-flops' names through synthesis would let it pair them
 by name; that changes the lane's synthesis and waits for its next build.
 
 The smallest own check that stands in is ``make reset-watch-proof``
@@ -364,6 +366,85 @@ the spine's width, which the die area limit took from 121.176 to 118.746
 um while the lanes and the channel fix the die's height (the channel holds
 the 153 command pins at 2-track spacing on M4 and M6, so by count it cannot
 shrink at that spacing).
+
+Run 68: the top with hold cells
+-------------------------------
+
+Why the spot fills
+~~~~~~~~~~~~~~~~~~
+
+Scratch reads of run 67's clock stage database, 4 threads each. Cell area
+in 5 x 5 um bins as a share of the bin, x from 170 um to the east, y from
+the south edge (the output buffers stand at x 160.1 to 176.8 and 258.1 to
+274.8 um)::
+
+  y\x  170 175 180 185 190 195 200 205 210 215 220 225 230 235 240 245 250 255
+   10    .   .  25  62  65  80  92  91  75  69  79  57  65  59  18   .   .   .
+    5    .   3  75 100 102  99 100  99  91  85  85  64  60  58   9   .   .   .
+    0    .   1  61  91  87  82  91  80  83  87  80  82  77  59  55  12   1   .
+
+Between x 177 and 215 um and below y = 10 um stood 1,834 hold buffers
+(133.7 um2 of cells) beside 307 flops, 288 input buffers and 44 output
+buffers. Following each fabric input from its pin to its register: 496
+inputs had 6 hold buffers, 29 had 5 and one had 3, 3,124 in all, each a
+``BUFx2``. A fabric input's hold counts from the port's reference (the
+register nearest the mean clock arrival, at the early derate) to its
+register at the late derate, over a clock path of about 520 ps at FF; the
+worst of them, ``l2_rsp_data[2]`` to ``u_fabric.line_data[2]``, read its
+reference at 491.5 ps and its register at 568.0 ps, and six ``BUFx2`` of
+11.6 to 12.7 ps each left it at -7.5 ps.
+
+The kit's hold cells give more delay for their area: ``HB4xp67`` 33.8 ps
+at FF for 0.102 um2, ``BUFx2`` 12.8 ps for 0.073 um2 (Liberty, smallest
+load and slew). The flow bars them with every other fractional-drive cell
+(``*xp*``). A hold repair on run 67's clock stage with the four hold cells
+freed (scratch, a 40 ps margin, stopped at 101 buffers) inserted
+``HB4xp67`` only, with and without the resizer's buffer pruning.
+
+The clock stage and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``473e1ed`` frees ``HB1xp67`` to ``HB4xp67`` at the end of the top's
+``block_clock.tcl``, for the clock stage's repairs that follow it. ``make
+top`` at 8 threads on that commit ran the clock stage again from run 67's
+placement (2,506 s)::
+
+  cells 171615   flops 23676   buffers 33378   slvt_pct 9.9   utilisation_pct 86.1
+  slow_setup_wns_ps -185.1   slow_setup_tns_ps -500617.8
+  slow_hold_wns_ps -17.9   fast_hold_wns_ps -29.9
+
+Hold repair reported 3,474 hold buffers (RSZ-0032; run 67: 8,131) and
+stopped with RSZ-0064 at -32.1 ps by its own measure; the database holds
+4,111 cells named ``hold``, all ``HB4xp67``, and repair_design used none.
+The worst hold endpoints are fabric input registers (``u_fabric.line_data``,
+-29.9 ps). On ``l2_rsp_data[319]`` one ``HB4xp67`` gives 42.9 ps at FF and
+108.4 ps at SS, and the path keeps 54.5 ps of setup at SS, less than a
+second one costs: the cell's step is too coarse for the window between
+setup and hold that these inputs have. A scratch hold repair on this
+database with ``HB1xp67`` alone freed
+took the worst hold from -29.9 to -10.6 ps with 944 ``HB1xp67``, and
+stopped with RSZ-0064; it is in no stage.
+
+``make grt-probe`` on this clock stage: 6,034 of overflow before rip-up
+(run 67: 7,567), 1,034 entries at capacity 0, and none left in the 50 um
+bins along the south edge, where run 67 had 1,525::
+
+  y\x        0    50   100   150   200   250   300   350   400
+  300        0     0     0     0     1     1     0     0     0
+  250        0     0     0    42    35   316     0     0     0
+  200        0     0     0   210   840  2031     0     0     0
+  150        0     0     0   238    26  1356     0     0     0
+  100        0     0     0     6    14     0     0     0     0
+  50         0     0     0     0   918     0     0     0     0
+  0          0     0     0     0     0     0     0     0     0
+
+The global route stage ended after 9 extra iterations (10 min 28 s of
+routing) with no overflow, 50.1% of the resource used. Repair on its
+parasitics put in 121 buffers on 85 slew misses, and the antenna check
+found none. Its report: setup -241.8 ps at SS, worst at
+``u_obuf1.u_ram/wd_in[60]``; hold -107.6 ps at FF, worst at a lane input
+register of the crossbar (``g_port[1].u_port.xi_data[237]``; run 64 read
+-68.9 ps at this stage).
 
 Checks on the sources
 ---------------------
