@@ -446,6 +446,63 @@ found none. Its report: setup -241.8 ps at SS, worst at
 register of the crossbar (``g_port[1].u_port.xi_data[237]``; run 64 read
 -68.9 ps at this stage).
 
+Detailed route and final stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same ``make top`` went on through detailed routing (4,853 s, up to
+27.7 GB), the ECO stage, which at the top only extracts (330 s), and the
+final stage (381 s). The router's passes left 65,032, 12,123, 9,861, 322,
+11 and 0 violations; 2,032,887 um of wire and 2,186,330 vias. The
+antenna check found none. The final stage's report::
+
+  cells 171736   flops 23676   buffers 33499   slvt_pct 9.9   utilisation_pct 86.1
+  slow_setup_wns_ps -225.9   slow_setup_tns_ps -796204.3   slow_hold_wns_ps -33.0   fast_hold_wns_ps -79.2
+  slow_clock_mean_ps 749.5   fast_clock_mean_ps 460.2
+
+Run 64 routed at -293.9 ps (TNS -1,101.2 ns), hold -62.0 ps at SS and
+-93.1 ps at FF. The worst setup endpoint is a crossbar input register of
+lane 3 (``g_port[3].u_port.xi_data[87]``), then a packer context's index;
+the worst hold endpoints are lane 1's crossbar input registers
+(``g_port[1].u_port.xi_data[237]``, -79.2 ps at FF). The picture of the
+routed top is ``doc/images/flaxen_bvh_routed.png`` (``build/flaxen_bvh/6_final.png``).
+
+Two clock paths, read at global route on the stage's database (scratch,
+``estimate_parasitics -global_routing``), show where these misses come from;
+neither was changed in this run:
+
+- Lane 1's crossbar input registers sit behind a copy of their port's data
+  gate (``gate_copy_1``, at x 240.5, y 182.2 um), fed from
+  ``clkbuf_leaf_21_clk`` at y 323.2 um, 115 um away; the first delay
+  buffer at the far end of that leaf wire reads 169.7 ps at FF. Their clock
+  arrives 176 ps after that of the crossbar register that launches into
+  them (-107.6 ps of hold there).
+- ``u_obuf1``'s SRAM is clocked at 465.3 ps (SS, after its delay buffer)
+  while one of its write-data drivers, ``u_fabric.response_tag_q[1]``,
+  is clocked at 642.4 ps behind nine delay buffers of the tree builder and
+  the separate ``clk_regs`` tree (-240.9 ps of setup there).
+
+Flat timing and the clock report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` on run 68's final databases and run 67's lane (check
+of ``bf19183``)::
+
+  FLAT func slow setup worst -225.9 ps total -797165.6 ps
+  FLAT func slow hold worst -33.0 ps total -713.5 ps
+  FLAT func fast hold worst -84.8 ps total -36160.9 ps
+  FLAT shift slow setup worst 632.3 ps    FLAT shift fast hold worst -84.8 ps
+  FLAT func slow parasitics unannotated 0 partial 0 unloaded 512
+  FLAT func slow registers 60568 clocked 60568
+
+It fails on timing alone, as run 64's did (-293.9 ps, hold -79.3 ps at SS
+and -104.6 ps at FF). ``make flat-timing-eco``, with the parity ECO's lane
+in all four places: setup -225.9 ps at SS, hold -33.0 ps at SS and
+-83.9 ps at FF, 60,572 registers, all clocked, 480 unloaded drivers; it
+fails on timing alone too. ``make clock-report``: the top's 23,389
+registers of ``clk`` at 749.5 ps mean at SS (700.7 to 860.8) and 460.2 ps at
+FF (439.5 to 562.2), the lanes' registers at 725.5 and 429.6 ps, 24.0 and
+30.5 ps before the top's.
+
 Checks on the sources
 ---------------------
 

@@ -192,8 +192,9 @@ extracted SPEF; the final stage (438 s) gives the same figures::
 
 against run 63's -259.9 ps and hold -4.6 ps at SS and -22.2 ps at FF. The
 top has no repair of hold on its routed wires, and the clock arrivals rise
-by a further 19.7 ps at SS from global to detailed routing. The routed top
-is pictured in ``doc/images/flaxen_bvh_routed.png`` (drawn by ``make top``).
+by a further 19.7 ps at SS from global to detailed routing. The picture of
+the routed top in ``doc/images/flaxen_bvh_routed.png`` (drawn by ``make
+top``) now shows run 68's top (``reset-watch.rst``).
 
 The flat timing check on the real top (scratch)
 -----------------------------------------------

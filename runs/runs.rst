@@ -812,3 +812,25 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - M7 over the lanes has no free track for the global router while M7 is its top signal layer
      - ``reset-watch.rst``
+   * - 68
+     - ``251e023``
+     - ``flaxen_bvh``
+     - ``make top`` on commit ``473e1ed`` (the top's hold repair may use the kit's hold cells), 8 threads, from run 67's placement: clock stage (2,506 s), global route (9 extra iterations), detailed route (4,853 s), final
+     - -185.1 after the tree, -241.8 at global route, -225.9 routed (final stage's report)
+     - -500,618 after the tree, -588,845 at global route, -796,204 routed
+     - -29.9 at FF after the tree (3,474 hold buffers, ``HB4xp67``; RSZ-0064); -107.6 at FF at global route; -33.0 at SS and -79.2 at FF routed
+     - 6,034 before rip-up (``make grt-probe``), 0 after 9 iterations
+     - 0 after the router's fifth pass
+     - 171,615 cells after the tree, 171,736 routed
+     - ``reset-watch.rst``
+   * - 68 probes
+     - ``251e023``
+     - ``flaxen_bvh``
+     - scratch reads and hold-repair trials, 4 threads each: on run 67's clock stage, cell area by bin, hold chains of the fabric inputs, and a repair with the hold cells freed (101 buffers at a 40 ps margin); on run 68's clock stage, ``make grt-probe`` and a repair with ``HB1xp67`` alone freed
+     - -
+     - -
+     - -29.9 to -10.6 at FF in the ``HB1xp67`` trial (944 cells, RSZ-0064)
+     - 6,034 before rip-up on run 68's clock stage, none along the south edge (run 67: 1,525 there)
+     - -
+     - run 67: 3,124 ``BUFx2`` hold buffers on 526 fabric inputs, rows 95 to 100% full at the south edge; the trial repair inserted ``HB4xp67`` only
+     - ``reset-watch.rst``
