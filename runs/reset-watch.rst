@@ -503,6 +503,44 @@ registers of ``clk`` at 749.5 ps mean at SS (700.7 to 860.8) and 460.2 ps at
 FF (439.5 to 562.2), the lanes' registers at 725.5 and 429.6 ps, 24.0 and
 30.5 ps before the top's.
 
+Sign-off of run 68's top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/flaxen_bvh.toml`` on commit ``bf19183``, in three
+runs side by side, each with ``--out`` of its own: every check but drc and
+routing (``-j 6``), drc alone (``-j 4``) and routing alone. The first
+routing run (``-j 2``) stopped with an error: its tile 17 was killed by
+the kernel's out-of-memory killer at 9.7 GB, with the other runs and flat
+timing beside it, so it decided nothing; it was run again alone at
+``-j 1``. Results of the first run::
+
+  PASS  lock, size, bench (16 of 16), design, structure, coverage, equiv,
+        placement, crossings, grid, gatesim (24 of 24), mutants, lvs,
+        parasitics, corners, power
+  N/A   rebuilt (no view listed), antenna (the kit has no antenna rules)
+  OPEN  slack        28 of 36 items passed
+  OPEN  electrical   7 of 13 items passed
+
+- slack: setup -225.9 ps at SS in ``func`` (10,749 of 48,639 endpoints,
+  795.6 ns), worst from a crossbar queue slot into
+  ``g_port[3].u_port.xi_data[87]``; output setup -20.4 ps at
+  ``l2_req_valid`` (2 of 453 endpoints); met at TT and FF. Hold -33.0 ps
+  at SS, -60.5 ps at TT and -76.5 ps at FF (834 endpoints, 17.05 ns), the
+  same in ``shift``, worst from ``u_crossbar.last_key[0][20]`` into
+  ``g_port[1].u_port.xi_data[20]``.
+- electrical: slew over 0.32 ns on 61 pins at SS, 12 at TT and 7 at FF in
+  both modes (worst 0.390 ns at ``scan_in_11_buffer/Y``; at TT
+  ``tree_delay_buffer_62/A``, the far end of the 115 um leaf wire above).
+
+The drc run: ``PASS drc 3 of 3 items passed`` (7,713 s), on 370 of the
+die's 1,848 windows, with the SRAMs taken as their LEF pins and 241,578
+markers in 17 rules that stock blocks break too. The routing run alone at
+``-j 1``: ``PASS routing 6 of 6 items passed`` (3,360 s). ``make scan-shift-top`` on run 68's final database with the
+lanes' netlists: ``SCAN-SHIFT PASS: 21 chains shifted for 6360 clk and 640
+ring_clk cycles`` (2,176 s), and its break failed as it must (chain 0, 4,046
+of 4,046 bits wrong). ``make eco-top`` streamed the top's GDS with the ECO
+lane (75 s).
+
 Checks on the sources
 ---------------------
 

@@ -834,3 +834,14 @@ parasitics. A dash marks a figure that the stage does not give.
      - -
      - run 67: 3,124 ``BUFx2`` hold buffers on 526 fabric inputs, rows 95 to 100% full at the south edge; the trial repair inserted ``HB4xp67`` only
      - ``reset-watch.rst``
+   * - 68
+     - ``251e023``
+     - ``flaxen_bvh``
+     - ``signoff run signoff/flaxen_bvh.toml`` on run 68's final databases (commit ``bf19183``) in three runs with their own ``--out``: all but drc and routing (``-j 6``), drc (``-j 4``), routing (``-j 1``, after a first run killed for memory); ``make flat-timing``, ``flat-timing-eco``, ``clock-report``, ``scan-shift-top``, ``eco-top``, ``views-top``
+     - -225.9 at SS, met at TT and FF (sign-off); flat timing the same
+     - -795,600 at SS
+     - -33.0 at SS, -60.5 at TT, -76.5 at FF in both modes (sign-off); -84.8 at FF in flat timing
+     - -
+     - drc passes (370 of 1,848 windows), routing passes
+     - slack and electrical open; lvs, equiv, gatesim 24 of 24, crossings, placement, grid, power pass; scan shift through 21 chains passes
+     - ``reset-watch.rst``

@@ -26,30 +26,25 @@ run 67's lane it is signed off (SIGNOFF PASS, 29 passed, 0.577% of the
 cells changed, setup +6.4 ps at SS, hold +13.7 ps at FF), and the parity
 cases pass on its routed netlist in all four lanes.
 
-The top of run 67 places at -60.2 ps against -50 ps allowed (TNS -108.8 ns)
-on a die of 434.862 x 413.910 um, 179,993 um2. After its clock tree it
-reads -184.6 ps at SS (run 64: -228.8 ps) and -4.7 ps of hold at FF. Its
-global route does not end: on the spine that the die area limit narrowed
-from 121.176 to 118.746 um, the overflow before rip-up is 7,567 against
-2,568 on run 64's placement, and the router was still in its extra
-iterations (51 of 100, after 125 minutes) when it was stopped
-(`runs/reset-watch.rst`). Probes (`make grt-probe` and scratch scripts)
-place the overflow in the spine, at the lanes' pin edges and where the
-fabric pins enter; after 30 iterations all that is left (672) lies in one
-spot of about 22 x 11 um on the fabric pins' escape at the south edge.
-They also show M7 over the lanes closed to the global router while M7 is
-its top signal layer. No change was tried through a route. The top's
-detailed route, flat timing and sign-off have not been run on the new
-netlists. The top's gate-level
-simulation from random starts, which failed run 64's sign-off, passes 24 of
-24 runs on the new synthesised netlist (`signoff run --only gatesim`).
-The last sign-off of a routed top, on run 64 (commit `efcf9e0`), failed or
-stood open on setup (-293.9 ps at SS), hold (-95.9 ps at FF), static drop
-(2.977%), slew, clock slew, port skew, die area and that gate-level
-simulation; its figures are kept in `runs/ring-mend.rst`. The clock stage
-of commit `c31f6c4`, whose global route read -224.4 ps in run 65 against
-run 64's -273.5 ps, is the one run 67 uses. The top has no layout ECO or
-metal patch of its own: its databases come from the flow's stages alone.
+The top of run 68 stands on run 67's placement (-60.2 ps against -50 ps
+allowed, TNS -108.8 ns) on a die of 434.862 x 413.910 um, 179,993 um2.
+Its clock stage may now use the kit's hold cells for hold repair: run 67's
+stage had put 3,124 `BUFx2` hold buffers on the fabric inputs, filling the
+rows at the south edge where its global route could not clear the
+overflow. With 3,474 hold buffers in all (8,131 before), the global route
+ends with no overflow after 9 iterations, and the detailed route with no
+violation. The routed top reads -225.9 ps at SS (TNS -796.2 ns; run 64:
+-293.9 ps) and hold -33.0 ps at SS and -79.2 ps at FF in the final stage;
+flat timing gives the same setup and -84.8 ps of hold at FF
+(`runs/reset-watch.rst`). Sign-off of run 68's top (commit `bf19183`, in three runs: drc and
+routing apart): drc (370 of 1,848 windows), routing, lvs, equiv,
+gate-level simulation (24 of 24 runs), crossings, placement, grid and
+power pass; setup (-225.9 ps at SS), hold (-76.5 ps at FF) and slew (61
+pins at SS) stand open in `signoff/pending`; its static drop, clocks, die
+area and the checks after them had not ended when these figures were
+written. The scan chains of the routed top shift through
+(`make scan-shift-top`). The top has no layout ECO or metal
+patch of its own: its databases come from the flow's stages alone.
 Open items stand in `signoff/pending`. The RTL was frozen at commit
 `4a105a4`; the top's packer, control, clock gates, fabric interface, ring
 node and the assertions of both levels have changed since, each change
@@ -73,47 +68,52 @@ parasitics.
 | lane starting utilisation | 53% | 53.1%, the core height capped at the lane's die area limit (53% would need one more row pair) | 67 |
 | lane pins | spine-facing edge | east edge, M4, 572 pins | 3 |
 | channel between lanes | at most 10 um | 9.96 um | 16 |
-| top routing congestion | no overflow | run 67: overflow 7,567 before rip-up (2,568 on run 64's placement), global route still in its extra iterations (51 of 100, 125 minutes) when stopped; 672 left after 30 iterations in a probe, all on the fabric pins' escape at the south edge; run 64: 0 after global routing, 48.9% of the resource | 67, 64 |
+| top routing congestion | no overflow | run 68: 0 after 9 extra iterations of the global router (6,034 before rip-up); run 67's route, before the top's hold repair could use the kit's hold cells, did not end | 68, 67 |
 | cells | about 124,000 | 63,323 a lane and 152,593 at the top after synthesis | 67 |
 | die area | lane at most 31,925 um2, top at most 180,000 um2 | lane 31,921 um2 by sign-off; top 179,993 um2 (434.862 x 413.910 um) | 67 |
 | mutants caught | 85% of all, 70% of control | lane 26 of 30 and control 15 of 20; top 27 of 30 and control 19 of 20 by the main testbench; the top's survivors are 0, 27, 29 and 109 | sign-off on `251e023` |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 97.9% | CI |
 | static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.977% on VDD at `u_lane3` and 2.893% on VSS at `u_lane0` by sign-off, with each lane's 54.87 mW drawn through the top's grid (an estimate: the lanes' and SRAMs' power from the configuration and Liberty only) | 21, 64 |
-| routing, DRC, LVS | clean | pass in sign-off at the lane and on run 64's routed top (DRC on 378 of 1,890 sampled windows); run 63's 5 west-edge shorts are gone | 64 |
-| top clock tree | built and repaired | run 67: -184.6 ps at SS after the tree (TNS -508.5 ns), hold -4.7 ps at FF after 8,131 hold buffers. Run 64: -228.8 ps at SS after the tree, hold met at SS and FF with 7,876 hold buffers; -273.5 ps and hold -38.7 ps at SS, -68.9 ps at FF at global route. Run 65 (clock stage of `c31f6c4`): -211.3 ps after the tree on the routed clock wire estimate, hold -31.2 ps at FF left after 12,291 buffers; -224.4 ps, hold -18.7 and -32.1 ps at global route | 67, 64, 65 |
-| top setup and hold, routed | met at 1.0 GHz, SS and FF | by sign-off: setup -293.9 ps at SS (11,013 of 48,698 endpoints), -5.8 ps at TT, met at FF; hold -60.8 ps at SS, -81.1 ps at TT, -95.9 ps at FF | 64 |
-| flat timing | met | func setup -293.9 ps at SS, hold -79.3 ps at SS and -104.6 ps at FF; shift hold the same, setup met; every driver annotated and all 60,568 registers clocked, by the current check on run 64's final databases | 64 |
+| routing, DRC, LVS | clean | pass in sign-off at the lane and on run 68's routed top (DRC on 370 of 1,848 sampled windows) | 67, 68 |
+| top clock tree | built and repaired | run 68: -185.1 ps at SS after the tree (TNS -500.6 ns), hold -29.9 ps at FF on the fabric input registers after 3,474 hold buffers; -241.8 ps and hold -107.6 ps at FF at global route. Run 67: -184.6 ps, hold -4.7 ps after 8,131 hold buffers. Run 64: -228.8 ps, hold met after 7,876 hold buffers | 68, 67, 64 |
+| top setup and hold, routed | met at 1.0 GHz, SS and FF | by sign-off: setup -225.9 ps at SS (10,749 of 48,639 endpoints), met at TT and FF; hold -33.0 ps at SS, -60.5 ps at TT, -76.5 ps at FF. Run 64: -293.9 ps, hold -95.9 ps at FF | 68, 64 |
+| flat timing | met | run 68: func setup -225.9 ps at SS, hold -33.0 ps at SS and -84.8 ps at FF; shift hold the same, setup met; every driver annotated and all 60,568 registers clocked (`make flat-timing`) | 68 |
 | CI | about 20 minutes | 30 min for the eleven steps, from a clean clone of `560f5e2` with an empty HOME (11 passed), beside the top's clock stage and global route; 30 min on `4c88129` with no flow run beside it | CI |
 
-The figures of runs 52 to 67 come from commits `69ee831` to `da56b11`
-(the top's clock tree and global route of run 67 from `9bb4295`, whose stage
-inputs are those of `da56b11`); each run record says which, and the older
-rows name theirs. The routed lane of
-run 67 is pictured in `doc/images/bvh_lane_routed.png` (drawn by the flow's
-final stage as `build/bvh_lane/6_final.png`).
+The figures of runs 52 to 68 come from commits `69ee831` to `473e1ed`
+(run 68's top from `473e1ed`, on run 67's placement, whose stage inputs are
+those of `da56b11`); each run record says which, and the older rows name
+theirs. The routed top of run 68 is pictured in
+`doc/images/flaxen_bvh_routed.png` and the routed lane of run 67 in
+`doc/images/bvh_lane_routed.png` (drawn by the flow's final stage as
+`build/LEVEL/6_final.png`).
 
 ## Release
 
 Release 1.0 has not been made. A release is `make signoff` from a clean
 checkout of one commit, with `signoff run --release` passing on every
-configuration; the top of run 67 has not been routed or signed off, since
-its global route does not end.
-What stands today:
+configuration; the top misses its timing. What stands today:
 
 - The lane (`signoff/bvh_lane.toml`) of run 67: SIGNOFF OPEN, 27 passed,
   open only on the `rtl` check's `tool:` row, with `--record` (commit
   `22497dc`). Its last SIGNOFF PASS was on run 64's lane.
 - The parity ECO (`signoff/bvh_lane_eco.toml`) on run 67's lane: SIGNOFF
   PASS, 29 passed, with `--record` (commit `9bb4295`).
+- The top (`signoff/flaxen_bvh.toml`) of run 68: sign-off in three
+  partial runs on `bf19183` (`runs/reset-watch.rst`); drc, routing, lvs,
+  equiv, gate-level simulation and the other finished checks pass, and
+  setup, hold and slew stand open in `signoff/pending`. The top on the ECO
+  lane (`signoff/flaxen_bvh_eco.toml`) has not been run on run 68;
+  `make flat-timing-eco` on it misses by the same setup and -83.9 ps of
+  hold at FF.
 - Open, each with its figure in `signoff/pending`: the lane's `rtl` check
   (`tool:`), the top's placed timing (-60.2 ps, run 67) and clock tree
-  (-184.6 ps after the tree, run 67), and from the last sign-off of a
-  routed top (run 64) its routed timing, static drop, slew, clock slew and
-  port skew, die area, record and flat timing.
+  (-185.1 ps after the tree, run 68), its routed timing, slew, flat timing,
+  record, and from the last full sign-off of a routed top (run 64) its
+  static drop, clock slew, port skew and die area.
 - Hand-off views: `make views-lane` and `make views-eco` build GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC by mode with a manifest into
-  `build/views/`; `make views-top` has not been run on a routed top since
-  run 64.
+  `build/views/`; `make views-top` built the routed top's views of run 68 (596 s).
 
 ## Layout of the repository
 
