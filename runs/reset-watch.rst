@@ -532,6 +532,13 @@ timing beside it, so it decided nothing; it was run again alone at
   both modes (worst 0.390 ns at ``scan_in_11_buffer/Y``; at TT
   ``tree_delay_buffer_62/A``, the far end of the 115 um leaf wire above).
 
+Later in the first run: exceptions, constrained, sdc and macros pass, and
+clocks stands open (14 of 16 items): clock slew at TT 89.9 ps against 60 ps
+at a packer context slot register behind its gate, 83 of 23,517 clock pins
+over, in both modes (run 64: 135.3 ps, 888 pins); port skew passes at every
+corner (run 64: 60.8 ps at FF against 50 ps). The static drop check ran
+over 100 minutes in one OpenROAD process.
+
 The drc run: ``PASS drc 3 of 3 items passed`` (7,713 s), on 370 of the
 die's 1,848 windows, with the SRAMs taken as their LEF pins and 241,578
 markers in 17 rules that stock blocks break too. The routing run alone at

@@ -38,11 +38,12 @@ violation. The routed top reads -225.9 ps at SS (TNS -796.2 ns; run 64:
 flat timing gives the same setup and -84.8 ps of hold at FF
 (`runs/reset-watch.rst`). Sign-off of run 68's top (commit `bf19183`, in three runs: drc and
 routing apart): drc (370 of 1,848 windows), routing, lvs, equiv,
-gate-level simulation (24 of 24 runs), crossings, placement, grid and
-power pass; setup (-225.9 ps at SS), hold (-76.5 ps at FF) and slew (61
-pins at SS) stand open in `signoff/pending`; its static drop, clocks, die
-area and the checks after them had not ended when these figures were
-written. The scan chains of the routed top shift through
+gate-level simulation (24 of 24 runs), crossings, placement, grid, power,
+macros, sdc, constraints, exceptions and port skew pass; setup (-225.9 ps
+at SS), hold (-76.5 ps at FF), slew (61 pins at SS) and clock slew (89.9
+ps at TT on 83 clock pins) stand open in `signoff/pending`; its static
+drop and the checks after it (levels, goals, faults, record) had not ended
+when these figures were written. The scan chains of the routed top shift through
 (`make scan-shift-top`). The top has no layout ECO or metal
 patch of its own: its databases come from the flow's stages alone.
 Open items stand in `signoff/pending`. The RTL was frozen at commit
@@ -78,7 +79,7 @@ parasitics.
 | top clock tree | built and repaired | run 68: -185.1 ps at SS after the tree (TNS -500.6 ns), hold -29.9 ps at FF on the fabric input registers after 3,474 hold buffers; -241.8 ps and hold -107.6 ps at FF at global route. Run 67: -184.6 ps, hold -4.7 ps after 8,131 hold buffers. Run 64: -228.8 ps, hold met after 7,876 hold buffers | 68, 67, 64 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | by sign-off: setup -225.9 ps at SS (10,749 of 48,639 endpoints), met at TT and FF; hold -33.0 ps at SS, -60.5 ps at TT, -76.5 ps at FF. Run 64: -293.9 ps, hold -95.9 ps at FF | 68, 64 |
 | flat timing | met | run 68: func setup -225.9 ps at SS, hold -33.0 ps at SS and -84.8 ps at FF; shift hold the same, setup met; every driver annotated and all 60,568 registers clocked (`make flat-timing`) | 68 |
-| CI | about 20 minutes | 30 min for the eleven steps, from a clean clone of `560f5e2` with an empty HOME (11 passed), beside the top's clock stage and global route; 30 min on `4c88129` with no flow run beside it | CI |
+| CI | about 20 minutes | 47 min for the eleven steps, from a clean clone of `b60efb9` with an empty HOME (11 passed), beside the top's sign-off; 30 min on `4c88129` with no flow run beside it | CI |
 
 The figures of runs 52 to 68 come from commits `69ee831` to `473e1ed`
 (run 68's top from `473e1ed`, on run 67's placement, whose stage inputs are
@@ -102,15 +103,15 @@ configuration; the top misses its timing. What stands today:
 - The top (`signoff/flaxen_bvh.toml`) of run 68: sign-off in three
   partial runs on `bf19183` (`runs/reset-watch.rst`); drc, routing, lvs,
   equiv, gate-level simulation and the other finished checks pass, and
-  setup, hold and slew stand open in `signoff/pending`. The top on the ECO
+  setup, hold, slew and clock slew stand open in `signoff/pending`. The top on the ECO
   lane (`signoff/flaxen_bvh_eco.toml`) has not been run on run 68;
   `make flat-timing-eco` on it misses by the same setup and -83.9 ps of
   hold at FF.
 - Open, each with its figure in `signoff/pending`: the lane's `rtl` check
   (`tool:`), the top's placed timing (-60.2 ps, run 67) and clock tree
   (-185.1 ps after the tree, run 68), its routed timing, slew, flat timing,
-  record, and from the last full sign-off of a routed top (run 64) its
-  static drop, clock slew, port skew and die area.
+  clock slew and record, and from the last full sign-off of a routed top
+  (run 64) its static drop and die area.
 - Hand-off views: `make views-lane` and `make views-eco` build GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC by mode with a manifest into
   `build/views/`; `make views-top` built the routed top's views of run 68 (596 s).
