@@ -537,7 +537,19 @@ clocks stands open (14 of 16 items): clock slew at TT 89.9 ps against 60 ps
 at a packer context slot register behind its gate, 83 of 23,517 clock pins
 over, in both modes (run 64: 135.3 ps, 888 pins); port skew passes at every
 corner (run 64: 60.8 ps at FF against 50 ps). The static drop check ran
-over 100 minutes in one OpenROAD process.
+104 minutes in one OpenROAD process and stands open: 3.274% on VDD at
+``u_lane3`` (355.8, 103.1 um) and 2.911% on VSS at ``u_lane0`` against the
+top's 2.0% (run 64: 2.977% and 2.893%). Goals failed on a stale row: the die
+area (179,993.7 um2) is within its limit, so nothing failed under the
+pending row for it, which is now removed. Levels stays open on the lane's
+OPEN verdict and record on the missing row. The run's verdict::
+
+  SIGNOFF FAIL flaxen_bvh (not signed off): 20 passed; failed: goals; open: ir, slack,
+  clocks, electrical, levels, record; not applicable: antenna, rebuilt, faults;
+  not run: rtl, frozen, routing, drc
+
+``rtl`` and ``frozen`` were left out of the list given to ``--only`` by
+oversight; drc and routing passed in their own runs.
 
 The drc run: ``PASS drc 3 of 3 items passed`` (7,713 s), on 370 of the
 die's 1,848 windows, with the SRAMs taken as their LEF pins and 241,578

@@ -843,5 +843,5 @@ parasitics. A dash marks a figure that the stage does not give.
      - -33.0 at SS, -60.5 at TT, -76.5 at FF in both modes (sign-off); -84.8 at FF in flat timing
      - -
      - drc passes (370 of 1,848 windows), routing passes
-     - slack and electrical open; lvs, equiv, gatesim 24 of 24, crossings, placement, grid, power pass; scan shift through 21 chains passes
+     - SIGNOFF FAIL, 20 passed, on a stale die-area row (die 179,993.7 um2, within its limit; row removed); slack, electrical, clocks (clock slew 89.9 ps at TT), ir (3.274%), levels and record open; lvs, equiv, gatesim 24 of 24, crossings, placement, grid, power, port skew pass; scan shift through 21 chains passes
      - ``reset-watch.rst``

@@ -39,11 +39,13 @@ flat timing gives the same setup and -84.8 ps of hold at FF
 (`runs/reset-watch.rst`). Sign-off of run 68's top (commit `bf19183`, in three runs: drc and
 routing apart): drc (370 of 1,848 windows), routing, lvs, equiv,
 gate-level simulation (24 of 24 runs), crossings, placement, grid, power,
-macros, sdc, constraints, exceptions and port skew pass; setup (-225.9 ps
-at SS), hold (-76.5 ps at FF), slew (61 pins at SS) and clock slew (89.9
-ps at TT on 83 clock pins) stand open in `signoff/pending`; its static
-drop and the checks after it (levels, goals, faults, record) had not ended
-when these figures were written. The scan chains of the routed top shift through
+macros, sdc, constraints, exceptions, port skew and the die area
+(179,993.7 um2) pass; setup (-225.9 ps at SS), hold (-76.5 ps at FF), slew
+(61 pins at SS), clock slew (89.9 ps at TT on 83 clock pins) and static
+drop (3.274% on VDD) stand open in `signoff/pending`, and the verdict of
+the run without drc and routing is SIGNOFF FAIL, 20 passed, since its
+die-area row in `signoff/pending` no longer had a miss under it (the row
+is removed). The scan chains of the routed top shift through
 (`make scan-shift-top`). The top has no layout ECO or metal
 patch of its own: its databases come from the flow's stages alone.
 Open items stand in `signoff/pending`. The RTL was frozen at commit
@@ -71,10 +73,10 @@ parasitics.
 | channel between lanes | at most 10 um | 9.96 um | 16 |
 | top routing congestion | no overflow | run 68: 0 after 9 extra iterations of the global router (6,034 before rip-up); run 67's route, before the top's hold repair could use the kit's hold cells, did not end | 68, 67 |
 | cells | about 124,000 | 63,323 a lane and 152,593 at the top after synthesis | 67 |
-| die area | lane at most 31,925 um2, top at most 180,000 um2 | lane 31,921 um2 by sign-off; top 179,993 um2 (434.862 x 413.910 um) | 67 |
+| die area | lane at most 31,925 um2, top at most 180,000 um2 | lane 31,921 um2 by sign-off; top 179,993.7 um2 (434.862 x 413.910 um) by sign-off | 67, 68 |
 | mutants caught | 85% of all, 70% of control | lane 26 of 30 and control 15 of 20; top 27 of 30 and control 19 of 20 by the main testbench; the top's survivors are 0, 27, 29 and 109 | sign-off on `251e023` |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 97.9% | CI |
-| static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 2.977% on VDD at `u_lane3` and 2.893% on VSS at `u_lane0` by sign-off, with each lane's 54.87 mW drawn through the top's grid (an estimate: the lanes' and SRAMs' power from the configuration and Liberty only) | 21, 64 |
+| static IR drop | at most 2.5% a rail (0.5% lane, 2.0% top) | lane 0.403% on VDD, 0.385% on VSS; top 3.274% on VDD at `u_lane3` and 2.911% on VSS at `u_lane0` by sign-off on run 68, with each lane's power drawn through the top's grid (an estimate: the lanes' and SRAMs' power from the configuration and Liberty only) | 21, 68 |
 | routing, DRC, LVS | clean | pass in sign-off at the lane and on run 68's routed top (DRC on 370 of 1,848 sampled windows) | 67, 68 |
 | top clock tree | built and repaired | run 68: -185.1 ps at SS after the tree (TNS -500.6 ns), hold -29.9 ps at FF on the fabric input registers after 3,474 hold buffers; -241.8 ps and hold -107.6 ps at FF at global route. Run 67: -184.6 ps, hold -4.7 ps after 8,131 hold buffers. Run 64: -228.8 ps, hold met after 7,876 hold buffers | 68, 67, 64 |
 | top setup and hold, routed | met at 1.0 GHz, SS and FF | by sign-off: setup -225.9 ps at SS (10,749 of 48,639 endpoints), met at TT and FF; hold -33.0 ps at SS, -60.5 ps at TT, -76.5 ps at FF. Run 64: -293.9 ps, hold -95.9 ps at FF | 68, 64 |
@@ -103,15 +105,15 @@ configuration; the top misses its timing. What stands today:
 - The top (`signoff/flaxen_bvh.toml`) of run 68: sign-off in three
   partial runs on `bf19183` (`runs/reset-watch.rst`); drc, routing, lvs,
   equiv, gate-level simulation and the other finished checks pass, and
-  setup, hold, slew and clock slew stand open in `signoff/pending`. The top on the ECO
+  setup, hold, slew, clock slew and static drop stand open in
+  `signoff/pending`. The top on the ECO
   lane (`signoff/flaxen_bvh_eco.toml`) has not been run on run 68;
   `make flat-timing-eco` on it misses by the same setup and -83.9 ps of
   hold at FF.
 - Open, each with its figure in `signoff/pending`: the lane's `rtl` check
   (`tool:`), the top's placed timing (-60.2 ps, run 67) and clock tree
   (-185.1 ps after the tree, run 68), its routed timing, slew, flat timing,
-  clock slew and record, and from the last full sign-off of a routed top
-  (run 64) its static drop and die area.
+  clock slew, static drop and record.
 - Hand-off views: `make views-lane` and `make views-eco` build GDS, LEF,
   Liberty per corner, netlist, SPEF and SDC by mode with a manifest into
   `build/views/`; `make views-top` built the routed top's views of run 68 (596 s).
