@@ -549,7 +549,10 @@ OPEN verdict and record on the missing row. The run's verdict::
   not run: rtl, frozen, routing, drc
 
 ``rtl`` and ``frozen`` were left out of the list given to ``--only`` by
-oversight; drc and routing passed in their own runs.
+oversight, and were run afterwards on their own (``-j 4``): ``PASS rtl 6 of
+6 items passed`` (520 s, compared with ``scan_en`` at 0), and ``frozen`` is
+N/A, since the configuration freezes nothing. drc and routing passed in
+their own runs.
 
 The drc run: ``PASS drc 3 of 3 items passed`` (7,713 s), on 370 of the
 die's 1,848 windows, with the SRAMs taken as their LEF pins and 241,578

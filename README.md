@@ -37,7 +37,7 @@ violation. The routed top reads -225.9 ps at SS (TNS -796.2 ns; run 64:
 -293.9 ps) and hold -33.0 ps at SS and -79.2 ps at FF in the final stage;
 flat timing gives the same setup and -84.8 ps of hold at FF
 (`runs/reset-watch.rst`). Sign-off of run 68's top (commit `bf19183`, in three runs: drc and
-routing apart): drc (370 of 1,848 windows), routing, lvs, equiv,
+routing apart): drc (370 of 1,848 windows), routing, rtl, lvs, equiv,
 gate-level simulation (24 of 24 runs), crossings, placement, grid, power,
 macros, sdc, constraints, exceptions, port skew and the die area
 (179,993.7 um2) pass; setup (-225.9 ps at SS), hold (-76.5 ps at FF), slew
